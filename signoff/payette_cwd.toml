@@ -1,10 +1,14 @@
-include = "signoff/payette_cwd.limits.toml"
+include = ["signoff/payette_cwd.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
+
+# The stage can be moved to an earlier database for the logic checks while the layout is not done.
+[vars]
+stage = "final"
 
 [files]
 synth = "build/payette_cwd/synth.v"
-odb = "build/payette_cwd/final.odb"
-gds = "build/payette_cwd/final.gds"
+odb = "build/payette_cwd/$stage.odb"
+gds = "build/payette_cwd/$stage.gds"
 
 # MODES
 [[mode]]
