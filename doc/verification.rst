@@ -75,6 +75,11 @@ The scoreboard follows the reference model through these checks:
 * ``DESC_ERRORS``, ``CPL_ERRORS`` and ``LAUNCH_COUNT`` equal the bad descriptors, bad completions and launches that the bench counted since the last core reset.
 * No batch of the block exceeds the capacity that the peer fed back (below), and every flit follows the credit, pairing and field rules.
 * No port takes a transfer while its domain is in reset, and every seam output reads 0 under isolation.
+  The credits run isolates the seam in traffic while it still sends, so the clamps are seen to act on live outputs.
+* ``desc_ready`` is low until the fourth rising ``clk_core`` edge after each release of ``rst_core_n`` and high after it, also when the reset ended a core memory test.
+* After a wake, ``pwr_seam_idle`` stays low while ``pwr_seam_park`` is held and the link is down.
+* Every ``BIST_FAIL`` register reads the same in two reads three ``clk_cfg`` cycles apart, since a result holds until the next start.
+* A block whose one fitting core is freed by a completion reaches the pins within the wake limit below.
 
 Allowances
 ~~~~~~~~~~
@@ -102,6 +107,7 @@ forwarding after the last link init      160 ns          two seam round trips an
 feedback gap while the link is up        98 seam         32-cycle period, one round trip for a credit, 16 margin
 ``LAUNCH_COUNT`` snapshot                55 ns           at most 50 ns old, and up to 4 launches registered ahead of the pins
 first register access after reset        3 edges         two synchronizer edges, then the sampling edge
+freed core to ``launch_valid``            47 cycles       40 assumed for the completion, 3 for the commit, 4 for the pins; 13 after the descriptor if that is later
 =======================================  ==============  =====================================================================
 
 Remote capacity
@@ -134,14 +140,14 @@ Run                                What it does
 ``+test=workload``                 peak workload: own grids kept topped up, the peer returning the same share, completions at full rate on both channels; measures the steady-state window of 3,200 core cycles
 ``+test=latency``                  one descriptor into each queue of an idle block, one behind a dropped descriptor, one beside a running grid
 ``+test=queues``                   every core full and all four grid slots blocked, then 44 descriptors in scrambled queue order and one queue filled past its depth; priority order at release
-``+test=fit``                      one-warp blocks on idle cores, core-filling blocks in a burst and sustained, a block that fits only a more loaded core, a grid that fits nowhere beside three that fit, a 64-warp block behind a stream of 8-warp blocks, a full die forwarding to an empty peer, exact and impossible resources, random shapes
+``+test=fit``                      one-warp blocks on idle cores, core-filling blocks in a burst and sustained, a block that fits only a more loaded core, two idle cores taking four 32-warp blocks in turn (cores 30, 31, 30, 31), the one free core freed by a completion in each of 17 cycles around a grid's arrival, a 40-warp grid in grid slot 1 forwarded from a full die, two own grids beside peer ranges of alternating shapes at one launch per cycle, a grid that fits nowhere beside three that fit, a 64-warp block behind a stream of 8-warp blocks, a full die forwarding to an empty peer, exact and impossible resources, random shapes
 ``+test=resets +seed=3 ...``       from a random start state (``+verilator+rand+reset+2``), staggered release of the seam and a late peer; each reset alone and all together in traffic at 40 ns; a core reset in each of 8 core cycles of a ``FWD_EN`` transfer, a register port reset in each of 8 cycles of a status read, a seam reset in each of 4 seam cycles around a batch; an access in the first cycle after each reset
 ``+test=park``                     park and wake in traffic, both dies parking at once, the peer alone parking, powering down and waking
-``+test=absent``                   peer absent from power-up, park without a peer, late bring-up, link lost with batches queued behind exhausted credits, park without the link, return of the peer
-``+test=credits``                  late adapter, an idle peer taking a long grid's ranges while its buffer drains slowly, feedback and peer batches between them; exactly eight flits leave when no credit returns
+``+test=absent``                   peer absent from power-up, park without a peer, a wake by an isolation pulse of one core cycle, park and wake without a peer, late bring-up, link lost with batches queued behind exhausted credits, park without the link, return of the peer
+``+test=credits``                  late adapter, an idle peer taking a long grid's ranges while its buffer drains slowly, feedback and peer batches between them; exactly eight flits leave when no credit returns; isolation in traffic with every local core full, batches queued and credits on their way back, then a seam reset under isolation
 ``+test=registers``                identity and control, unmapped and read-only addresses, back-to-back requests, snapshots in traffic, ``FWD_EN`` off and on, reset and park views in ``STATUS``, first access after ``rst_cfg_n``, counters
-``+test=bist``                     refused starts during traffic and with the seam not parked, a core and a seam pass, a stuck bit in the seam queues, 'not run' and a refused start under isolation, stuck bits in the descriptor queues and the launch table, traffic afterwards
-``+test=mixed +seed=7``            random shapes and sizes, launch stalls, gaps on the completion channels, ``FWD_EN`` toggled, bad descriptors
+``+test=bist``                     refused starts during traffic and with the seam not parked, a core and a seam pass, a core reset during a core run, a stuck bit in the seam queues, 'not run' and a refused start under isolation, stuck bits in the descriptor queues and the launch table, traffic afterwards
+``+test=mixed +seed=7``            random shapes and sizes, peer grids of classes 1, 2 and 0 in turn, launch stalls, gaps on the completion channels, ``FWD_EN`` toggled, bad descriptors
 =================================  ==========================================================================================
 
 The workload is sized for the default of 32 cores, which hold 256 blocks of two warps.
@@ -159,6 +165,7 @@ Figure                              Run         Meaning
 ``forwarded_permille``              workload    own blocks forwarded per 1000 own blocks placed in the window; must be at least 400
 ``desc_to_launch_cycles``           latency     worst cycles from a descriptor transfer to its first ``launch_valid``
 ``core_filling_permille``           fit         launches per 1000 cycles with 64-warp blocks; must be 1000
+``three_source_permille``           fit         launches per 1000 cycles with two own grids and the incoming walker offering; must be 1000
 ``starved_block_wait_cycles``       fit         cycles from the 64-warp grid's transfer to its last launch
 ``resume_after_link_init_ns``       park        time from the peer's last link init to the first batch that it takes
 ==================================  ==========  ==========================================================
@@ -200,72 +207,78 @@ C6       fit                            a 64-warp grid behind three streams of 8
 Results on the current RTL
 --------------------------
 
-Every run was built with Verilator 5.046 from ``design.json`` and run at the default 32 cores.
-All eleven runs together take under 2 seconds.
-Four runs pass and seven fail.
+Every run was built with Verilator 5.046 from ``design.json`` by the sign-off command (``--only lock,design,bench``) and run at the default 32 cores.
+All eleven runs pass, and together they take 4.2 s of simulation wall time.
 
 ==========  ======  ===================================================================================================
-Run         Status  Failures and figures
+Run         Status  Figures
 ==========  ======  ===================================================================================================
-workload    FAIL    ``local_launch_permille`` 999, ``remote_overcommit_blocks`` 0, ``forwarded_permille`` 485
+workload    PASS    ``local_launch_permille`` 1000, ``remote_overcommit_blocks`` 0, ``forwarded_permille`` 484
 latency     PASS    ``desc_to_launch_cycles`` 6
 queues      PASS
-fit         PASS    ``core_filling_permille`` 1000, ``starved_block_wait_cycles`` 285
-resets      FAIL    blocks launched here and not covered by the link init count; feedback during a core reset; a header without its descriptor; later credit and count errors
-park        FAIL    ``pwr_seam_idle`` never rises with the link up; ``FWD_COUNT`` reads non-zero under isolation
+fit         PASS    ``core_filling_permille`` 1000, ``ranked_fit_permille`` 1000, ``three_source_permille`` 1000, ``starved_block_wait_cycles`` 305; a freed core is taken within 7 to 17 cycles
+resets      PASS
+park        PASS    ``resume_after_link_init_ns`` 77 to 119
 absent      PASS
-credits     FAIL    the credits never run out (at most 5 flits outstanding)
-registers   FAIL    feedback with room after park; ``pwr_seam_idle`` never rises; one received block never launched
-bist        FAIL    the seam engine cannot start, because park never reaches idle
-mixed       FAIL    one pick at core cycle 4,465 passes over a less-loaded core
+credits     PASS
+registers   PASS
+bist        PASS
+mixed       PASS
 ==========  ======  ===================================================================================================
 
-These are the design faults behind them, each with the rule that it breaks:
+Mutants and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The workload window misses one launch at core cycle 2,512, three cycles after the last local block of grid 3, whose remaining blocks were forwarded.
-  Grid 4 and the incoming grid 2 both had blocks that fit, and they launch on the cycles before and after.
-  The interface note (launch) requires one launch per cycle while ``launch_ready`` is high and blocks fit.
-* In ``test=resets`` the block's link init at 2,240 ns (``seq`` 2, ``recv_count`` 256) does not cover blocks 151 to 154 of peer grid 2, which it launched between core cycles 1,765 and 1,777.
-  A received block must be counted before the count is sent (interface note, link init), so the peer returns them and they would run twice.
-* During a core reset at about 2,950 ns the block sends a feedback with every field 0, ``recv_count`` included, before its own link init.
-  The interface note (feedback) sends feedback only after a link init since the last core or seam reset.
-* A seam reset one cycle after a batch header leaves the header without its descriptor (at the peer at 5,538 ns), while ``d2d_link_ready`` stays high throughout.
-  The interface note (link bring-up) holds ``d2d_link_ready`` low while the seam domain is in reset.
-  The later errors of the run (a count that ends inside a range at 9,678 ns, a flit into a full buffer and nine flits sent with no credit returned at 13,887 ns) follow the same resets and have not been traced on their own.
-* With the link up, ``pwr_seam_idle`` never rises after the park exchange, and ``STATUS`` stays at ``0x00004d02``.
-  This stops ``test=park``, ``test=registers`` and the seam engine of ``test=bist``.
-* In ``test=registers`` a feedback at 3,719 ns reports ``fit2`` and ``fit3`` above 0 after the block's park reached the peer, while ``pwr_seam_park`` is still high.
-  The interface note (feedback) sends every fit field as 0 while ``pwr_seam_park`` is high.
+The mutant check of the sign-off command (``--only mutants``) catches 29 of 30 mutants over all modules (96.7%, one more proved equivalent and one set aside) and 18 of 20 in control logic (90%).
+Each check added for a mutant was seen to fail once.
+We planted the fault by hand in a scratch copy of the RTL, behind a plusarg, built the bench against that copy with Verilator and ran all eleven runs with each fault on and off.
+With every fault off all runs pass.
 
-Two failures are not yet settled:
-
-* In ``test=credits`` the block sends about two 16-block ranges per round trip, although the peer reports ``fit0`` between 150 and 220.
-  The rate follows the peer's ``fit2`` (16 to 32), which the capacity rule does not check while only class 0 blocks are in flight.
-  Forwarding less than the rule allows breaks no rule, but the run then cannot drive the block into credit exhaustion.
-* In ``test=mixed`` the pick check first took core 26 as set aside (core cycle 4,439) and then saw core 30 passed over as well (4,465).
-  A block of grid 62 landed on core 26 at 4,470 and one of grid 64 at 4,484.
-  Either two cores were held at once or the set-aside moved, and the bench cannot tell which because it does not see the waiting block.
-
-The capacity check was seen to fail on a bad input.
-A scratch copy of the peer that logged a quarter of each fed-back fit counted 1,131 overcommitted blocks in the workload and failed it.
-The check of classes other than g, which applies only while they are in flight, was not exercised, because every range of the workload is class 0.
+=========================================================================  ==============  ==============================================================
+Planted fault                                                              Failing runs    First error
+=========================================================================  ==============  ==============================================================
+``woke_q`` set from ``iso_q`` instead of its fall                          absent          ``pwr_seam_idle`` high for 293 cycles after a wake
+``first_addr_q[34]`` (macro 4, address bit 2) toggling while held          bist            ``BIST_FAIL`` read 00000000 and then 00000004
+``state_q`` of the core memory test interlock without reset                resets, bist    ``desc_ready`` low after the fourth edge after release
+incoming walker charge to class 0 or 2 with the class bit 1 inverted        mixed           STATUS not idle after all blocks completed
+same, charge to class 1                                                    all but two     idle feedback reports ``fit1`` = 0
+one clamp of ``d2d_tx_flit[25]`` left open                                 credits         seam data outputs not clamped under isolation
+class 2 bound of the size class stuck true in grid slot 1                  fit             batch of 16 class 3 blocks exceeds the fed-back capacity
+reservation history of two cycles back never live                          fit             32-warp block 2 went to core 31, expected core 30
+end of an incoming range not seen by the ticket rotation                   fit             788 launches in 800 cycles with three sources offering
+=========================================================================  ==============  ==============================================================
 
 Remaining weaknesses
 ~~~~~~~~~~~~~~~~~~~~
 
 * The latest cycle in which a completion is applied and the time from a descriptor transfer to its queue head are assumed (see the allowances above).
 * The pick check treats a completion as out of view only for launches fewer than 4 cycles after it, although the interface note gives at least 5 cycles plus the pin register.
-* The pick check accepts a pass over one core at a time as a set-aside and drops it only when a block lands there.
+* The pick check accepts a pass over one core at a time as a set-aside and drops it only when a block lands on it.
+  The two-core stream in the fit run therefore checks its cores one by one.
 * A class other than g is checked only while the peer can prove that it is in flight, so a block that holds a class in flight longer than that is not checked against it.
-* ``STATUS.LINK_ERROR`` is not yet read by the bench, and no run sends a bad flit to set it.
+* ``STATUS.LINK_ERROR`` is read by the bench, but no run sends a bad flit to set it.
+* Bits 18:0 of ``d2d_tx_flit`` are 0 in every flit that the interface note allows, so no run shows that their clamps act.
 * The four-state isolation check, scan shift and gate-level runs are outside this bench and were not run here.
+
+Three mutants of the last run survive, and we found no test from the ports for them:
+
+* The read enable of launch-table bank 3 stuck at 1 re-reads the address of the last completion while no completion is read.
+  The apply stage uses the bank's data only in the cycle after a real read, and every other use of it is gated by that apply, so no output changes.
+* ``prefer_ret`` of the incoming walker stuck at 0 only matters when a returned range and a peer batch are offered together.
+  The balancer offers a returned range only while its engine runs a re-base or a scan, and the message register then holds the link init or the returned batch, so ``in_valid`` is low whenever ``ret_valid`` is high.
+* The completion history of two cycles back never live costs one launch cycle when the block's first ticket is fit-checked in the apply cycle of the completion that frees its core (a 64-warp block launched 9 cycles after the completion instead of 8).
+  The interface note gives no latest apply cycle, so a launch one cycle later is legal at the ports, and the pick check cannot judge a core freed that recently.
+
+While adding the isolation case we saw that a re-base cannot finish while the returned ranges have no room in the incoming walker.
+With every local core full and completions held, the block took the peer's new link init but sent its answer only after completions resumed, and the peer stayed waiting until then.
+No stated rule bounds that time, so the credits run lets completions resume with the isolation, and the behaviour is listed here for the design review.
 
 Running
 -------
 
 The sign-off command builds and runs the bench from ``design.json``::
 
-    signoff run signoff/payette_cwd.toml --only design,bench --out build/tb/signoff
+    signoff run signoff/payette_cwd.toml --only lock,design,bench -j 4 --out build/tb/signoff
 
 A single run can be repeated from its command file beside the log, and ``+trace`` prints every launch, completion and flit of the peer.
 ``+grant_delay=N`` makes the peer wait N seam cycles after its link comes up before it grants its initial credits.

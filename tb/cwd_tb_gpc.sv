@@ -261,6 +261,7 @@ module cwd_tb_gpc #(
     end
     grid.last_launch_time = $realtime;
     grid.state[index] = BLOCK_LOCAL;
+    grid.cores.push_back(launch.core);
     grid.local_count++;
     local_launches++;
 
@@ -304,6 +305,17 @@ module cwd_tb_gpc #(
   // TEST HOOKS
   function automatic void inject_completion(int unsigned index, int channel);
     channel_queue[channel].push_back('{due: cycle, index: index, bad: 1'b1});
+  endfunction
+
+  // The oldest running block ends now, whatever its run length, and its completion is offered.
+  function automatic void finish_oldest();
+    job_t job;
+    if (running.size() == 0) begin
+      return;
+    end
+    job = running.pop_front();
+    job.due = cycle;
+    channel_queue[pick_channel(job.index)].push_back(job);
   endfunction
 
   function automatic void open_window();

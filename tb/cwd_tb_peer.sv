@@ -46,6 +46,7 @@ module cwd_tb_peer #(
   realtime     feedback_grace_until;    // a core reset of the DUT stops its feedback until link init
   bit          trace;
   desc_t       peer_grid_desc;
+  desc_t       peer_grid_descs[$];      // when set, the peer's grids take these shapes in turn
 
   // STATUS FOR THE TESTS
   bit              peer_idle;
@@ -786,7 +787,7 @@ module cwd_tb_peer #(
     grid = next_peer_grid();
     if (grid == null && peer_grid_count < 255) begin
       desc_t desc;
-      desc = peer_grid_desc;
+      desc = peer_grid_descs.size() > 0 ? peer_grid_descs[peer_grid_count % peer_grid_descs.size()] : peer_grid_desc;
       desc.grid_id = 8'(peer_grid_count + 1);
       desc.kernel = kernel_of(1'b1, peer_grid_count + 1);
       add_peer_grid(desc);

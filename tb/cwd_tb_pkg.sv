@@ -42,6 +42,7 @@ package cwd_tb_pkg;
     realtime         first_launch_time;
     realtime         last_launch_time;
     longint          last_local_index;
+    int unsigned     cores[$];         // core of each local launch, in launch order
 
     function new(desc_t grid_desc, bit from_peer);
       desc = grid_desc;

@@ -188,6 +188,10 @@ module payette_cwd_tb #(
   // The specification's minimum length of every reset.
   localparam real RESET_MIN_NS = 40.0;
 
+  // A block that fits the core freed by a completion reaches the pins once the completion is in
+  // view (40 cycles, assumed), the commit (3 cycles) and the pin stages (4 cycles) have passed.
+  localparam int WAKE_LIMIT = 47;
+
   // RUN SETTINGS
   string           test_name;
   int unsigned     seed;
@@ -393,6 +397,31 @@ module payette_cwd_tb #(
     end
   end
 
+  // desc_ready is first high after the fourth rising clk_core edge that follows the release of
+  // rst_core_n, whatever the core domain was doing when the reset came.
+  int unsigned core_release_edges;
+
+  initial begin
+    core_release_edges = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_release_edges <= 0;
+    end else if (core_release_edges < 15) begin
+      core_release_edges <= core_release_edges + 1;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (checking && rst_core_n && core_release_edges >= 1 && core_release_edges <= 3 && desc_ready) begin
+      fail($sformatf("desc_ready high after %0d rising edges since the release of rst_core_n", core_release_edges));
+    end
+    if (checking && rst_core_n && core_release_edges == 4 && !desc_ready) begin
+      fail("desc_ready low after the fourth rising edge since the release of rst_core_n");
+    end
+  end
+
   always @(negedge clk_cfg) begin
     if (checking && !rst_cfg_n && !cfg_release_age[0] && cfg_ack) begin
       fail("cfg_ack in register port reset");
@@ -513,10 +542,28 @@ module payette_cwd_tb #(
     if (expect_link) begin
       wait_link_settled(4000);
     end else begin
-      core_wait(200);
+      check_no_idle_after_wake(200);
     end
     @(negedge clk_core);
     pwr_seam_park = 1'b0;
+  endtask
+
+  // After a wake the block may not report idle again without a link while the park request stays high.
+  // The fall of pwr_iso_en reaches pwr_seam_idle within four core cycles.
+  task automatic check_no_idle_after_wake(input int unsigned cycles);
+    int unsigned high_cycles;
+    core_wait(4);
+    high_cycles = 0;
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (pwr_seam_idle && !d2d_link_up) begin
+        high_cycles++;
+      end
+    end
+    if (high_cycles != 0) begin
+      fail($sformatf("pwr_seam_idle high for %0d core cycles after a wake, with the park request held and no link",
+                     high_cycles));
+    end
   endtask
 
   task automatic wait_link_settled(input int unsigned limit_cycles);
@@ -527,7 +574,8 @@ module payette_cwd_tb #(
       waited++;
     end
     if (u_peer.waiting || !u_peer.link_up_seen || !u_peer.dut_fit_valid) begin
-      fail($sformatf("link init exchange not finished within %0d core cycles", limit_cycles));
+      fail($sformatf("link init exchange not finished within %0d core cycles (peer waiting %0d, link up %0d, feedback %0d)",
+                     limit_cycles, u_peer.waiting, u_peer.link_up_seen, u_peer.dut_fit_valid));
     end
   endtask
 
@@ -1048,6 +1096,7 @@ module payette_cwd_tb #(
     realtime last_time;
     longint unsigned forwarded_before;
     int unsigned     seen_before[MAX_CORES];
+    int              worst_wake;
 
     watchdog_ns = 30000.0;
     u_gpc.check_order = 1'b1;
@@ -1159,6 +1208,104 @@ module payette_cwd_tb #(
       fail($sformatf("the 20-warp block went to core %0d; only core 0 fits it", u_gpc.last_launch_core));
     end
     release_and_quiet(3000);
+
+    // two idle cores take a stream of 32-warp blocks in turn, one per cycle, ties to the lower number
+    u_gpc.hold_completions = 1'b1;
+    wait_grid_launched(send_grid(0, NUM_CORES - 2, 1, 1, 64, 0, 0), 300);
+    core_wait(50);
+    grid_id = send_grid(0, 4, 1, 1, 32, 0, 0);
+    wait_grid_launched(grid_id, 300);
+    first_time = own_grids[grid_key(1'b0, grid_id)].first_launch_time;
+    last_time = own_grids[grid_key(1'b0, grid_id)].last_launch_time;
+    if (int'((last_time - first_time) / core_period) != 3) begin
+      fail($sformatf("four 32-warp blocks on two idle cores took %0d core cycles from first to last launch",
+                     int'((last_time - first_time) / core_period)));
+    end
+    foreach (own_grids[grid_key(1'b0, grid_id)].cores[index]) begin
+      if (own_grids[grid_key(1'b0, grid_id)].cores[index] != NUM_CORES - 2 + index % 2) begin
+        fail($sformatf("32-warp block %0d on two idle cores went to core %0d, expected core %0d", index,
+                       own_grids[grid_key(1'b0, grid_id)].cores[index], NUM_CORES - 2 + index % 2));
+      end
+    end
+    release_and_quiet(3000);
+
+    // the one core with room is freed by a completion in each cycle around the arrival of a grid
+    u_gpc.hold_completions = 1'b1;
+    wait_grid_launched(send_grid(0, NUM_CORES, 1, 1, 64, 0, 0), 300);
+    core_wait(50);
+    worst_wake = 0;
+    for (int offset = -6; offset <= 10; offset++) begin
+      realtime freed_time;
+      realtime limit_time;
+      grid_record grid;
+      if (offset < 0) begin
+        grid_id = send_grid(0, 1, 1, 1, 64, 0, 0);
+        core_wait(-offset);
+        u_gpc.finish_oldest();
+        freed_time = $realtime;
+      end else begin
+        u_gpc.finish_oldest();
+        freed_time = $realtime;
+        core_wait(offset);
+        grid_id = send_grid(0, 1, 1, 1, 64, 0, 0);
+      end
+      wait_grid_launched(grid_id, 300);
+      grid = own_grids[grid_key(1'b0, grid_id)];
+      limit_time = freed_time + WAKE_LIMIT * core_period;
+      if (grid.taken_time + (LAUNCH_LATENCY_MAX + HEAD_ALLOWANCE) * core_period > limit_time) begin
+        limit_time = grid.taken_time + (LAUNCH_LATENCY_MAX + HEAD_ALLOWANCE) * core_period;
+      end
+      if (grid.first_launch_time > limit_time + 0.1) begin
+        fail($sformatf("a 64-warp block launched %0d core cycles after its only core was freed (offset %0d)",
+                       int'((grid.first_launch_time - freed_time) / core_period), offset));
+      end
+      if (int'((grid.first_launch_time - freed_time) / core_period) > worst_wake) begin
+        worst_wake = int'((grid.first_launch_time - freed_time) / core_period);
+      end
+    end
+    note($sformatf("a 64-warp block launched at most %0d core cycles after its only core was freed", worst_wake));
+    release_and_quiet(3000);
+
+    // a class 3 grid in grid slot 1, behind a waiting grid in slot 0, forwarded from a full die to an empty peer
+    u_gpc.check_order = 1'b0;
+    u_gpc.hold_completions = 1'b1;
+    wait_grid_launched(send_grid(0, NUM_CORES, 1, 1, 64, 0, 0), 300);
+    void'(send_grid(1, 4, 1, 1, 1, 0, 0));
+    core_wait(40);
+    grid_id = send_grid(1, 16, 4, 1, 40, 0, 0);
+    core_wait(40);
+    forwarded_before = forwarded_blocks;
+    set_forwarding(1'b1);
+    core_wait(1500);
+    if (forwarded_blocks == forwarded_before) begin
+      fail("nothing of a 40-warp grid forwarded to an empty peer while every local core was full");
+    end
+    release_and_quiet(6000);
+    set_forwarding(1'b0);
+    u_gpc.check_order = 1'b1;
+
+    // two own grids and peer ranges of alternating shapes, so the incoming walker ends a range with
+    // another shape behind it; three sources offering keep one launch per cycle
+    u_gpc.run_min = 20;
+    u_gpc.run_max = 40;
+    u_peer.peer_grid_descs = '{make_desc(0, 0, 4, 4, 1, 2, 16, 8, 0), make_desc(0, 0, 4, 4, 1, 3, 16, 8, 0)};
+    u_peer.extra_blocks = 800;
+    void'(send_grid(0, 40, 40, 1, 1, 0, 0));
+    void'(send_grid(0, 40, 40, 1, 4, 8, 4));
+    core_wait(400);
+    u_gpc.open_window();
+    core_wait(800);
+    u_gpc.close_window();
+    $display("FIGURE three_source_permille %0d", u_gpc.window_launches * 1000 / (u_gpc.window_end - u_gpc.window_start));
+    if (u_gpc.window_launches < u_gpc.window_end - u_gpc.window_start) begin
+      fail($sformatf("two own grids and the incoming walker launched %0d times in %0d core cycles", u_gpc.window_launches,
+                     u_gpc.window_end - u_gpc.window_start));
+    end
+    u_peer.extra_blocks = 0;
+    wait_quiet(6000);
+    u_peer.peer_grid_descs.delete();
+    u_gpc.run_min = 40;
+    u_gpc.run_max = 80;
 
     // one grid whose block fits nowhere while three others go on
     u_gpc.hold_completions = 1'b1;
@@ -1639,6 +1786,18 @@ module payette_cwd_tb #(
     core_wait(100);
   endtask
 
+  task automatic wait_idle(input int unsigned limit_cycles);
+    int unsigned waited;
+    waited = 0;
+    while (!pwr_seam_idle && waited < limit_cycles) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!pwr_seam_idle) begin
+      fail($sformatf("pwr_seam_idle did not rise within %0d core cycles of the park request", limit_cycles));
+    end
+  endtask
+
   task automatic wait_peer_idle(input int unsigned limit_cycles);
     int unsigned waited;
     waited = 0;
@@ -1711,6 +1870,18 @@ module payette_cwd_tb #(
     traffic_on = 1'b0;
     wait_quiet(12000);
     park_without_link_and_bist(3000);
+
+    // a wake by an isolation pulse of one core cycle, with the seam powered and no peer
+    @(negedge clk_core);
+    pwr_seam_park = 1'b1;
+    wait_idle(3000);
+    core_wait(20);
+    pwr_iso_en = 1'b1;
+    @(negedge clk_core);
+    pwr_iso_en = 1'b0;
+    check_no_idle_after_wake(300);
+    pwr_seam_park = 1'b0;
+    core_wait(100);
 
     // park and wake without a peer
     traffic_on = 1'b1;
@@ -1803,10 +1974,53 @@ module payette_cwd_tb #(
     u_peer.feedback_grace_until = $realtime + 500.0;
     u_peer.receive_hold = 0;
     u_peer.receive_hold_left = 0;
+    wait_quiet(12000);
 
+    // Isolation in traffic: every local core is full, the block is out of credits with batches queued,
+    // and the peer has just returned credits, so the seam sends while its outputs are clamped. A seam
+    // reset follows under isolation. The completions resume with the isolation, because the re-base
+    // returns the ranges that the peer did not take to local launch.
+    u_gpc.hold_completions = 1'b1;
+    wait_grid_launched(send_grid(0, NUM_CORES, 1, 1, 64, 0, 0), 300);
+    u_peer.receive_hold = 300;
+    grid_id = send_grid(0, 32, 1, 24, 2, 16, 8);
+    isolate_after_credit_return(6000);
+    u_peer.receive_hold = 0;
+    u_peer.receive_hold_left = 0;
+    u_peer.feedback_grace_until = $realtime + 2000.0;
+    u_gpc.hold_completions = 1'b0;
+    core_wait(80);
+    rst_seam_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_seam_n = 1'b1;
+    core_wait(8);
+    @(negedge clk_core);
+    pwr_iso_en = 1'b0;
+    wait_link_settled(4000);
+    wait_grid_launched(grid_id, 12000);
     wait_quiet(12000);
     check_idle_feedback();
     check_counters();
+  endtask
+
+  task automatic isolate_after_credit_return(input int unsigned limit_cycles);
+    realtime     pulse_time;
+    int unsigned waited;
+    waited = 0;
+    while (u_peer.outstanding != CREDITS && waited < limit_cycles) begin
+      @(negedge clk_link);
+      waited++;
+    end
+    pulse_time = u_peer.last_credit_pulse_time;
+    while (u_peer.last_credit_pulse_time == pulse_time && waited < limit_cycles) begin
+      @(negedge clk_link);
+      waited++;
+    end
+    if (waited >= limit_cycles) begin
+      fail($sformatf("the block did not run out of credits and get one back within %0d seam cycles", limit_cycles));
+    end
+    @(negedge clk_core);
+    pwr_iso_en = 1'b1;
   endtask
 
   // REGISTER PORT
@@ -2060,6 +2274,7 @@ module payette_cwd_tb #(
   task automatic check_bist_results(input int first_macro, input int last_macro, input logic [31:0] status);
     for (int macro = first_macro; macro <= last_macro; macro++) begin
       logic [31:0] fail_word;
+      logic [31:0] again;
       int          kind;
       int          depth;
       int          expected;
@@ -2071,6 +2286,12 @@ module payette_cwd_tb #(
         expected = march_c_minus_first_fail(depth, cwd_fault_pkg::fault_address[kind], 1'b1);
       end
       cfg_read(REG_BIST_FAIL0 + 8'(macro), fail_word);
+
+      // A second read three cycles later must agree, since a result holds until the next start.
+      cfg_read(REG_BIST_FAIL0 + 8'(macro), again);
+      if (again != fail_word) begin
+        fail($sformatf("macro %0d: BIST_FAIL read %h and then %h with no test in between", macro, fail_word, again));
+      end
       if (expected < 0 && (status[8 + macro] !== 1'b1 || fail_word != 0)) begin
         fail($sformatf("macro %0d should pass: PASS bit %b, BIST_FAIL %h", macro, status[8 + macro], fail_word));
       end
@@ -2111,6 +2332,18 @@ module payette_cwd_tb #(
     bist_run(0, 8000, status);
     check_bist_results(0, 7, status);
     grid_id = send_grid(2, 8, 8, 1, 4, 16, 8);
+    wait_grid_launched(grid_id, 2000);
+    wait_quiet(4000);
+
+    // a core reset ends a core run at once, without DONE, and the intake opens as after any core reset
+    cfg_write_reg(REG_BIST_CTRL, 32'h1);
+    expect_reg(REG_BIST_STATUS, 32'h7, 32'h1, "core start on idle hardware");
+    #(800.0);
+    pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN_NS);
+    #(200.0);
+    expect_reg(REG_BIST_STATUS, 32'h7, 32'h0, "BIST_STATUS after a core reset during a core run");
+    wait_link_settled(4000);
+    grid_id = send_grid(3, 4, 4, 1, 2, 16, 8);
     wait_grid_launched(grid_id, 2000);
     wait_quiet(4000);
 
@@ -2175,7 +2408,8 @@ module payette_cwd_tb #(
     u_gpc.cpl_gap_permille = 150;
     u_peer.own_work = 1'b0;
     u_peer.extra_blocks = 200;
-    u_peer.peer_grid_desc = make_desc(0, 0, 5, 3, 2, 12, 40, 20, 0);
+    u_peer.peer_grid_descs = '{make_desc(0, 0, 5, 3, 2, 12, 40, 20, 0), make_desc(0, 0, 4, 3, 1, 24, 100, 50, 0),
+                               make_desc(0, 0, 5, 3, 1, 2, 16, 8, 0)};
     start_up(1'b1);
     wait_link_settled(2000);
     traffic_mixed = 1'b1;
