@@ -10,14 +10,19 @@ export BUILD_DIR := $(BUILD)
 # Yosys's ABC stalls with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place cts picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
-  xprop-sim xprop-sim-fault iso-sim iso-sim-fault scan-sim scan-sim-fault
+.PHONY: synth floorplan place cts route droute final gds picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
+  xprop-sim xprop-sim-fault iso-sim iso-sim-fault scan-sim scan-sim-fault \
+  clock-report clock-report-fault design-figures design-figures-fault bump-sources bump-sources-fault
 
 # FLOW
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
+route: $(BUILD)/grouted.odb
+droute: $(BUILD)/routed.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 $(BUILD)/synth.v: $(RTL) flow/synth.tcl $(FLOW_LIB)
 	mkdir -p $(BUILD)
@@ -32,9 +37,70 @@ $(BUILD)/placed.odb: $(BUILD)/floorplan.odb flow/place.tcl $(SDC) $(FLOW_LIB)
 $(BUILD)/cts.odb: $(BUILD)/placed.odb flow/cts.tcl flow/payette_cwd/clock.tcl $(SDC) $(FLOW_LIB)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
+$(BUILD)/grouted.odb: $(BUILD)/cts.odb flow/route.tcl $(SDC) $(FLOW_LIB)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/routed.odb: $(BUILD)/grouted.odb flow/droute.tcl $(FLOW_LIB)
+	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/droute.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/final.odb: $(BUILD)/routed.odb flow/eco.tcl $(SDC) $(FLOW_LIB)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# GDS
+# KLayout merges the kit's cell layouts into the final DEF. The fakeram and fakeregfile macros have no layout, so
+# their cells stay empty in the GDS.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(KIT)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=payette_cwd -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log; test $${PIPESTATUS[0]} -eq 0
+
 # The layout picture of the runs and the README, drawn by KLayout from the placed DEF
 picture: $(BUILD)/placed.odb
 	$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/placed.def runs/placed.png
+
+# PROJECT FIGURES
+# Skew, insertion delay and clock slew per clock, mode and corner, each corner and mode in a session of its own
+FIGURES_STAGE := cts
+
+clock-report: $(BUILD)/$(FIGURES_STAGE).odb
+	CLOCK_DB=$(BUILD)/$(FIGURES_STAGE).odb $(OPENROAD) scripts/clock_report.tcl
+
+# The clk_seam tree is removed, so its sinks hang on the clock pin's net and its slew bound must be missed.
+clock-report-fault: $(BUILD)/cts.odb
+	mkdir -p build/clock_fault
+	CLOCK_DB=$(BUILD)/cts.odb CLOCK_FAULT_DB=build/clock_fault/cts.odb $(OPENROAD) tests/cases/clock_tree_fault.tcl
+	! CLOCK_DB=build/clock_fault/cts.odb CLOCK_OUT=build/clock_fault CLOCK_CORNERS=slow CLOCK_MODES=func \
+	  $(OPENROAD) scripts/clock_report.tcl > build/clock_fault/report.log 2>&1
+	grep -E '^MISS +clock slew of clk_seam' build/clock_fault/report.log
+
+design-figures: $(BUILD)/$(FIGURES_STAGE).odb
+	FIGURES_DB=$(BUILD)/$(FIGURES_STAGE).odb $(OPENROAD) scripts/design_figures.tcl
+
+# Every gate is swapped to SLVT, so the share must be missed.
+design-figures-fault: $(BUILD)/placed.odb
+	mkdir -p build/figures_fault
+	FIGURES_DB=$(BUILD)/placed.odb FIGURES_FAULT_DB=build/figures_fault/placed.odb $(OPENROAD) tests/cases/figures_slvt_fault.tcl
+	! FIGURES_DB=build/figures_fault/placed.odb $(OPENROAD) scripts/design_figures.tcl > build/figures_fault/report.log 2>&1
+	grep -E '^MISS +SLVT share' build/figures_fault/report.log
+
+# POWER SOURCES
+# The bump file is committed with its generator, and made again from the floorplan's grid.
+bump-sources: $(BUILD)/floorplan.odb
+	$(OPENROAD) scripts/bump_sources.tcl
+
+# The bump array starts at the die corner, so edge bumps have no strap under their pads and no file is written.
+bump-sources-fault: $(BUILD)/floorplan.odb
+	mkdir -p build/bumps_fault
+	! BUMP_ORIGIN_UM="0 25" BUMP_OUT=build/bumps_fault/bumps.toml $(OPENROAD) scripts/bump_sources.tcl > build/bumps_fault/report.log 2>&1
+	grep -E 'has no M9 strap' build/bumps_fault/report.log
+	test ! -e build/bumps_fault/bumps.toml
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
@@ -104,7 +170,8 @@ scan-sim-fault: $(BUILD)/placed.odb
 	! scripts/scan_sim.sh build/scan_fault/placed.v build/scan_fault/run
 
 clean:
-	rm -rf $(BUILD) build/model build/xprop build/xprop_fault build/iso build/iso_fault build/scan build/scan_fault
+	rm -rf $(BUILD) build/model build/xprop build/xprop_fault build/iso build/iso_fault build/scan build/scan_fault \
+  build/clock_fault build/figures_fault build/bumps_fault
 
 # The floorplan check must fail on a database with planted faults, and name each of them.
 check-floorplan-fault: $(BUILD)/placed.odb

@@ -22,10 +22,16 @@ estimate_parasitics -placement
 # TIMING REPAIR
 set before [instance_names]
 # No pin swaps or clones, to keep the clamps' enable on pin B and every clamp in the slice
-repair_timing -setup -hold -hold_margin 15 -skip_pin_swap -skip_gate_cloning
-puts "Repair cells by domain: [assign_domains [added_instances $before]]"
+repair_timing -setup -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning
+set added [added_instances $before]
+puts "Repair cells by domain: [assign_domains $added]"
+report_added_cells $added
 connect_supplies
-detailed_placement
+# A failed legalization keeps its database for the layout picture.
+if {[catch detailed_placement message]} {
+  save_stage cts_failed
+  error $message
+}
 check_placement -verbose
 check_constraints
 

@@ -20,25 +20,48 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
-# Each macro clock pin joins the leaf net of the nearest of those registers, so that it sees their insertion delay.
-proc attach_macro_clocks {detached} {
+# Each macro clock pin gets a buffer of its own beside the pin, fed from the leaf net whose driver lies nearest
+# the pin among those that clock its former registers. Hung straight on a leaf, the pin ended a long wire from
+# a leaf buffer clustered for the registers, and was clocked 220 ps after them.
+proc attach_macro_clocks {detached buffer_cell} {
+  set attached 0
   foreach entry $detached {
     lassign $entry iterm registers
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
+    set inst [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best_net ""
     set best_distance 1e18
+    set seen [dict create]
     foreach flop $registers {
-      lassign [$flop getLocation] fx fy
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$distance < $best_distance} {
-        set best $flop
-        set best_distance $distance
+      set net [[$flop findITerm CLK] getNet]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best_net $net
+          set best_distance $distance
+        }
       }
     }
-    if {$best eq ""} {
-      error "[[$iterm getInst] getName] shared its clock with no register"
+    if {$best_net eq ""} {
+      error "[$inst getName] shared its clock with no register on a built tree"
     }
-    $iterm connect [[$best findITerm CLK] getNet]
+    $iterm connect $best_net
+
+    set macro_box [$inst getBBox]
+    set side [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x ? -1 : 1}]
+    set edge [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
+    set x [expr {[ord::dbu_to_microns $edge] + 1.5 * $side}]
+    set y [ord::dbu_to_microns $pin_y]
+    set name [string map {. _ / _ [ _ ] _} [$inst getName]]_clk
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    incr attached
   }
-  return [llength $detached]
+  return $attached
 }

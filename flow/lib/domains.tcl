@@ -40,9 +40,10 @@ proc net_has_port {net direction} {
 }
 
 # A cell that synthesis made goes by its unit prefix. A cell that the flow added follows the cell or east input that
-# drives it, or its loads when they all sit in the seam, so that repeaters never straddle the boundary. A buffer between
+# drives it, or its loads when they all sit in the seam, so that repeaters never straddle the boundary. Loads that
+# are still waiting for a domain are left out, since the tree builder's dummy loads hang on the seam's leaves. A buffer between
 # a clamp and an output port stays in the slice, on the always-on supply.
-proc domain_of_added_cell {inst seam_group slice_group} {
+proc domain_of_added_cell {inst seam_group slice_group {pending {}}} {
   set driver_group ""
   set load_groups {}
   set east_input 0
@@ -65,7 +66,10 @@ proc domain_of_added_cell {inst seam_group slice_group} {
       }
     } else {
       foreach neighbour [net_neighbours $net $inst] {
-        lappend load_groups [group_of [lindex $neighbour 0]]
+        set load [lindex $neighbour 0]
+        if {![dict exists $pending [$load getName]]} {
+          lappend load_groups [group_of $load]
+        }
       }
       set output_port [expr {$output_port || [net_has_port $net OUTPUT]}]
     }
@@ -133,9 +137,15 @@ proc assign_domains {{added {}}} {
   while {$changed} {
     set changed 0
     set remaining {}
+    set pending [dict create]
+    foreach inst $added {
+      if {[$inst getGroup] eq "NULL"} {
+        dict set pending [$inst getName] 1
+      }
+    }
     foreach inst $added {
       if {[$inst getGroup] ne "NULL"} continue
-      set target [domain_of_added_cell $inst seam slice]
+      set target [domain_of_added_cell $inst seam slice $pending]
       if {$target eq ""} {
         lappend remaining $inst
         continue
@@ -192,4 +202,33 @@ proc check_supplies {} {
     error "[llength $faults] supply pins unconnected or on the wrong net:\n[join [lrange $faults 0 19] \n]"
   }
   puts "Supply pins checked: $checked"
+}
+
+# Cells without signal pins (fill and decap) join the group of the region that they lie in.
+proc assign_domains_by_place {added} {
+  set block [ord::get_db_block]
+  set counts [dict create]
+  foreach inst $added {
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region ne "NULL" && [inside_region $inst $region]} {
+        $group addInst $inst
+        dict incr counts [$group getName]
+        break
+      }
+    }
+  }
+  return $counts
+}
+
+# Added cells by master and group, to tell where repair spent its buffers
+proc report_added_cells {added} {
+  set counts [dict create]
+  foreach inst $added {
+    set group [group_of $inst]
+    dict incr counts "[[$inst getMaster] getName] [expr {$group eq "" ? "always-on" : $group}]"
+  }
+  dict for {key count} $counts {
+    puts "Added: $key $count"
+  }
 }

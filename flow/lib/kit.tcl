@@ -56,3 +56,6 @@ proc kit_macro_libs {macros} {
   }
   return $libs
 }
+
+# Fill: decaps, then fillers for the gaps too narrow for them
+set kit_fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

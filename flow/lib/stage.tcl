@@ -283,3 +283,32 @@ proc report_worst_paths {report counts} {
   }
   close $file
 }
+
+# The global router's last congestion table ends in a Total row, whose last figure is the overflow. Any overflow
+# stops the flow once the database is saved for the congestion map.
+proc stop_on_overflow {log congested_stage} {
+  set totals [regexp -all -inline -line {^Total\s.*$} $log]
+  if {[llength $totals] == 0} {
+    error "no congestion table in the global router's report"
+  }
+  set overflow [lindex [lindex $totals end] end]
+  if {![string is integer -strict $overflow]} {
+    error "unreadable overflow in '[lindex $totals end]'"
+  }
+  puts "Global route overflow: $overflow"
+  if {$overflow > 0} {
+    save_stage $congested_stage
+    error "global route left an overflow of $overflow"
+  }
+}
+
+# Markers in the router's report, one per violation box
+proc count_route_markers {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return [regexp -all -line {^\s*bbox\s*=} $text]
+}

@@ -12,4 +12,4 @@ set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
 
-puts "Macro clock pins on register leaves: [attach_macro_clocks $macro_clocks]"
+puts "Macro clock pins on register leaves: [attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L]"

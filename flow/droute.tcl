@@ -1,0 +1,28 @@
+source flow/lib/stage.tcl
+source flow/lib/domains.tcl
+
+load_stage grouted {slow fast}
+set ::clock_tree_built 1
+read_sdc_strict $flow_sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# DETAILED ROUTE
+# The router takes the guides that the global router left in the database. It runs on eight threads, the most
+# that other stages leave free, and results repeat only at that count.
+set_thread_count 8
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/route_drc.rpt \
+  -save_guide_updates -verbose 1
+set markers [count_route_markers $build_dir/route_drc.rpt]
+puts "Router markers after detailed route: $markers"
+
+# FILL
+# Fillers and decaps take the gaps that placement left, and join the domain of the region they lie in.
+set before [instance_names]
+filler_placement $kit_fill_cells
+puts "Fill cells by region: [assign_domains_by_place [added_instances $before]]"
+connect_supplies
+check_supplies
+check_placement -verbose
+
+# Markers left here go to the ECO stage, so the database is kept either way.
+save_stage routed

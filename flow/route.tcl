@@ -1,0 +1,37 @@
+source flow/lib/stage.tcl
+source flow/lib/domains.tcl
+
+load_stage cts {slow fast}
+set ::clock_tree_built 1
+read_sdc_strict $flow_sdc
+set_dont_use [get_lib_cells -quiet [lmap pattern $dont_use_cells {string cat */ $pattern}]]
+
+# GLOBAL ROUTE
+# Signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the power meshes only.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.45
+tee -variable log {global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -allow_congestion -verbose}
+stop_on_overflow $log grouted_congested
+
+# TIMING REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+set before [instance_names]
+repair_design
+repair_timing -setup -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning
+cap_slvt_share $slvt_share_max
+puts "Repair cells by domain: [assign_domains [added_instances $before]]"
+connect_supplies
+detailed_placement
+check_placement -verbose
+
+# Cells that moved or came new get their guides again.
+global_route -start_incremental
+tee -variable log {global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt -allow_congestion -verbose}
+stop_on_overflow $log grouted_congested
+
+check_supplies
+estimate_parasitics -global_routing
+report_slack_by_clock $build_dir/grouted_timing.rpt
+report_worst_paths $build_dir/grouted_worst_paths.txt {clk_core 20 clk_seam 10 clk_cfg 5 {path delay} 10}
+save_stage grouted
