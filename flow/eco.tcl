@@ -63,7 +63,7 @@ if {$violations} {
   connect_supplies
   global_route -end_incremental
   set_thread_count 8
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
   puts "Router markers after the ECO route: [count_route_markers $build_dir/eco_drc.rpt]"
 
   set before [instance_names]
