@@ -114,8 +114,6 @@ Three steps keep the isolation structure intact through repair.
   A clone of a clamp would stand outside the slice.
 - Scan chain 7 ends through the clamp of ``scan_out[7]``, as every other seam output does.
 
-Taps
-----
 Power grid
 ----------
 
@@ -157,6 +155,30 @@ Scan chains
 Scan flops are swapped in at the floorplan stage and stitched after global placement, column by column, up one column and down the next.
 Chains 0 to 5 share the always-on ``clk_core`` flops in six runs that differ by one flop at most, chain 6 holds the ``clk_cfg`` flops and chain 7 the seam.
 No chain ends on the first stage of a synchronizer.
+
+Clock trees
+-----------
+
+Each clock gets its own tree from its pin (``flow/payette_cwd/clock.tcl``), with BUFx12f at the root and BUFx4, BUFx6f and BUFx12f below, and clock wires estimated on M5.
+The macro clock pins are taken off their nets before the build, because the tree builder would give them a tree of their own that arrives well before the registers.
+Afterwards each pin gets a BUFx12f beside it, fed from the leaf nearest the pin among those that clock the registers which shared its net.
+Hung on a leaf directly, a pin ended a 220 ps wire from a buffer placed for its register cluster (clock tree note, run 08).
+
+The clock gates sit on the upper part of each tree, and their branches are balanced against the free ones by the builder's delay buffers.
+A gate is therefore clocked about 150 ps ahead of the registers that drive its enable, and the gating checks of the descriptor queue heads and the tracker's per-core gates are the worst setup endpoints after the tree, repaired by sizing.
+The seam tree is built inside the seam region, and its buffers and the builder's dummy loads join the seam group and ``VDD_SEAM``.
+Port budgets are read again from the mean arrival of the built tree before repair.
+
+``scripts/clock_report.tcl`` (``make clock-report``) measures skew, insertion delay and the slew at every clock pin for each clock, mode and corner, one corner in a session.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7, with M8 and M9 left to the power meshes.
+Global routing uses a 0.25 layer adjustment, 0.45 on M2, and stops on any overflow once it has saved the database.
+Timing is repaired on global-route parasitics with a 10 ps hold margin, and the repaired cells get incremental guides.
+Detailed routing runs on eight threads, and decaps and fillers then take the gaps, each joining the domain of its region.
+The ECO stage (``flow/eco.tcl``) extracts the routed database, repairs what fails, locks every unchanged cell while the new ones are legalized, and routes again only the nets whose pins moved.
 
 Checks
 ------

@@ -166,6 +166,8 @@ Power control
 While ``pwr_iso_en`` is high, every seam output reads 0 in the always-on domain, so the balancer sees no remote capacity and no incoming work.
 The east-edge outputs and ``scan_out[7]`` are clamped too.
 Wake-up is the reverse: supply up, ``clk_seam`` running, ``rst_seam_n`` released, ``pwr_iso_en`` low, link bring-up, and then ``pwr_seam_park`` low.
+``pwr_iso_en`` must fall only after a seam reset that started while it was high.
+Isolation flushes the always-on halves of both crossing FIFOs but not the seam halves, so lowering it without that reset leaves the Gray pointers of the two halves out of step once any message has crossed, and the block's behaviour is then undefined.
 
 Resets
 ------

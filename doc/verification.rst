@@ -273,6 +273,10 @@ While adding the isolation case we saw that a re-base cannot finish while the re
 With every local core full and completions held, the block took the peer's new link init but sent its answer only after completions resumed, and the peer stayed waiting until then.
 No stated rule bounds that time, so the credits run lets completions resume with the isolation, and the behaviour is listed here for the design review.
 
+The isolation pulse of ``test=absent`` lowers ``pwr_iso_en`` without a seam reset, which the interface note forbids once any message has crossed, because isolation flushes only the always-on halves of the crossing FIFOs.
+The run has no peer and no message has crossed at that point, so both halves still hold zero pointers, and the case tests the wake logic only.
+No run lowers the isolation without a seam reset after traffic, and the RTL does not guard against it.
+
 Running
 -------
 

@@ -89,7 +89,7 @@ reason = "held stable from the snapshot or the end of the run until the synchron
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_balancer.out_write_gray", "u_balancer.in_read_gray", "u_seam.in_write_gray", "u_seam.out_read_gray"]
-reason = "Gray pointers of the two four-entry crossing FIFOs, one bit per push or pop; a pointer that a reset or flush returns to zero reaches the read half behind the flush level from the same event, through one more stage"
+reason = "Gray pointers of the two four-entry crossing FIFOs, one bit per push or pop; a pointer that a reset returns to zero reaches the read half behind the flush level from the same reset, through one more stage, and the specified wake resets the seam before the clamps open after an isolation flush"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -119,7 +119,7 @@ reason = "registered isolation level into clk_cfg, which voids the seam test res
 scheme = "other"
 from = ["u_balancer.seam_iso"]
 to = ["u_cfg.u_seam_done_sync.stage1_q"]
-reason = "the controller keeps pwr_iso_en low for a whole seam run and raises it only after the done toggle has been read, and a seam reset returns the toggle to 0 before a wake lowers it, so the clamp input and its enable never move together; the done logic sees a move of the clamp two stages behind u_cfg.u_iso_sync"
+reason = "the controller keeps pwr_iso_en low for a whole seam run, so the toggle is still when the clamp closes; at a wake the clamp only opens and the reset seam engine only raises its toggle to the start toggle, so the clamped toggle moves once; the register block copies it instead of reading it until 8 cycles after u_cfg.u_iso_sync shows the clamps open"
 
 [[crossing]]
 scheme = "qualified"
@@ -140,8 +140,8 @@ reason = "seam test results through their clamps; the seam half is loaded only w
 [[crossing]]
 scheme = "qualified"
 from = ["u_balancer.seam_iso"]
-to = ["u_seam.out_queue_data*", "u_seam.out_queue_next*", "u_seam.u_out_queue.*"]
-reason = "the clamp on the seam's read address selects the outgoing FIFO word; a word is taken only after the synchronized write pointer covers it, and isolation is raised on an idle seam and released only after a seam reset, with both pointers at zero"
+to = ["u_seam.out_queue_data*", "u_seam.out_queue_next*", "u_seam.u_out_queue.gen_half*.u_mem.wd_in"]
+reason = "the clamp on the seam's read address selects the outgoing FIFO word; a word is taken only after the synchronized write pointer covers it, and the specified wake releases the clamps only after a seam reset, with both pointers at zero"
 
 [[crossing]]
 scheme = "other"
