@@ -10,7 +10,7 @@ export BUILD_DIR := $(BUILD)
 # Yosys's ABC stalls with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place cts route droute final gds picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
+.PHONY: synth floorplan place cts route droute final gds signoff picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault bump-sources bump-sources-fault
 
@@ -102,6 +102,22 @@ bump-sources-fault: $(BUILD)/floorplan.odb
 	grep -E 'has no M9 strap' build/bumps_fault/report.log
 	test ! -e build/bumps_fault/bumps.toml
 
+# SIGN-OFF
+# Everything from a clean checkout to GDS, then the sign-off command and the project's own figures on the final
+# database. The clock report reads the parasitics that the sign-off run extracted.
+SIGNOFF_JOBS := 8
+SIGNOFF_OUT := build/signoff/payette_cwd
+
+signoff: $(BUILD)/final.gds
+	signoff run signoff/payette_cwd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log; \
+	status=$${PIPESTATUS[0]}; \
+	$(MAKE) design-figures FIGURES_STAGE=final || status=1; \
+	CLOCK_DB=$(BUILD)/final.odb CLOCK_OUT=build/clock_final CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow.spef \
+	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
+	scripts/launch_rate.sh || status=1; \
+	exit $$status
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_DB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -159,8 +175,10 @@ iso-sim-fault:
 	! cmp -s rtl/payette_cwd.sv build/iso_fault/payette_cwd.sv
 	! scripts/iso_sim.sh build/iso_fault/run build/iso_fault/payette_cwd.sv
 
-scan-sim: $(BUILD)/placed.odb
-	scripts/scan_sim.sh $(BUILD)/placed.v build/scan
+SCAN_STAGE := placed
+
+scan-sim: $(BUILD)/$(SCAN_STAGE).odb
+	scripts/scan_sim.sh $(BUILD)/$(SCAN_STAGE).v build/scan_$(SCAN_STAGE)
 
 # The first scan input pin of the netlist is tied low, which cuts its chain.
 scan-sim-fault: $(BUILD)/placed.odb
@@ -170,7 +188,7 @@ scan-sim-fault: $(BUILD)/placed.odb
 	! scripts/scan_sim.sh build/scan_fault/placed.v build/scan_fault/run
 
 clean:
-	rm -rf $(BUILD) build/model build/xprop build/xprop_fault build/iso build/iso_fault build/scan build/scan_fault \
+	rm -rf $(BUILD) build/model build/xprop build/xprop_fault build/iso build/iso_fault build/scan_* build/scan_fault \
   build/clock_fault build/figures_fault build/bumps_fault
 
 # The floorplan check must fail on a database with planted faults, and name each of them.

@@ -126,6 +126,26 @@ The outline follows from the 53% starting utilization, cells and macros over the
 From west to east: the descriptor SRAMs in two facing pairs flush with the south core edge, with intake and queue logic in the channel under the ``desc_*`` pins; the rasterizer, balancer and register block under the ``cfg_*`` pins; the tracker in the middle, about 78 x 90 um, with its launch-table banks and launch pin registers beside it at the ``launch_*`` pins; the isolation slice; and the seam region with its four queue SRAMs in two columns of two.
 The floorplan note gives the placed figures and the scripts that set them.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9631f05, the RTL that runs 07 to 09 took through the flow (runs table).
+A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit.
+The outline is fixed with it, from the synthesis of the frozen netlist at ``NUM_CORES`` = 32.
+
+==============================  ====================================
+Item                            Value
+==============================  ====================================
+Cells at synthesis              73,822 (18,503 um² with the macros)
+Die                             400 x 100 um, 4:1
+Core                            378.38 x 89.91 um, 34,020 um², 4.2:1
+Starting utilization            54.4%
+Seam region                     x = 292.95 um to the core's east edge
+==============================  ====================================
+
+The aspect ratio misses the requested 6:1 and stays listed.
+The findings that came after the freeze without an RTL change are a rule in the interface note (isolation falls only after a seam reset) and the re-base that waits for room in the incoming walker (verification note, section on remaining weaknesses).
+
 Power grid
 ----------
 

@@ -8,8 +8,18 @@ set_dont_use [get_lib_cells -quiet [lmap pattern $dont_use_cells {string cat */ 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # EXTRACTED TIMING
+# The kit has one extraction rule set, so both corners read the same SPEF.
+proc extract_both_corners {spef} {
+  global kit_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_both_corners $build_dir/routed.spef
 report_slack_by_clock $build_dir/routed_timing.rpt
 set violations [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
 
@@ -70,7 +80,7 @@ if {$violations} {
   filler_placement $kit_fill_cells
   puts "Fill cells by region: [assign_domains_by_place [added_instances $before]]"
   connect_supplies
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  extract_both_corners $build_dir/eco.spef
   report_slack_by_clock $build_dir/eco_timing.rpt
 }
 
