@@ -61,9 +61,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
-# The layout picture of the runs and the README, drawn by KLayout from the placed DEF
-picture: $(BUILD)/placed.odb
-	$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/placed.def runs/placed.png
+# The layout picture of the runs and the README, drawn by KLayout from a stage's DEF
+PICTURE_STAGE := placed
+
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/$(PICTURE_STAGE).def runs/$(PICTURE_STAGE).png
 
 # PROJECT FIGURES
 # Skew, insertion delay and clock slew per clock, mode and corner, each corner and mode in a session of its own

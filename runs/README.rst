@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a note beside this file.
-Timing is the flow's own at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the clock uncertainty and ideal clocks, after global placement, electrical repair, setup repair and detailed placement.
+Timing is the flow's own at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty, with ideal clocks up to run 07 and propagated clocks from run 08, after repair and legalization in each stage.
 The RTL did not yet hold ``u_balancer`` and ``u_seam`` at runs 01 and 02, so their seam rows stay empty and their figures cover the always-on part only.
 From run 04 on, the WNS column also gives the worst slack of the set_max_delay bounds (crossings and isolation level).
 
@@ -22,6 +22,13 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 07   whole block, 9631f05         placement      -48.7 (clk_core)             -0.8       0.0996          54.4% at start
                                                  +10.5 (clk_seam)
                                                  +0.8 (bounds)
+08   whole block, 9631f05         clock trees    -12.4 (clk_core)             -101.4                     2,573 hold buffers
+                                                 -64.9 (clk_seam)
+                                                 +0.1 (bounds)
+09   whole block, 9631f05         global route   +0.0 (clk_core)    0.0       +10.0      0               80,405 cells
+                                                 +33.2 (clk_seam)
+                                                 +1.1 (bounds)
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
-No run has reached routing, so no DRC count exists yet.
+Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
+Run 09 gives the route stage on global-route parasitics; its overflow is that of global routing, not of placement.
