@@ -54,12 +54,12 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(KIT)/lef/$(macro).lef)
 KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb
+$(BUILD)/%.gds: $(BUILD)/%.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(BUILD)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=payette_cwd -rd in_def=$(BUILD)/final.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=payette_cwd -rd in_def=$(BUILD)/$*.def \
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log; test $${PIPESTATUS[0]} -eq 0
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*_gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # The layout picture of the runs and the README, drawn by KLayout from a stage's DEF
 PICTURE_STAGE := placed
