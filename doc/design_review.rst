@@ -142,5 +142,5 @@ The seam note lists the message model's cases with their fixes and tests under i
 
 All eleven testbench runs named in the tables above pass at the commit that added the second review's cases.
 The runs B1 and B3 name are due with the first routed design and the power run.
-At the global route of run 09 the tracker's loop endpoints (``u_tracker.core_q``, ``u_tracker.cand_onehot``) were among the worst of clk_core after repair, at 0.0 to +0.3 ps, and no overflow was left; the extracted figures and the tracker's placed density are still due.
+At the global route of run 09 the tracker's loop endpoints (``u_tracker.core_q``, ``u_tracker.cand_onehot``) were among the worst of clk_core after repair, at +0.1 to +0.3 ps, and no overflow was left; the extracted figures and the tracker's placed density are still due.
 ``signoff/bumps.toml`` gives the IR run its feed points, with VDD_SEAM on the power bumps of the two seam columns, but no IR run has been made.
