@@ -34,3 +34,33 @@ Detailed route
 
 The first start stopped at once, because ``detailed_route`` no longer takes its layers as options (DRT-0509); it now reads them from ``set_routing_layers``.
 On eight threads the first pass ended with 24,127 violations after 43 minutes and needed 27 GB.
+The router's own counts per pass were::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 24127.
+    [INFO DRT-0267] cpu time = 05:31:39, elapsed time = 00:42:53, memory = 25032.56 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 3984.
+    [INFO DRT-0267] cpu time = 07:35:06, elapsed time = 00:58:50, memory = 26981.47 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 3140.
+    [INFO DRT-0267] cpu time = 04:50:46, elapsed time = 00:37:26, memory = 26429.10 (MB)
+
+The first pass shared the machine with a CI dry run and the second with a mutant run, so their times are longer than the router alone would take.
+The run was stopped early in the fourth pass, since it could not end, and be followed by the ECO, the GDS and a sign-off run, within the session. So no routed database, marker report, ECO, GDS or sign-off run exists from run 09.
+
+============================  ==============  ==============
+Figure                        Run 08 (tree)   Run 09 (route)
+============================  ==============  ==============
+clk_core worst setup (ps)     -12.4           0.0
+clk_seam worst setup (ps)     -64.9           +33.2
+clk_cfg worst setup (ps)      +191.1          +201.9
+Bounds worst slack (ps)       +0.1            +1.1
+Worst hold slack (ps)         -101.4          +10.0
+Overflow                                      0
+Router violations                             3,140 after three passes
+============================  ==============  ==============
+
+The slow fall from 3,984 to 3,140 in the third pass is not yet understood, since the router writes its marker report only at the end.
+The next start writes a marker report after every pass (``-drc_report_iter_step``) and stops after a fixed number of passes, so that the markers can be read and the ECO stage can take what remains.
+Our first suspects, none of them checked, are the 3,870 hold buffers of the tree and route stages, which crowd the rows beside the registers they serve, the pins on the left edges of the SRAMs, and M2, which carries 44% of its reduced capacity.

@@ -25,10 +25,10 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 08   whole block, 9631f05         clock trees    -12.4 (clk_core)             -101.4                     2,573 hold buffers
                                                  -64.9 (clk_seam)
                                                  +0.1 (bounds)
-09   whole block, 9631f05         global route   +0.0 (clk_core)    0.0       +10.0      0               80,405 cells
+09   whole block, 9631f05         routing        +0.0 (clk_core)    0.0       +10.0      0         3140  80,405 cells
                                                  +33.2 (clk_seam)
                                                  +1.1 (bounds)
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
-Run 09 gives the route stage on global-route parasitics; its overflow is that of global routing, not of placement.
+Run 09 reached detailed routing, unfinished; its timing is that of the global route stage on global-route parasitics, its overflow is that of global routing, not of placement, and its DRC count is the detailed router's after three passes, when the run was stopped unfinished.

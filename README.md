@@ -8,8 +8,8 @@ The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one sw
 ![Placed design of run 07, 400 x 100 um](runs/placed.png)
 
 The block is **not signed off**.
-Its flow has reached detailed routing: clock trees (run 08) and global routing with repair (run 09) are done and meet timing on the flow's estimates, and the first detailed route of run 09 was still converging when these figures were taken.
-The ECO stage, the GDS and the full sign-off run in the `func`, `seam_off` and `shift` modes have not yet run on a routed database.
+Its flow has reached detailed routing: clock trees (run 08) and global routing with repair (run 09) are done and meet timing on the flow's estimates, but the first detailed route had 3,140 violations left after three passes and two and a half hours, and was stopped unfinished.
+The ECO stage, the GDS and the full sign-off run in the `func`, `seam_off` and `shift` modes have therefore not run on a routed database.
 The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (specification, section on RTL freeze).
 
 ## Targets and results
@@ -36,6 +36,7 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 | Crossing and isolation bounds | met | +1.1 ps at global route | same |
 | Hold | met at SS and FF | +10.0 ps at global route (10 ps margin) | same |
 | Global route overflow | none | 0 | same |
+| Detailed route violations | none | 3,140 after three passes, unfinished | run 09 (`make droute`), stopped |
 | Clock skew at the registers (own report, SS) | under 60 ps | clk_core 54.3 ps, clk_seam 82.7 ps, clk_cfg 9.3 ps; all sinks with macros: 74.4 ps on clk_core | `scripts/clock_report.tcl` on the clock-tree database of run 08, placement estimates |
 | Clock slew (own report) | Liberty and SDC limits | worst 206.4 ps against 320 ps, at a clk_seam leaf input | same |
 | Protocol models | pass in under 5 minutes each | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | `make model`, commit 1d243f8 |
@@ -43,7 +44,7 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 ## Open items
 
 - Detailed routing, the ECO stage, the GDS and the full sign-off run (all groups, every mode and corner, with power and IR from the bumps in `signoff/bumps.toml`) have not run on a routed database. `make signoff` is written for them but has not been run from a clean checkout. Review rows B1 and B3 wait for those runs.
-- The first detailed route of run 09 needs more than an hour a pass on eight threads and 28 GB (24,127 violations after the first pass, 8,261 at 90% of the second). Its pin access and the density around the tracker want a look before the next start.
+- The first detailed route of run 09 took 43 to 59 minutes a pass on eight threads and 28 GB, sharing the machine, and left 24,127, 3,984 and 3,140 violations after its first three passes. The router writes its markers only at the end, so their places are unknown; the detailed route now writes a report after every pass. The suspects (hold buffers crowding the rows, the SRAMs' pin edges, M2) are not checked yet (runs record of run 09).
 - The `rtl` check fails: 3,787 registers and 956 macro inputs of the netlist are not proved against the RTL (listed in `signoff/pending`). Equivalence with the synthesized netlist passes, and every bench run passes on the gate-level netlists. Synthesis merges and renames registers, and the next synthesis must keep register names before mapping.
 - Clock skew over 60 ps on clk_seam (82.7 ps) and on clk_core with the macro pins (74.4 ps), and clock-tree slews up to 206 ps, from the own report on the clock-tree stage. The port registers' spread against the sign-off's 5% or 30 ps rule has not been judged yet.
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (now a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note). The isolation pulse of `test=absent` relies on no message having crossed.
