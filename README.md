@@ -26,10 +26,11 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 18 of 20 | the run of the first row |
 | Gate-level bench | every run on the synthesized and final netlist | 22 of 22 items pass on the synthesized netlist and the clock-tree netlist | `signoff run -D stage=cts --only gatesim`, commit 0c2e133 |
 | Logic checks | pass | size, equiv, structure and crossings pass; rtl fails (pending) | `signoff run -D stage=cts --only size,equiv,rtl,structure,crossings`, commit 15ef757 |
-| Instances | about 50,000 (32 to 64 cores) | 73,822 cells at synthesis, 80,405 after global routing | synthesis and run 09 |
+| Instances | about 50,000 (32 to 64 cores) | 73,822 cells at synthesis; 80,713 standard cells and 12 macros after global routing, fillers and taps left out | synthesis; `make design-figures FIGURES_STAGE=grouted` on run 09 |
+| Utilization after global routing | 65% placed at most | 60.1% (cells and macros over the core) | same |
 | Starting utilization | 53% | 54.4% (18,503 um2 over 34,020 um2 of core) | frozen netlist, specification section on RTL freeze |
 | Aspect ratio | about 6:1 | 4:1 die, 4.2:1 core (400 x 100 um die) | same |
-| SLVT share | at most 25% of cells | 18.7% (15,066 of 80,405) after global routing | run 09 |
+| SLVT share | at most 25% of cells | 18.7% (15,066 of 80,713) after global routing | same |
 | WNS, clk_core (SS, 5% OCV) | met at sign-off | 0.0 ps at global route | run 09 (`make route`), propagated clocks, global-route parasitics |
 | WNS, clk_seam | met at sign-off | +33.2 ps at global route | same |
 | WNS, clk_cfg | met at sign-off | +201.9 ps at global route | same |
