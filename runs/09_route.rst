@@ -62,5 +62,7 @@ Router violations                             3,140 after three passes
 ============================  ==============  ==============
 
 The slow fall from 3,984 to 3,140 in the third pass is not yet understood, since the router writes its marker report only at the end.
-The next start writes a marker report after every pass (``-drc_report_iter_step``) and stops after a fixed number of passes, so that the markers can be read and the ECO stage can take what remains.
+A second start, with ``-drc_report_iter_step 1`` added so that the router writes its markers after every pass, ran alone on the machine.
+Its first pass took 36 minutes and ended with the same 24,127 violations, as it should at a fixed thread count, but it wrote no marker report, and it was stopped in its second pass at the end of the session.
+The next start needs a marker report that works, for example from a run limited to a few passes (``-droute_end_iter``), so that the markers can be read and the ECO stage can take what remains.
 Our first suspects, none of them checked, are the 3,870 hold buffers of the tree and route stages, which crowd the rows beside the registers they serve, the pins on the left edges of the SRAMs, and M2, which carries 44% of its reduced capacity.

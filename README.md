@@ -45,7 +45,7 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 ## Open items
 
 - Detailed routing, the ECO stage, the GDS and the full sign-off run (all groups, every mode and corner, with power and IR from the bumps in `signoff/bumps.toml`) have not run on a routed database. `make signoff` is written for them but has not been run from a clean checkout. Review rows B1 and B3 wait for those runs.
-- The first detailed route of run 09 took 43 to 59 minutes a pass on eight threads and 28 GB, sharing the machine, and left 24,127, 3,984 and 3,140 violations after its first three passes. The router writes its markers only at the end, so their places are unknown; the detailed route now writes a report after every pass. The suspects (hold buffers crowding the rows, the SRAMs' pin edges, M2) are not checked yet (runs record of run 09).
+- The first detailed route of run 09 took 43 to 59 minutes a pass on eight threads and 28 GB, sharing the machine, and left 24,127, 3,984 and 3,140 violations after its first three passes. The router writes its markers only at the end, so their places are unknown; a restart with a report after every pass wrote none after its first pass (the same 24,127 violations, in 36 minutes alone on the machine) and was stopped. The suspects (hold buffers crowding the rows, the SRAMs' pin edges, M2) are not checked yet (runs record of run 09).
 - The `rtl` check fails: 3,787 registers and 956 macro inputs of the netlist are not proved against the RTL (listed in `signoff/pending`). Equivalence with the synthesized netlist passes, and every bench run passes on the gate-level netlists. Synthesis merges and renames registers, and the next synthesis must keep register names before mapping.
 - Clock skew over 60 ps on clk_seam (82.7 ps) and on clk_core with the macro pins (74.4 ps), and clock-tree slews up to 206 ps, from the own report on the clock-tree stage. The port registers' spread against the sign-off's 5% or 30 ps rule has not been judged yet.
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (now a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note). The isolation pulse of `test=absent` relies on no message having crossed.
