@@ -10,8 +10,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The router takes the guides that the global router left in the database. It runs on eight threads, the most
 # that other stages leave free, and results repeat only at that count.
 set_thread_count 8
-# A marker report after every pass shows where a slow pass spends its work.
-detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 1 \
+detailed_route -output_drc $build_dir/route_drc.rpt \
   -save_guide_updates -verbose 1
 set markers [count_route_markers $build_dir/route_drc.rpt]
 puts "Router markers after detailed route: $markers"
