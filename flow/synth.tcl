@@ -41,8 +41,27 @@ foreach module $synth_keep_modules {
 }
 
 # GENERIC SYNTHESIS
+# The coarse steps of Yosys's synth script, written out so that every register keeps the RTL's name and shape for
+# the sign-off's comparison with the RTL: state machines are not recoded (no fsm), no register is pulled into a
+# memory's read port (memory -nordff), and the words of a register array are not merged into wider words
+# (memory -nowiden). Before, all three renamed registers, and 3,787 of them could not be paired with the RTL.
 set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design_name -flatten -noabc -run :fine -extra-map $extra_map
+synth -top $design_name -flatten -run :coarse
+yosys proc
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nordff -nowiden
+opt_clean
 synth -top $design_name -noabc -run fine: -extra-map $extra_map
 chformal -remove
 opt -purge

@@ -2,13 +2,15 @@ include = ["signoff/payette_cwd.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 # The stage can be moved to an earlier database for the logic checks while the layout is not done.
+# The build folder can be moved too, for a trial flow beside the main one.
 [vars]
 stage = "final"
+build = "build/payette_cwd"
 
 [files]
-synth = "build/payette_cwd/synth.v"
-odb = "build/payette_cwd/$stage.odb"
-gds = "build/payette_cwd/$stage.gds"
+synth = "$build/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/$stage.gds"
 
 # MODES
 [[mode]]
