@@ -115,3 +115,113 @@ puts [format "%-6s SLVT share at most %.0f%%: %d of %d standard cells, %.1f%%" [
 if {!$ok} {
   error "SLVT share over its bound"
 }
+
+# PLACED DENSITY BY UNIT
+# Figures only, with no bound: the standard-cell area in 10 x 10 um bins, over the part of each bin that no macro
+# covers, for the bins in which a unit holds the most cell area. Cells go by the first part of their name, so the
+# buffers that repair and the clock tree add count as "other". Fillers and taps are left out; placement blockages
+# are not subtracted. Units of under 1,000 cells are counted together.
+set bin_um 10.0
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set bins_x [expr {int(ceil([um [$core dx]] / $bin_um))}]
+set bins_y [expr {int(ceil([um [$core dy]] / $bin_um))}]
+set free [dict create]
+set used [dict create]
+set by_unit [dict create]
+for {set i 0} {$i < $bins_x} {incr i} {
+  for {set j 0} {$j < $bins_y} {incr j} {
+    set x0 [expr {$core_x0 + $i * $bin_um}]
+    set y0 [expr {$core_y0 + $j * $bin_um}]
+    set x1 [expr {min($x0 + $bin_um, [um [$core xMax]])}]
+    set y1 [expr {min($y0 + $bin_um, [um [$core yMax]])}]
+    dict set free $i,$j [expr {($x1 - $x0) * ($y1 - $y0)}]
+    dict set used $i,$j 0.0
+  }
+}
+proc add_overlap {varname key bx0 by0 bx1 by1 x0 y0 x1 y1 sign} {
+  upvar $varname bins
+  set dx [expr {min($bx1, $x1) - max($bx0, $x0)}]
+  set dy [expr {min($by1, $y1) - max($by0, $y0)}]
+  if {$dx > 0 && $dy > 0} {
+    dict set bins $key [expr {[dict get $bins $key] + $sign * $dx * $dy}]
+  }
+}
+set unit_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set box [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  if {[$master isBlock]} {
+    for {set i 0} {$i < $bins_x} {incr i} {
+      for {set j 0} {$j < $bins_y} {incr j} {
+        set bx0 [expr {$core_x0 + $i * $bin_um}]
+        set by0 [expr {$core_y0 + $j * $bin_um}]
+        add_overlap free $i,$j $bx0 $by0 [expr {$bx0 + $bin_um}] [expr {$by0 + $bin_um}] $x0 $y0 $x1 $y1 -1
+      }
+    }
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  set unit [lindex [split [$inst getName] .] 0]
+  if {![string match u_* $unit] || $unit eq [$inst getName]} {
+    set unit other
+  }
+  dict incr unit_cells $unit
+  set cx [expr {($x0 + $x1) / 2.0}]
+  set cy [expr {($y0 + $y1) / 2.0}]
+  set i [expr {min($bins_x - 1, max(0, int(($cx - $core_x0) / $bin_um)))}]
+  set j [expr {min($bins_y - 1, max(0, int(($cy - $core_y0) / $bin_um)))}]
+  set a [area $master]
+  dict set used $i,$j [expr {[dict get $used $i,$j] + $a}]
+  dict set by_unit $i,$j,$unit [expr {[dict exists $by_unit $i,$j,$unit] ? [dict get $by_unit $i,$j,$unit] + $a : $a}]
+}
+set unit_bins [dict create]
+set densest 0.0
+set densest_bin ""
+dict for {key cell_um2} $used {
+  set room [dict get $free $key]
+  if {$room < 0.25 * $bin_um * $bin_um} continue
+  set density [expr {100.0 * $cell_um2 / $room}]
+  if {$density > $densest} {
+    set densest $density
+    set densest_bin $key
+  }
+  set best ""
+  set best_area 0.0
+  dict for {unit_key a} $by_unit {
+    lassign [split $unit_key ,] i j unit
+    if {"$i,$j" eq $key && $a > $best_area} {
+      set best $unit
+      set best_area $a
+    }
+  }
+  if {$best ne ""} {
+    dict lappend unit_bins $best $density
+  }
+}
+set small 0
+foreach unit [lsort [dict keys $unit_cells]] {
+  if {[dict get $unit_cells $unit] < 1000} {
+    incr small [dict get $unit_cells $unit]
+    continue
+  }
+  set densities [expr {[dict exists $unit_bins $unit] ? [dict get $unit_bins $unit] : {}}]
+  if {[llength $densities] == 0} {
+    puts [format "%-34s %d cells, leads no bin" "density of $unit" [dict get $unit_cells $unit]]
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$densities] / [llength $densities]}]
+  puts [format "%-34s %d cells, leads %d bins, mean %.1f%%, highest %.1f%%" "density of $unit" \
+    [dict get $unit_cells $unit] [llength $densities] $mean [tcl::mathfunc::max {*}$densities]]
+}
+puts [format "%-34s %d cells, not shown" "units under 1,000 cells" $small]
+lassign [split $densest_bin ,] i j
+puts [format "%-34s %.1f%% in the bin at (%.0f, %.0f) um" "densest 10 um bin" $densest \
+  [expr {$core_x0 + $i * $bin_um}] [expr {$core_y0 + $j * $bin_um}]]
