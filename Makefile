@@ -24,7 +24,8 @@ droute: $(BUILD)/routed.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-$(BUILD)/synth.v: $(RTL) flow/synth.tcl $(FLOW_LIB)
+# Synthesis reads only the kit's and the design's settings of the flow library.
+$(BUILD)/synth.v: $(RTL) flow/synth.tcl flow/lib/kit.tcl flow/payette_cwd/setup.tcl
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 

@@ -20,9 +20,11 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
-# Each macro clock pin gets a buffer of its own beside the pin, fed from the leaf net whose driver lies nearest
-# the pin among those that clock its former registers. Hung straight on a leaf, the pin ended a long wire from
-# a leaf buffer clustered for the registers, and was clocked 220 ps after them.
+# Each macro clock pin gets a buffer of its own beside the pin, which stands in for a leaf buffer: it is fed from
+# the net that drives the leaf buffer lying nearest the pin among those that clock its former registers. Hung
+# straight on a leaf, the pin ended a long wire from a leaf buffer clustered for the registers, and was clocked
+# 220 ps after them (run 08); fed from the leaf net through its own buffer, it still came one buffer after them,
+# and the SRAMs of the intake were the latest sinks of clk_core by 17 to 24 ps (run 10).
 proc attach_macro_clocks {detached buffer_cell} {
   set attached 0
   foreach entry $detached {
@@ -40,10 +42,20 @@ proc attach_macro_clocks {detached buffer_cell} {
       dict set seen [$net getName] 1
       foreach load [$net getITerms] {
         if {![$load isOutputSignal]} continue
-        lassign [[$load getInst] getLocation] x y
+        set leaf [$load getInst]
+        set feed ""
+        foreach input [$leaf getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set feed [$input getNet]
+          }
+        }
+        if {$feed eq ""} {
+          error "leaf [$leaf getName] of [$inst getName] has no input net"
+        }
+        lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-          set best_net $net
+          set best_net $feed
           set best_distance $distance
         }
       }
@@ -64,4 +76,53 @@ proc attach_macro_clocks {detached buffer_cell} {
     incr attached
   }
   return $attached
+}
+
+# The tree builder keeps its branch buffers off the macros, and where macros fill the middle of a region it puts
+# them all on one side: in the seam region, whose SRAMs stand between a west and an east strip of logic, one
+# buffer east of the SRAMs drove 14 leaf buffers 60 um away in the west strip, and their inputs saw 211 ps of slew
+# (run 10). Each branch buffer of the clock whose leaf loads lie, all of them, more than min_um from it moves to
+# the middle of those loads; its own input wire grows instead, with one load on it. Legalization follows in the
+# stage. Returns the number of buffers moved.
+proc centre_branch_buffers {clock min_um} {
+  set block [ord::get_db_block]
+  set min_dbu [ord::microns_to_dbu $min_um]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "clkbuf_*_$clock" $name] || [string match "clkbuf_leaf_*" $name]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq ""} continue
+    set xs {}
+    set ys {}
+    set leaves_only 1
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} continue
+      set sink [$load getInst]
+      if {![string match "clkbuf_leaf_*" [$sink getName]]} {
+        set leaves_only 0
+        break
+      }
+      lassign [$sink getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaves_only || [llength $xs] == 0} continue
+    lassign [$inst getLocation] bx by
+    set nearest [tcl::mathfunc::min {*}[lmap x $xs y $ys {expr {abs($x - $bx) + abs($y - $by)}}]]
+    if {$nearest <= $min_dbu} continue
+    set cx [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set cy [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    puts [format "Branch buffer %s moves from (%.1f, %.1f) to (%.1f, %.1f) um, beside its %d leaves" $name \
+      [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] \
+      [llength $xs]]
+    $inst setLocation $cx $cy
+    incr moved
+  }
+  return $moved
 }

@@ -12,4 +12,10 @@ set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
 
-puts "Macro clock pins on register leaves: [attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L]"
+# SEAM BRANCHES
+# The seam's SRAMs span the region's height from x = 321 to 354 um, so its branch buffers are moved to the strips
+# whose leaves they drive.
+puts "Seam branch buffers moved: [centre_branch_buffers clk_seam 20]"
+
+puts "Macro clock pins beside register leaves: [attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L]"
+
