@@ -7,18 +7,22 @@ read_sdc_strict $flow_sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-# The router takes the guides that the global router left in the database. It runs on eight threads, the most
-# that other stages leave free, and results repeat only at that count.
-set_thread_count 8
+# The router takes the guides that the global router left in the database. It runs on twelve threads, which
+# leaves three cores to other work, and results repeat only at that count. On eight threads, shared with other
+# runs, the route of run 09 took three hours.
+set_thread_count 12
 detailed_route -output_drc $build_dir/route_drc.rpt \
   -save_guide_updates -verbose 1
 set markers [count_route_markers $build_dir/route_drc.rpt]
 puts "Router markers after detailed route: $markers"
+# The routing is kept before fill, so that a failure there costs minutes and not the route.
+write_db $build_dir/routed_unfilled.odb
 
 # FILL
 # Fillers and decaps take the gaps that placement left, and join the domain of the region they lie in.
 set before [instance_names]
 filler_placement $kit_fill_cells
+puts "Fill cells split at region edges: [split_region_edge_fill]"
 puts "Fill cells by region: [assign_domains_by_place [added_instances $before]]"
 connect_supplies
 check_supplies

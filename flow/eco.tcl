@@ -78,6 +78,7 @@ if {$violations} {
 
   set before [instance_names]
   filler_placement $kit_fill_cells
+  puts "Fill cells split at region edges: [split_region_edge_fill]"
   puts "Fill cells by region: [assign_domains_by_place [added_instances $before]]"
   connect_supplies
   extract_both_corners $build_dir/eco.spef

@@ -232,3 +232,53 @@ proc report_added_cells {added} {
     puts "Added: $key $count"
   }
 }
+
+# The filler placer fills each row's gaps without regard to regions, so some fill cells straddle a region's west
+# or east edge and then belong to neither side (DPL-0008). Each such cell is replaced by one-site fillers of its
+# threshold flavour, which the region edges, all on the site grid, divide cleanly. Returns the number replaced.
+proc split_region_edge_fill {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set edges {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend edges [list [$box xMin] [$box yMin] [$box yMax]] [list [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set replaced 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(FILLER|DECAP)\w*_ASAP7_75t_(\w+)$} [$master getName] -> kind tag]} continue
+    set box [$inst getBBox]
+    set straddles 0
+    foreach edge $edges {
+      lassign $edge x y0 y1
+      if {[$box xMin] < $x && [$box xMax] > $x && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set straddles 1
+      }
+    }
+    if {!$straddles} continue
+    set one [$db findMaster FILLERxp5_ASAP7_75t_$tag]
+    if {$one eq "NULL"} {
+      error "no one-site filler of flavour $tag"
+    }
+    set step [$one getWidth]
+    if {[$master getWidth] % $step != 0} {
+      error "[$inst getName] is not a whole number of sites wide"
+    }
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set count [expr {[$master getWidth] / $step}]
+    odb::dbInst_destroy $inst
+    for {set i 0} {$i < $count} {incr i} {
+      set piece [odb::dbInst_create $block $one ${name}_site$i]
+      $piece setOrient $orient
+      $piece setLocation [expr {$x0 + $i * $step}] $y0
+      $piece setPlacementStatus PLACED
+    }
+    incr replaced
+  }
+  return $replaced
+}

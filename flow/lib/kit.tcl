@@ -57,5 +57,11 @@ proc kit_macro_libs {macros} {
   return $libs
 }
 
-# Fill: decaps, then fillers for the gaps too narrow for them
-set kit_fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill: decaps, then fillers for the gaps too narrow for them, in every threshold flavour. The filler placer
+# matches each gap's implant to its neighbours', and with LVT fill alone it stopped at the first RVT gap (DPL-0050).
+set kit_fill_cells {}
+foreach tag {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend kit_fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
