@@ -66,3 +66,35 @@ A second start, with ``-drc_report_iter_step 1`` added so that the router writes
 Its first pass took 36 minutes and ended with the same 24,127 violations, as it should at a fixed thread count, but it wrote no marker report, and it was stopped in its second pass at the end of the session.
 The next start needs a marker report that works, for example from a run limited to a few passes (``-droute_end_iter``), so that the markers can be read and the ECO stage can take what remains.
 Our first suspects, none of them checked, are the 3,870 hold buffers of the tree and route stages, which crowd the rows beside the registers they serve, the pins on the left edges of the SRAMs, and M2, which carries 44% of its reduced capacity.
+
+Third start: the route finished, and the stage then failed in fill
+------------------------------------------------------------------
+
+A third start of ``make droute`` on the same global-routed database shared the machine with the flows of runs 10 and 11, on eight threads, and ran to the router's end in 3 hours 2 minutes (peak 30.1 GB).
+Its passes, each line the pass's violations and time::
+
+    pass 0   24,127   35.5 min
+    pass 1    3,984   43.3 min
+    pass 2    3,140   35.8 min
+    pass 3      246   21.8 min
+    pass 4       49   13.2 min
+    pass 5       28   10.6 min
+    pass 6        2    5.0 min
+    passes 7 to 63   2 each, under a minute each
+
+The two markers left are M4 spacing, at the two points where the lower seam SRAM of each column meets the upper one::
+
+    violation type: Metal Spacing
+        srcs: inst:u_seam.u_out_queue.gen_half\[0\].u_ram.gen_256x64.u_mem net:u_seam.u_out_queue.gen_half\[1\].u_ram.rdata\[0\]
+        bbox = (320.9760, 47.1360) - (321.0000, 47.1840) on Layer M4
+    violation type: Metal Spacing
+        srcs: inst:u_seam.u_in_queue.gen_half\[0\].u_ram.gen_256x64.u_mem net:u_seam.u_in_queue.gen_half\[1\].u_ram.rdata\[0\]
+        bbox = (354.4120, 47.1360) - (354.4360, 47.1840) on Layer M4
+
+The wire to the upper SRAM's lowest pin, ``rdata[0]`` on M4, passes the lower SRAM's corner too closely, since the floorplan stacked the two edge to edge.
+The floorplan now puts the upper SRAM of each column flush with the north core edge, about 5.8 um above the lower one.
+
+The stage then stopped in fill: with fill cells of the LVT flavour alone, the filler placer found no filler for an RVT gap (DPL-0050), and since the stage saved its database only after fill, the finished route was lost.
+The stage now saves ``routed_unfilled.odb`` before fill, fills with all three flavours, and splits the fill cells that straddle a region edge (the placement check found 198 of them on run 11's database).
+So run 09 has no routed database, and its route is not taken further; the next detailed route is that of run 11.
+

@@ -25,7 +25,7 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 08   whole block, 9631f05         clock trees    -12.4 (clk_core)             -101.4                     2,573 hold buffers
                                                  -64.9 (clk_seam)
                                                  +0.1 (bounds)
-09   whole block, 9631f05         routing        +0.0 (clk_core)    0.0       +10.0      0         3140  80,405 cells
+09   whole block, 9631f05         routing        +0.0 (clk_core)    0.0       +10.0      0         2     80,405 cells
                                                  +33.2 (clk_seam)
                                                  +1.1 (bounds)
 10   names kept, 0a4955a          global route   +0.0 (clk_core)    0.0       +10.0      0               80,664 cells
@@ -37,5 +37,5 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
-Run 09 reached detailed routing, unfinished; its timing is that of the global route stage on global-route parasitics, its overflow is that of global routing, not of placement, and its DRC count is the detailed router's after three passes, when the run was stopped unfinished.
+Run 09 reached detailed routing, unfinished; its timing is that of the global route stage on global-route parasitics, its overflow is that of global routing, not of placement, and its DRC count is the detailed router's at its end, in a third start whose database was then lost when fill failed.
 Runs 10 and 11 ran in build folders of their own beside run 09's detailed route, from the same frozen RTL: run 10 with the synthesis that keeps register names, run 11 with run 10's placement and the changed clock stage; both stop at global routing.
