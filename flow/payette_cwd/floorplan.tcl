@@ -100,15 +100,19 @@ place_macros fakeregfile_128x64 $bank_places
 
 # SEAM QUEUE SRAMS
 # Two columns of two stand back to back 28 um inside the seam rows: the outgoing pair faces the transmit logic
-# near the slice and the incoming pair faces the receive registers at the east edge.
+# near the slice and the incoming pair faces the receive registers at the east edge. The upper SRAM of each
+# column is flush with the north core edge, which leaves about 5.8 um between the two: stacked edge to edge, the
+# lowest pin of the upper SRAM (rdata[0], M4) lay too close to the lower SRAM's metal, and the detailed route of
+# run 09 kept two M4 spacing markers there through all its passes.
 lassign [master_size fakeram_256x64] seam_ram_width seam_ram_height
 set seam_ram_left [snap [expr {$seam_left + 28.0}] $site_width]
+set seam_ram_upper [expr {$core_bottom + floor(($core_top - $seam_ram_height - $core_bottom) / $row_height) * $row_height}]
 set outgoing_places [list \
   [list $seam_ram_left $core_bottom R0] \
-  [list $seam_ram_left [expr {$core_bottom + $seam_ram_height}] R0]]
+  [list $seam_ram_left $seam_ram_upper R0]]
 set incoming_places [list \
   [list [expr {$seam_ram_left + $seam_ram_width}] $core_bottom MY] \
-  [list [expr {$seam_ram_left + $seam_ram_width}] [expr {$core_bottom + $seam_ram_height}] MY]]
+  [list [expr {$seam_ram_left + $seam_ram_width}] $seam_ram_upper MY]]
 place_macros fakeram_256x64 $outgoing_places *u_out_queue*
 place_macros fakeram_256x64 $incoming_places *u_in_queue*
 
