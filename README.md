@@ -8,7 +8,9 @@ The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one sw
 ![Placed design of run 07, 400 x 100 um](runs/placed.png)
 
 The block is **not signed off**.
-Its flow has reached detailed routing: clock trees (run 08) and global routing with repair (run 09) are done and meet timing on the flow's estimates, but the first detailed route had 3,140 violations left after three passes and two and a half hours, and was stopped unfinished.
+Its flow has reached detailed routing, and no database has yet been routed, extracted and signed off as a whole.
+The detailed route of run 09 ran to its end with two markers left, where two stacked seam SRAMs meet, but its database was lost when fill failed after it (runs record of run 09); both causes are mended in the flow.
+Runs 10 and 11 then made the netlist again with register names kept, so that the sign-off's `rtl` check passes, and rebuilt the clock trees with skew under 60 ps; run 11 meets timing at global route and is the database of the next detailed route.
 The ECO stage, the GDS and the full sign-off run in the `func`, `seam_off` and `shift` modes have therefore not run on a routed database.
 The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (specification, section on RTL freeze).
 
@@ -24,32 +26,31 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 | Bench runs | all pass, under 40 s together | 11 of 11 pass, 4.2 s of simulation in all | pass: the run of the first row; time: the bench's runs at commit b0faa20 |
 | Coverage | 90% of lines and branches | 97.6% of lines, 96.6% of branches | the run of the first row |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 18 of 20 | the run of the first row |
-| Gate-level bench | every run on the synthesized and final netlist | 22 of 22 items pass on the synthesized netlist and the clock-tree netlist | `signoff run -D stage=cts --only gatesim`, commit 0c2e133 |
-| Logic checks | pass | size, equiv, structure and crossings pass; rtl fails (pending) | `signoff run -D stage=cts --only size,equiv,rtl,structure,crossings`, commit 15ef757 |
-| Instances | about 50,000 (32 to 64 cores) | 73,822 cells at synthesis; 80,713 standard cells and 12 macros after global routing, fillers and taps left out | synthesis; `make design-figures FIGURES_STAGE=grouted` on run 09 |
-| Utilization after global routing | 65% placed at most | 60.1% (cells and macros over the core) | same |
+| Gate-level bench | every run on the synthesized and final netlist | 22 of 22 items pass on the synthesized netlist and the global-routed netlist of run 10 (the final netlist is not made yet) | `signoff run -D build=build/trial -D stage=grouted --only size,equiv,rtl,structure,crossings,gatesim`, commit 0a4955a |
+| Logic checks | pass | size, equiv, structure, crossings and rtl pass on run 10 after global routing (rtl proves all but 88 of 33,700 points, which pass 20,000 random cycles) | same run |
+| Instances | about 50,000 (32 to 64 cores) | 73,951 cells at synthesis; 80,334 standard cells and 12 macros after global routing, fillers and taps left out | synthesis of run 10; `scripts/design_figures.tcl` on the global-routed database of run 11 |
+| Utilization after global routing | 65% placed at most | 59.9% (cells and macros over the core); densest 10 um bin 61.6%, tracker bins at most 60.9% | same |
 | Starting utilization | 53% | 54.4% (18,503 um2 over 34,020 um2 of core) | frozen netlist, specification section on RTL freeze |
 | Aspect ratio | about 6:1 | 4:1 die, 4.2:1 core (400 x 100 um die) | same |
-| SLVT share | at most 25% of cells | 18.7% (15,066 of 80,713) after global routing | same |
-| WNS, clk_core (SS, 5% OCV) | met at sign-off | 0.0 ps at global route | run 09 (`make route`), propagated clocks, global-route parasitics |
-| WNS, clk_seam | met at sign-off | +33.2 ps at global route | same |
-| WNS, clk_cfg | met at sign-off | +201.9 ps at global route | same |
-| Crossing and isolation bounds | met | +1.1 ps at global route | same |
+| SLVT share | at most 25% of cells | 19.5% (15,703 of 80,334) after global routing | same |
+| WNS, clk_core (SS, 5% OCV) | met at sign-off | 0.0 ps at global route | run 11 (`flow/route.tcl`), propagated clocks, global-route parasitics |
+| WNS, clk_seam | met at sign-off | +40.1 ps at global route | same |
+| WNS, clk_cfg | met at sign-off | +230.2 ps at global route | same |
+| Crossing and isolation bounds | met | +1.4 ps at global route | same |
 | Hold | met at SS and FF | +10.0 ps at global route (10 ps margin) | same |
 | Global route overflow | none | 0 | same |
-| Detailed route violations | none | 3,140 after three passes, unfinished | run 09 (`make droute`), stopped |
-| Clock skew at the registers (own report, SS) | under 60 ps | clk_core 54.3 ps, clk_seam 82.7 ps, clk_cfg 9.3 ps; all sinks with macros: 74.4 ps on clk_core | `scripts/clock_report.tcl` on the clock-tree database of run 08, placement estimates |
-| Clock slew (own report) | Liberty and SDC limits | worst 206.4 ps against 320 ps, at a clk_seam leaf input | same |
+| Detailed route violations | none | 2 at the router's end (M4 spacing where stacked seam SRAMs meet), database lost in fill | run 09, third start of `make droute` |
+| Clock skew, all sinks (own report, SS, func) | under 60 ps | clk_core 48.7 ps, clk_seam 51.7 ps, clk_cfg 6.5 ps, macros included | `scripts/clock_report.tcl` on the clock-tree database of run 11, placement estimates; other corners and modes not run |
+| Clock slew (own report) | Liberty and SDC limits | worst 189.8 ps against 320 ps (clk_core root input); clk_seam at most 128.1 ps | same |
 | Protocol models | pass in under 5 minutes each | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | `make model`, commit 1d243f8 |
 
 ## Open items
 
-- Detailed routing, the ECO stage, the GDS and the full sign-off run (all groups, every mode and corner, with power and IR from the bumps in `signoff/bumps.toml`) have not run on a routed database. `make signoff` is written for them but has not been run from a clean checkout. Review rows B1 and B3 wait for those runs.
-- The first detailed route of run 09 took 43 to 59 minutes a pass on eight threads and 28 GB, sharing the machine, and left 24,127, 3,984 and 3,140 violations after its first three passes. The router writes its markers only at the end, so their places are unknown; a restart with a report after every pass wrote none after its first pass (the same 24,127 violations, in 36 minutes alone on the machine) and was stopped. The suspects (hold buffers crowding the rows, the SRAMs' pin edges, M2) are not checked yet (runs record of run 09).
-- The `rtl` check fails: 3,787 registers and 956 macro inputs of the netlist are not proved against the RTL (listed in `signoff/pending`). Equivalence with the synthesized netlist passes, and every bench run passes on the gate-level netlists. Synthesis merges and renames registers, and the next synthesis must keep register names before mapping.
-- Clock skew over 60 ps on clk_seam (82.7 ps) and on clk_core with the macro pins (74.4 ps), and clock-tree slews up to 206 ps, from the own report on the clock-tree stage. The port registers' spread against the sign-off's 5% or 30 ps rule has not been judged yet.
+- No database has been routed in detail, extracted and signed off: the ECO stage, the GDS and the full sign-off run (all groups, every mode and corner, with power and IR from the bumps in `signoff/bumps.toml`) have not run, and `signoff run --only power,ir` on the global-routed database of run 11 could not run (extraction found no routed net). `make signoff` is written for them but has not been run from a clean checkout. Review rows B1 (the loop's extracted path) and B3 (IR on VDD_SEAM) wait for those runs.
+- Detailed routing is slow: run 09's route took 3 hours on eight threads (passes of 36, 43 and 36 minutes, then 22 and shorter), and ran on to its 64th pass for two markers that it could not clear. The next route is run 11's on twelve threads; the floorplan change that clears those two markers came after run 11's placement, so that route will keep them.
+- Clock skew and slew are measured on the clock-tree stage of run 11 at SS in func only (pending row `clock-report:skew`); the port registers' spread against the sign-off's 5% or 30 ps rule has not been judged yet.
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (now a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note). The isolation pulse of `test=absent` relies on no message having crossed.
-- Three mutants of the control draw survive (92, 102 and 107 in the control list; the verification note explains why no port test reaches 92 and 102), within the bar.
+- Three mutants survive, within the bars: 23 of the whole draw and 92 and 102 of the control draw (the verification note explains why no test from the ports reaches them).
 - The outline is 4:1 against the specification's 6:1, because the 84 um SRAM sets the core height.
 - CI takes 43.7 minutes against the 20-minute aim.
 
