@@ -52,7 +52,7 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (now a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note). The isolation pulse of `test=absent` relies on no message having crossed.
 - Three mutants survive, within the bars: 23 of the whole draw and 92 and 102 of the control draw (the verification note explains why no test from the ports reaches them).
 - The outline is 4:1 against the specification's 6:1, because the 84 um SRAM sets the core height.
-- CI takes 43.7 minutes against the 20-minute aim.
+- CI takes 44 to 48 minutes in dry runs against the 20-minute aim.
 
 ## Tools
 
@@ -67,7 +67,7 @@ CI runs `.ci/run`, whose test command is:
 
 It runs beside the flow through global placement (`make place`).
 CI then runs the four-state reset check and the isolation simulation with their planted faults, `signoff run --early` on the placed database (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, and the scan shift simulation with its planted fault.
-A dry run from a clean clone of commit 80b8fe8 with an empty HOME passed in 43.7 minutes, over the 20-minute aim.
+A dry run from a clean clone of commit 1e1cc36 with an empty HOME passed in 48.3 minutes, at low priority beside a detailed route on twelve threads; the one before, of commit 80b8fe8, took 43.7 minutes. Both are over the 20-minute aim.
 
 ## Make targets
 
