@@ -1,7 +1,7 @@
 11 Clock branches and macro clock buffers
 =========================================
 
-Run 11 built the clock trees again on the placement of run 10, with two changes to the clock stage (commit c64cd83), and took the result through global routing (``flow/cts.tcl`` and ``flow/route.tcl`` with ``BUILD_DIR=build/trial2``; the clock stage on four threads, global routing on six).
+Run 11 built the clock trees again on the placement of run 10, with two changes to the clock stage (commit c64cd83), and took the result through global routing and into detailed routing (``flow/cts.tcl`` and ``flow/route.tcl`` with ``BUILD_DIR=build/trial2``; the clock stage on four threads, global routing on six).
 
 Causes found in run 10
 ----------------------
@@ -40,5 +40,21 @@ Overflow, M2 usage                   0, 43.1%                  0, 43.1%
 Standard cells, SLVT share           80,664, 19.4%             80,334, 19.5%
 ===================================  ========================  ========================
 
-Run 11's global-routed database is the candidate for the next detailed route.
-It has not been routed in detail, so it has no extracted timing, GDS or sign-off run.
+Detailed route
+--------------
+
+``flow/droute.tcl`` on run 11's global-routed database, on twelve threads (commit 87dabc9), with a CI dry run at low priority beside it for its last hour.
+Its passes, each line the pass's violations and time::
+
+    pass 0   24,217   28.4 min
+    pass 1    4,299   32.1 min
+    pass 2    3,197   24.4 min
+    pass 3      187   18.0 min
+    pass 4       20   10.2 min
+    pass 5        2    9.7 min
+    later passes     2 each, under a minute each
+
+The two markers are again M4 spacing where the stacked seam SRAMs meet, since run 11's placement came before the floorplan change that separates them.
+The router was stopped in its twelfth pass, 2 hours 10 minutes in, since its remaining passes, which cannot clear those markers, would have run past the end of the session; it had saved no database.
+So run 11 has no routed database, extracted timing, GDS or sign-off run either.
+The next start should take the new floorplan from placement on, and limit the passes (``-droute_end_iter``) once the count stops falling, so that the ECO stage takes what is left.

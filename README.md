@@ -9,8 +9,8 @@ The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one sw
 
 The block is **not signed off**.
 Its flow has reached detailed routing, and no database has yet been routed, extracted and signed off as a whole.
-The detailed route of run 09 ran to its end with two markers left, where two stacked seam SRAMs meet, but its database was lost when fill failed after it (runs record of run 09); both causes are mended in the flow.
-Runs 10 and 11 then made the netlist again with register names kept, so that the sign-off's `rtl` check passes, and rebuilt the clock trees with skew under 60 ps; run 11 meets timing at global route and is the database of the next detailed route.
+The detailed routes of runs 09 and 11 both came down to two markers, where two stacked seam SRAMs meet; run 09's database was lost when fill failed after it, and run 11's route was stopped in its last passes at the end of the session (runs records of runs 09 and 11). The floorplan now separates those SRAMs, and fill is mended.
+Runs 10 and 11 then made the netlist again with register names kept, so that the sign-off's `rtl` check passes, and rebuilt the clock trees with skew under 60 ps; run 11 meets timing at global route.
 The ECO stage, the GDS and the full sign-off run in the `func`, `seam_off` and `shift` modes have therefore not run on a routed database.
 The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (specification, section on RTL freeze).
 
@@ -39,7 +39,7 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 | Crossing and isolation bounds | met | +1.4 ps at global route | same |
 | Hold | met at SS and FF | +10.0 ps at global route (10 ps margin) | same |
 | Global route overflow | none | 0 | same |
-| Detailed route violations | none | 2 at the router's end (M4 spacing where stacked seam SRAMs meet), database lost in fill | run 09, third start of `make droute` |
+| Detailed route violations | none | 2 (M4 spacing where stacked seam SRAMs meet) in both routes; neither database kept | run 09, third start of `make droute`, lost in fill; run 11 (`flow/droute.tcl`), stopped in its late passes |
 | Clock skew, all sinks (own report, SS, func) | under 60 ps | clk_core 48.7 ps, clk_seam 51.7 ps, clk_cfg 6.5 ps, macros included | `scripts/clock_report.tcl` on the clock-tree database of run 11, placement estimates; other corners and modes not run |
 | Clock slew (own report) | Liberty and SDC limits | worst 189.8 ps against 320 ps (clk_core root input); clk_seam at most 128.1 ps | same |
 | Protocol models | pass in under 5 minutes each | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | `make model`, commit 1d243f8 |
@@ -47,7 +47,7 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 ## Open items
 
 - No database has been routed in detail, extracted and signed off: the ECO stage, the GDS and the full sign-off run (all groups, every mode and corner, with power and IR from the bumps in `signoff/bumps.toml`) have not run, and `signoff run --only power,ir` on the global-routed database of run 11 could not run (extraction found no routed net). `make signoff` is written for them but has not been run from a clean checkout. Review rows B1 (the loop's extracted path) and B3 (IR on VDD_SEAM) wait for those runs.
-- Detailed routing is slow: run 09's route took 3 hours on eight threads (passes of 36, 43 and 36 minutes, then 22 and shorter), and ran on to its 64th pass for two markers that it could not clear. The next route is run 11's on twelve threads; the floorplan change that clears those two markers came after run 11's placement, so that route will keep them.
+- Detailed routing is slow, and the two markers where the stacked seam SRAMs met kept both routes going to the router's last pass. Run 09's route took 3 hours on eight threads and was lost in fill (mended since); run 11's, on twelve threads, reached those same two markers after 2 hours and was stopped in its twelfth pass, since the passes left would have run past the end of the session, before it saved a database (runs records of runs 09 and 11). The floorplan change that separates the SRAMs came after run 11's placement. The next route should start from the new floorplan and limit its passes once the count stops falling.
 - Clock skew and slew are measured on the clock-tree stage of run 11 at SS in func only (pending row `clock-report:skew`); the port registers' spread against the sign-off's 5% or 30 ps rule has not been judged yet.
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (now a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note). The isolation pulse of `test=absent` relies on no message having crossed.
 - Three mutants survive, within the bars: 23 of the whole draw and 92 and 102 of the control draw (the verification note explains why no test from the ports reaches them).
