@@ -10,8 +10,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The router takes the guides that the global router left in the database. It runs on twelve threads, which
 # leaves three cores to other work, and results repeat only at that count. On eight threads, shared with other
 # runs, the route of run 09 took three hours.
+# The router stops after its twentieth pass. In runs 09 and 11 the count fell to two markers by the sixth pass and
+# no later pass changed it, so passes past twenty only spend time; what is left goes to the ECO stage.
 set_thread_count 12
-detailed_route -output_drc $build_dir/route_drc.rpt \
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 20 \
   -save_guide_updates -verbose 1
 set markers [count_route_markers $build_dir/route_drc.rpt]
 puts "Router markers after detailed route: $markers"

@@ -72,7 +72,8 @@ if {$violations} {
   puts "ECO: [llength $changed] cells new or resized, [dict size $nets] nets to route again"
   connect_supplies
   global_route -end_incremental
-  set_thread_count 8
+  # Nothing runs beside the ECO route, so it takes the twelve threads of the detailed route.
+  set_thread_count 12
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
   puts "Router markers after the ECO route: [count_route_markers $build_dir/eco_drc.rpt]"
 
