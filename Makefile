@@ -108,11 +108,13 @@ bump-sources-fault: $(BUILD)/floorplan.odb
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own figures on the final
 # database. The clock report reads the parasitics that the sign-off run extracted.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares against otherwise.
 SIGNOFF_JOBS := 8
 SIGNOFF_OUT := build/signoff/payette_cwd
+SIGNOFF_ARGS :=
 
 signoff: $(BUILD)/final.gds
-	signoff run signoff/payette_cwd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log; \
+	signoff run signoff/payette_cwd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(MAKE) design-figures FIGURES_STAGE=final || status=1; \
 	CLOCK_DB=$(BUILD)/final.odb CLOCK_OUT=build/clock_final CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow.spef \

@@ -52,7 +52,7 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (now a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note). The isolation pulse of `test=absent` relies on no message having crossed.
 - Three mutants survive, within the bars: 23 of the whole draw and 92 and 102 of the control draw (the verification note explains why no test from the ports reaches them).
 - The outline is 4:1 against the specification's 6:1, because the 84 um SRAM sets the core height.
-- CI takes 44 to 48 minutes in dry runs against the 20-minute aim.
+- CI takes 28 minutes in a dry run against the 20-minute aim; the two Icarus scan shift simulations of the placed netlist set that time.
 
 ## Tools
 
@@ -65,9 +65,9 @@ CI runs `.ci/run`, whose test command is:
 
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
-It runs beside the flow through global placement (`make place`).
-CI then runs the four-state reset check and the isolation simulation with their planted faults, `signoff run --early` on the placed database (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, and the scan shift simulation with its planted fault.
-A dry run from a clean clone of commit 1e1cc36 with an empty HOME passed in 48.3 minutes, at low priority beside a detailed route on twelve threads; the one before, of commit 80b8fe8, took 43.7 minutes. Both are over the 20-minute aim.
+It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults.
+Once the placed netlist exists, the scan shift simulation and its planted fault run beside `signoff run --early` on the placed database (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault and the bump sources with a shifted bump array.
+A dry run from a clean clone of commit 9895b90 with an empty HOME passed in 28.1 minutes, at low priority beside the main flow on six threads; the scan shift simulations took 17 of them, after placement. The serial CI of commit 1e1cc36 took 48.3 minutes. Both are over the 20-minute aim.
 
 ## Make targets
 
