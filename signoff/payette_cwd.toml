@@ -1,5 +1,7 @@
 include = ["signoff/payette_cwd.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
+# The block has about 80,000 cells after routing, so every tool of the run gets twice its default time-out.
+patience = 2
 
 # The stage can be moved to an earlier database for the logic checks while the layout is not done.
 # The build folder can be moved too, for a trial flow beside the main one.
