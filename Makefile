@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 
 .PHONY: synth floorplan place cts route droute final gds signoff picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault scan-sim scan-sim-fault \
-  clock-report clock-report-fault design-figures design-figures-fault bump-sources bump-sources-fault
+  clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
 
 # FLOW
 synth: $(BUILD)/synth.v
@@ -85,6 +85,21 @@ clock-report-fault: $(BUILD)/cts.odb
 
 design-figures: $(BUILD)/$(FIGURES_STAGE).odb
 	FIGURES_DB=$(BUILD)/$(FIGURES_STAGE).odb $(OPENROAD) scripts/design_figures.tcl
+
+# The tracker's launch loop into its commit registers: slack and the farthest cell from each endpoint register
+# (design review, row B1). LOOP_SPEF names extracted parasitics; without it the script uses placement estimates.
+loop-path: $(BUILD)/$(FIGURES_STAGE).odb
+	LOOP_DB=$(BUILD)/$(FIGURES_STAGE).odb LOOP_OUT=$(BUILD)/loop_$(FIGURES_STAGE).txt $(OPENROAD) scripts/loop_path.tcl
+
+# The commit registers move 150 um from the logic that feeds them, so on placement estimates the loop's slack and
+# its distance bound must both be missed.
+loop-path-fault: $(BUILD)/placed.odb
+	mkdir -p build/loop_fault
+	LOOP_DB=$(BUILD)/placed.odb LOOP_FAULT_DB=build/loop_fault/placed.odb $(OPENROAD) tests/cases/loop_path_fault.tcl
+	! LOOP_DB=build/loop_fault/placed.odb $(OPENROAD) scripts/loop_path.tcl > build/loop_fault/report.log 2>&1
+	grep -E '^MISS' build/loop_fault/report.log
+	grep -Eq '^MISS +loop slack not negative' build/loop_fault/report.log
+	grep -Eq '^MISS +loop within 60 um' build/loop_fault/report.log
 
 # Every gate is swapped to SLVT, so the share must be missed.
 design-figures-fault: $(BUILD)/placed.odb
@@ -194,7 +209,7 @@ scan-sim-fault: $(BUILD)/placed.odb
 
 clean:
 	rm -rf $(BUILD) build/model build/xprop build/xprop_fault build/iso build/iso_fault build/scan_* build/scan_fault \
-  build/clock_fault build/figures_fault build/bumps_fault
+  build/clock_fault build/figures_fault build/bumps_fault build/loop_fault
 
 # The floorplan check must fail on a database with planted faults, and name each of them.
 check-floorplan-fault: $(BUILD)/placed.odb

@@ -66,7 +66,7 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults.
-Once the placed netlist exists, the scan shift simulation and its planted fault run beside `signoff run --early` on the placed database (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault and the bump sources with a shifted bump array.
+Once the placed netlist exists, the scan shift simulation and its planted fault run beside `signoff run --early` on the placed database (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away (added after the dry run below).
 A dry run from a clean clone of commit 9895b90 with an empty HOME passed in 28.1 minutes, at low priority beside the main flow on six threads; the scan shift simulations took 17 of them, after placement. The serial CI of commit 1e1cc36 took 48.3 minutes. Both are over the 20-minute aim.
 
 ## Make targets
@@ -81,6 +81,7 @@ A dry run from a clean clone of commit 9895b90 with an empty HOME passed in 28.1
 | `check-floorplan`, `check-floorplan-fault` | the floorplan and scan targets check, and its planted faults |
 | `check-flow-faults` | the flow's stops on an unconstrained endpoint, an unmatched constraint, an illegal macro and an open supply pin |
 | `clock-report`, `design-figures` | skew, insertion delay and clock slew per clock, mode and corner; die, core, aspect ratio, utilization and SLVT share; each with a `-fault` twin |
+| `loop-path` | the tracker's launch loop into its commit registers: worst slack and the farthest cell from the endpoint register (design review, row B1), with a `-fault` twin |
 | `bump-sources` | writes `signoff/bumps.toml`, the bump feed points of the IR run, from the floorplan's grid (with a `-fault` twin) |
 | `xprop-sim`, `iso-sim`, `scan-sim` | the four-state reset check, the isolation simulation and the scan shift simulation (`SCAN_STAGE`), each with a `-fault` twin |
 | `model` | both Murphi models, the seam model in all ten scenarios (outside CI) |
