@@ -89,7 +89,7 @@ design-figures: $(BUILD)/$(FIGURES_STAGE).odb
 # The tracker's launch loop into its commit registers: slack and the farthest cell from each endpoint register
 # (design review, row B1). LOOP_SPEF names extracted parasitics; without it the script uses placement estimates.
 loop-path: $(BUILD)/$(FIGURES_STAGE).odb
-	LOOP_DB=$(BUILD)/$(FIGURES_STAGE).odb LOOP_OUT=$(BUILD)/loop_$(FIGURES_STAGE).txt $(OPENROAD) scripts/loop_path.tcl
+	$(if $(LOOP_SPEF),LOOP_SPEF=$(LOOP_SPEF)) LOOP_DB=$(BUILD)/$(FIGURES_STAGE).odb LOOP_OUT=$(BUILD)/loop_$(FIGURES_STAGE).txt $(OPENROAD) scripts/loop_path.tcl
 
 # The commit registers move 150 um from the logic that feeds them, so on placement estimates the loop's slack and
 # its distance bound must both be missed.
@@ -135,6 +135,7 @@ signoff: $(BUILD)/final.gds
 	CLOCK_DB=$(BUILD)/final.odb CLOCK_OUT=build/clock_final CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow.spef \
 	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
+	$(MAKE) loop-path FIGURES_STAGE=final LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/slow.spef || status=1; \
 	scripts/launch_rate.sh || status=1; \
 	exit $$status
 
