@@ -22,11 +22,15 @@ define_process_corner -ext_model_index 0 X
 extract_both_corners $build_dir/routed.spef
 report_slack_by_clock $build_dir/routed_timing.rpt
 set violations [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
+# Markers that the detailed router left after its last pass are cleared by the ECO route too.
+set markers [count_route_markers $build_dir/route_drc.rpt]
+puts "Timing violations after extraction: $violations; router markers left: $markers"
 
 # ECO ROUND
 # Only new and resized cells may move: every other cell is locked around legalization. Nets whose pins moved lose
-# their wires and are routed again from incremental guides.
-if {$violations} {
+# their wires and are routed again from incremental guides. With timing met, the round only routes again, which
+# takes up the markers.
+if {$violations || $markers > 0} {
   remove_fillers
   set before [instance_names]
   set masters [dict create]
@@ -34,8 +38,10 @@ if {$violations} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_timing -setup -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning
-  cap_slvt_share $slvt_share_max
+  if {$violations} {
+    repair_timing -setup -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning
+    cap_slvt_share $slvt_share_max
+  }
   set added [added_instances $before]
   puts "ECO cells by domain: [assign_domains $added]"
 
@@ -74,7 +80,7 @@ if {$violations} {
   global_route -end_incremental
   # Nothing runs beside the ECO route, so it takes the twelve threads of the detailed route.
   set_thread_count 12
-  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
   puts "Router markers after the ECO route: [count_route_markers $build_dir/eco_drc.rpt]"
 
   set before [instance_names]
