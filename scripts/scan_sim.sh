@@ -25,7 +25,7 @@ done
 [ -f "$netlist" ] || fail "$netlist is missing (the flow writes the stitched netlist at placement, make place)"
 
 mkdir -p "$out"
-rm -f "$out/trace.txt" "$out/chains.svh" "$out/cells_vt.v" "$out/scan.vvp" "$out/iverilog.log" "$out/scan.log"
+rm -f "$out/trace.txt" "$out/chains.svh" "$out/cells_vt.v" "$out/scan.vvp" "$out/iverilog.log" "$out"/scan*.log
 macros=$(ls "$root"/tb/macros/*.sv | tr '\n' ' ')
 
 # CHAIN TRACE
@@ -346,17 +346,39 @@ iverilog -g2012 -s scan_tb -o "$out/scan.vvp" -I "$out" \
   $models \
   > "$out/iverilog.log" 2>&1 || fail "Icarus could not build the bench, see $out/iverilog.log"
 
-status=0
-timeout 3600 vvp -n "$out/scan.vvp" > "$out/scan.log" 2>&1 || status=$?
-[ "$status" -ne 124 ] || fail "the simulation ran past 3600 s"
-grep -v '^SCAN' "$out/scan.log" | tail -n 30
-verdict=$(grep '^SCAN' "$out/scan.log" | tail -n 1)
-[ -n "$verdict" ] || fail "the simulation stopped without a verdict (exit $status), see $out/scan.log"
+# The four phases (each clock alone, then all together) run side by side, each from a reset of its own, and every
+# one of them must end with SCAN PASS.
+pids=""
+for phase in 0 1 2 3; do
+  timeout 3600 vvp -n "$out/scan.vvp" +phase=$phase > "$out/scan_$phase.log" 2>&1 &
+  pids="$pids $!"
+done
+statuses=""
+for pid in $pids; do
+  status=0
+  wait "$pid" || status=$?
+  statuses="$statuses $status"
+done
+cat "$out"/scan_0.log "$out"/scan_1.log "$out"/scan_2.log "$out"/scan_3.log > "$out/scan.log"
+set -- $statuses
+failed=0
+for phase in 0 1 2 3; do
+  status=$1
+  shift
+  [ "$status" -ne 124 ] || fail "phase $phase ran past 3600 s"
+  grep -v '^SCAN' "$out/scan_$phase.log" | tail -n 12
+  verdict=$(grep '^SCAN' "$out/scan_$phase.log" | tail -n 1)
+  [ -n "$verdict" ] || fail "phase $phase stopped without a verdict (exit $status), see $out/scan_$phase.log"
+  echo "phase $phase: $verdict"
+  case $verdict in
+    "SCAN PASS"*) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
 if [ "$trace" -ne 0 ]; then
   fail "$(grep -c '^trace:' "$out/trace.txt") trace errors, first: $(grep -m 1 '^trace:' "$out/trace.txt" | cut -c 8-)"
 fi
-echo "$verdict"
-case $verdict in
-  "SCAN PASS"*) exit 0 ;;
-esac
-exit 1
+[ "$failed" -eq 0 ] || fail "$failed of 4 phases failed"
+counts=$(grep '^SCAN PASS' "$out/scan_0.log" | sed 's/^SCAN PASS: \([0-9]* chains, [0-9]* flops\).*/\1/')
+echo "SCAN PASS: $counts, shifted at 100 MHz on each clock alone and on all together"
+exit 0

@@ -148,6 +148,7 @@ module scan_tb;
   // SHIFT AND COMPARE
   int errors = 0;
   int flops = 0;
+  int run_phase;
 
   task automatic shift(input logic [2:0] clocks, input string phase);
     bit          active [NUM_CHAINS];
@@ -224,18 +225,37 @@ module scan_tb;
       end
     end
 
-    prepare();
-    shift(3'b001, "clk_core alone");
-    prepare();
-    shift(3'b010, "clk_cfg alone");
-    prepare();
-    shift(3'b100, "clk_seam alone");
-    prepare();
-    shift(3'b111, "all clocks");
+    // +phase=N runs one phase alone (0 to 3, in the order below), so that a script can run the four side by side;
+    // each phase starts from a reset of its own. Without it, all four run in turn.
+    if (!$value$plusargs("phase=%d", run_phase)) begin
+      run_phase = -1;
+    end
+    if (run_phase < -1 || run_phase > 3) begin
+      $display("SCAN FAIL: no phase %0d", run_phase);
+      $finish;
+    end
+    if (run_phase == -1 || run_phase == 0) begin
+      prepare();
+      shift(3'b001, "clk_core alone");
+    end
+    if (run_phase == -1 || run_phase == 1) begin
+      prepare();
+      shift(3'b010, "clk_cfg alone");
+    end
+    if (run_phase == -1 || run_phase == 2) begin
+      prepare();
+      shift(3'b100, "clk_seam alone");
+    end
+    if (run_phase == -1 || run_phase == 3) begin
+      prepare();
+      shift(3'b111, "all clocks");
+    end
 
-    if (errors == 0) begin
+    if (errors == 0 && run_phase == -1) begin
       $display("SCAN PASS: %0d chains, %0d flops, shifted at 100 MHz on each clock alone and on all together",
                NUM_CHAINS, flops);
+    end else if (errors == 0) begin
+      $display("SCAN PASS: %0d chains, %0d flops, shifted at 100 MHz in phase %0d", NUM_CHAINS, flops, run_phase);
     end else begin
       $display("SCAN FAIL: %0d chain errors", errors);
     end
