@@ -141,6 +141,7 @@ The seam note lists the message model's cases with their fixes and tests under i
 ``make model`` runs both models, the message model once for each of its ten scenarios, and all eleven runs pass.
 
 All eleven testbench runs named in the tables above pass at the commit that added the second review's cases.
-The runs B1 and B3 name are due with the first routed design and the power run.
-At the global route of run 09 the tracker's loop endpoints (``u_tracker.core_q``, ``u_tracker.cand_onehot``) were among the worst of clk_core after repair, at +0.1 to +0.3 ps, and no overflow was left; the extracted figures and the tracker's placed density are still due.
-``signoff/bumps.toml`` gives the IR run its feed points, with VDD_SEAM on the power bumps of the two seam columns, but no IR run has been made.
+The runs B1 and B3 name are due with the first routed design and the power run; no database has been routed in detail yet (runs records of runs 09, 11 and 12).
+For B1, on the global-routed database of run 12: the tracker leads 55 of the 10 um density bins, at a mean of 49.6% and at most 59.8%, and no bin of the core passes 64.9% (``make design-figures FIGURES_STAGE=grouted``).
+The project's loop report (``make loop-path FIGURES_STAGE=grouted``, slow corner, func, placement estimates) gives +9.1 ps of slack into the commit registers ``u_tracker.core_q``, but the farthest data cell of the 20 worst loop paths lies 92.9 um (Manhattan) from its endpoint register, against the 60 um of the fix; the miss stands in the pending list, and the loop on extracted parasitics is still due.
+For B3, ``signoff/bumps.toml`` gives the IR run its feed points, with VDD_SEAM on the power bumps of the two seam columns, but no IR run has been made, since power and ir need a routed database.

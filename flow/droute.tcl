@@ -12,8 +12,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # runs, the route of run 09 took three hours.
 # The router stops after its twentieth pass. In runs 09 and 11 the count fell to two markers by the sixth pass and
 # no later pass changed it, so passes past twenty only spend time; what is left goes to the ECO stage.
+# DROUTE_END_ITER lowers the limit for a trial that judges the first passes only.
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 20}]
 set_thread_count 12
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 20 \
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $end_iteration \
   -save_guide_updates -verbose 1
 set markers [count_route_markers $build_dir/route_drc.rpt]
 puts "Router markers after detailed route: $markers"

@@ -9,8 +9,16 @@ set_dont_use [get_lib_cells -quiet [lmap pattern $dont_use_cells {string cat */ 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the power meshes only.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.45
+# Each pair is a layer (or range) and its adjustment, applied in order. GRT_ADJUSTMENTS replaces the list for a
+# trial flow in a build folder of its own.
+set layer_adjustments {M2-M7 0.25 M2 0.45}
+if {[info exists ::env(GRT_ADJUSTMENTS)]} {
+  set layer_adjustments $::env(GRT_ADJUSTMENTS)
+}
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+puts "Global routing layer adjustments: $layer_adjustments"
 tee -variable log {global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -allow_congestion -verbose}
 stop_on_overflow $log grouted_congested
 

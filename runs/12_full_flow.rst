@@ -34,3 +34,59 @@ Global routing needed twice run 11's hold buffers (1,058 against 515).
 
 The tracker loop (``make loop-path FIGURES_STAGE=grouted``, placement estimates on the global-routed placement, slow corner, func) has +9.1 ps of slack into its commit registers ``u_tracker.core_q``, all 20 worst paths starting at ``u_tracker.ap_onehot_q[23]``.
 The farthest data cell of those paths lies 92.9 um (Manhattan) from its endpoint register, against the 60 um of the design review's row B1.
+
+Detailed route
+--------------
+
+``make droute`` on run 12's global-routed database, twelve threads, at most twenty passes (commit 5afe860).
+Its passes, each line the pass's violations, time, and processor time::
+
+    pin access                 4.7 min    46 min
+    pass 0   25,926           24.1 min   268 min
+    pass 1    5,318           33.7 min   379 min
+    pass 2    4,259           26.4 min   286 min
+    pass 3      663           22.0 min   160 min
+    pass 4      246           18.8 min    51 min
+    pass 5      110           14.1 min    22 min
+    pass 6       86           12.4 min    13 min
+    pass 7       72           31.3 min    32 min
+
+The count fell much more slowly than in run 11 (187, 20 and 2 after passes 3 to 5), and from pass 5 on each pass took about as much processor time as wall time: one worker at a time held the pass.
+In pass 7 two workers took about 13 and 17 minutes each, alone, for 14 markers.
+Twelve passes were left at that rate, which could not end within the session, so the route was stopped at 3 hours 10 minutes, in pass 8; it had saved no database.
+Run 12 therefore has no routed database, extracted timing, GDS or sign-off run.
+
+Pass 7's markers by rule and layer::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     M6
+    CutSpcTbl            0      0      0      7      0      3      0      0
+    EOL                  0      1      3      0      0      0      0      0
+    Metal Spacing        1      5     17      0      8      0      2      2
+    Short                0      8      5      0      4      0      2      0
+    eolKeepOut           0      6      9      0      3      0      0      0
+
+Diagnosis so far
+----------------
+
+The router writes no places before its end, so where the slow workers lie is not known.
+Two causes were looked for on the global-routed database and not found:
+
+- Crowding in front of the SRAMs' pin edges (``scripts/macro_edge_density.tcl``, a 5 um strip beyond each macro's 2 um halo on its pin side): 38.8% to 56.3% of the strip is cells, against 43.6% over the core less macros, with 111 to 221 hold buffers in front of each intake SRAM and at most 24 in front of the others (3,248 hold buffers in all).
+- Routing demand: global routing used 43.4% of M2, 33.5% of M3, 32.0% of M4, 11.3% of M5, 22.6% of M6 and 1.8% of M7, with no overflow.
+
+The densest 10 um bin (64.9%, at (311, 45) um) lies in the seam region's strip west of its SRAMs; run 11's densest bin was 61.6%. Whether the slow workers lie there is not known.
+Processor time per pass, not the markers left, is what sets the run's length: pass 0 took 4.5 processor hours over 80,226 cells, so every worker is slow, and the late passes add single slow workers on top.
+
+Deck run on the global-routed layout
+------------------------------------
+
+With no routed database, the kit's deck ran on the GDS of the global-routed database, for the grid, the cells and the macros' places (``make build/payette_cwd/grouted.gds``, then ``signoff run signoff/payette_cwd.toml -D stage=grouted --only drc,lvs -j 2``, 1,231 s)::
+
+    PASS  drc          3 of 3 items passed, 1231 s
+            note: the deck ran on 80 of the die's 400 windows; --seed draws others
+            note: 35828 markers lie in 13 rules that stock blocks break too, and are not judged
+    FAIL  lvs          5 of 7 items passed, 80 s
+            fail wells: 22899 n-wells reach no tap (fill every row)
+            fail opens: 80960 of 81023 nets open
+
+The lvs misses are those of a layout without signal wires and fill, as expected before detailed routing; the drc pass covers the power grid, the taps, the cells' placement and the macros on those 80 windows only.
