@@ -32,6 +32,18 @@ Placement timing equals that of the trial placement on the same floorplan and ne
 At global route the seam margin is 8.7 ps, against 40.1 ps in run 11: the separated SRAMs moved the seam logic, and the worst seam paths now end at the outgoing queue's read pointer and data (``u_seam.u_out_queue.read_ptr_q[1]``, 11 cells).
 Global routing needed twice run 11's hold buffers (1,058 against 515).
 
+The own clock report on run 12's clock-tree database (``make clock-report FIGURES_STAGE=cts``, placement estimates, both corners, all three modes, 341 s) gives the same figures in every mode::
+
+    corner  clock     sinks  macros  min     mean    max     skew   worst slew
+    slow    clk_core  7287   12      307.6   333.1   371.0   63.4   193.9 (root input)
+    slow    clk_seam  2857    4      171.1   180.6   193.3   22.2    65.8
+    slow    clk_cfg    330    0      114.2   118.4   144.3   30.1    63.1
+    fast    clk_core  7287   12      182.5   199.6   237.1   54.5   147.1
+    fast    clk_seam  2857    4       97.5   105.1   114.5   17.0    43.5
+    fast    clk_cfg    330    0       63.8    68.3    90.7   26.9    53.4
+
+clk_seam's skew fell from 51.7 ps in run 11 to 22.2 ps with the separated SRAMs, but clk_core's rose from 48.7 to 63.4 ps at SS, over the report's 60 ps bound, with the same clock stage on a new placement; the latest clk_core sink arrives at 371.0 ps against 355.2 ps in run 11.
+
 The tracker loop (``make loop-path FIGURES_STAGE=grouted``, placement estimates on the global-routed placement, slow corner, func) has +9.1 ps of slack into its commit registers ``u_tracker.core_q``, all 20 worst paths starting at ``u_tracker.ap_onehot_q[23]``.
 The farthest data cell of those paths lies 92.9 um (Manhattan) from its endpoint register, against the 60 um of the design review's row B1.
 
@@ -90,3 +102,11 @@ With no routed database, the kit's deck ran on the GDS of the global-routed data
             fail opens: 80960 of 81023 nets open
 
 The lvs misses are those of a layout without signal wires and fill, as expected before detailed routing; the drc pass covers the power grid, the taps, the cells' placement and the macros on those 80 windows only.
+
+Trials after the stop
+---------------------
+
+Two causes of the slow route were then tried, each in a build folder of its own.
+
+- Layer adjustments that push routes up (build/trial4, ``GRT_ADJUSTMENTS="M2-M7 0.15 M2 0.65 M3 0.5 M4 0.3"`` on run 12's clock-tree database, as the sign-off guide's other kits suggest): global routing moved demand from M2 (251,061 to 169,570) and M3 (352,833 to 283,976) to M5 (99,746 to 170,123) and M6, with no overflow, but the worst setup slack before repair fell from -54.1 to -152.9 ps on 1,232 endpoints, from the longer and via-heavier routes. The trial was stopped during that repair, to free the machine for the second one, so its detailed route was not judged.
+- The layout picture of run 12 (``runs/grouted.png``) shows the cells in the 5.8 um gap between the stacked seam SRAMs: 227 cells, 98 of them flops, in the 1.8 um of rows left outside the halos, at the west mouth of which lies the densest bin of the core. A hard placement blockage over the gap left 25 cells off the rows after legalization (DPL-0033 in placement), so the floorplan now sets the gap to 14 rows (3.78 um), inside both SRAMs' 2 um halos, like the 2.06 um between the tracker's stacked banks; the 2.02 um left above the upper SRAM lies inside its halo too. The floorplan then holds no row in the gap or above it (build/trial5).

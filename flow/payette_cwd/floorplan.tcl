@@ -100,13 +100,15 @@ place_macros fakeregfile_128x64 $bank_places
 
 # SEAM QUEUE SRAMS
 # Two columns of two stand back to back 28 um inside the seam rows: the outgoing pair faces the transmit logic
-# near the slice and the incoming pair faces the receive registers at the east edge. The upper SRAM of each
-# column is flush with the north core edge, which leaves about 5.8 um between the two: stacked edge to edge, the
+# near the slice and the incoming pair faces the receive registers at the east edge. Stacked edge to edge, the
 # lowest pin of the upper SRAM (rdata[0], M4) lay too close to the lower SRAM's metal, and the detailed route of
-# run 09 kept two M4 spacing markers there through all its passes.
+# run 09 kept two M4 spacing markers there through all its passes. With the upper SRAM flush with the north core
+# edge (run 12), the 5.8 um between the two left 1.8 um of rows outside the halos, into which placement packed
+# 227 cells, and that route did not converge. The gap is now 14 rows (3.78 um), inside the two 2 um halos, and the
+# 2.02 um left above the upper SRAM lies inside its halo, so that neither holds a row.
 lassign [master_size fakeram_256x64] seam_ram_width seam_ram_height
 set seam_ram_left [snap [expr {$seam_left + 28.0}] $site_width]
-set seam_ram_upper [expr {$core_bottom + floor(($core_top - $seam_ram_height - $core_bottom) / $row_height) * $row_height}]
+set seam_ram_upper [expr {$core_bottom + $seam_ram_height + 14 * $row_height}]
 set outgoing_places [list \
   [list $seam_ram_left $core_bottom R0] \
   [list $seam_ram_left $seam_ram_upper R0]]

@@ -5,13 +5,13 @@ Each die carries one.
 It takes grid descriptors from the command front end, walks their thread blocks, launches one block per core cycle on the least-loaded local core that fits it, and forwards batches of blocks to the peer die over a credit-based flit channel when the peer has more free capacity.
 The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one switched supply (VDD_SEAM) for the seam domain at its east end.
 
-![Placed design of run 07, 400 x 100 um](runs/placed.png)
+![Global-routed design of run 12, 400 x 100 um](runs/grouted.png)
 
 The block is **not signed off**.
-Its flow has reached detailed routing, and no database has yet been routed, extracted and signed off as a whole.
-The detailed routes of runs 09 and 11 both came down to two markers, where two stacked seam SRAMs meet; run 09's database was lost when fill failed after it, and run 11's route was stopped in its last passes at the end of the session (runs records of runs 09 and 11). The floorplan now separates those SRAMs, and fill is mended.
-Runs 10 and 11 then made the netlist again with register names kept, so that the sign-off's `rtl` check passes, and rebuilt the clock trees with skew under 60 ps; run 11 meets timing at global route.
-The ECO stage, the GDS and the full sign-off run in the `func`, `seam_off` and `shift` modes have therefore not run on a routed database.
+Its flow has reached detailed routing three times, and no database has yet been routed, extracted and signed off as a whole.
+Run 12, the committed flow from an empty build folder, met timing at global route with no overflow, but its detailed route fell only to 72 markers in eight passes, each late pass held by single slow workers for up to 17 minutes, and was stopped at 3 hours 10 minutes without a saved database (runs record of run 12).
+The layout picture shows a suspected cause, not yet confirmed by a route: the gap left between the stacked seam SRAMs held 227 cells, 98 of them flops, in 1.8 um of rows, beside the densest bin of the core. The floorplan now narrows that gap to 3.78 um, inside the SRAMs' halos, so that it holds no row; the trial on it is recorded in the same runs record.
+The ECO stage, the GDS and the full sign-off run in the `func`, `seam_off` and `shift` modes have therefore still not run on a routed database.
 The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (specification, section on RTL freeze).
 
 ## Targets and results
@@ -28,27 +28,28 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 18 of 20 | the run of the first row |
 | Gate-level bench | every run on the synthesized and final netlist | 22 of 22 items pass on the synthesized netlist and the global-routed netlist of run 10 (the final netlist is not made yet) | `signoff run -D build=build/trial -D stage=grouted --only size,equiv,rtl,structure,crossings,gatesim`, commit 0a4955a |
 | Logic checks | pass | size, equiv, structure, crossings and rtl pass on run 10 after global routing (rtl proves all but 88 of 33,700 points, which pass 20,000 random cycles) | same run |
-| Instances | about 50,000 (32 to 64 cores) | 73,951 cells at synthesis; 80,334 standard cells and 12 macros after global routing, fillers and taps left out | synthesis of run 10; `scripts/design_figures.tcl` on the global-routed database of run 11 |
-| Utilization after global routing | 65% placed at most | 59.9% (cells and macros over the core); densest 10 um bin 61.6%, tracker bins at most 60.9% | same |
+| Instances | about 50,000 (32 to 64 cores) | 73,951 cells at synthesis; 80,226 standard cells and 12 macros after global routing, fillers and taps left out | synthesis of run 12 (same netlist as run 10); `make design-figures FIGURES_STAGE=grouted` on run 12, commit 5afe860 |
+| Utilization after global routing | 65% placed at most | 59.9% (cells and macros over the core); densest 10 um bin 64.9%, tracker bins at most 59.8% | same |
 | Starting utilization | 53% | 54.4% (18,503 um2 over 34,020 um2 of core) | frozen netlist, specification section on RTL freeze |
 | Aspect ratio | about 6:1 | 4:1 die, 4.2:1 core (400 x 100 um die) | same |
-| SLVT share | at most 25% of cells | 19.5% (15,703 of 80,334) after global routing | same |
-| WNS, clk_core (SS, 5% OCV) | met at sign-off | 0.0 ps at global route | run 11 (`flow/route.tcl`), propagated clocks, global-route parasitics |
-| WNS, clk_seam | met at sign-off | +40.1 ps at global route | same |
-| WNS, clk_cfg | met at sign-off | +230.2 ps at global route | same |
-| Crossing and isolation bounds | met | +1.4 ps at global route | same |
+| SLVT share | at most 25% of cells | 19.7% (15,769 of 80,226) after global routing | same |
+| WNS, clk_core (SS, 5% OCV) | met at sign-off | +0.4 ps at global route | run 12 (`make route`, commit 9895b90), propagated clocks, global-route parasitics |
+| WNS, clk_seam | met at sign-off | +8.7 ps at global route | same |
+| WNS, clk_cfg | met at sign-off | +286.7 ps at global route | same |
+| Crossing and isolation bounds | met | 0.0 ps at global route | same |
 | Hold | met at SS and FF | +10.0 ps at global route (10 ps margin) | same |
 | Global route overflow | none | 0 | same |
-| Detailed route violations | none | 2 (M4 spacing where stacked seam SRAMs meet) in both routes; neither database kept | run 09, third start of `make droute`, lost in fill; run 11 (`flow/droute.tcl`), stopped in its late passes |
-| Clock skew, all sinks (own report, SS, func) | under 60 ps | clk_core 48.7 ps, clk_seam 51.7 ps, clk_cfg 6.5 ps, macros included | `scripts/clock_report.tcl` on the clock-tree database of run 11, placement estimates; other corners and modes not run |
-| Clock slew (own report) | Liberty and SDC limits | worst 189.8 ps against 320 ps (clk_core root input); clk_seam at most 128.1 ps | same |
+| Detailed route violations | none | 72 after eight passes, stopped without a database; runs 09 and 11 ended at 2 (M4 spacing where stacked seam SRAMs met) | run 12 (`make droute`, commit 5afe860); runs records of runs 09, 11 and 12 |
+| Clock skew, all sinks (own report) | under 60 ps | at SS: clk_core 63.4 ps (missed), clk_seam 22.2 ps, clk_cfg 30.1 ps; at FF: 54.5, 17.0 and 26.9 ps; the same in all three modes, macros included | `make clock-report FIGURES_STAGE=cts` on run 12's clock-tree database, placement estimates |
+| Clock slew (own report) | Liberty and SDC limits | worst 193.9 ps against 320 ps (clk_core root input); clk_seam at most 65.8 ps | same |
 | Protocol models | pass in under 5 minutes each | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | `make model`, commit 1d243f8 |
 
 ## Open items
 
-- No database has been routed in detail, extracted and signed off: the ECO stage, the GDS and the full sign-off run (all groups, every mode and corner, with power and IR from the bumps in `signoff/bumps.toml`) have not run, and `signoff run --only power,ir` on the global-routed database of run 11 could not run (extraction found no routed net). `make signoff` is written for them but has not been run from a clean checkout. Review rows B1 (the loop's extracted path) and B3 (IR on VDD_SEAM) wait for those runs.
-- Detailed routing is slow, and the two markers where the stacked seam SRAMs met kept both routes going to the router's last pass. Run 09's route took 3 hours on eight threads and was lost in fill (mended since); run 11's, on twelve threads, reached those same two markers after 2 hours and was stopped in its twelfth pass, since the passes left would have run past the end of the session, before it saved a database (runs records of runs 09 and 11). The floorplan change that separates the SRAMs came after run 11's placement. The next route should start from the new floorplan and limit its passes once the count stops falling.
-- Clock skew and slew are measured on the clock-tree stage of run 11 at SS in func only (pending row `clock-report:skew`); the port registers' spread against the sign-off's 5% or 30 ps rule has not been judged yet.
+- No database has been routed in detail, extracted and signed off: the ECO stage, the GDS and the full sign-off run (all groups, every mode and corner, with power and IR from the bumps in `signoff/bumps.toml`) have not run, and power and ir cannot run before detailed routing (extraction found no routed net). `make signoff` is written for them but has not been run from a clean checkout. Review rows B1 (the loop's extracted path) and B3 (IR on VDD_SEAM) wait for those runs. The kit's deck passes on the GDS of run 12's global-routed database (80 of 400 windows), so the grid, taps, cells and macros hold its rules there.
+- Detailed routing is slow and has not converged. Run 09 took 3 hours on eight threads and run 11 2 hours on twelve to reach two markers where the stacked seam SRAMs met; run 12, with the SRAMs separated, took 3 hours 10 minutes to reach 72 markers, its late passes held by single workers, and was stopped (runs records of runs 09, 11 and 12). The cells packed into the gap between the separated SRAMs are the suspected cause; the gap now lies inside the SRAMs' halos, and that has not yet been through a detailed route. Every pass also costs 2.5 to 6 processor hours over about 80,000 cells, which has no diagnosis yet.
+- Clock skew and slew are measured on run 12's clock-tree database with placement estimates, at both corners and in all three modes: clk_core's skew is 63.4 ps at SS against the report's 60 ps (pending row `clock-report:skew`). The port registers' spread against the sign-off's 5% or 30 ps rule has not been judged yet.
+- The tracker loop's farthest data cell lies 92.9 um from its commit register at run 12's global route, against the 60 um of review row B1 (pending row `loop-path:distance`); its slack there is +9.1 ps.
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (now a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note). The isolation pulse of `test=absent` relies on no message having crossed.
 - Three mutants survive, within the bars: 23 of the whole draw and 92 and 102 of the control draw (the verification note explains why no test from the ports reaches them).
 - The outline is 4:1 against the specification's 6:1, because the 84 um SRAM sets the core height.
