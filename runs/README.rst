@@ -37,9 +37,13 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 12   names kept, 9895b90          routing        +0.4 (clk_core)    0.0       +10.0      0         72    80,226 cells
                                                  +8.7 (clk_seam)
                                                  0.0 (bounds)
+13   names kept, 2528006          global route   +0.1 (clk_core)    0.0       +10.0      0               80,143 cells
+                                                 +19.6 (clk_seam)
+                                                 +13.1 (bounds)
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
 Run 09 reached detailed routing, unfinished; its timing is that of the global route stage on global-route parasitics, its overflow is that of global routing, not of placement, and its DRC count is the detailed router's at its end, in a third start whose database was then lost when fill failed.
 Runs 10 and 11 ran in build folders of their own beside run 09's detailed route, from the same frozen RTL: run 10 with the synthesis that keeps register names, run 11 with run 10's placement and the changed clock stage. Run 10 stops at global routing; run 11's DRC count is its detailed router's at its twelfth pass, when it was stopped without a saved database, and its timing is that of global routing.
 Run 12 is the committed flow from an empty build folder on the separated seam SRAMs; its timing is that of global routing, and its DRC count is the detailed router's after its eighth pass, when it was stopped without a saved database.
+Run 13 is run 12's netlist on the floorplan whose seam SRAM gap lies inside the halos, in a build folder of its own; its detailed route started at the end of the session.

@@ -10,7 +10,7 @@ The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one sw
 The block is **not signed off**.
 Its flow has reached detailed routing three times, and no database has yet been routed, extracted and signed off as a whole.
 Run 12, the committed flow from an empty build folder, met timing at global route with no overflow, but its detailed route fell only to 72 markers in eight passes, each late pass held by single slow workers for up to 17 minutes, and was stopped at 3 hours 10 minutes without a saved database (runs record of run 12).
-The layout picture shows a suspected cause, not yet confirmed by a route: the gap left between the stacked seam SRAMs held 227 cells, 98 of them flops, in 1.8 um of rows, beside the densest bin of the core. The floorplan now narrows that gap to 3.78 um, inside the SRAMs' halos, so that it holds no row; the trial on it is recorded in the same runs record.
+The layout picture shows a suspected cause, not yet confirmed by a route: the gap left between the stacked seam SRAMs held 227 cells, 98 of them flops, in 1.8 um of rows, beside the densest bin of the core. The floorplan now narrows that gap to 3.78 um, inside the SRAMs' halos, so that it holds no row. Run 13 on it met timing at global route with no overflow (clk_core +0.1 ps, clk_seam +19.6 ps, bounds +13.1 ps, hold +10.0 ps), but the displaced cells raised the densest bin, at the gap's west mouth, from 64.9% to 72.3%; its detailed route was started at the end of the session (runs record of run 13).
 The ECO stage, the GDS and the full sign-off run in the `func`, `seam_off` and `shift` modes have therefore still not run on a routed database.
 The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (specification, section on RTL freeze).
 
@@ -49,11 +49,12 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 - No database has been routed in detail, extracted and signed off: the ECO stage, the GDS and the full sign-off run (all groups, every mode and corner, with power and IR from the bumps in `signoff/bumps.toml`) have not run, and power and ir cannot run before detailed routing (extraction found no routed net). `make signoff` is written for them but has not been run from a clean checkout. Review rows B1 (the loop's extracted path) and B3 (IR on VDD_SEAM) wait for those runs. The kit's deck passes on the GDS of run 12's global-routed database (80 of 400 windows), so the grid, taps, cells and macros hold its rules there.
 - Detailed routing is slow and has not converged. Run 09 took 3 hours on eight threads and run 11 2 hours on twelve to reach two markers where the stacked seam SRAMs met; run 12, with the SRAMs separated, took 3 hours 10 minutes to reach 72 markers, its late passes held by single workers, and was stopped (runs records of runs 09, 11 and 12). The cells packed into the gap between the separated SRAMs are the suspected cause; the gap now lies inside the SRAMs' halos, and that has not yet been through a detailed route. Every pass also costs 2.5 to 6 processor hours over about 80,000 cells, which has no diagnosis yet.
 - Clock skew and slew are measured on run 12's clock-tree database with placement estimates, at both corners and in all three modes: clk_core's skew is 63.4 ps at SS against the report's 60 ps (pending row `clock-report:skew`). The port registers' spread against the sign-off's 5% or 30 ps rule has not been judged yet.
+- On run 13's floorplan the bin in front of the outgoing seam SRAMs' pins at mid-height holds 72.3% after global routing, over the 65% target; a density cap there has not been tried (runs record of run 13).
 - The tracker loop's farthest data cell lies 92.9 um from its commit register at run 12's global route, against the 60 um of review row B1 (pending row `loop-path:distance`); its slack there is +9.1 ps.
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (now a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note). The isolation pulse of `test=absent` relies on no message having crossed.
 - Three mutants survive, within the bars: 23 of the whole draw and 92 and 102 of the control draw (the verification note explains why no test from the ports reaches them).
 - The outline is 4:1 against the specification's 6:1, because the 84 um SRAM sets the core height.
-- CI takes 28 minutes in a dry run against the 20-minute aim; the two Icarus scan shift simulations of the placed netlist set that time.
+- CI takes 24.4 minutes in a dry run against the 20-minute aim; the Icarus scan shift simulations of the placed netlist set that time.
 
 ## Tools
 
@@ -67,8 +68,8 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults.
-Once the placed netlist exists, the scan shift simulation and its planted fault run beside `signoff run --early` on the placed database (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away (added after the dry run below).
-A dry run from a clean clone of commit 9895b90 with an empty HOME passed in 28.1 minutes, at low priority beside the main flow on six threads; the scan shift simulations took 17 of them, after placement. The serial CI of commit 1e1cc36 took 48.3 minutes. Both are over the 20-minute aim.
+Once the placed netlist exists, the scan shift simulation and its planted fault run beside `signoff run --early` on the placed database (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away.
+A dry run from a clean clone of commit b7669ab with an empty HOME passed in 24.4 minutes, at low priority beside a trial flow on six threads: synthesis and placement took 10.5 minutes, and the scan shift simulations, whose four phases now run side by side, 13.4 after placement. The dry run of commit 9895b90 took 28.1 minutes and the serial CI of commit 1e1cc36 48.3. All are over the 20-minute aim.
 
 ## Make targets
 
