@@ -36,7 +36,12 @@ Tracker bins, mean / highest         49.6% / 59.8%              49.4% / 60.0%
 Stage times: floorplan 87 s, placement 223 s, clock trees 827 s, global routing 1,746 s.
 
 The cells that the gap held went to its west mouth: the bin at (311, 45) um, in front of the outgoing SRAMs' pins at mid-height, rose from 64.9% to 72.3%, over the 65% placed density that the targets table of the README allows after global routing.
-That bin is the next suspect for slow routing; a density cap there (a partial placement blockage in front of the pins at mid-height) has not been tried.
+That bin is the next suspect for slow routing.
+
+A density cap was then tried on run 13's floorplan, at placement only (build/trial6): a blockage capped at 45% over x = 300 to 319 um and y = 35 to 60 um, made after the taps.
+Left in place, the legalizer took it for a hard blockage and left 1,280 cells off the rows (DPL-0033).
+Removed after global placement, it let placement pass, and the densest placed bin fell from 70.9% at (311, 45) um to 62.7% at (361, 45) um, in front of the incoming SRAMs' pins; clk_core read -46.8 ps at placement against -21.8 ps, which the later stages repair in the other runs.
+The floorplan and placement stages now make and remove that cap (commit ec810c7); it has not been through the clock-tree stage or routing.
 
 The tracker loop report (``make loop-path FIGURES_STAGE=grouted``, placement estimates) gives -13.7 ps and 89.8 um on this placement, where the flow's own timing on global-route parasitics gives +0.1 ps for clk_core: the report's placement estimates read the loop more pessimistically than global-route parasitics, so its slack figure on a global-routed database is an estimate only.
 

@@ -49,7 +49,7 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 - No database has been routed in detail, extracted and signed off: the ECO stage, the GDS and the full sign-off run (all groups, every mode and corner, with power and IR from the bumps in `signoff/bumps.toml`) have not run, and power and ir cannot run before detailed routing (extraction found no routed net). `make signoff` is written for them but has not been run from a clean checkout. Review rows B1 (the loop's extracted path) and B3 (IR on VDD_SEAM) wait for those runs. The kit's deck passes on the GDS of run 12's global-routed database (80 of 400 windows), so the grid, taps, cells and macros hold its rules there.
 - Detailed routing is slow and has not converged. Run 09 took 3 hours on eight threads and run 11 2 hours on twelve to reach two markers where the stacked seam SRAMs met; run 12, with the SRAMs separated, took 3 hours 10 minutes to reach 72 markers, its late passes held by single workers, and was stopped (runs records of runs 09, 11 and 12). The cells packed into the gap between the separated SRAMs are the suspected cause; the gap now lies inside the SRAMs' halos, and that has not yet been through a detailed route. Every pass also costs 2.5 to 6 processor hours over about 80,000 cells, which has no diagnosis yet.
 - Clock skew and slew are measured on run 12's clock-tree database with placement estimates, at both corners and in all three modes: clk_core's skew is 63.4 ps at SS against the report's 60 ps (pending row `clock-report:skew`). The port registers' spread against the sign-off's 5% or 30 ps rule has not been judged yet.
-- On run 13's floorplan the bin in front of the outgoing seam SRAMs' pins at mid-height holds 72.3% after global routing, over the 65% target; a density cap there has not been tried (runs record of run 13).
+- On run 13's floorplan the bin in front of the outgoing seam SRAMs' pins at mid-height held 72.3% after global routing, over the 65% target. A 45% density cap there for global placement, now in the flow, took the densest placed bin from 70.9% to 62.7% in a placement trial; it has not been through the later stages (runs record of run 13).
 - The tracker loop's farthest data cell lies 92.9 um from its commit register at run 12's global route, against the 60 um of review row B1 (pending row `loop-path:distance`); its slack there is +9.1 ps.
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (now a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note). The isolation pulse of `test=absent` relies on no message having crossed.
 - Three mutants survive, within the bars: 23 of the whole draw and 92 and 102 of the control draw (the verification note explains why no test from the ports reaches them).
