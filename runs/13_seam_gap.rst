@@ -48,4 +48,6 @@ The tracker loop report (``make loop-path FIGURES_STAGE=grouted``, placement est
 Detailed route
 --------------
 
-``make droute BUILD=build/trial5`` started on run 13's global-routed database at the end of the session, on twelve threads with at most twenty passes; its progress at the time of this record is in the closing lines of this file.
+``make droute BUILD=build/trial5`` started on run 13's global-routed database at the end of the session, on twelve threads with at most twenty passes, beside a CI dry run at low priority.
+Its first pass left 26,137 violations in 25.7 minutes and 4.8 processor hours, against 25,926 in 24.1 minutes and 4.5 hours in run 12: the empty gap did not make the first pass cheaper, so the cost of every pass has another cause.
+The later passes, where run 12's single slow workers appeared, had not run when this record was written.
