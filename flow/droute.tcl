@@ -13,10 +13,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The router stops after its twentieth pass. In runs 09 and 11 the count fell to two markers by the sixth pass and
 # no later pass changed it, so passes past twenty only spend time; what is left goes to the ECO stage.
 # DROUTE_END_ITER lowers the limit for a trial that judges the first passes only.
+# The router writes its markers after every pass (route_drc.rpt-N.rpt beside the final report), so that a
+# slow or stalled pass can be read while it runs: where the markers lie names the workers that hold a pass.
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 20}]
 set_thread_count 12
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $end_iteration \
-  -save_guide_updates -verbose 1
+  -drc_report_iter_step 1 -save_guide_updates -verbose 1
 set markers [count_route_markers $build_dir/route_drc.rpt]
 puts "Router markers after detailed route: $markers"
 # The routing is kept before fill, so that a failure there costs minutes and not the route.

@@ -18,12 +18,6 @@ connect_supplies
 # Placement is driven by wire length. A timing-driven round spends over ten minutes in virtual repair at this size,
 # and the pipeline leaves most paths well inside the period, so timing is repaired after placement instead.
 global_placement -density [placement_density 0.08]
-# Blockages with a density cap steer global placement only (floorplan, section DENSITY CAP).
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 
 # SCAN CHAINS
 # Stitched by location once the flops have places. Only then is every register input driven, so the constraint

@@ -129,16 +129,6 @@ puts "Domain members: [assign_domains]"
 # TAPS
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell -halo_width_x 2 -halo_width_y 2
 puts "Domain members with taps: [assign_domains]"
-
-# DENSITY CAP
-# In run 13 the cells in front of the outgoing seam SRAMs' pins gathered at mid-height, where the pins of both
-# SRAMs of the column meet, and the 10 um bin there held 72.3% after global routing. A blockage capped at 45%
-# over the 19 um strip west of the halo, 25 um high around the gap, steers global placement; it is made after
-# the taps, so that no row is cut under it, and global placement removes it, since the legalizer takes every
-# blockage for a hard one (DPL-0033).
-set seam_gap_centre [expr {($core_bottom + $seam_ram_height + $seam_ram_upper) / 2.0}]
-create_blockage -max_density 45 -region [list [expr {$seam_ram_left - 21.0}] [expr {$seam_gap_centre - 12.5}] \
-  [expr {$seam_ram_left - 2.0}] [expr {$seam_gap_centre + 12.5}]]
 puts "Pins moved to $seam_supply: [connect_supplies]"
 
 # PINS
