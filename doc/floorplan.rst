@@ -73,7 +73,8 @@ Seam queue SRAMs        R0, MY         two columns of two from x = 321.0 um, bac
 All macros but the upper seam SRAMs stand on the south core edge.
 The seam SRAMs were first stacked edge to edge, and the detailed route of run 09 kept two M4 spacing markers where the wire to the upper SRAM's lowest pin passed the lower SRAM's corner; the upper ones now leave about 5.8 um between them (runs record of run 09).
 Run 12's placement then packed 227 cells, 98 of them flops, into the 1.8 um of rows that this gap left outside the halos, and its detailed route did not converge (runs record of run 12); the gap is now 14 rows (3.78 um), inside both SRAMs' 2 um halos, and the 2.02 um left above the upper SRAM lies inside its halo too, so that neither holds a row (a hard placement blockage over the old gap left cells off the rows after legalization).
-The cells that the gap had held then gathered at its west mouth (72.3% in one 10 um bin after global routing in run 13), so a blockage capped at 45% density covers a 19 um by 25 um strip in front of the outgoing SRAMs' pins around the gap during global placement, and is removed before legalization.
+The cells that the gap had held then gathered at its west mouth (72.3% in one 10 um bin after global routing in run 13), yet run 13 routed in detail to no marker in eight passes; its last markers lay at the gap's east mouth, in front of the incoming SRAMs' pins (runs record of run 13).
+A blockage capped at 45% density over the west mouth during global placement (commit ec810c7) moved the densest bin to that east mouth (68.9% after global routing in run 14); no detailed route judged it, and the flow went back to run 13's, the one that routed.
 The intake logic sits in the two descriptor channels, under the ``desc_*`` pins.
 The rasterizer, balancer and register block fill the rows east of the descriptor SRAMs, and the tracker the rows between them and the banks.
 The banks' channel faces the launch pins, and the banks stand 6 um west of the slice.
@@ -181,8 +182,8 @@ Routing
 Signals route on M2 to M7 and clocks on M4 to M7, with M8 and M9 left to the power meshes.
 Global routing uses a 0.25 layer adjustment, 0.45 on M2, and stops on any overflow once it has saved the database.
 Timing is repaired on global-route parasitics with a 10 ps hold margin, and the repaired cells get incremental guides.
-Detailed routing runs on eight threads, and decaps and fillers then take the gaps, each joining the domain of its region.
-The ECO stage (``flow/eco.tcl``) extracts the routed database, repairs what fails, locks every unchanged cell while the new ones are legalized, and routes again only the nets whose pins moved.
+Detailed routing runs on twelve threads, writes its markers after every pass, and stops after twenty; decaps and fillers then take the gaps, each joining the domain of its region.
+The ECO stage (``flow/eco.tcl``) extracts the routed database, repairs setup by sizing and threshold swaps and hold by buffers, locks every unchanged cell while the new ones are legalized, and routes again only the nets whose pins moved.
 
 Checks
 ------
