@@ -48,6 +48,57 @@ The tracker loop report (``make loop-path FIGURES_STAGE=grouted``, placement est
 Detailed route
 --------------
 
-``make droute BUILD=build/trial5`` started on run 13's global-routed database at the end of the session, on twelve threads with at most twenty passes, beside a CI dry run at low priority.
-Its first pass left 26,137 violations in 25.7 minutes and 4.8 processor hours, against 25,926 in 24.1 minutes and 4.5 hours in run 12: the empty gap did not make the first pass cheaper, so the cost of every pass has another cause.
-The later passes, where run 12's single slow workers appeared, had not run when this record was written.
+``make droute BUILD=build/trial5`` was first started on run 13's global-routed database at the end of a session and stopped by the session's end in its second pass.
+It was started again from the same database in the next session (twelve threads, at most twenty passes), alone on the machine but for a placement, clock-tree and global-route run at the lowest priority, with the router now writing its markers after every pass (``flow/droute.tcl``).
+Its first pass gave the same 26,137 violations as the first start: the route repeats at twelve threads.
+Its passes, each line the pass's violations, time and processor time::
+
+    pin access                 3.3 min    39 min
+    pass 0   26,137           23.5 min   264 min
+    pass 1    4,797           31.9 min   361 min
+    pass 2    3,808           21.3 min   231 min
+    pass 3      234           12.9 min   126 min
+    pass 4       28            9.0 min    32 min
+    pass 5        1            0.8 min     1 min
+    pass 6        1            0.8 min     1 min
+    pass 7        0            8.0 min    89 min
+
+The route ended with no marker after eight passes, in 1 hour 48 minutes of routing (1 hour 54 minutes for the stage with fill), against run 12's 72 markers after eight passes and 3 hours 10 minutes.
+The empty gap therefore removed the slow late passes; the cost of the first three passes (4 to 6 processor hours each) stayed.
+
+Where the markers lay, from the router's reports after each pass (10 um bins, lower left corners)::
+
+    pass 1   4,797   1,800 in the tracker's rows at x = 110 to 190 um, y = 10 to 50 um; 849 touch a supply net
+    pass 2   3,808   the same tracker bins lead (198, 180, 166, 166 and 146 markers), then the seam SRAMs' gap mouths
+    pass 3     234   69 at the gap's west mouth (310, 50), 37 at (160, 10), 21 at the east mouth (360, 50)
+    pass 4      28   27 at the gap's east mouth (350 to 360, 50), in front of the incoming SRAMs' pins
+    pass 6        1   M3 spacing to a VDD via stack at (140.94, 31.32) um, gone in pass 7
+
+The tracker bins that lead the early passes are not dense in area (47 to 54% of cells) but in pins: 1,550 to 1,650 signal pins in 100 um2, against at most 1,816 anywhere, mostly four- and five-input cells (OA22x2, OAI22x1, AND4x1, AO32x1, AND5x1); the first passes' cost is spread over the core, as every pass reaches every worker.
+
+The last markers lay at the gap's east mouth, not at its denser west mouth, so the density cap over the west mouth (commit ec810c7) was then judged on the evidence of run 14 (runs record of run 14) and taken out of the flow.
+
+ECO stage
+---------
+
+``make final BUILD=build/trial5`` on the routed database.
+The first start stopped in OpenSTA's SPEF reader (STA-1670 at the name ``u_intake_gen_bank\_0\__u_mem_gen_256x128_u_mem_clk_net1467``): the clock stage names the SRAM clock buffers and their nets after the SRAMs' instance names, whose escaped brackets become ``\_``, which the reader does not take.
+The stage now drops those backslashes before extraction (32 instances and nets renamed).
+The second start stopped in setup repair (RSZ-0074, 'Failed to build tree from global routes for pin u_tracker.g3267/Y ... found route to 1 pins'): rebuffering builds each net's tree from global routes, which the routed database lacks.
+With rebuffering left out, setup repair resized 62 cells (33 up, 29 to a faster threshold) and reached +0.009 ps, and hold repair added 3 buffers (54 cells and 152 nets changed); but the ECO route then routed every net again from its guides (389,350 vertical wires in track assignment, as in the first detailed route), read 1,906,826 violations at 60% of its first pass with 37.8 GB in use, and was stopped.
+The resizer's own threshold move (``repair_timing -setup -sequence vt_swap``) then crashed (signal 11 in repairSetup).
+The ECO round now keeps every footprint and wire: the cells of the worst path into each failing endpoint take their SLVT twins, in rounds (``swap_failing_paths_to_slvt`` in ``flow/lib/stage.tcl``), and nothing is routed again.
+
+Extracted timing of the routed database (slow and fast corners, one SPEF from the kit's extraction rules), before and after the ECO round (``make final BUILD=build/trial5``, 224 s)::
+
+    clock      before                        after
+    clk_core   setup -68.9 ps (386 ends)     setup +1.0 ps, after 569 and 26 swaps in two rounds
+               hold -12.6 ps                 hold -12.6 ps (3 endpoints, not repaired)
+    clk_seam   setup +41.7 ps, hold +0.8 ps  unchanged
+    clk_cfg    setup +270.4 ps, hold +7.2    unchanged
+    bounds     +29.1 ps                      unchanged
+    SLVT       15,843 of 79,838 cells        16,438 of 79,835 (20.6%)
+
+The worst setup paths were the tracker's launch loop (``u_tracker.ap_onehot_q[20]`` to ``u_tracker.core_q[1000]``: 159.6 ps of clock to output into four BUFx2 of its fanout tree, 75 ps each, then 15 cells), which read +0.1 ps at global route.
+The hold misses are left for the sign-off run to measure; a footprint-keeping hold repair has not been written.
+``make gds BUILD=build/trial5`` then streamed the GDS in 14 s.

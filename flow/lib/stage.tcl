@@ -312,3 +312,66 @@ proc count_route_markers {report} {
   close $file
   return [regexp -all -line {^\s*bbox\s*=} $text]
 }
+
+# Names that carry an escaped underscore ('\_') stop OpenSTA's SPEF reader (STA-1670). The clock stage makes such
+# names for the SRAM clock buffers and their nets, from the escaped brackets of the SRAMs' instance names (32 in
+# run 13). The backslashes are dropped before extraction, and a name that is taken already stops the stage.
+proc plain_spef_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach kind {Insts Nets} find {findInst findNet} {
+    foreach object [$block get$kind] {
+      set name [$object getName]
+      if {[string first "\\_" $name] < 0} continue
+      set plain [string map [list "\\_" "_"] $name]
+      if {[$block $find $plain] ne "NULL"} {
+        error "cannot rename $name: $plain exists"
+      }
+      $object rename $plain
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
+# Setup repair that keeps the layout: the cells of the worst path into each failing endpoint, from the endpoint
+# back to its launching register or macro, take their SLVT twins, whose footprint and pins are the same. Rounds
+# repeat until setup is met, a round swaps nothing, or max_rounds have run. repair_timing -sequence vt_swap, the
+# resizer's own move for this, crashed on run 13's routed database (signal 11 in repairSetup).
+proc swap_failing_paths_to_slvt {max_rounds} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 1} {$round <= $max_rounds && [sta::worst_slack_cmd max] < 0} {incr round} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [lrange [[$path_end path] pins] 1 end] {
+        if {[get_property $pin direction] ne "output"} continue
+        set name [get_full_name $pin]
+        set name [string range $name 0 [expr {[string last / $name] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {[ {\[} ] {\]}} $name]]
+        }
+        if {$inst eq "NULL"} {
+          error "no instance $name in the database"
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+          set twin [$db findMaster ${stem}SL]
+          if {$twin eq "NULL"} {
+            error "no SLVT twin of $master"
+          }
+          $inst swapMaster $twin
+          incr swapped
+        }
+        if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC|fake)} $master]} break
+      }
+    }
+    puts [format "SLVT swap round %d: %d cells, worst setup %.1f ps" $round $swapped \
+      [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    incr total $swapped
+    if {$swapped == 0} break
+  }
+  return $total
+}
