@@ -132,10 +132,10 @@ signoff: $(BUILD)/final.gds
 	signoff run signoff/payette_cwd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(MAKE) design-figures FIGURES_STAGE=final || status=1; \
-	CLOCK_DB=$(BUILD)/final.odb CLOCK_OUT=build/clock_final CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow.spef \
-	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	CLOCK_DB=$(BUILD)/final.odb CLOCK_OUT=build/clock_final CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/FF.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
-	$(MAKE) loop-path FIGURES_STAGE=final LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/slow.spef || status=1; \
+	$(MAKE) loop-path FIGURES_STAGE=final LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	scripts/launch_rate.sh || status=1; \
 	exit $$status
 
