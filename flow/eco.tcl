@@ -36,6 +36,10 @@ puts "Timing violations after extraction: $violations; router markers left: $mar
 # nets routed again from incremental guides) was tried on run 13's routed database and routed every net again from
 # its guides (389,350 vertical wires in track assignment, 1.9 million violations at 60% of its first pass, 37.8 GB),
 # and was stopped. Hold misses and router markers left here therefore stay, and the stage reports them.
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 if {$violations} {
   puts "Cells swapped to SLVT: [swap_failing_paths_to_slvt 10]"
   cap_slvt_share $slvt_share_max
@@ -46,6 +50,18 @@ set hold [sta::worst_slack_cmd min]
 puts [format "After the ECO round: worst setup %.1f ps, worst hold %.1f ps, router markers %d" \
   [expr {$setup * 1e12}] [expr {$hold * 1e12}] $markers]
 
-check_supplies
-check_placement -verbose
-save_stage final
+# The round's swaps are written out and made on the routed database by flow/eco_apply.tcl, since extraction drops the
+# router's patches from the database in memory: run 13's first final database, saved here after extraction, had
+# none, and sign-off read 22,364 M2 minimum-area misses on it.
+set file [open $build_dir/eco_swaps.txt w]
+set swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} {
+    puts $file "[$inst getName] $master"
+    incr swaps
+  }
+}
+close $file
+puts "Swaps written for the routed database: $swaps"
+puts "Stage eco took [expr {[clock seconds] - $stage_start}] s"
