@@ -37,13 +37,20 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 12   names kept, 9895b90          routing        +0.4 (clk_core)    0.0       +10.0      0         72    80,226 cells
                                                  +8.7 (clk_seam)
                                                  0.0 (bounds)
-13   names kept, 2528006          global route   +0.1 (clk_core)    0.0       +10.0      0               80,143 cells
-                                                 +19.6 (clk_seam)
-                                                 +13.1 (bounds)
+13   names kept, 2528006          sign-off       +1.0 (clk_core)    0.0       -12.6      0         0     79,835 cells
+                                                 +41.7 (clk_seam)
+                                                 +29.1 (bounds)
+14   names kept, 8458634          global route   0.0 (clk_core)     0.0       +10.0      0               80,285 cells
+                                                 +7.8 (clk_seam)
+                                                 +0.2 (bounds)
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
 Run 09 reached detailed routing, unfinished; its timing is that of the global route stage on global-route parasitics, its overflow is that of global routing, not of placement, and its DRC count is the detailed router's at its end, in a third start whose database was then lost when fill failed.
 Runs 10 and 11 ran in build folders of their own beside run 09's detailed route, from the same frozen RTL: run 10 with the synthesis that keeps register names, run 11 with run 10's placement and the changed clock stage. Run 10 stops at global routing; run 11's DRC count is its detailed router's at its twelfth pass, when it was stopped without a saved database, and its timing is that of global routing.
 Run 12 is the committed flow from an empty build folder on the separated seam SRAMs; its timing is that of global routing, and its DRC count is the detailed router's after its eighth pass, when it was stopped without a saved database.
-Run 13 is run 12's netlist on the floorplan whose seam SRAM gap lies inside the halos, in a build folder of its own; its detailed route started at the end of the session.
+Run 13 is run 12's netlist on the floorplan whose seam SRAM gap lies inside the halos, in a build folder of its own; its timing is the flow's own on extracted parasitics after the ECO round (``flow/eco.tcl``), its DRC count the detailed router's at its end, and its sign-off figures are in its record and in ``runs/signoff.csv``.
+Run 14 adds the density cap of commit ec810c7 to run 13's flow and stops at global routing; the cap was then taken out again.
+
+``final.png`` is drawn by ``PNG_LAYERS="M5 M6 M7" make picture PICTURE_STAGE=final BUILD=build/trial5b`` (``scripts/layout_png.py``) from run 13's final DEF, showing routing on M5 to M7 only, since the filled rows cover the core in every other layer.
+``signoff.csv`` is written by ``signoff run ... --record``, last by run 13's second sign-off run (runs record of run 13).

@@ -17,6 +17,19 @@ options.lefdef_config.read_lef_with_def = False
 view = lay.LayoutView()
 view.load_layout(def_path, options, True)
 view.max_hier()
+# PNG_LAYERS (for example "OUTLINE M4.OBS M6 M7") keeps only those layers in view, each named as in the layout or
+# by its base name (M4 for M4, M4.PIN and M4.OBS): on a routed and filled layout all layers at once cover the core.
+keep = os.environ.get("PNG_LAYERS", "").split()
+if keep:
+    layout = view.cellview(0).layout()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        props = layer.current()
+        index = props.layer_index()
+        name = layout.get_info(index).name if index >= 0 else ""
+        props.visible = name in keep or name.split(".")[0] in keep
+        view.set_layer_properties(layer, props)
+        layer.next()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
