@@ -141,7 +141,9 @@ The seam note lists the message model's cases with their fixes and tests under i
 ``make model`` runs both models, the message model once for each of its ten scenarios, and all eleven runs pass.
 
 All eleven testbench runs named in the tables above pass at the commit that added the second review's cases.
-The runs B1 and B3 name are due with the first routed design and the power run; no database has been routed in detail yet (runs records of runs 09, 11 and 12).
-For B1, on the global-routed database of run 12: the tracker leads 55 of the 10 um density bins, at a mean of 49.6% and at most 59.8%, and no bin of the core passes 64.9% (``make design-figures FIGURES_STAGE=grouted``).
-The project's loop report (``make loop-path FIGURES_STAGE=grouted``, slow corner, func, placement estimates) gives +9.1 ps of slack into the commit registers ``u_tracker.core_q``, but the farthest data cell of the 20 worst loop paths lies 92.9 um (Manhattan) from its endpoint register, against the 60 um of the fix; the miss stands in the pending list, and the loop on extracted parasitics is still due.
-For B3, ``signoff/bumps.toml`` gives the IR run its feed points, with VDD_SEAM on the power bumps of the two seam columns, but no IR run has been made, since power and ir need a routed database.
+The runs B1 and B3 name were made on run 13, the first design routed in detail, extracted and put through a full sign-off run (runs record of run 13).
+For B1, on run 13's global-routed database: the tracker leads 56 of the 10 um density bins, at a mean of 49.4% and at most 60.0% (``make design-figures FIGURES_STAGE=grouted``); the densest bin of the core, 72.3%, lies in the seam region at the west mouth of the gap between the seam SRAMs, not in the tracker.
+On run 13's final database with the sign-off run's extracted slow-corner parasitics (``make loop-path FIGURES_STAGE=final BUILD=build/trial5b LOOP_SPEF=build/signoff/trial5b/parasitics/SS.spef``), the loop into the commit registers ``u_tracker.core_q`` has +1.3 ps of slack after the ECO round's threshold swaps (it read -68.9 ps on the extracted routed database before them), and the farthest data cell of its 20 worst paths lies 95.7 um (Manhattan) from its endpoint register, against the 60 um of the fix; the distance miss stands in the pending list.
+For B3, ``signoff/bumps.toml`` gives the IR run its feed points, with VDD_SEAM on the power bumps of the two seam columns (16 source points).
+The sign-off run of run 13 (static drop at the locked 2.5 mW per macro, 86.43 mW in all) reads 3.91% (27.4 mV) on VDD_SEAM, worst beside the upper outgoing seam SRAM at (318.33, 92.34) um, against the specification's 2.4%, and 7.49% on VDD and 4.33% on VSS, worst at the tracker's table banks; the misses stand in the pending list and their cause is not yet diagnosed.
+The two bump columns of the fix feed VDD_SEAM, so the seam region's bumps are not the only suspect: the worst drops of all three nets lie at SRAMs, whose grids join the core grid only through M4 to M5 vias.

@@ -183,7 +183,7 @@ Signals route on M2 to M7 and clocks on M4 to M7, with M8 and M9 left to the pow
 Global routing uses a 0.25 layer adjustment, 0.45 on M2, and stops on any overflow once it has saved the database.
 Timing is repaired on global-route parasitics with a 10 ps hold margin, and the repaired cells get incremental guides.
 Detailed routing runs on twelve threads, writes its markers after every pass, and stops after twenty; decaps and fillers then take the gaps, each joining the domain of its region.
-The ECO stage (``flow/eco.tcl``) extracts the routed database, repairs setup by sizing and threshold swaps and hold by buffers, locks every unchanged cell while the new ones are legalized, and routes again only the nets whose pins moved.
+The ECO stage (``flow/eco.tcl``) extracts the routed database and repairs setup by SLVT swaps along the failing paths, which keep every footprint and wire; a second step (``flow/eco_apply.tcl``) makes those swaps on the routed database as the router left it, since extraction drops the router's patches. Hold, slew and router markers left after routing are reported, not repaired (runs record of run 13).
 
 Checks
 ------

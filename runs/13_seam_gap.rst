@@ -102,3 +102,49 @@ Extracted timing of the routed database (slow and fast corners, one SPEF from th
 The worst setup paths were the tracker's launch loop (``u_tracker.ap_onehot_q[20]`` to ``u_tracker.core_q[1000]``: 159.6 ps of clock to output into four BUFx2 of its fanout tree, 75 ps each, then 15 cells), which read +0.1 ps at global route.
 The hold misses are left for the sign-off run to measure; a footprint-keeping hold repair has not been written.
 ``make gds BUILD=build/trial5`` then streamed the GDS in 14 s.
+
+First sign-off run
+------------------
+
+``signoff run signoff/payette_cwd.toml -j 8 -D build=build/trial5 --record`` on that final database and its GDS, all groups, the ``func``, ``seam_off`` and ``shift`` modes at SS, TT and FF (2,417 s).
+Verdict: SIGNOFF FAIL, 21 checks passed; failed: routing, ir, drc, lvs, slack, clocks, electrical. Its lines for the failed checks, shortened::
+
+    FAIL  lvs          6 of 7   gds/wires: 5 wires of the database missing from the GDS, all on M2
+    FAIL  electrical   15 of 19 slew: 119 pins over 0.32 ns at SS in each mode, worst u_intake.g3790/A 0.3908 ns
+                                port_buffers: scan_in[1], scan_in[2], scan_in[5] meet logic with no buffer
+    FAIL  slack        54 of 63 hold: -0.014383 ns at SS, scan_in[1] to u_intake.count[23] SI; 2 endpoints in each mode and corner
+    FAIL  ir           0 of 3   VDD 7.4913 %, VSS 4.3304 %, VDD_SEAM 3.9123 % (at most 2.4)
+    FAIL  drc          2 of 8   gds/wires as in lvs; M2.S.2 5, M2.S.6 380, M3.S.6 2,049, V1.M2.EN.2 22,921, V1.S.3 30 (80 of 400 windows)
+    FAIL  clocks       30 of 33 slew at TT: 80.632 ps (at most 60) at u_tracker.written_q[10] CLK; 2 of 10,458 pins
+    FAIL  routing      4 of 19  Min_Area M2 22,364 and M3 1,613; Corner_Spacing M2 947, M3 6,362, M4 2,081, M5 211, M6 4; 9 more
+                                note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Setup passed everywhere (+0.96 ps worst), and so did bench, coverage, mutants, equiv, rtl, gatesim (22 of 22 on the final netlist), crossings, power (86.43 mW) and the grid.
+The routing check's note named the cause of its minimum-area misses: the ECO stage had saved the final database after extraction, which drops the router's patches.
+The ECO stage therefore now writes its swaps to a file, and a second step (``flow/eco_apply.tcl``) makes them on the routed database as the router left it (commit ac5075e).
+That final database, in ``build/trial5b`` from a copy of run 13's routed database, has the same netlist byte for byte, and its GDS stream gave none of the 'short-edged' path warnings that the first one gave on M2.
+
+Second sign-off run
+-------------------
+
+``make final`` (both steps) and ``make gds`` on a copy of run 13's routed database in ``build/trial5b`` at commit ac5075e, then ``signoff run signoff/payette_cwd.toml -j 10 -D build=build/trial5b --record`` (35 minutes), whose figures are in ``runs/signoff.csv``.
+The ECO round chose the same 595 swaps; the final netlist equals the first one byte for byte.
+Its lines for the checks that did not pass, shortened::
+
+    FAIL  lvs          7 of 8   only the pending row for gds/wires, under which nothing failed any more
+    OPEN  electrical   15 of 19 slew: 119 pins over 0.32 ns at SS, worst u_intake.g3790/A 0.3908 ns; port_buffers: scan_in[1], [2], [5]
+    OPEN  slack        54 of 63 hold: -0.014383 ns at SS, scan_in[1] to u_intake.count[23] SI; 2 endpoints in each mode and corner
+    OPEN  ir           0 of 3   VDD 7.4913 %, VSS 4.3304 %, VDD_SEAM 3.9123 % (at most 2.4)
+    FAIL  clocks       30 of 33 slew at TT: 80.632 ps (at most 60) at u_tracker.written_q[10] CLK; 2 of 10,458 pins
+
+With the router's patches kept, routing (5 of 5), drc (3 of 3 on 80 of 400 windows; 48,055 markers in 17 rules that stock blocks break too are not judged) and lvs's wires pass: the minimum-area, corner-spacing, enclosure and missing-wire misses of the first run all came from the patches that extraction had dropped.
+Setup passes everywhere (+0.96 ps worst), and so do power (86.43 mW), gatesim (22 of 22 on the final netlist), bench, coverage, mutants, equiv, rtl, crossings, the grid, macros, corners and parasitics.
+The clock slew row was added to the pending list after this run had read it, and the lvs row was removed, so the run's verdict is SIGNOFF FAIL; every miss now has its row.
+
+The project's own figures on this final database (``make`` targets with ``BUILD=build/trial5b`` and the sign-off run's SS and FF parasitics):
+
+- clock report: clk_core skew 64.9 ps at SS and 58.0 ps at FF (missed against 60 ps), clk_seam 32.7 and 23.7 ps, clk_cfg 12.1 and 9.0 ps, the same in all three modes; worst clock slew 140.6 ps against 320 ps;
+- loop report: +1.3 ps into ``u_tracker.core_q``, farthest data cell 95.7 um from its endpoint register (missed against 60 um);
+- design figures: 400 x 100 um die, 4.00:1; SLVT 20.5% (16,438 of 80,143 standard cells); the utilization figure counts the decaps that fill placed, 93.0% of the core, and is not the placed utilization of the target;
+- launch rate: 1000 per 1000 cycles at 32 and 64 cores (``scripts/launch_rate.sh``, BENCH PASS at both);
+- scan shift simulation of the final netlist (``make scan-sim SCAN_STAGE=final BUILD=build/trial5``, the identical netlist): SCAN PASS, 8 chains, 10,448 flops, shifted at 100 MHz on each clock alone and on all together.
