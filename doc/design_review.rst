@@ -73,7 +73,7 @@ First review
      - A 55 x 90 um tracker region could not hold its cells and banks.
      - high
      - The tracker region is about 78 x 90 um, and no region starts above about 65%.
-     - placed density and the loop's worst path (runs record of the first placement)
+     - placed density and the loop's worst path (runs record of the first placement); on run 13's final database the loop has +1.3 ps and its farthest cell lies 95.7 um from the commit register, against 60 um, pending
    * - B2
      - One workload run could not give both the IR load and 1000 local launches per 1000 cycles.
      - medium
@@ -83,7 +83,7 @@ First review
      - The seam region did not hold two bump columns, so VDD_SEAM had one bump.
      - medium
      - The die width is a multiple of 50 um and the seam region at least 90 um long.
-     - floorplan check of the placed design; IR on VDD_SEAM is due with the first sign-off run
+     - floorplan check of the placed design; IR on VDD_SEAM in run 13's sign-off run: 3.91% against 2.4%, missed and pending
    * - B4
      - The east-edge outputs were left unclamped.
      - high

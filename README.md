@@ -82,7 +82,7 @@ A dry run from a clean clone of commit 7a08cc5 with an empty HOME passed (exit 0
 | Target | What it does |
 |---|---|
 | `synth`, `floorplan`, `place` | Yosys synthesis, floorplan with power grid and scan flops, global placement, scan stitching and repair |
-| `cts`, `route`, `droute`, `final`, `gds` | clock trees and repair, global route and repair, detailed route and fill, the ECO stage on the extracted database, and the GDS from KLayout; each saves its database in `build/payette_cwd` |
+| `cts`, `route`, `droute`, `final`, `gds` | clock trees and repair, global route and repair, detailed route and fill, the ECO stage (SLVT swaps chosen on extracted timing, then made on the routed database), and the GDS from KLayout; each saves its database in `build/payette_cwd` |
 | `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database |
 | `picture` | the layout picture of a stage (`PICTURE_STAGE`, default `placed`) |
 | `early` | `signoff run --early` on the placed database |
