@@ -75,7 +75,7 @@ CI runs `.ci/run`, whose test command is:
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside `signoff run --early` on the placed database (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away.
-A dry run from a clean clone of commit 7a08cc5 with an empty HOME passed (exit 0) in 21.5 minutes at low priority, beside the ECO stage and the first sign-off run of run 13. The dry run of commit b7669ab took 24.4 minutes, that of commit 9895b90 28.1 and the serial CI of commit 1e1cc36 48.3. All are over the 20-minute aim.
+A dry run from a clean clone of commit 7a08cc5 with an empty HOME passed (exit 0) in 21.5 minutes at low priority, beside the ECO stage and the first sign-off run of run 13, and one of commit a9705d5 in 24.9 minutes beside a sign-off run on four cores. The dry run of commit b7669ab took 24.4 minutes, that of commit 9895b90 28.1 and the serial CI of commit 1e1cc36 48.3. All are over the 20-minute aim.
 
 ## Make targets
 
