@@ -10,7 +10,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # PORT BUFFERS
 # Inputs of the flit channels get seam buffers, and the clamped outputs get always-on buffers in the slice.
 set before [instance_names]
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+# The scan inputs have no loads yet and get theirs when the chains are stitched.
+set scan_input_buffer BUFx2_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $scan_input_buffer
 puts "Port buffers by domain: [assign_domains [added_instances $before]]"
 connect_supplies
 
@@ -20,9 +22,12 @@ connect_supplies
 global_placement -density [placement_density 0.08]
 
 # SCAN CHAINS
-# Stitched by location once the flops have places. Only then is every register input driven, so the constraint
+# Stitched by location once the flops have places, each from a buffer of its own scan input. Only then is every register input driven, so the constraint
 # check waits for it.
+set before [instance_names]
 stitch_scan_chains
+puts "Scan input buffers by domain: [assign_domains [added_instances $before]]"
+connect_supplies
 check_constraints
 
 # ISOLATION ENABLE TREE

@@ -25,7 +25,9 @@ stop_on_overflow $log grouted_congested
 # TIMING REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 set before [instance_names]
-repair_design
+# Extracted slews at SS run past the global-route estimates that repair works on: on run 13, 119 pins passed the
+# 0.32 ns limit after extraction, worst 0.391 ns (22% over). Repair therefore aims 25% below the limit.
+repair_design -slew_margin 25
 repair_timing -setup -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning
 cap_slvt_share $slvt_share_max
 puts "Repair cells by domain: [assign_domains [added_instances $before]]"

@@ -104,9 +104,44 @@ proc chain_sink_iterm {port} {
   return $sink
 }
 
-proc stitch_chain {index flops} {
+# The net that feeds a chain's first flop. A scan input has no load when placement buffers the ports, so a chain
+# whose port has no buffer yet gets one here, placed at the port's edge of the core for detailed placement to
+# legalize. Without it the port meets its first flop directly, which the port buffer rule forbids and which
+# missed hold by 14.4 ps at SS on run 13.
+proc scan_input_net {index buffer_master} {
   set block [ord::get_db_block]
-  set source [chain_source_net scan_in\[$index\]]
+  set port scan_in\[$index\]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set source [chain_source_net $port]
+  if {$source ne $net} {
+    return $source
+  }
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    error "no master $buffer_master for the scan input buffers"
+  }
+  set name scan_in_buffer_$index
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $net
+  set source [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $source
+  lassign [$bterm getFirstPinLocation] valid x y
+  if {!$valid} {
+    error "$port has no placed pin"
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $source
+}
+
+proc stitch_chain {index flops} {
+  global scan_input_buffer
+  set block [ord::get_db_block]
+  set source [scan_input_net $index $scan_input_buffer]
   foreach inst $flops {
     set scan_in [$inst findITerm SI]
     $scan_in disconnect

@@ -156,9 +156,14 @@ place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 -min_distance 0.2
 
 # POWER GRID
 # Both domains share one pattern: M1 and M2 rails, M5 and M6 straps at 5.4 um, and M8 and M9 meshes under the
-# bumps. M7 is laid as straps under the M9 straps and then cut back to the pads where M8 crosses it, so that it
-# carries via landings only. Each M8 strap lies over an M6 strap of its own net, every third M6 pair, so that
-# the M6, M7 and M8 vias of a landing stack on one spot.
+# bumps. M7 is laid as straps at a 10 um pitch and then cut back to the pads where M8 crosses it, so that it
+# carries via landings only. Each M8 strap covers an M6 strap of its own net, every second M6 pair, so that the
+# M6, M7 and M8 vias of a landing lie in one spot.
+# M8 and M9 carry no signals, and every layer has about the same sheet resistance, so their straps are as wide as
+# the deck allows (2 um, rules M8.W.5 and M9.W.5), 1 um apart or more (M8.S.8 and M9.S.8, for edges of 1 um and
+# longer), and M8's as dense as the landings allow. With 1.6 um straps at 16.2 um (M8) and 10 um (M9), which
+# covered 10% and 16% of the area for each net, run 13 dropped 7.49% on VDD against 2.4%, worst at the tracker's
+# SRAMs, 50 um from the nearest VDD bumps; the straps now cover 19% (M8) and 33% (M9).
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name SEAM -region seam -power $seam_supply -ground VSS
 
@@ -169,8 +174,8 @@ foreach {grid domain} {core_grid CORE seam_grid SEAM} {
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.528
-  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 4.184 -pitch 16.2 -offset 5.257
-  add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+  add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 3.0 -pitch 10.8 -offset 1.37
+  add_pdn_stripe -grid $grid -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.8
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
