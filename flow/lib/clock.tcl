@@ -126,3 +126,52 @@ proc centre_branch_buffers {clock min_um} {
   }
   return $moved
 }
+
+# The tree builder's sink clustering leaves a few registers on a leaf buffer far from them. On the clock tree of
+# commit 92a2bf8, u_tracker.written_q[10] hung 126 um and u_tracker.ap_onehot_q[10] 91 um from their leaf, among
+# ten registers beside it, and the first saw 125 ps of clock slew at TT on placement estimates; sign-off had read
+# those two pins at 80.6 ps at TT on run 13, against 60 ps, and they were the only ones over. Each register more
+# than max_um from its leaf buffer moves to the nearest leaf buffer of the same tree (the same name after
+# clkbuf_leaf_N_), if that one lies at half the distance or less. Clock gates and macros stay where they are.
+# Returns the number of registers moved.
+proc rehang_far_registers {max_um} {
+  set block [ord::get_db_block]
+  set max_dbu [ord::microns_to_dbu $max_um]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} {
+      dict lappend leaves $tree $inst
+    }
+  }
+  set moved 0
+  dict for {tree insts} $leaves {
+    foreach leaf $insts {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set register [$iterm getInst]
+        if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} continue
+        lassign [$register getLocation] x y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance <= $max_dbu} continue
+        set nearest ""
+        set nearest_distance $distance
+        foreach other $insts {
+          lassign [$other getLocation] other_x other_y
+          set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other_distance < $nearest_distance} {
+            set nearest $other
+            set nearest_distance $other_distance
+          }
+        }
+        if {$nearest eq "" || $nearest_distance > $distance / 2} continue
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        puts [format "Register %s moves from %s (%.1f um away) to %s (%.1f um away)" [$register getName] \
+          [$leaf getName] [ord::dbu_to_microns $distance] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+        incr moved
+      }
+    }
+  }
+  return $moved
+}

@@ -17,5 +17,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 # whose leaves they drive.
 puts "Seam branch buffers moved: [centre_branch_buffers clk_seam 20]"
 
+# FAR REGISTERS
+# Registers that the clustering left more than 30 um from their leaf buffer take the nearest leaf of their tree.
+puts "Registers moved to a nearer leaf: [rehang_far_registers 30]"
+
 puts "Macro clock pins beside register leaves: [attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L]"
 

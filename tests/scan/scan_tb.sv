@@ -156,22 +156,35 @@ module scan_tb;
     int          measured [NUM_CHAINS];
     logic [15:0] history [NUM_CHAINS];
     int          cycles;
+    int          clock_cycles [3];
     int          index;
     logic        seen;
 
     cycles = 0;
+    for (int clock = 0; clock < 3; clock++) begin
+      clock_cycles[clock] = 0;
+    end
     for (int chain = 0; chain < NUM_CHAINS; chain++) begin
       active[chain] = chain_usable(chain) != 0 && clocks[chain_clock(chain)];
       mismatches[chain] = 0;
       measured[chain] = -1;
       history[chain] = 'x;
-      if (active[chain] && chain_length(chain) + CHECK_BITS > cycles) begin
-        cycles = chain_length(chain) + CHECK_BITS;
+      if (active[chain] && chain_length(chain) + CHECK_BITS > clock_cycles[chain_clock(chain)]) begin
+        clock_cycles[chain_clock(chain)] = chain_length(chain) + CHECK_BITS;
+      end
+    end
+    for (int clock = 0; clock < 3; clock++) begin
+      if (clock_cycles[clock] > cycles) begin
+        cycles = clock_cycles[clock];
       end
     end
 
-    running = clocks;
+    // Each clock stops once its longest chain has shifted all its checked bits, so that with all clocks on, the
+    // core chains do not run on for the length of the seam chain, which more than doubled the simulation's time.
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      for (int clock = 0; clock < 3; clock++) begin
+        running[clock] = clocks[clock] && cycle < clock_cycles[clock];
+      end
       for (int chain = 0; chain < NUM_CHAINS; chain++) begin
         if (active[chain]) begin
           scan_in[chain] = pattern_bit(chain, cycle);
