@@ -130,14 +130,19 @@ Layer    Width (um)          Pitch (um)  Use
 M1, M2   0.018               0.54        followpin rails
 M5       0.12                5.4         straps, VDD and VSS 0.192 um apart
 M6       0.288               5.4         straps, VDD and VSS 0.384 um apart
-M7       0.544 x 1.6 pads    10.0        via landings between M6 and M8 only
-M8       1.6                 16.2        mesh, each strap over an M6 strap of its own net
-M9       1.6                 10.0        mesh under the bumps, VDD and VSS 5 um apart
+M7       0.544 x 2.0 pads    10.0        via landings between M6 and M8 only
+M8       2.0                 10.8        mesh, each strap over an M6 strap of its own net, VSS to VDD 3 um apart
+M9       2.0                 6.0         mesh under the bumps, VDD and VSS 1 um apart
 =======  ==================  ==========  ======================================================
 
 pdngen does not stack vias from M6 to M8 or M9 past an unused layer (it reports the whole core as an unrepaired channel, PDN-0179).
-We therefore lay M7 straps under the M9 straps and cut them back after pdngen to the pads where an M8 strap of the same net crosses, together with the M6 to M7 vias that lose their landing.
-M8 straps lie over the M6 strap of their own net, every third M6 pair, so that the M6, M7 and M8 vias of a landing stand on one spot.
+We therefore lay M7 straps at a 10 um pitch and cut them back after pdngen to the pads where an M8 strap of the same net crosses, together with the M6 to M7 vias that lose their landing.
+M8 straps cover the M6 strap of their own net, every second M6 pair, so that the M6, M7 and M8 vias of a landing stand in one spot.
+pdngen takes a stripe's offset to its centre and lays ``VSS`` first, so the M8 offset of 1.37 um puts the first ``VSS`` strap over the first ``VSS`` M6 strap, and the 3 um spacing puts each ``VDD`` strap over the ``VDD`` M6 strap of the next pair.
+
+M8 and M9 carry no signals, and the kit's layers have about the same sheet resistance, so their straps are as wide as the kit's deck allows (2 um, rules M8.W.5 and M9.W.5) and 1 um apart or more (M8.S.8 and M9.S.8, for edges of 1 um or longer).
+Before commit 92a2bf8 they were 1.6 um wide at 16.2 um (M8) and 10 um (M9), covering 10% and 16% of the area for each net, and run 13 dropped 7.49% on ``VDD`` (limit 2.4%), worst at the tracker's SRAMs, about 50 um from the nearest ``VDD`` bumps.
+They now cover 19% (M8) and 33% (M9), with 224 ``VDD`` landings in place of 140 (floorplan log of ``build/v15``).
 The M6 to M7 cuts are 0.08 um apart and the M8 to M9 cuts 0.114 um, which keeps the via spacing of the kit's deck.
 
 The seam grid carries ``VDD_SEAM`` and ``VSS`` and stops at the gap in front of the seam rows, so the rails of the two domains never meet.
@@ -146,7 +151,7 @@ Each grid puts its supply pins on M9.
 
 Bumps stand at a 50 um pitch from (25, 25) um, alternating power and ground.
 The columns at x = 325 and 375 um lie over the seam region, with their 20 um pads whole inside it, and carry ``VDD_SEAM`` and ``VSS``.
-Each pad covers two M9 straps of its own net.
+Each pad covers three or four M9 straps of its own net.
 
 Taps
 ----
@@ -160,6 +165,8 @@ Scan chains
 Scan flops are swapped in at the floorplan stage and stitched after global placement, column by column, up one column and down the next.
 Chains 0 to 5 share the always-on ``clk_core`` flops in six runs that differ by one flop at most, chain 6 holds the ``clk_cfg`` flops and chain 7 the seam.
 No chain ends on the first stage of a synchronizer.
+Each chain starts from a buffer of its own ``scan_in`` port (``scan_in_buffer_N``), made at stitching and placed at the port's end of the core for legalization, since the scan inputs have no load when placement buffers the ports.
+Before commit 92a2bf8 three chains of run 13 began at their port with no buffer, which broke the port buffer rule and missed hold by 14.4 ps at SS on ``scan_in[1]``.
 
 Clock trees
 -----------
@@ -172,6 +179,8 @@ Hung on a leaf directly, a pin ended a 220 ps wire from a buffer placed for its 
 The clock gates sit on the upper part of each tree, and their branches are balanced against the free ones by the builder's delay buffers.
 A gate is therefore clocked about 150 ps ahead of the registers that drive its enable, and the gating checks of the descriptor queue heads and the tracker's per-core gates are the worst setup endpoints after the tree, repaired by sizing.
 The seam tree is built inside the seam region, and its buffers and the builder's dummy loads join the seam group and ``VDD_SEAM``.
+The builder's sink clustering leaves a few registers on a leaf far from them, so each register more than 30 um from its leaf buffer moves to the nearest leaf of its tree if that one lies at half the distance or less (``rehang_far_registers``, commit e1dcd0e).
+On the placement of commit 92a2bf8 it moved eight; ``u_tracker.written_q[10]`` had hung 126 um from its leaf, with 125 ps of clock slew at TT on placement estimates, and with the eight moved the register skew of ``clk_core`` at SS fell from 84.4 to 46.0 ps, ``clk_seam`` from 30.2 to 20.4 ps and ``clk_cfg`` from 19.1 to 9.4 ps (own clock report, func, clock-tree stage of ``build/v15`` against that of the same placement without the move).
 Port budgets are read again from the mean arrival of the built tree before repair.
 
 ``scripts/clock_report.tcl`` (``make clock-report``) measures skew, insertion delay and the slew at every clock pin for each clock, mode and corner, one corner in a session.

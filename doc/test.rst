@@ -137,4 +137,6 @@ Scan shift simulation
 
 ``scripts/scan_sim.sh`` traces each chain in the placed netlist from its ``scan_out`` port back to its ``scan_in`` port, through buffers, inverters, the isolation clamp and the ``SI`` pin of every scan flop, and then shifts a marked pattern through all eight chains at once in Icarus with the kit's cell models.
 It fails if a chain cannot be traced, if a chain mixes clocks, or if the pattern does not come out intact after as many cycles as the chain has flops.
+The shift runs in four phases side by side, each from a reset of its own: each clock alone, then all three together.
+In each phase a clock stops once its longest chain has shifted all its checked bits (commit e1dcd0e); before, the core chains ran on for the length of the seam chain when all clocks were on, and that phase took 13 of CI's 25 minutes.
 The make target ``scan-sim-fault`` ties the first ``SI`` pin of the netlist low, which cuts its chain, and the check must fail there.

@@ -60,7 +60,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [area $master]}]
     continue
   }
-  set cell_area [expr {$cell_area + [area $master]}]
+  # Fillers and decaps take the gaps that placement left, so their area is left out too, and a final database
+  # reads the same utilization as the stages before fill.
+  if {![regexp {^(FILLER|DECAP)} $name]} {
+    set cell_area [expr {$cell_area + [area $master]}]
+  }
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     incr left_out
     continue
@@ -95,7 +99,7 @@ puts [format "%-34s %.2f x %.2f um, aspect %.2f:1, %.0f um2" core [um [$core dx]
   [expr {double([$core dx]) / [$core dy]}] $core_area]
 
 # UTILIZATION
-# Taps count as cells here, as in the placement figures of the sign-off report.
+# Taps count as cells here, as in the placement figures of the sign-off report; fillers and decaps do not.
 puts [format "%-34s %.1f%%" "cells and macros over the core" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "%-34s %.1f%% (%.0f um2 of %.0f um2)" "cells over the core less macros" \
   [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area [expr {$core_area - $macro_area}]]
