@@ -39,15 +39,26 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN 3 CUT AFTER ITS FIRST FLOP
+# The port reaches the chain's first flop through the buffer that stitching gives it.
 set net [[$block findBTerm {scan_in[3]}] getNet]
+foreach iterm [$net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+set cut 0
 foreach iterm [$net getITerms] {
   if {[[$iterm getMTerm] getName] ne "SI"} continue
   set second [[[[$iterm getInst] findITerm QN] getNet] getITerms]
   foreach load $second {
     if {[[$load getMTerm] getName] eq "SI"} {
       $load disconnect
+      incr cut
     }
   }
+}
+if {$cut == 0} {
+  error "chain 3 was not cut: no scan flop follows the first one of scan_in\[3\]"
 }
 
 write_db $::env(BUILD_DIR)/placed_fault.odb
