@@ -73,7 +73,7 @@ First review
      - A 55 x 90 um tracker region could not hold its cells and banks.
      - high
      - The tracker region is about 78 x 90 um, and no region starts above about 65%.
-     - placed density and the loop's worst path (runs record of the first placement); on run 13's final database the loop has +1.3 ps and its farthest cell lies 95.7 um from the commit register, against 60 um, pending
+     - placed density and the loop's worst path (runs record of the first placement); on run 15's final database the loop has +0.9 ps and its farthest cell lies 80.4 um from the commit register (run 13: 95.7 um), against 60 um, pending
    * - B2
      - One workload run could not give both the IR load and 1000 local launches per 1000 cycles.
      - medium
@@ -83,7 +83,7 @@ First review
      - The seam region did not hold two bump columns, so VDD_SEAM had one bump.
      - medium
      - The die width is a multiple of 50 um and the seam region at least 90 um long.
-     - floorplan check of the placed design; IR on VDD_SEAM in run 13's sign-off run: 3.91% against 2.4%, missed and pending
+     - floorplan check of the placed design; IR on VDD_SEAM in run 13's sign-off run: 3.91% against 2.4%, missed; in run 15's, with wider M8 and M9 meshes: within 2.4% (VDD 4.39% and VSS 2.87% still missed and pending)
    * - B4
      - The east-edge outputs were left unclamped.
      - high
@@ -144,6 +144,9 @@ All eleven testbench runs named in the tables above pass at the commit that adde
 The runs B1 and B3 name were made on run 13, the first design routed in detail, extracted and put through a full sign-off run (runs record of run 13).
 For B1, on run 13's global-routed database: the tracker leads 56 of the 10 um density bins, at a mean of 49.4% and at most 60.0% (``make design-figures FIGURES_STAGE=grouted``); the densest bin of the core, 72.3%, lies in the seam region at the west mouth of the gap between the seam SRAMs, not in the tracker.
 On run 13's final database with the sign-off run's extracted slow-corner parasitics (``make loop-path FIGURES_STAGE=final BUILD=build/trial5b LOOP_SPEF=build/signoff/trial5b/parasitics/SS.spef``), the loop into the commit registers ``u_tracker.core_q`` has +1.3 ps of slack after the ECO round's threshold swaps (it read -68.9 ps on the extracted routed database before them), and the farthest data cell of its 20 worst paths lies 95.7 um (Manhattan) from its endpoint register, against the 60 um of the fix; the distance miss stands in the pending list.
+On run 15's final database, inside its ``make signoff`` with its sign-off run's SS parasitics, the same report gives +0.9 ps and 80.4 um (``u_tracker.g5128`` on the path into ``u_tracker.core_q[999]``), still over the 60 um.
 For B3, ``signoff/bumps.toml`` gives the IR run its feed points, with VDD_SEAM on the power bumps of the two seam columns (16 source points).
 The sign-off run of run 13 (static drop at the locked 2.5 mW per macro, 86.43 mW in all) reads 3.91% (27.4 mV) on VDD_SEAM, worst beside the upper outgoing seam SRAM at (318.33, 92.34) um, against the specification's 2.4%, and 7.49% on VDD and 4.33% on VSS, worst at the tracker's table banks; the misses stand in the pending list and their cause is not yet diagnosed.
 The two bump columns of the fix feed VDD_SEAM, so the seam region's bumps are not the only suspect: the worst drops of all three nets lie at SRAMs, whose grids join the core grid only through M4 to M5 vias.
+Run 15 widened the M8 and M9 straps to the deck's 2 um and made them denser (commit 92a2bf8), and its sign-off run (``make signoff SIGNOFF_ARGS=--record``, runs record of run 15) reads VDD_SEAM within the 2.4% (the check passes that item), VDD 4.39% (30.7 mV) and VSS 2.87% (20.1 mV), worst again at the tracker's table banks 1 and 3.
+In its ``ir/VDD.voltage.csv`` the worst bank's pin lies at 0.6693 V and the standard cells around it at 0.677 to 0.682 V, the worst standard cell of the die at 0.6764 V (3.37%): about a quarter of the worst drop lies between the bank and the grid around it, and the rest in the meshes between the bumps and the tracker.

@@ -5,15 +5,13 @@ Each die carries one.
 It takes grid descriptors from the command front end, walks their thread blocks, launches one block per core cycle on the least-loaded local core that fits it, and forwards batches of blocks to the peer die over a credit-based flit channel when the peer has more free capacity.
 The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one switched supply (VDD_SEAM) for the seam domain at its east end.
 
-![Final layout of run 13, 400 x 100 um: routing on M5 to M7](runs/final.png)
+![Final layout of run 15, 400 x 100 um: routing on M5 to M7](runs/final.png)
 
 The block is **not signed off**.
-Run 13 is the first design routed in detail, extracted, streamed to GDS and put through the whole sign-off run, in the `func`, `seam_off` and `shift` modes at SS, TT and FF (runs record of run 13).
-Its detailed route ended with no router marker after eight passes in 1 hour 48 minutes on twelve threads; the empty gap between the stacked seam SRAMs removed the slow late passes of run 12.
-The ECO stage met setup on extracted parasitics (-68.9 to +1.0 ps on clk_core) with 595 threshold swaps that keep every wire and footprint, made on the routed database as the router left it.
-Its sign-off run (`signoff run signoff/payette_cwd.toml -j 10 -D build=build/trial5b --record`, commit ac5075e, 35 minutes) ends in SIGNOFF FAIL, and every miss now stands in `signoff/pending` with its figure and cause: hold at two endpoints behind `scan_in[1]` (-14.4 ps at SS), slew on 119 data pins at SS (worst 0.391 ns against 0.32 ns) and on 2 clock pins at TT (80.6 ps against 60 ps), three scan inputs with no buffer, and static IR drop of 7.49% on VDD, 4.33% on VSS and 3.91% on VDD_SEAM against 2.4%. The run failed rather than stayed open because the clock slew row was written only after it had read the pending list, and one row (lvs) had nothing left under it; both are corrected.
-Setup (+0.96 ps), routing, the kit's deck (80 of 400 windows), lvs, power, gatesim on the final netlist, bench, coverage, mutants and the logic checks pass; `runs/signoff.csv` holds its figures.
-Run 13 ran the flow of commit 2528006 in a build folder of its own; the committed flow is that flow again, with the ECO stage of commit ac5075e, since the density cap tried in run 14 was taken out. `make signoff` has not yet been run from a clean checkout.
+Run 15 is `make signoff` from a clean clone of commit e1dcd0e with an empty build folder: synthesis, floorplan, placement, clock trees, global route, detailed route (no router marker after eight passes, 2 hours 9 minutes on twelve threads), the ECO stage, the GDS, the whole sign-off run in the `func`, `seam_off` and `shift` modes at SS, TT and FF, and the project's own figures (runs record of run 15).
+Against run 13 it buffers every scan input, widens the M8 and M9 power meshes, repairs slew with a 25% margin at global route and moves the registers that the tree builder left far from their leaf buffers.
+Its sign-off run (`signoff run signoff/payette_cwd.toml -j 12 --record` inside `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`, 42 minutes) ends in **SIGNOFF OPEN**: 26 checks pass, setup (+0.94 ps), hold (+0.37 ps), electrical, clocks, routing, drc, lvs, power, gatesim, rtl and the bench among them, and only the static IR drop is open, listed in `signoff/pending` with its figures and cause (VDD 4.39% and VSS 2.87% against 2.4%, worst at the tracker's SRAM banks; VDD_SEAM within the bound). `runs/signoff.csv` holds its figures.
+The clean clone was brought from commit e1dcd0e to commit dbdf62d by `git pull` before the sign-off run; the commits between change no input of the flow's stages (the design figures script, the CI script, a fault case, documents and the pending list), and make found every stage up to date.
 The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (specification, section on RTL freeze).
 
 ## Targets and results
@@ -24,43 +22,40 @@ The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (spe
 | Forwarded work over the peer's capacity | 0 blocks | 0 | same run |
 | Blocks forwarded in the workload run | about half | 484 per 1000 | same run |
 | Queue head to first launch | at most 10 core cycles | 6 | same run, `test=latency` |
-| Launch rate at 32 and 64 cores | 1000 at both | 1000 at 32 and at 64 cores | `scripts/launch_rate.sh`, commit 0c2e133 |
+| Launch rate at 32 and 64 cores | 1000 at both | 1000 at 32 and at 64 cores | `scripts/launch_rate.sh`, commit 0c2e133; again inside run 15's `make signoff` |
 | Bench runs | all pass, under 40 s together | 11 of 11 pass, 4.2 s of simulation in all | pass: the run of the first row; time: the bench's runs at commit b0faa20 |
 | Coverage | 90% of lines and branches | 97.6% of lines, 96.6% of branches | the run of the first row |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 18 of 20 | the run of the first row |
-| Gate-level bench | every run on the synthesized and final netlist | 22 of 22 items pass on the synthesized netlist and run 13's final netlist, BIST runs among them | sign-off run of run 13 (`signoff run signoff/payette_cwd.toml -j 10 -D build=build/trial5b --record`), commit ac5075e |
-| Logic checks | pass | size, equiv, structure, crossings and rtl pass on run 13's final netlist (rtl proves all but 88 of 33,700 points, which pass 20,000 random cycles) | same run |
-| Instances | about 50,000 (32 to 64 cores) | 73,951 cells at synthesis; 80,143 standard cells and 12 macros after global routing, fillers and taps left out | synthesis of run 12 (same netlist as runs 10 and 13); `make design-figures FIGURES_STAGE=grouted` on run 13 |
-| Utilization after global routing | 65% placed at most | 59.9% (cells and macros over the core); densest 10 um bin 72.3% at (311, 45) um in the seam region (missed there), tracker bins at most 60.0% | same |
+| Gate-level bench | every run on the synthesized and final netlist | 22 of 22 items pass on the synthesized netlist and run 15's final netlist, BIST runs among them | sign-off run of run 15 (`make signoff SIGNOFF_ARGS=--record` in a clean clone, flow of commit e1dcd0e, pending list of commit dbdf62d) |
+| Logic checks | pass | size, equiv, structure, crossings and rtl pass on run 15's final netlist (rtl proves all but 88 of 33,700 points, which pass 20,000 random cycles) | same run |
+| Instances | about 50,000 (32 to 64 cores) | 73,951 cells at synthesis; 80,398 standard cells and 12 macros on the final database, fillers, decaps and taps left out | synthesis of run 12 (same netlist as runs 10, 13 and 15); `make design-figures FIGURES_STAGE=final` inside run 15's `make signoff` |
+| Utilization after global routing | 65% placed at most | 60.0% (cells and macros over the core, the same on the final database with fill left out); densest 10 um bin 72.5% at (311, 45) um in the seam region (missed there), tracker bins at most 60.0% | same |
 | Starting utilization | 53% | 54.4% (18,503 um2 over 34,020 um2 of core) | frozen netlist, specification section on RTL freeze |
 | Aspect ratio | about 6:1 | 4:1 die, 4.2:1 core (400 x 100 um die) | same |
-| SLVT share | at most 25% of cells | 20.5% (16,438 of 80,143) on the final database, after the ECO's swaps | `make design-figures FIGURES_STAGE=final` on run 13 |
-| Setup, every clock, mode and corner | met at sign-off | +0.96 ps worst (clk_core, SS); the flow read +1.0 ps on clk_core, +41.7 ps on clk_seam and +270.4 ps on clk_cfg after the ECO | sign-off run of run 13; `make final` on run 13 |
-| Crossing and isolation bounds | met | +29.1 ps on extracted parasitics | `make final` on run 13 |
-| Hold | met at SS and FF | -14.4 ps at SS (missed): 2 endpoints from `scan_in[1]`, in every mode and corner | sign-off run of run 13 |
-| Global route overflow | none | 0 | run 13 (`make route`, commit 2528006) |
-| Detailed route violations | none | 0 after eight passes (1 hour 48 minutes, twelve threads) | run 13 (`make droute`, commit 2fb8d23) |
-| Clock skew, all sinks (own report) | under 60 ps | at SS: clk_core 64.9 ps (missed), clk_seam 32.7 ps, clk_cfg 12.1 ps; at FF 58.0, 23.7 and 9.0 ps; the same in all three modes, macros included | clock report on run 13's final database with the sign-off run's SS and FF parasitics |
-| Clock slew (own report) | Liberty and SDC limits | worst 140.6 ps against 320 ps (clk_core root input); clk_seam 28.5 ps against 227 ps at an SRAM clock pin | same |
-| Power | reported, SRAMs at the specification's 2.5 mW each | 86.43 mW | sign-off run of run 13 |
-| IR drop, static | at most 2.4% | VDD 7.49%, VSS 4.33%, VDD_SEAM 3.91% (all missed), from the bumps in `signoff/bumps.toml` | same |
+| SLVT share | at most 25% of cells | 20.6% (16,548 of 80,398) on the final database, after the ECO's 706 swaps | same |
+| Setup, every clock, mode and corner | met at sign-off | +0.94 ps worst (SS, every mode); the flow read +0.9 ps on clk_core, +47.8 ps on clk_seam and +269.6 ps on clk_cfg after the ECO | sign-off run of run 15; its ECO stage |
+| Crossing and isolation bounds | met | +5.9 ps on extracted parasitics | run 15's ECO stage |
+| Hold | met at SS and FF | +0.37 ps worst (FF, every mode) | sign-off run of run 15 |
+| Global route overflow | none | 0 | run 15 (`make signoff`, flow of commit e1dcd0e) |
+| Detailed route violations | none | 0 after eight passes (2 hours 9 minutes, twelve threads); the sign-off's routing check finds no marker, open or short | run 15 |
+| Clock skew, all sinks (own report) | under 60 ps | at SS: clk_core 58.2 ps, clk_seam 26.3 ps, clk_cfg 8.2 ps; at FF 50.5, 19.7 and 8.0 ps; the same in all three modes, macros included (run 13: clk_core 64.9 ps at SS) | clock report on run 15's final database with its sign-off run's SS and FF parasitics, inside `make signoff` |
+| Clock slew at TT, register pins | at most 60 ps (sign-off) | 32.24 ps worst, 0 of 10,458 pins over | sign-off run of run 15 |
+| Clock slew (own report) | Liberty and SDC limits | worst 141.3 ps against 320 ps (clk_core root input); clk_seam 28.4 ps against 227 ps at an SRAM clock pin | same |
+| Power | reported, SRAMs at the specification's 2.5 mW each | 86.43 mW | sign-off run of run 15 |
+| IR drop, static | at most 2.4% | VDD 4.39% and VSS 2.87% (missed), VDD_SEAM within it, from the bumps in `signoff/bumps.toml` (run 13: 7.49%, 4.33% and 3.91%) | same |
 | Protocol models | pass in under 5 minutes each | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | `make model`, commit 1d243f8 |
 
 ## Open items
 
-- The sign-off run of run 13 fails on hold (2 endpoints behind `scan_in[1]`, -14.4 ps), data slew (119 pins, worst 0.391 ns), clock slew at TT (2 pins, 80.6 ps), three unbuffered scan inputs and static IR drop on all three nets; each is a row of `signoff/pending` with its cause.
-- `make signoff` has not been run from a clean checkout: the flow through detailed route takes about 3 hours on this machine (run 13: clock trees, global route and detailed route), which did not fit beside the sign-off runs of this milestone. Run 13 ran the flow of commit 2528006, which the committed flow equals through detailed routing; its ECO stage was run by hand in two steps and then committed as `flow/eco.tcl` and `flow/eco_apply.tcl` (commit ac5075e).
-- The ECO stage keeps every wire: it repairs setup by threshold swaps only. A routed ECO (legalized new cells, their nets routed again) routed every net again on run 13 and was stopped, rebuffering needs global routes that the routed database lacks (RSZ-0074), and the resizer's own threshold move crashed (runs record of run 13). So hold, slew and the unbuffered scan inputs are not repaired after routing.
-- IR drop misses on all three nets, worst at the SRAMs (design review, row B3, for VDD_SEAM); the cause is not diagnosed yet.
-- clk_core's skew is 64.9 ps at SS (58.0 ps at FF), against 60 ps, on run 13's final database (pending row `clock-report:skew`); the sign-off's own clock check is listed above.
-- The tracker loop's farthest data cell lies 95.7 um from its commit register on run 13's final database, against the 60 um of review row B1 (pending row `loop-path:distance`); its slack there is +1.3 ps.
-- Placement leaves the densest 10 um bin at 72.3% after global routing, at the west mouth of the seam SRAM gap, over the 65% target; a density cap there moved the crowding to the east mouth (run 14) and was taken out.
-- Detailed routing's first three passes cost 4 to 6 processor hours each over about 80,000 cells; early markers gather in the tracker's pin-dense bins (runs record of run 13). No cheaper route has been found.
+- Static IR drop: VDD 4.39% and VSS 2.87% against 2.4% (run 15); about a quarter of the worst drop lies between the tracker's table banks and the grid, which they join only through M4 to M5 vias, and the rest in the meshes between the bumps and the tracker (design review, row B3).
+- The ECO stage keeps every wire: it repairs setup by threshold swaps only. A routed ECO (legalized new cells, their nets routed again) routed every net again on run 13 and was stopped, and rebuffering needs global routes that the routed database lacks (RSZ-0074), so any hold or slew miss left after routing could not be repaired there. A threshold swap to RVT for hold was tried on run 15's global-routed database: with the kit's fast-corner libraries some RVT gates are faster than their SLVT twins (OA21x2: 21.5 against 39.7 ps on one path), so it made hold worse, and it was not taken into the flow.
+- The tracker loop's farthest data cell lies 80.4 um from its commit register on run 15's final database, against the 60 um of review row B1 (pending row `loop-path:distance`); its slack there is +0.9 ps.
+- Placement leaves the densest 10 um bin at 72.5% after global routing (run 15), at the west mouth of the seam SRAM gap, over the 65% target; a density cap there moved the crowding to the east mouth (run 14) and was taken out.
+- Detailed routing's first three passes cost 4 to 7 processor hours each over about 80,000 cells (runs records of runs 13 and 15). No cheaper route has been found.
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (now a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note). The isolation pulse of `test=absent` relies on no message having crossed.
 - Three mutants survive, within the bars: 23 of the whole draw and 92 and 102 of the control draw (the verification note explains why no test from the ports reaches them).
 - The outline is 4:1 against the specification's 6:1, because the 84 um SRAM sets the core height.
-- The design figures script counts the decaps that fill placed as cells, so on a final database its utilization (93.0% on run 13) is not comparable with the 65% target, which it judges after global routing.
-- CI took 21.5 minutes in a dry run of commit 7a08cc5 against the 20-minute aim; the Icarus scan shift simulations of the placed netlist set that time.
+- CI took 21.6 minutes in a dry run of commit 834868b at the lowest priority beside a detailed route on twelve threads, against the 20-minute aim; it has not been timed alone since its checks and scan simulations were made shorter.
 
 ## Tools
 
@@ -74,16 +69,16 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults.
-Once the placed netlist exists, the scan shift simulation and its planted fault run beside `signoff run --early` on the placed database (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away.
-A dry run from a clean clone of commit 7a08cc5 with an empty HOME passed (exit 0) in 21.5 minutes at low priority, beside the ECO stage and the first sign-off run of run 13, and one of commit a9705d5 in 24.9 minutes beside a sign-off run on four cores. The dry run of commit b7669ab took 24.4 minutes, that of commit 9895b90 28.1 and the serial CI of commit 1e1cc36 48.3. All are over the 20-minute aim.
+Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away.
+A dry run from a clean clone of commit 834868b with an empty HOME passed (exit 0) in 21.6 minutes, at the lowest priority beside run 15's detailed route on twelve threads; one of commit ecb02af, with the checks one after another, took 24.5 minutes the same way. The dry run of commit e1dcd0e failed on `check-floorplan-fault`, whose cut chain no longer held once the scan inputs had buffers (fixed in commit ecb02af). All are over the 20-minute aim, none was timed alone.
 
 ## Make targets
 
 | Target | What it does |
 |---|---|
 | `synth`, `floorplan`, `place` | Yosys synthesis, floorplan with power grid and scan flops, global placement, scan stitching and repair |
-| `cts`, `route`, `droute`, `final`, `gds` | clock trees and repair, global route and repair, detailed route and fill, the ECO stage (SLVT swaps chosen on extracted timing, then made on the routed database), and the GDS from KLayout; each saves its database in `build/payette_cwd` |
-| `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database |
+| `cts`, `route`, `droute`, `final`, `gds` | clock trees (far registers moved to nearer leaves) and repair, global route and repair, detailed route and fill, the ECO stage (SLVT swaps chosen on extracted timing, then made on the routed database), and the GDS from KLayout; each saves its database in `build/payette_cwd` |
+| `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database (run 15; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `picture` | the layout picture of a stage (`PICTURE_STAGE`, default `placed`) |
 | `early` | `signoff run --early` on the placed database |
 | `check-floorplan`, `check-floorplan-fault` | the floorplan and scan targets check, and its planted faults |
