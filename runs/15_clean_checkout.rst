@@ -132,7 +132,7 @@ Own figures
 - design figures (``scripts/design_figures.tcl``, fill left out): 400 x 100 um die (4:1), 378.38 x 89.91 um core, 60.0% of the core in cells and macros, 80,398 standard cells and 12 macros, SLVT 16,548 (20.6%), densest 10 um bin 72.5% at (311, 45) um;
 - clock report with the sign-off run's SS and FF parasitics, every mode: register skew of clk_core 58.2 ps at SS and 50.5 ps at FF, clk_seam 22.7 and 19.7 ps, clk_cfg 8.2 and 8.0 ps, all under 60 ps (run 13: clk_core 64.9 ps at SS); worst clock slew 141.3 ps at the clk_core root buffer's input, against 320 ps;
 - scan shift simulation of the final netlist (``make scan-sim SCAN_STAGE=final``): SCAN PASS, 8 chains, 10,448 flops, each clock alone and all together;
-- tracker loop report with the SS parasitics: +0.9 ps, and the farthest data cell, ``u_tracker.g5128`` on the path into ``u_tracker.core_q[999]``, 80.4 um from its commit register against 60 um (run 13: +1.3 ps and 95.7 um), a miss that stands in the pending list and makes ``make signoff`` end with exit 1;
-- launch rate (``scripts/launch_rate.sh``): local_launch_permille 1000 at 32 cores (BENCH PASS); the 64-core run had not ended when this record was first committed.
+- tracker loop report with the SS parasitics: +0.9 ps, and the farthest data cell, ``u_tracker.g5128`` on the path into ``u_tracker.core_q[999]``, 80.4 um from its commit register against 60 um (run 13: +1.3 ps and 95.7 um), a miss that stands in the pending list and makes ``make signoff`` end with exit status 2 (make's, after the loop report's error);
+- launch rate (``scripts/launch_rate.sh``): local_launch_permille 1000 at 32 and at 64 cores, launch rate PASS.
 
 From the clone to the GDS took 3 hours 14 minutes (19:56 to 23:10 on the session's clock), of which detailed routing 2 hours 16 minutes; the sign-off run took 42 minutes and the own figures about 25.
