@@ -10,7 +10,7 @@ The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one sw
 The block is **not signed off**.
 Run 15 is `make signoff` from a clean clone of commit e1dcd0e with an empty build folder: synthesis, floorplan, placement, clock trees, global route, detailed route (no router marker after eight passes, 2 hours 9 minutes on twelve threads), the ECO stage, the GDS, the whole sign-off run in the `func`, `seam_off` and `shift` modes at SS, TT and FF, and the project's own figures (runs record of run 15).
 Against run 13 it buffers every scan input, widens the M8 and M9 power meshes, repairs slew with a 25% margin at global route and moves the registers that the tree builder left far from their leaf buffers.
-Its sign-off run (`signoff run signoff/payette_cwd.toml -j 12 --record` inside `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`, 42 minutes) ends in **SIGNOFF OPEN**: 26 checks pass, setup (+0.94 ps), hold (+0.37 ps), electrical, clocks, routing, drc, lvs, power, gatesim, rtl and the bench among them, and only the static IR drop is open, listed in `signoff/pending` with its figures and cause (VDD 4.39% and VSS 2.87% against 2.4%, worst at the tracker's SRAM banks; VDD_SEAM within the bound). `runs/signoff.csv` holds its figures.
+Its sign-off run (`signoff run signoff/payette_cwd.toml -j 12 --record` inside `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`, 42 minutes) ends in **SIGNOFF OPEN**: 26 checks pass, setup (+0.94 ps), hold (+0.37 ps), electrical, clocks, routing, drc, lvs, power, gatesim, rtl and the bench among them, and only the static IR drop is open, listed in `signoff/pending` with its figures and cause (VDD 4.39% and VSS 2.87% against 2.4%, worst at the tracker's SRAM banks; VDD_SEAM within the bound). `runs/signoff.csv` holds its figures. The project's own figures that follow in `make signoff` pass (clock skew, scan shift simulation of the final netlist, launch rate at 32 and 64 cores) but for the tracker loop's distance bound (80.4 um against 60 um, pending), so `make signoff` ends with a non-zero exit on that check alone.
 The clean clone was brought from commit e1dcd0e to commit dbdf62d by `git pull` before the sign-off run; the commits between change no input of the flow's stages (the design figures script, the CI script, a fault case, documents and the pending list), and make found every stage up to date.
 The RTL is frozen at commit 9631f05, with the outline fixed at 400 x 100 um (specification, section on RTL freeze).
 
