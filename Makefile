@@ -10,7 +10,8 @@ export BUILD_DIR := $(BUILD)
 # Yosys's ABC stalls with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place cts route droute final gds handoff handoff-compare handoff-compare-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
+.PHONY: synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 eco1-iso-sim \
+  eco1-iso-sim-gate eco1-iso-sim-gate-fault handoff handoff-compare handoff-compare-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
 
@@ -56,12 +57,16 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(KIT)/lef/$(macro).lef)
 KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/%.gds: $(BUILD)/%.odb
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output $(BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(BUILD)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=payette_cwd -rd in_def=$(BUILD)/$*.def \
-	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*_gds.log; test $${PIPESTATUS[0]} -eq 0
+	  --output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(@D)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=payette_cwd -rd in_def=$(@D)/$*.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/$*_gds.log; test $${PIPESTATUS[0]} -eq 0
+endef
+
+$(BUILD)/%.gds: $(BUILD)/%.odb
+	$(stream_gds)
 
 # HAND-OFF VIEWS
 # For chip integration: the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF for each corner,
@@ -185,15 +190,66 @@ bump-sources-fault: $(BUILD)/floorplan.odb
 	grep -E 'has no M9 strap' build/bumps_fault/report.log
 	test ! -e build/bumps_fault/bumps.toml
 
+# RELEASE 1.1
+# Release 1.1 is a functional ECO on release 1.0's final database. Its RTL, model and bench changes are the patches
+# in eco/, applied to a copy of the sources in build/eco1/src, so that release 1.0's sources and scripts stay as
+# they are. The copy's scripts find the patched sources beside them.
+ECO1_SRC := build/eco1/src
+ECO1_BUILD := build/payette_cwd_eco1
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_COPIED := rtl tb model tests scripts upf design.json
+
+ECO1_DESIGN := build/eco1/design.json
+
+$(ECO1_DESIGN): $(ECO1_PATCHES) eco/design.py design.json $(RTL) $(wildcard tb/*.sv tb/macros/*.sv model/*.sv \
+  tests/iso/*.sv scripts/*) upf/payette_cwd.upf
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	python3 eco/design.py design.json $(ECO1_SRC) > $@
+
+eco1-synth: $(ECO1_BUILD)/synth.v
+eco1: $(ECO1_BUILD)/final.odb
+
+$(ECO1_BUILD)/synth.v: $(ECO1_DESIGN) flow/synth.tcl flow/lib/kit.tcl flow/payette_cwd/setup.tcl
+	mkdir -p $(ECO1_BUILD)
+	cd $(ECO1_SRC) && BUILD_DIR=$(CURDIR)/$(ECO1_BUILD) yosys -q -l $(CURDIR)/$(ECO1_BUILD)/synth.log -c flow/synth.tcl
+
+# The guard keeps these rules out of a run that points BUILD at the ECO's folder, such as make handoff for it.
+ifneq ($(BUILD),$(ECO1_BUILD))
+$(ECO1_BUILD)/routed.odb: $(BUILD)/final.odb $(BUILD)/synth.v $(ECO1_BUILD)/synth.v flow/payette_cwd/eco1.tcl \
+  flow/eco_cones.tcl flow/eco_cones.py flow/eco_lib.tcl flow/route_patches.py $(SDC) $(FLOW_LIB)
+	BUILD_DIR=$(ECO1_BUILD) ECO_START=$(BUILD) $(OPENROAD) flow/payette_cwd/eco1.tcl 2>&1 | tee $(ECO1_BUILD)/eco1.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/routed.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_lib.tcl flow/route_patches.py \
+  $(SDC) $(FLOW_LIB)
+	BUILD_DIR=$(ECO1_BUILD) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO1_BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	BUILD_DIR=$(ECO1_BUILD) $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(ECO1_BUILD)/eco_apply.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(ECO1_BUILD)/%.gds: $(ECO1_BUILD)/%.odb
+	$(stream_gds)
+endif
+
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own figures on the final
-# database. The clock report reads the parasitics that the sign-off run extracted.
+# database, for release 1.0 and then for release 1.1's ECO. The clock report reads the parasitics that the sign-off
+# run extracted.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares against otherwise.
 SIGNOFF_JOBS := 8
 SIGNOFF_OUT := build/signoff/payette_cwd
 SIGNOFF_ARGS :=
 
-signoff: $(BUILD)/final.gds
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD)/final.gds
 	signoff run signoff/payette_cwd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	$(MAKE) design-figures FIGURES_STAGE=final || status=1; \
@@ -205,6 +261,38 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) loop-path FIGURES_STAGE=final LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	scripts/launch_rate.sh || status=1; \
 	exit $$status
+
+# The ECO's sign-off configuration and the same own scripts on its final database, with the patched copy's bench
+# and isolation simulations.
+ECO1_SIGNOFF_OUT := build/signoff/payette_cwd_eco1
+
+signoff-eco1: $(ECO1_BUILD)/final.gds $(ECO1_DESIGN)
+	signoff run signoff/payette_cwd_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
+	  | tee build/signoff_eco1.log; \
+	status=$${PIPESTATUS[0]}; \
+	FIGURES_DB=$(ECO1_BUILD)/final.odb $(OPENROAD) scripts/design_figures.tcl || status=1; \
+	CLOCK_DB=$(ECO1_BUILD)/final.odb CLOCK_OUT=build/eco1/clock_final CLOCK_SPEF_slow=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef \
+	  CLOCK_SPEF_fast=$(ECO1_SIGNOFF_OUT)/parasitics/FF.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	scripts/scan_sim.sh $(ECO1_BUILD)/final.v build/eco1/scan_final || status=1; \
+	$(MAKE) eco1-iso-sim-gate eco1-iso-sim-gate-fault || status=1; \
+	LOOP_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef LOOP_DB=$(ECO1_BUILD)/final.odb LOOP_OUT=$(ECO1_BUILD)/loop_final.txt \
+	  $(OPENROAD) scripts/loop_path.tcl || status=1; \
+	LAUNCH_RATE_BUILD=$(CURDIR)/build/eco1/launch_rate $(ECO1_SRC)/scripts/launch_rate.sh || status=1; \
+	exit $$status
+
+# Release 1.1's isolation simulations, on the patched RTL and on the ECO's final netlist, with their faults
+eco1-iso-sim: $(ECO1_DESIGN)
+	$(ECO1_SRC)/scripts/iso_sim.sh $(CURDIR)/build/eco1/iso
+
+eco1-iso-sim-gate: $(ECO1_DESIGN)
+	$(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/$(ECO1_BUILD)/final.v $(CURDIR)/build/eco1/iso_gate_final
+
+eco1-iso-sim-gate-fault: $(ECO1_DESIGN)
+	mkdir -p build/eco1/iso_gate_fault
+	sed 's/\\u_clamp_status_request\./\\u_seam.u_clamp_status_request./g' $(ECO1_BUILD)/final.v > build/eco1/iso_gate_fault/final.v
+	! cmp -s $(ECO1_BUILD)/final.v build/eco1/iso_gate_fault/final.v
+	! $(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/build/eco1/iso_gate_fault/final.v $(CURDIR)/build/eco1/iso_gate_fault/run
+	grep -m 3 -E '^X in flop u_balancer\.' build/eco1/iso_gate_fault/run/iso.log
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
@@ -292,7 +380,7 @@ scan-sim-fault: $(BUILD)/placed.odb
 	! scripts/scan_sim.sh build/scan_fault/placed.v build/scan_fault/run
 
 clean:
-	rm -rf $(BUILD) build/model build/xprop build/xprop_fault build/iso build/iso_fault build/iso_gate_* build/scan_* \
+	rm -rf $(BUILD) $(ECO1_BUILD) build/eco1 build/model build/xprop build/xprop_fault build/iso build/iso_fault build/iso_gate_* build/scan_* \
   build/scan_fault build/clock_fault build/figures_fault build/bumps_fault build/loop_fault
 
 # The floorplan check must fail on a database with planted faults, and name each of them.

@@ -176,6 +176,8 @@ Seam power sequence
 The seam domain (instance ``u_seam``) is cut only after the block has brought it to rest and isolated it.
 Every seam output passes an AND clamp in the always-on domain, which forces it to 0 while isolation is on.
 The clamps take their enable from a register that samples ``pwr_iso_en`` at every rising ``clk_core`` edge, in reset too, so they close at the first edge after ``pwr_iso_en`` rises.
+In release 1.0 they open at the first edge after it falls.
+In release 1.1 they open only once the block has seen a qualifying seam reset since they closed (interface note, section on power control).
 The testbench checks every east-edge output and ``scan_out[7]`` at 0 once isolation has been on for two core cycles.
 
 To cut ``VDD_SEAM`` the power controller must:
@@ -188,12 +190,21 @@ To wake the seam it must:
 
 1. restore ``VDD_SEAM`` and start ``clk_seam``,
 2. hold ``rst_seam_n`` low for at least 40 ns with ``clk_seam`` running, then release it,
-3. lower ``pwr_iso_en`` only after that seam reset has ended,
+3. lower ``pwr_iso_en`` only after that seam reset has ended (release 1.1 needs a short margin here for the clamps to open at once, interface note, section on power control),
 4. lower ``pwr_seam_park`` once the link is up again, which lets link init run.
 
 Isolation must never be lowered without a seam reset that started while it was high.
-Isolation flushes only the always-on halves of the crossing FIFOs, so after any message has crossed, lowering it without that reset leaves the Gray pointers of the two halves out of step, and the block's behavior is then undefined.
-The block does not guard against this, so it is a rule for the power controller.
+Isolation flushes only the always-on halves of the crossing FIFOs, so after any message has crossed, lowering it without that reset leaves the Gray pointers of the two halves out of step.
+Release 1.0 does not guard against this, and its behavior is then undefined.
+Release 1.1 keeps the clamps on in that case (the isolation hold) until a qualifying seam reset, so the seam stays out of use but the block stays defined.
+The rule stands for the power controller in both releases.
+These hold as well:
+
+- All three resets are asserted together at power-up.
+  Release 1.1 takes that overlap as a qualifying seam reset, so the clamps then follow ``pwr_iso_en`` as in 1.0.
+- In release 1.1 ``clk_core`` runs at its 1.25 ns period through the seam reset, because the block counts the reset in ``clk_core`` cycles.
+- ``pwr_iso_en`` falls only with ``VDD_SEAM`` up and ``clk_seam`` running.
+  The isolation hold checks that a seam reset was seen, not that the supply is up.
 
 The UPF (``payette_cwd.upf`` in the hand-off) expresses the same structure:
 

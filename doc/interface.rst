@@ -163,11 +163,80 @@ Power control
 
 ``pwr_seam_park`` asks the block to stop forwarding in both directions and bring the seam to rest.
 ``pwr_seam_idle`` rises when the seam holds no work and no credit is out, so that the controller may raise ``pwr_iso_en``, hold ``rst_seam_n`` low and cut ``VDD_SEAM``.
-While ``pwr_iso_en`` is high, every seam output reads 0 in the always-on domain, so the balancer sees no remote capacity and no incoming work.
+The seam clamps close in the cycle after ``pwr_iso_en`` rises.
+While they are on, every seam output reads 0 in the always-on domain, so the balancer sees no remote capacity and no incoming work.
 The east-edge outputs and ``scan_out[7]`` are clamped too.
+``FWD_COUNT`` is held at 0, the always-on halves of both crossing FIFOs are held flushed, and the seam memory test results are void.
 Wake-up is the reverse: supply up, ``clk_seam`` running, ``rst_seam_n`` released, ``pwr_iso_en`` low, link bring-up, and then ``pwr_seam_park`` low.
 ``pwr_iso_en`` must fall only after a seam reset that started while it was high.
-Isolation flushes the always-on halves of both crossing FIFOs but not the seam halves, so lowering it without that reset leaves the Gray pointers of the two halves out of step once any message has crossed, and the block's behaviour is then undefined.
+Isolation flushes the always-on halves of both crossing FIFOs but not the seam halves, so lowering it without that reset leaves the Gray pointers of the two halves out of step once any message has crossed.
+In release 1.0 the clamps still open in the cycle after ``pwr_iso_en`` falls, and the block's behaviour is then undefined.
+Release 1.1 keeps the clamps on instead, as described below.
+``ID.REVISION`` tells the two releases apart.
+
+In release 1.1 the clamps open only once the block has recorded a qualifying seam reset while they were on.
+If ``pwr_iso_en`` falls without one, the clamps stay on, and we call this the isolation hold.
+Everything listed above for isolation stays in force during the hold.
+``STATUS.ISOLATED`` and ``STATUS.ISO_HELD`` read 1, and ``pwr_seam_idle`` does not fall with ``pwr_iso_en``, because the balancer sees a wake only when the clamps open.
+The hold ends in the cycle after the record is made, with ``pwr_iso_en`` low, and the clamps open as at a wake.
+Link bring-up and link init then run, and traffic resumes.
+In the ordinary wake sequence the record is made during the seam reset, so the clamps open in the cycle after ``pwr_iso_en`` falls, as in 1.0.
+
+The block samples ``rst_seam_n`` on ``clk_core`` through a two-stage synchronizer of its own, so it sees a seam reset two to three cycles late.
+A seam reset qualifies once it has been seen asserted for 30 consecutive ``clk_core`` cycles, or at once if it is seen while the core domain is in reset.
+At 800 MHz a seam reset of its minimum length or longer always qualifies, one of 35 ns or shorter never does, and between the two the phase of ``rst_seam_n`` against ``clk_core`` decides.
+The threshold is a count of ``clk_core`` cycles, so these lengths hold at the 1.25 ns period only.
+The record is kept while the clamps are on and is dropped in the cycle after they open.
+A seam reset that started while the clamps were open also counts if it has qualified and is still seen asserted when they close.
+
+Two timings follow from the synchronizer and the count:
+
+* The record of a seam reset of minimum length can be made as late as the first ``clk_core`` edge that sees ``rst_seam_n`` high.
+  If ``pwr_iso_en`` falls less than one ``clk_core`` cycle after ``rst_seam_n`` rises, the clamps can therefore open one cycle late, with ``ISO_HELD`` at 1 for that cycle.
+  Lowering ``pwr_iso_en`` one cycle or more after releasing ``rst_seam_n`` always gives the 1.0 timing.
+* A long seam reset qualifies while ``rst_seam_n`` is still low, so the hold can end with the seam domain in reset.
+  The always-on halves of the crossings then stay flushed until the seam leaves reset, as after a seam reset alone.
+
+The hold checks only that a seam reset was seen, and not the seam supply.
+``pwr_iso_en`` must therefore still fall only with ``VDD_SEAM`` up and ``clk_seam`` running, as in the wake sequence.
+A seam reset held low with the supply cut qualifies like any other, and lowering ``pwr_iso_en`` then opens the clamps on an unpowered domain in both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+   * - park, isolation, seam reset of at least its minimum length, wake
+     - clamps open in the cycle after ``pwr_iso_en`` falls
+     - the same
+   * - ``pwr_iso_en`` lowered in mid-traffic with no seam reset since it rose
+     - undefined once a message has crossed
+     - hold, so nothing is forwarded or taken from the seam until a qualifying seam reset ends it
+   * - a seam reset shorter than its minimum (20 ns, say) during isolation or the hold
+     - undefined after ``pwr_iso_en`` falls
+     - at 35 ns or shorter it does not qualify, so the hold continues, or begins when ``pwr_iso_en`` falls
+   * - ``rst_core_n`` alone during the hold
+     - not applicable, the behaviour is already undefined
+     - the hold continues, because the clamp register, the record and the synchronizer have no core reset
+   * - ``rst_core_n`` and ``rst_seam_n`` asserted together, with any overlap
+     - each reset as alone
+     - a qualifying seam reset, however short the seam reset is
+   * - ``pwr_iso_en`` raised again during the hold
+     - not applicable
+     - ordinary isolation, so ``ISO_HELD`` falls and ``ISOLATED`` stays 1, and lowering ``pwr_iso_en`` again still needs a qualifying seam reset
+   * - power-up with every reset asserted
+     - clamps follow ``pwr_iso_en`` one cycle late from the first ``clk_core`` edge
+     - the overlap of the resets qualifies, so the clamps follow ``pwr_iso_en`` as in 1.0
+   * - power-up without a seam reset
+     - as above
+     - the hold state is unknown until the first qualifying seam reset
+   * - ``scan_mode`` high
+     - clamps follow the ``pwr_iso_en`` pin
+     - the same
+
+During a core reset in the hold, ``STATUS`` reads 0 in bits 18, 17 and 15:0 like every core-domain value, and ``ISO_HELD`` reads 1 again once snapshots resume.
 
 Resets
 ------
@@ -182,6 +251,9 @@ rst_core_n    40 ns       clears the queues, grid slots, tracker counters, launc
 rst_seam_n    40 ns       clears the seam queues, credits and link state; the always-on halves of the seam crossings are flushed; forwarded ranges that the peer has not taken return to local launch after link init
 rst_cfg_n     40 ns       returns the registers to their reset values; ``cfg_ack`` is low; a memory test in progress runs to its end, and its results are lost
 ============  ==========  =================================================================================
+
+All three resets must be asserted together at power-up.
+In release 1.1 a seam reset also ends the isolation hold once it qualifies, and a core reset alone never ends it (section on power control).
 
 ``rst_core_n`` must be asserted together with the reset of the GPCs that the block launches to, because the tracker's counters and launch table describe blocks that run on those cores.
 No port accepts a transfer while the logic behind it is in reset, and the first transfer after a reset ends may come in the first cycle that ``ready`` (or ``cfg_ack`` for the register port) allows it.

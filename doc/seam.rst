@@ -119,22 +119,46 @@ The second snapshot was sampled after every flit that the core side counted had 
 While parking, the seam sends no unchanged periodic feedback, otherwise one credit would nearly always be out.
 
 Once idle, the balancer takes and queues no messages.
-Idle falls when ``pwr_seam_park`` falls, or when ``pwr_iso_en`` falls after it had risen during idle (a wake).
+Idle falls when ``pwr_seam_park`` falls, or when ``seam_iso`` falls after it had risen during idle (a wake).
+In release 1.0 ``seam_iso`` follows ``pwr_iso_en`` one cycle late.
+In release 1.1 it stays high through the isolation hold, so the wake is seen only when the hold ends and idle stays high until then.
 After a wake the die may not park again without a link until the link has come up, so that link init can run while ``pwr_seam_park`` is still high.
 
 Isolation and resets
 --------------------
 
-``pwr_iso_en`` is registered at the pin and drives every clamp (``seam_iso``).
-The register follows its pin in every cycle, in reset too, so a core reset neither opens nor closes the clamps and the peer keeps its link.
+``pwr_iso_en`` is registered at the pin in ``u_balancer.iso_q``, which drives every clamp (``seam_iso``).
+The register has no reset, so a core reset neither opens nor closes the clamps and the peer keeps its link.
+In release 1.0 it follows its pin in every cycle.
 The always-on halves of all crossings are flushed while ``seam_iso`` is high or the seam domain is in reset, and the seam halves while the core domain is in reset.
+
+Release 1.1 adds the isolation hold, which keeps ``iso_q`` set after ``pwr_iso_en`` falls until a qualifying seam reset has been recorded (interface specification, section on power control).
+The registers below do it, all in ``u_balancer`` on ``clk_core`` in the always-on domain.
+The core reset is the balancer's synchronized ``rst_n``.
+
+============================  ==========  ===================================================================================
+Register                      Reset       Next value
+============================  ==========  ===================================================================================
+``seam_reset_pin_q[1:0]``     none        ``!rst_seam_n`` through two stages, the last of which is ``seam_in_reset``
+``seam_reset_cycles_q[4:0]``  core        0 while ``seam_in_reset`` is 0, otherwise one more, saturating at 29
+``seam_reset_seen_q``         none        ``seam_in_reset && (seam_reset_cycles_q == 29 || !rst_n) || seam_reset_seen_q && iso_q``
+``iso_q``                     none        ``pwr_iso_en || iso_q && !seam_reset_seen_q``
+``iso_held_q``                none        ``!pwr_iso_en && iso_q && !seam_reset_seen_q``, read as ``STATUS.ISO_HELD``
+============================  ==========  ===================================================================================
+
+The synchronizer has no reset, so neither a core reset nor isolation can hide a seam reset from it.
+The count is the only one of these registers that a core reset clears, and a seam reset seen during a core reset is recorded at once.
+A core reset alone therefore never ends the hold, and the resets asserted together at power-up leave ``iso_q`` following its pin as in 1.0.
+The record is kept while ``iso_q`` is set and dropped in the cycle after it clears.
+Everything that reads ``seam_iso`` is unchanged, that is the clamps, ``STATUS.ISOLATED``, the clearing of the forwarded status count, the idle and wake logic and the register block's isolation view ``u_cfg.u_iso_sync``.
+In test mode the clamps follow the ``pwr_iso_en`` pin, so the hold has no effect there.
 
 ================  ================================================================================
 Event             Effect
 ================  ================================================================================
-seam reset        seam queues, receive buffer, credits and mirror cleared, link down, retention kept
+seam reset        seam queues, receive buffer, credits and mirror cleared, link down, retention kept, isolation hold ended once it qualifies
 core reset        counts and retention cleared, both seam queues flushed, next link init has ``core_reset``
-isolation         balancer sees no seam, forwarded status count cleared, retention kept
+isolation         balancer sees no seam, forwarded status count cleared, retention kept, in the hold too
 ================  ================================================================================
 
 Seam domain
@@ -224,6 +248,7 @@ Instance                                   Scheme                           Carr
 ``u_balancer.u_link_sync``                 ``cwd_sync``, 1 bit              seam link live
 ``u_seam.u_core_active_sync``              ``cwd_sync``, 1 bit              core domain out of reset, flushes seam halves
 ``u_seam.u_reset_sync``                    ``cwd_reset_sync``               ``rst_seam_n``
+``u_balancer.seam_reset_pin_q``            two flops without reset          ``rst_seam_n`` into ``clk_core`` for the isolation hold (release 1.1)
 ``u_seam.u_bist_seam``                     its own toggle synchronizer      memory test start from ``clk_cfg``
 =========================================  ===============================  ==============================================
 

@@ -106,6 +106,10 @@ Power domains
 
 The UPF defines two domains at the same voltage: the always-on domain on VDD and the seam domain (instance ``u_seam``) on VDD_SEAM, with VSS shared.
 Every output of ``u_seam`` passes an AND clamp in the always-on domain, which forces it to 0 while the registered isolation enable is set.
+The enable is set in the cycle after ``pwr_iso_en`` rises, and in release 1.0 it clears in the cycle after ``pwr_iso_en`` falls.
+The power controller must lower ``pwr_iso_en`` only after a seam reset that started while it was high.
+Release 1.0 is undefined when that rule is broken.
+Release 1.1 keeps the clamps on after ``pwr_iso_en`` falls until the block has seen a qualifying seam reset (interface note, section on power control), so the seam stays isolated instead.
 The clamps stand in the isolation slice, which is the only place where signals cross the domain boundary.
 A four-state simulation drives every seam output to X with isolation asserted, and no X may reach an always-on flop or an output port.
 
@@ -145,6 +149,8 @@ Seam region                     x = 292.95 um to the core's east edge
 
 The aspect ratio misses the requested 6:1 and stays listed.
 The findings that came after the freeze without an RTL change are a rule in the interface note (isolation falls only after a seam reset) and the re-base that waits for room in the incoming walker (verification note, section on remaining weaknesses).
+Release 1.0 is this frozen design.
+Release 1.1 changes one behaviour as an ECO on it, the isolation hold, which keeps the block defined when that rule is broken.
 
 Power grid
 ----------
@@ -164,7 +170,7 @@ Resets
 Each clock has its own reset, asserted asynchronously and released through a two-stage synchronizer.
 Flops behind the synchronizer use synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
 The minimum length of every reset is 40 ns: eight cycles of clk_cfg, the slowest clock that must see another domain's reset, so that each crossing is flushed on both sides.
-The interface note gives what a reset of each domain alone does.
+The interface note gives what a reset of each domain alone does, and how a seam reset ends the isolation hold of release 1.1.
 
 Test
 ----

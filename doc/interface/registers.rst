@@ -47,13 +47,13 @@ Every other address is unmapped.
 ID (0x00)
 ~~~~~~~~~
 
-=======  ==============  ========  ===============================================
-Bits     Field           Value     Meaning
-=======  ==============  ========  ===============================================
-31:16    ``CODE``        0x4357    block code
-15:8     ``REVISION``    0x01      register map revision
-7:0      ``NUM_CORES``   param     number of local cores tracked
-=======  ==============  ========  ===============================================
+=======  ==============  ===========  ===============================================
+Bits     Field           Value        Meaning
+=======  ==============  ===========  ===============================================
+31:16    ``CODE``        0x4357       block code
+15:8     ``REVISION``    0x01, 0x02   register map revision, 0x01 in release 1.0 and 0x02 in release 1.1
+7:0      ``NUM_CORES``   param        number of local cores tracked
+=======  ==============  ===========  ===============================================
 
 CTRL (0x01)
 ~~~~~~~~~~~
@@ -84,12 +84,13 @@ Bit    Field                 1 means
 9      ``SEAM_IDLE``         ``pwr_seam_idle`` is high
 10     ``SEAM_EMPTY``        the outgoing and incoming seam queues are empty as seen from ``clk_core``
 11     ``PARK_REQ``          ``pwr_seam_park`` is high
-12     ``ISOLATED``          ``pwr_iso_en`` is high
+12     ``ISOLATED``          the seam clamps are on (``pwr_iso_en`` high, or in release 1.1 the isolation hold)
 13     ``SEAM_RESET``        the seam domain is in reset, as seen from ``clk_core``
 14     ``RETAIN_EMPTY``      the retention table holds no forwarded range
 15     ``PEER_PARKED``       the peer has parked, so nothing is forwarded to it
 16     ``CORE_RESET``        the core domain is in reset
 17     ``LINK_ERROR``        a protocol error was seen on the flit channels since the core domain left reset
+18     ``ISO_HELD``          the clamps are on only because of the isolation hold (release 1.1, always 0 in release 1.0)
 =====  ====================  ===============================================================
 
 Error and traffic counters
@@ -106,16 +107,16 @@ Register            Bits    Overflow   Counts
 ==================  ======  =========  =================================================
 
 The counters live in the core domain and are cleared by ``rst_core_n`` alone.
-``FWD_COUNT`` and ``RECV_COUNT`` are the balancer's running counts, so they are re-based by link init and ``FWD_COUNT`` is cleared while ``pwr_iso_en`` is high.
+``FWD_COUNT`` and ``RECV_COUNT`` are the balancer's running counts, so they are re-based by link init and ``FWD_COUNT`` is cleared while the seam clamps are on (``pwr_iso_en`` high, or in release 1.1 the isolation hold).
 
 Core-domain values
 ~~~~~~~~~~~~~~~~~~
 
-``STATUS`` bits 17 and 15:0 and the five counters are read from one snapshot of the core domain, which the register block refreshes continuously.
+``STATUS`` bits 18, 17 and 15:0 and the five counters are read from one snapshot of the core domain, which the register block refreshes continuously.
 All fields of one read come from the same ``clk_core`` cycle, and that cycle lies at most 50 ns before the transfer edge.
 Two reads may come from different snapshots.
 
-While the core domain is in reset, ``STATUS.CORE_RESET`` reads 1, and ``STATUS`` bits 17 and 15:0 and the five counters read 0.
+While the core domain is in reset, ``STATUS.CORE_RESET`` reads 1, and ``STATUS`` bits 18, 17 and 15:0 and the five counters read 0.
 ``CORE_RESET`` rises within 10 ns of ``rst_core_n`` falling.
 It falls, and snapshots resume, within 100 ns of ``rst_core_n`` rising.
 The same values read 0 for up to 100 ns after ``rst_cfg_n`` is released, until the first snapshot arrives.
@@ -153,7 +154,7 @@ Bits     Field               1 means
 4        ``SEAM_BUSY``       a seam test was accepted and has not ended
 5        ``SEAM_DONE``       the last accepted seam test ended, and its results stand
 6        ``SEAM_REFUSED``    the last seam start was refused
-7        ``SEAM_NOT_RUN``    ``pwr_iso_en`` is high, so the seam results are void
+7        ``SEAM_NOT_RUN``    the seam clamps are on, so the seam results are void
 19:8     ``PASS[11:0]``      macro k passed (bit 8 + k), valid while its engine's DONE is 1
 =======  ==================  ===========================================================
 
@@ -181,7 +182,7 @@ A start of the core engine is accepted only if all of these hold at the transfer
 A start of the seam engine is accepted only if, in addition to the last two conditions:
 
 * ``SEAM_BUSY`` is 0.
-* ``pwr_iso_en`` is low, ``STATUS.SEAM_IDLE`` is 1 and the seam domain is out of reset.
+* The seam clamps are off (``pwr_iso_en`` low, and in release 1.1 no isolation hold), ``STATUS.SEAM_IDLE`` is 1 and the seam domain is out of reset.
 
 Any other start is refused at once.
 A refused start sets the engine's REFUSED bit, leaves a run in progress untouched and changes nothing else.
@@ -205,7 +206,7 @@ Resets and isolation during a test
 
 A reset of ``rst_cfg_n`` lets a run finish in its own domain, and its results are lost, so DONE stays 0.
 A core reset during a core run, or a seam reset during a seam run, ends that run at once, and its BUSY falls without DONE.
-While ``pwr_iso_en`` is high, ``SEAM_NOT_RUN`` reads 1, the seam BUSY, DONE and PASS bits and ``BIST_FAIL8`` to ``BIST_FAIL11`` read 0, and a stored seam result is cleared.
+While the seam clamps are on, ``SEAM_NOT_RUN`` reads 1, the seam BUSY, DONE and PASS bits and ``BIST_FAIL8`` to ``BIST_FAIL11`` read 0, and a stored seam result is cleared.
 The power controller must keep ``pwr_seam_park`` high and ``pwr_iso_en`` low for the whole of a seam run.
 
 Crossings of the register block
@@ -220,7 +221,7 @@ Instance                             Scheme                Reason
 ``u_cfg.u_core.u_fwd_en_sync``       ``cwd_sync``, level   ``FWD_EN`` to the balancer
 ``u_cfg.u_core.u_start_sync``        ``cwd_sync``, toggle  core test start from ``clk_cfg``
 ``u_cfg.u_core.u_snap_ack_sync``     ``cwd_sync``, toggle  snapshot acknowledge, which frees the core-side hold register
-``u_cfg.u_snap_req_sync``            qualified transfer    ``STATUS`` and counters, 140 bits held in ``u_cfg.u_core.snap_data_q``
+``u_cfg.u_snap_req_sync``            qualified transfer    ``STATUS`` and counters, held in ``u_cfg.u_core.snap_data_q`` (140 bits in release 1.0, and ``ISO_HELD`` as one more in 1.1)
 ``u_cfg.u_core_done_sync``           qualified transfer    core test results and the late refusal, stable from the end of the run
 ``u_cfg.u_seam_done_sync``           qualified transfer    seam test results from ``u_seam`` through their clamps, stable from the end of the run
 ``u_cfg.u_iso_sync``                 ``cwd_sync``, level   isolation, which voids the seam results
