@@ -174,32 +174,32 @@ In release 1.0 the clamps still open in the cycle after ``pwr_iso_en`` falls, an
 Release 1.1 keeps the clamps on instead, as described below.
 ``ID.REVISION`` tells the two releases apart.
 
-In release 1.1 the clamps open only once the block has recorded a qualifying seam reset while they were on.
+In release 1.1 the clamps open only once the block has recorded a qualifying seam reset while they were on, and has seen that reset released.
 If ``pwr_iso_en`` falls without one, the clamps stay on, and we call this the isolation hold.
 Everything listed above for isolation stays in force during the hold.
 ``STATUS.ISOLATED`` and ``STATUS.ISO_HELD`` read 1, and ``pwr_seam_idle`` does not fall with ``pwr_iso_en``, because the balancer sees a wake only when the clamps open.
-The hold ends in the cycle after the record is made, with ``pwr_iso_en`` low, and the clamps open as at a wake.
+The hold ends in the cycle after the block sees the qualifying seam reset released, with ``pwr_iso_en`` low, and the clamps open as at a wake.
 Link bring-up and link init then run, and traffic resumes.
-In the ordinary wake sequence the record is made during the seam reset, so the clamps open in the cycle after ``pwr_iso_en`` falls, as in 1.0.
 
-The block samples ``rst_seam_n`` on ``clk_core`` through a two-stage synchronizer of its own, so it sees a seam reset two to three cycles late.
-A seam reset qualifies once it has been seen asserted for 30 consecutive ``clk_core`` cycles, or at once if it is seen while the core domain is in reset.
-At 800 MHz a seam reset of its minimum length or longer always qualifies, one of 35 ns or shorter never does, and between the two the phase of ``rst_seam_n`` against ``clk_core`` decides.
-The threshold is a count of ``clk_core`` cycles, so these lengths hold at the 1.25 ns period only.
+The block samples ``rst_seam_n`` on ``clk_core`` through a two-stage synchronizer of its own, so it sees each edge of a seam reset two to three cycles late.
+A seam reset qualifies once it has been seen asserted for 30 consecutive ``clk_core`` cycles, or at once if it is seen asserted at an edge where the core domain is in reset.
+At 800 MHz a seam reset of 38.75 ns or longer always qualifies, so its minimum length of 40 ns does, and one shorter than 36.25 ns never does.
+The threshold is a count of ``clk_core`` cycles, so these lengths hold at the 1.25 ns period only, and ``clk_core`` must run through the seam reset.
 The record is kept while the clamps are on and is dropped in the cycle after they open.
 A seam reset that started while the clamps were open also counts if it has qualified and is still seen asserted when they close.
+A core reset and a seam reset overlap in this sense only if both are seen asserted at one ``clk_core`` edge, which needs about two cycles of overlap at the pins.
 
-Two timings follow from the synchronizer and the count:
+The synchronizer sets the timing of the wake:
 
-* The record of a seam reset of minimum length can be made as late as the first ``clk_core`` edge that sees ``rst_seam_n`` high.
-  If ``pwr_iso_en`` falls less than one ``clk_core`` cycle after ``rst_seam_n`` rises, the clamps can therefore open one cycle late, with ``ISO_HELD`` at 1 for that cycle.
-  Lowering ``pwr_iso_en`` one cycle or more after releasing ``rst_seam_n`` always gives the 1.0 timing.
-* A long seam reset qualifies while ``rst_seam_n`` is still low, so the hold can end with the seam domain in reset.
-  The always-on halves of the crossings then stay flushed until the seam leaves reset, as after a seam reset alone.
+* The clamps open in the cycle after ``pwr_iso_en`` falls, as in 1.0, if it falls four ``clk_core`` cycles (5 ns) or more after ``rst_seam_n`` is released.
+  If it falls sooner, or while ``rst_seam_n`` is still low, the clamps open up to three cycles after the release instead, with ``ISO_HELD`` at 1 until then.
+* A supply cut under a held seam reset cannot end the hold, since the clamps wait for the release.
+  ``VDD_SEAM`` must be up and ``clk_seam`` running before ``rst_seam_n`` is released, as in the wake sequence.
+  In release 1.0 the clamps opened as soon as ``pwr_iso_en`` fell, so lowering it with the supply cut opened them on an unpowered domain.
 
-The hold checks only that a seam reset was seen, and not the seam supply.
-``pwr_iso_en`` must therefore still fall only with ``VDD_SEAM`` up and ``clk_seam`` running, as in the wake sequence.
-A seam reset held low with the supply cut qualifies like any other, and lowering ``pwr_iso_en`` then opens the clamps on an unpowered domain in both releases.
+``STATUS`` comes from a snapshot up to 50 ns old, so a read whose transfer edge lies at least 55 ns after ``pwr_iso_en`` falls shows whether the hold has ended.
+``STATUS.SEAM_RESET`` comes from the clamped seam level and reads 1 for the whole of isolation and the hold, so software cannot see from it that a seam reset has been applied.
+The rule that ``pwr_iso_en`` must fall only after a seam reset still binds the power controller in release 1.1, and the hold is the block's safe response to a controller that breaks it.
 
 .. list-table::
    :header-rows: 1
@@ -220,21 +220,21 @@ A seam reset held low with the supply cut qualifies like any other, and lowering
    * - ``rst_core_n`` alone during the hold
      - not applicable, the behaviour is already undefined
      - the hold continues, because the clamp register, the record and the synchronizer have no core reset
-   * - ``rst_core_n`` and ``rst_seam_n`` asserted together, with any overlap
+   * - ``rst_core_n`` and ``rst_seam_n`` seen asserted together at one ``clk_core`` edge
      - each reset as alone
-     - a qualifying seam reset, however short the seam reset is
+     - a qualifying seam reset, however short the seam reset is, and the hold ends at once
    * - ``pwr_iso_en`` raised again during the hold
      - not applicable
      - ordinary isolation, so ``ISO_HELD`` falls and ``ISOLATED`` stays 1, and lowering ``pwr_iso_en`` again still needs a qualifying seam reset
    * - power-up with every reset asserted
      - clamps follow ``pwr_iso_en`` one cycle late from the first ``clk_core`` edge
-     - the overlap of the resets qualifies, so the clamps follow ``pwr_iso_en`` as in 1.0
+     - the overlap of the resets qualifies, so the clamps follow ``pwr_iso_en`` from the fourth ``clk_core`` edge
    * - power-up without a seam reset
      - as above
      - the hold state is unknown until the first qualifying seam reset
    * - ``scan_mode`` high
      - clamps follow the ``pwr_iso_en`` pin
-     - the same
+     - the same, while ``seam_iso`` and with it ``ISOLATED``, the count clear and the wake logic still follow the hold, whose registers are on no scan chain
 
 During a core reset in the hold, ``STATUS`` reads 0 in bits 18, 17 and 15:0 like every core-domain value, and ``ISO_HELD`` reads 1 again once snapshots resume.
 

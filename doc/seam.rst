@@ -142,13 +142,15 @@ Register                      Reset       Next value
 ``seam_reset_pin_q[1:0]``     none        ``!rst_seam_n`` through two stages, the last of which is ``seam_in_reset``
 ``seam_reset_cycles_q[4:0]``  core        0 while ``seam_in_reset`` is 0, otherwise one more, saturating at 29
 ``seam_reset_seen_q``         none        ``seam_in_reset && (seam_reset_cycles_q == 29 || !rst_n) || seam_reset_seen_q && iso_q``
-``iso_q``                     none        ``pwr_iso_en || iso_q && !seam_reset_seen_q``
-``iso_held_q``                none        ``!pwr_iso_en && iso_q && !seam_reset_seen_q``, read as ``STATUS.ISO_HELD``
+``iso_q``                     none        ``pwr_iso_en || iso_q && !hold_release``
+``iso_held_q``                none        ``!pwr_iso_en && iso_q && !hold_release``, read as ``STATUS.ISO_HELD``
 ============================  ==========  ===================================================================================
 
+Here ``hold_release`` is ``seam_reset_seen_q && (!seam_in_reset || !rst_n)``, so the hold ends only once the recorded seam reset has been released, or at once in a core reset.
 The synchronizer has no reset, so neither a core reset nor isolation can hide a seam reset from it.
 The count is the only one of these registers that a core reset clears, and a seam reset seen during a core reset is recorded at once.
-A core reset alone therefore never ends the hold, and the resets asserted together at power-up leave ``iso_q`` following its pin as in 1.0.
+A core reset alone therefore never ends the hold, and the resets asserted together at power-up leave ``iso_q`` following its pin from the fourth ``clk_core`` edge on.
+The flush of the always-on halves returns their pointers to zero and keeps their storage, so a seam that stays powered and out of reset under isolation sees the write pointer of the outgoing FIFO jump back.
 The record is kept while ``iso_q`` is set and dropped in the cycle after it clears.
 Everything that reads ``seam_iso`` is unchanged, that is the clamps, ``STATUS.ISOLATED``, the clearing of the forwarded status count, the idle and wake logic and the register block's isolation view ``u_cfg.u_iso_sync``.
 In test mode the clamps follow the ``pwr_iso_en`` pin, so the hold has no effect there.

@@ -2,7 +2,7 @@ Isolation hold reference model of release 1.1, made with diff -u from model/cwd_
 
 --- a/model/cwd_ref_pkg.sv
 +++ b/model/cwd_ref_pkg.sv
-@@ -309,4 +309,58 @@
+@@ -309,4 +309,60 @@
      return -1;
    endfunction
  
@@ -37,6 +37,7 @@ Isolation hold reference model of release 1.1, made with diff -u from model/cwd_
 +    logic       seam_in_reset;
 +    logic       core_in_reset;
 +    logic       counted_out;
++    logic       release;
 +
 +    seam_asserted = !rst_seam_n;
 +    seam_in_reset = state.seam_reset_sync[1];
@@ -54,9 +55,10 @@ Isolation hold reference model of release 1.1, made with diff -u from model/cwd_
 +                           : counted_out ? state.seam_reset_cycles : state.seam_reset_cycles + 5'd1;
 +    next.seen = (seam_in_reset && (counted_out || core_in_reset)) || (state.seen && state.iso);
 +
-+    // Clamps
-+    next.iso = pwr_iso_en || (state.iso && !state.seen);
-+    next.iso_held = !pwr_iso_en && state.iso && !state.seen;
++    // Clamps open only after the recorded seam reset is seen released, or at once in a core reset
++    release = state.seen && (!seam_in_reset || core_in_reset);
++    next.iso = pwr_iso_en || (state.iso && !release);
++    next.iso_held = !pwr_iso_en && state.iso && !release;
 +    return next;
 +  endfunction
 +

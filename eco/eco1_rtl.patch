@@ -11,7 +11,7 @@
  
    // RASTERIZER
    input  logic [NUM_GRIDS-1:0]                  slot_active,
-@@ -105,11 +107,46 @@
+@@ -105,11 +107,51 @@
      end
    end
  
@@ -28,31 +28,36 @@
 +  logic       seam_reset_seen_q;
 +  logic       iso_held_q;
 +
-   always_ff @(posedge clk) begin
--    iso_q <= pwr_iso_en;
++  always_ff @(posedge clk) begin
 +    seam_reset_pin_q <= {seam_reset_pin_q[0], !rst_seam_n};
-   end
- 
++  end
++
 +  assign seam_in_reset = seam_reset_pin_q[1];
 +
-+  always_ff @(posedge clk) begin
+   always_ff @(posedge clk) begin
+-    iso_q <= pwr_iso_en;
 +    if (!rst_n || !seam_in_reset) begin
 +      seam_reset_cycles_q <= '0;
 +    end else if (seam_reset_cycles_q != HOLD_RESET_LAST) begin
 +      seam_reset_cycles_q <= seam_reset_cycles_q + 5'd1;
 +    end
-+  end
-+
+   end
+ 
 +  always_ff @(posedge clk) begin
 +    seam_reset_seen_q <= (seam_in_reset && (seam_reset_cycles_q == HOLD_RESET_LAST || !rst_n))
 +                         || (seam_reset_seen_q && iso_q);
 +  end
 +
 +  // The isolation register has no reset, so a core reset neither opens nor closes the clamps. Once closed, they
-+  // open only after a qualifying seam reset.
++  // open only after a qualifying seam reset has been released, so that a hold never ends onto a seam whose supply
++  // is cut under its reset. In a core reset the release needs no wait, which settles the clamps at power-up.
++  logic hold_release;
++
++  assign hold_release = seam_reset_seen_q && (!seam_in_reset || !rst_n);
++
 +  always_ff @(posedge clk) begin
-+    iso_q <= pwr_iso_en || (iso_q && !seam_reset_seen_q);
-+    iso_held_q <= !pwr_iso_en && iso_q && !seam_reset_seen_q;
++    iso_q <= pwr_iso_en || (iso_q && !hold_release);
++    iso_held_q <= !pwr_iso_en && iso_q && !hold_release;
 +  end
 +
 +  assign iso_held = iso_held_q;
