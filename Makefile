@@ -93,7 +93,7 @@ $(HANDOFF)/payette_cwd.upf: upf/payette_cwd.upf
 	cp $< $@
 
 # BOUNDARY COMPARISON
-# Each corner's Liberty model, read back into OpenSTA with the func constraints, against the flat timing of the
+# Each corner's Liberty model, read back into OpenSTA with the func constraints without driving cells, against the flat timing of the
 # final database with the SPEF of the same corner (scripts/boundary_compare.tcl). The flat figures are kept, and
 # the comparison itself runs every time, so that a failed one is never taken as done.
 # COMPARE_ESTIMATE=1 times the flat side on placement estimates, for models written on them.

@@ -298,7 +298,7 @@ Hand-off views
    * - Timing models
      - ``payette_cwd_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - one Liberty cell per corner in the ``func`` mode, with propagated clocks and extracted parasitics
-     - ``make handoff-compare`` at each corner. Result: fails on run 17 (below)
+     - ``make handoff-compare`` at each corner. Result on run 17: passes at SS, misses by 0.4 and 0.9 ps at TT and FF (below)
    * - Parasitics
      - ``payette_cwd_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the kit's one extraction rule set at every corner, so the three files hold the same values
@@ -326,11 +326,11 @@ The timing models need care at the top level:
 - Each output has one clock-to-output arc, made from the latest arrival.
   The timer takes that one value for hold checks too, so a hold check at the top level against an output of this block is optimistic by the spread between the earliest and the latest arrival at that pin.
   Hold at the receivers of these outputs should be timed on the netlist with its SPEF.
-- The models are written with the block's assumed drivers on every input, the clock pins included, so each arc already holds the delay of such a driver.
-  The top level adds the delay of its own driver into the model's pin, which counts that stage twice.
-  A clock pin's capacitance is also the whole port net lumped, which a driver sees as a heavier load than the net with its resistance.
-  Both make the clock-to-output arcs late and the input setup requirements small, so the models are optimistic for setup at the inputs.
-  The boundary comparison below measures the error at each corner.
+- The models are written from the ``func`` constraints without any port driver or load, the clock pins included, so every arc starts from an ideal edge at the pin and the top level adds its own driver once.
+  A pin's capacitance is the whole port net lumped, and a Liberty table cannot hold the resistance of the net behind the pin.
+  A top-level driver into a pin therefore sees the lumped load and the arc inside starts from a sharp edge, which made input setup up to 21.3 ps optimistic at SS with the constraints' drivers set on both sides (run 17's final database).
+  The output tables likewise miss the resistance between an output buffer and its pin, which makes the east-edge clock-to-output arcs about 1.8 ps per fF of top-level load optimistic at TT.
+  Timing at these pins should be closed on the netlist with its SPEF.
 - The east-edge outputs and ``scan_out[7]`` have a second clock-to-output arc from ``clk_core``, which is the isolation level through the clamps.
   Inside the block that path is bounded by one ``clk_seam`` period with no hold check, because the level moves only while the seam is parked and idle.
   The top level must set the same bound from ``clk_core`` to these pins, or the timer takes the arc as an ordinary crossing into ``clk_seam``.
@@ -340,46 +340,27 @@ The timing models need care at the top level:
 Boundary comparison
 -------------------
 
-``make handoff-compare`` reads each corner's model back into OpenSTA with the ``func`` constraints and compares its boundary timing with the flat timing of the final database and its SPEF at the same corner (``scripts/boundary_compare.tcl``).
-Both sides replace the port budgets by zero delays against the clock edge at the clock pin and drop the derates, because the model is written without them.
-For each port group it gives the worst input setup and hold requirement and the worst clock-to-output delay on each side.
-It fails when a group is missing from either side, when a port is timed on one side only, or when the largest difference exceeds 5 ps, half the hold uncertainty.
+``make handoff-compare`` reads each corner's model back into OpenSTA and compares its boundary timing with the flat timing of the final database and its SPEF at the same corner (``scripts/boundary_compare.tcl``).
+Both sides read the ``func`` constraints without their driving cells, so that every input switches as an ideal step on both, as it did when the model was written, and both keep the ``func`` loads on the outputs.
+Both replace the port budgets by zero delays against the clock edge at the clock pin and drop the derates, because the model is written without them.
+For every port it gives the input setup and hold requirements and the clock-to-output delay on each side.
+It fails when a port group is missing from either side, when a port is timed on one side only, or when the difference at any one port exceeds 5 ps, half the hold uncertainty.
 ``make handoff-compare-fault`` scales the ``cell_rise`` table of ``launch_valid`` tenfold in a copy of the typical model, and the comparison must fail on it.
 
-On run 17's final database with the hand-off SPEF:
+On run 17's final database with the hand-off SPEF and the models written without drivers (``make handoff-compare``, run by hand on a copy of that database):
 
-======  ==================  ==================  ==================
-Corner  Largest difference  Group               Result
-======  ==================  ==================  ==================
-SS      +38.5 ps            scan_out            miss              
-TT      +24.4 ps            power_out           miss              
-FF      +17.1 ps            scan_out            miss              
-======  ==================  ==================  ==================
+======  ===========================================  ======  ======================================
+Corner  Largest difference                           Result  Ports over 5 ps
+======  ===========================================  ======  ======================================
+SS      -4.6 ps (``d2d_tx_flit[113]`` clock-to-out)  pass    none
+TT      -5.4 ps (``d2d_tx_flit[113]`` clock-to-out)  miss    ``d2d_tx_flit[113]``
+FF      -5.9 ps (``d2d_tx_flit[113]`` clock-to-out)  miss    ``d2d_tx_flit[113]``, ``[86]``, ``[15]``, ``[119]``
+======  ===========================================  ======  ======================================
 
-``make handoff`` and ``make handoff-compare`` were also run on run 17's detailed-route database, before its ECO stage, copied as the final database into a build folder of its own.
-There the comparison failed at every corner on the extracted parasitics, and the planted fault was caught.
-
-======  ==========================================  ==========================================
-Corner  Largest difference                          ``clk_core`` input setup requirements
-======  ==========================================  ==========================================
-SS      +38.6 ps (``scan_out`` clock-to-output)     30.4 to 35.5 ps smaller through the model
-TT      +24.4 ps (``scan_out`` clock-to-output)     19.1 to 22.5 ps smaller
-FF      +17.1 ps (``scan_out`` clock-to-output)     13.8 to 15.9 ps smaller
-======  ==========================================  ==========================================
-
-We developed the script on run 17's global-route database with placement estimates on both sides, against models written from it in the same way as the hand-off's but on those estimates, so not by ``make handoff``.
-There it failed at every corner, and the planted fault was caught.
-
-======  =========================================  ==========================================
-Corner  Largest difference                         ``clk_core`` input setup requirements
-======  =========================================  ==========================================
-SS      +59.4 ps (``launch_out`` clock-to-output)  35.9 to 43.4 ps smaller through the model
-TT      +37.9 ps (``launch_out`` clock-to-output)  23.4 to 27.5 ps smaller
-FF      +26.5 ps (``launch_out`` clock-to-output)  16.5 to 19.2 ps smaller
-======  =========================================  ==========================================
-
-At TT, a model written with the drivers replaced by their output slews cut the largest difference to +21.2 ps.
-Most of the rest is the delay of the ``clk_core`` pin's driver, which sees the model's lumped pin capacitance without the resistance of the net behind it.
+Every input setup and hold requirement matches flat timing to 0.1 ps at each corner.
+The misses are east-edge outputs whose output buffer (``output319`` for bit 113) drives 26 fF of wire to the pin.
+With no load at the pin the model matches flat timing exactly (262.1 ps at TT), but the 3 fF of the ``func`` load costs 10.4 ps in flat timing and 4.95 ps in the model's table, which sees the load without the wire's resistance in front of it.
+The models written with the constraints' drivers set, as before, read +38.5, +24.4 and +17.1 ps against flat timing on the same database.
 
 Estimates
 ---------

@@ -29,7 +29,30 @@ if {[info exists ::env(HANDOFF_MODE)]} {
   puts "Hand-off constraints of $mode written"
   exit
 }
+
+# MODEL CONSTRAINTS
+# The model takes the func constraints without the port drivers and loads, the clock pins' drivers included. The
+# top level times its own driver into each pin and its own load on each output, so a driver inside the arcs would
+# be counted twice. The SDC is evaluated at global level, so the two commands are set aside there while it is read.
+foreach command {set_driving_cell set_load} {
+  rename $command sdc_$command
+  proc $command {args} {}
+}
 read_sdc_strict constraints/func.sdc
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename sdc_$command $command
+}
+
+# Record of the model's constraints, which must set no port condition
+set written $build_dir/handoff_model_$corner.sdc
+write_sdc -no_timestamp $written
+set file [open $written]
+set port_conditions [regexp -all -inline -line {^set_(?:driving_cell|load|input_transition|drive)\s.*$} [read $file]]
+close $file
+if {[llength $port_conditions] > 0} {
+  error "model constraints set [llength $port_conditions] port conditions:\n[join [lrange $port_conditions 0 4] \n]"
+}
 
 # The timer takes extracted parasitics only from a SPEF file, and its reader fails on the escaped underscores that
 # some instance and net names hold, so those lose the escape first (as in the ECO stage); the netlist below is
@@ -44,7 +67,7 @@ read_spef $spef
 write_timing_model -library_name ${design_name}_$corner_code($corner) $out_dir/${design_name}_$corner_code($corner).lib
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-puts [format "Hand-off %s: worst setup %.1f ps, worst hold %.1f ps in func on extracted parasitics" \
+puts [format "Hand-off %s: worst setup %.1f ps, worst hold %.1f ps in func, no drivers, extracted parasitics" \
   $corner_code($corner) [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 
 if {$corner eq "typical"} {

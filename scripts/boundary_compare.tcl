@@ -46,6 +46,28 @@ if {$corner eq ""} {
   error "COMPARE_CORNER must be SS, TT or FF"
 }
 
+# BOUNDARY CONDITIONS
+# Both sides are read without the SDC's driving cells, the clock pins' included, so that every input switches as an
+# ideal step, as it did when the model was written. With a driving cell, the flat side would time the driver into
+# the port net's RC and pass its slew to the cells inside, while the model side would time it into the pin's lumped
+# capacitance and drop the slew, a difference that no Liberty pin can carry. The func loads stay on the outputs of
+# both sides.
+proc read_func_constraints {reader} {
+  global drivers_set_aside
+  set drivers_set_aside 0
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {
+    incr ::drivers_set_aside
+  }
+  $reader constraints/func.sdc
+  rename set_driving_cell {}
+  rename sdc_set_driving_cell set_driving_cell
+  if {$drivers_set_aside == 0} {
+    error "no set_driving_cell of constraints/func.sdc was set aside"
+  }
+  puts "Driving cells of constraints/func.sdc set aside: $drivers_set_aside"
+}
+
 # BOUNDARY FIGURES
 # Each port is timed against the clock edge at its clock pin, with no external delay. The model is written with
 # the SDC's derates set aside and the top level derates it as one cell, so both sides are timed without them.
@@ -131,7 +153,7 @@ if {[info exists ::env(COMPARE_DB)]} {
   read_db $::env(COMPARE_DB)
   set_wire_parasitics
   set ::clock_tree_built 1
-  read_sdc_strict constraints/func.sdc
+  read_func_constraints read_sdc_strict
 
   # An unread input, which the timer gives a slack of zero, has no instance pin on its net.
   proc port_connected {name} {
@@ -200,7 +222,7 @@ read_verilog $wrapper
 link_design ${design_name}_top
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_func_constraints read_sdc
 
 # Every port of the top reaches the model, which has no arc at an unread input.
 proc port_connected {name} {
@@ -234,9 +256,11 @@ set modelled [read_figures $model_figures]
 set misses {}
 set largest 0.0
 set largest_row "none"
+set largest_port "none"
 set lines {}
 lappend lines "Boundary timing at $code in func: flat design ($flat_source) against model ($::env(COMPARE_MODEL))"
-lappend lines [format "%-14s %-13s %6s %11s %11s %11s" group figure ports "flat (ps)" "model (ps)" "difference"]
+lappend lines [format "%-14s %-13s %6s %11s %11s  %-18s %11s" group figure ports "flat worst" "model worst" port \
+  difference]
 foreach {group clock patterns} $port_groups {
   set figures [expr {[get_property [lindex [get_ports $patterns] 0] direction] eq "input" ? {setup hold} : {clock-to-out}}]
   foreach figure $figures {
@@ -244,8 +268,8 @@ foreach {group clock patterns} $port_groups {
     set flat_ports [expr {[dict exists $flat $key] ? [dict get $flat $key] : {}}]
     set model_ports [expr {[dict exists $modelled $key] ? [dict get $modelled $key] : {}}]
     if {[dict size $flat_ports] == 0 || [dict size $model_ports] == 0} {
-      lappend lines [format "%-14s %-13s %6s %11s %11s %11s" $group $figure - \
-        [expr {[dict size $flat_ports] ? "" : "missing"}] [expr {[dict size $model_ports] ? "" : "missing"}] ""]
+      lappend lines [format "%-14s %-13s %6s %11s %11s  %-18s %11s" $group $figure - \
+        [expr {[dict size $flat_ports] ? "" : "missing"}] [expr {[dict size $model_ports] ? "" : "missing"}] "" ""]
       lappend misses "$group $figure missing from the [expr {[dict size $flat_ports] ? "model" : "flat design"}]"
       continue
     }
@@ -260,19 +284,38 @@ foreach {group clock patterns} $port_groups {
     }
     set flat_worst [tcl::mathfunc::max {*}[dict values $flat_ports]]
     set model_worst [tcl::mathfunc::max {*}[dict values $model_ports]]
-    set difference [expr {$model_worst - $flat_worst}]
-    lappend lines [format "%-14s %-13s %6d %11.1f %11.1f %+11.1f" $group $figure [dict size $flat_ports] \
-      $flat_worst $model_worst $difference]
+
+    # Each port is judged on its own figure, so that a group's worst port cannot hide a larger error at another.
+    set worst_port ""
+    set difference 0.0
+    dict for {port value} $flat_ports {
+      if {![dict exists $model_ports $port]} continue
+      set port_difference [expr {[dict get $model_ports $port] - $value}]
+      if {$worst_port eq "" || abs($port_difference) > abs($difference)} {
+        set worst_port $port
+        set difference $port_difference
+      }
+    }
+    if {$worst_port eq ""} {
+      lappend lines [format "%-14s %-13s %6d %11.1f %11.1f  %-18s %11s" $group $figure [dict size $flat_ports] \
+        $flat_worst $model_worst - ""]
+      continue
+    }
+    lappend lines [format "%-14s %-13s %6d %11.1f %11.1f  %-18s %+11.1f" $group $figure [dict size $flat_ports] \
+      $flat_worst $model_worst $worst_port $difference]
     if {abs($difference) > abs($largest)} {
       set largest $difference
       set largest_row "$group $figure"
+      set largest_port $worst_port
     }
   }
 }
 if {abs($largest) > $tolerance_ps} {
-  lappend misses [format "largest difference %+.1f ps (%s) over the %.0f ps tolerance" $largest $largest_row $tolerance_ps]
+  lappend misses [format "largest difference %+.1f ps (%s) at %s, over the %.0f ps tolerance" $largest $largest_row \
+    $largest_port $tolerance_ps]
 }
-lappend lines [format "Largest difference %+.1f ps (%s), tolerance %.0f ps" $largest $largest_row $tolerance_ps]
+lappend lines [format "Largest difference %+.1f ps (%s) at %s, tolerance %.0f ps" $largest $largest_row \
+  $largest_port $tolerance_ps]
 foreach miss $misses {
   lappend lines "MISS  $miss"
 }
