@@ -11,7 +11,7 @@ export BUILD_DIR := $(BUILD)
 export TMPDIR := /tmp
 
 .PHONY: synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 eco1-iso-sim \
-  eco1-iso-sim-gate eco1-iso-sim-gate-fault handoff handoff-compare handoff-compare-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
+  eco1-iso-sim-fault eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault handoff handoff-compare handoff-compare-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
 
@@ -274,7 +274,7 @@ signoff-eco1: $(ECO1_BUILD)/final.gds $(ECO1_DESIGN)
 	CLOCK_DB=$(ECO1_BUILD)/final.odb CLOCK_OUT=build/eco1/clock_final CLOCK_SPEF_slow=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef \
 	  CLOCK_SPEF_fast=$(ECO1_SIGNOFF_OUT)/parasitics/FF.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	scripts/scan_sim.sh $(ECO1_BUILD)/final.v build/eco1/scan_final || status=1; \
-	$(MAKE) eco1-iso-sim-gate eco1-iso-sim-gate-fault || status=1; \
+	$(MAKE) eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault || status=1; \
 	LOOP_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef LOOP_DB=$(ECO1_BUILD)/final.odb LOOP_OUT=$(ECO1_BUILD)/loop_final.txt \
 	  $(OPENROAD) scripts/loop_path.tcl || status=1; \
 	LAUNCH_RATE_BUILD=$(CURDIR)/build/eco1/launch_rate $(ECO1_SRC)/scripts/launch_rate.sh || status=1; \
@@ -283,6 +283,15 @@ signoff-eco1: $(ECO1_BUILD)/final.gds $(ECO1_DESIGN)
 # Release 1.1's isolation simulations, on the patched RTL and on the ECO's final netlist, with their faults
 eco1-iso-sim: $(ECO1_DESIGN)
 	$(ECO1_SRC)/scripts/iso_sim.sh $(CURDIR)/build/eco1/iso
+
+# The hold is removed from the patched isolation register, so the hold case must see the seam's X.
+eco1-iso-sim-fault: $(ECO1_DESIGN)
+	mkdir -p build/eco1/iso_hold_fault
+	sed 's/iso_q <= pwr_iso_en || (iso_q \&\& !hold_release);/iso_q <= pwr_iso_en;/' $(ECO1_SRC)/rtl/cwd_balancer.sv \
+	  > build/eco1/iso_hold_fault/cwd_balancer.sv
+	! cmp -s $(ECO1_SRC)/rtl/cwd_balancer.sv build/eco1/iso_hold_fault/cwd_balancer.sv
+	! $(ECO1_SRC)/scripts/iso_sim.sh $(CURDIR)/build/eco1/iso_hold_fault/run $(CURDIR)/build/eco1/iso_hold_fault/cwd_balancer.sv
+	grep -E '^hold case: [1-9]' build/eco1/iso_hold_fault/run/iso.log
 
 eco1-iso-sim-gate: $(ECO1_DESIGN)
 	$(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/$(ECO1_BUILD)/final.v $(CURDIR)/build/eco1/iso_gate_final
@@ -293,6 +302,11 @@ eco1-iso-sim-gate-fault: $(ECO1_DESIGN)
 	! cmp -s $(ECO1_BUILD)/final.v build/eco1/iso_gate_fault/final.v
 	! $(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/build/eco1/iso_gate_fault/final.v $(CURDIR)/build/eco1/iso_gate_fault/run
 	grep -m 3 -E '^X in flop u_balancer\.' build/eco1/iso_gate_fault/run/iso.log
+
+# Release 1.0's final netlist has no hold logic, so the hold case must fail on it.
+eco1-iso-sim-gate-hold-fault: $(ECO1_DESIGN) $(BUILD)/final.odb
+	! $(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/$(BUILD)/final.v $(CURDIR)/build/eco1/iso_gate_hold_fault
+	grep -E '^hold case: [1-9]' build/eco1/iso_gate_hold_fault/iso.log
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb

@@ -5,6 +5,7 @@ import json
 import sys
 
 ADDED_RUNS = [
+    "+test=hold",
 ]
 
 source, copy = sys.argv[1], sys.argv[2].rstrip('/')

@@ -37,7 +37,7 @@ Isolation hold reference model of release 1.1, made with diff -u from model/cwd_
 +    logic       seam_in_reset;
 +    logic       core_in_reset;
 +    logic       counted_out;
-+    logic       release;
++    logic       released;
 +
 +    seam_asserted = !rst_seam_n;
 +    seam_in_reset = state.seam_reset_sync[1];
@@ -56,9 +56,9 @@ Isolation hold reference model of release 1.1, made with diff -u from model/cwd_
 +    next.seen = (seam_in_reset && (counted_out || core_in_reset)) || (state.seen && state.iso);
 +
 +    // Clamps open only after the recorded seam reset is seen released, or at once in a core reset
-+    release = state.seen && (!seam_in_reset || core_in_reset);
-+    next.iso = pwr_iso_en || (state.iso && !release);
-+    next.iso_held = !pwr_iso_en && state.iso && !release;
++    released = state.seen && (!seam_in_reset || core_in_reset);
++    next.iso = pwr_iso_en || (state.iso && !released);
++    next.iso_held = !pwr_iso_en && state.iso && !released;
 +    return next;
 +  endfunction
 +
