@@ -133,6 +133,57 @@ Second review
      - After a bounded wait the tracker sets one core aside for the waiting block.
      - ``test=fit`` (a 64-warp block behind a stream of 8-warp blocks)
 
+Release 1.1 review
+------------------
+
+The change for release 1.1, the isolation hold, went through the same review.
+One reviewer who had no part in it was given only the requirements and the changed interface, register, seam and specification notes, worked the cases through by hand cycle by cycle on both clocks, and reported only faults that its traces show.
+Row R6 came from the testbench written for the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Isolation raised in traffic with the seam powered and out of reset: the flush returns the always-on write pointer of the outgoing FIFO to zero, the seam's read half sees it jump back and reads old entries, which the reviewer traced to the peer as a second launch.
+     - high as reported, not a fault
+     - None needed: every east-edge output is clamped in the always-on domain, so nothing the seam reads that way leaves the die, and the seam reset that must come before the clamps open (in 1.1 enforced by the hold) clears the seam queues. The seam note now says how the flush treats pointers and storage.
+     - ``test=hold`` (no flit at the peer for 800 cycles of the hold after blocks crossed both ways, every block launched exactly once)
+   * - R2
+     - A controller that cuts ``VDD_SEAM`` under a held seam reset during the hold: the reset qualified after 30 cycles and the clamps opened onto an unpowered domain while ``rst_seam_n`` was still low.
+     - high
+     - The hold ends only once the qualifying seam reset is seen released, or at once in a core reset.
+     - ``test=hold`` (300 ns seam reset held until its release), ``make eco1-iso-sim`` and ``eco1-iso-sim-gate`` (hold case with the supply cut under the reset and the seam nets X)
+   * - R3
+     - The table said that a core reset and a seam reset qualify "with any overlap", but a 0.7 ns overlap is never seen at one ``clk_core`` edge, so the hold continued.
+     - medium
+     - The interface note defines the overlap as both resets seen asserted at one ``clk_core`` edge, about two cycles at the pins.
+     - ``test=hold`` (35 ns seam reset inside a core reset ends the hold)
+   * - R4
+     - ``ISO_HELD`` can read 1 from a snapshot taken in the cycle the hold ended, so software could not tell from one read whether a seam reset was still needed.
+     - medium
+     - The interface note gives the settle rule: a read 55 ns or more after ``pwr_iso_en`` falls shows whether the hold has ended.
+     - every run of release 1.1's bench checks each ``STATUS`` read against the model within the snapshot window
+   * - R5
+     - The qualifying lengths and the power-up timing were stated loosely (36 ns cannot qualify; the clamps follow the pin from the fourth edge at power-up, not the first).
+     - low
+     - Both sentences corrected in the interface note.
+     - ``test=hold`` (20 and 36 ns do not end the hold, 38.75 ns does), ``make eco1-iso-sim`` (four-state power-up)
+   * - R6
+     - Nothing bounded how late ``pwr_iso_en`` may fall after the seam reset's release: at 175 ns, with the adapter's link up, ``d2d_link_ready`` rose behind its clamp, the peer's initial credits were lost and link init never finished, in both releases.
+     - medium
+     - The interface note bounds it at 60 ``clk_seam`` cycles with the link up.
+     - ``test=hold`` (its late wake takes the adapter down, as the rule allows)
+
+The reviewer also named five statements that two engineers could read two ways: what the flush does to pointers and storage, where ``STATUS.SEAM_RESET`` comes from under isolation, whether ``clk_core`` runs through the resets, whether 1.1 still forbids lowering ``pwr_iso_en`` without a seam reset, and what test mode does to the hold.
+The interface and seam notes now answer each of them.
+All twelve runs of release 1.1's bench pass on the patched RTL (``signoff run signoff/payette_cwd_eco1.toml --only design,bench``), and nine planted faults in the hold logic each fail it.
+
 Model counterexamples
 ---------------------
 

@@ -178,7 +178,7 @@ Every seam output passes an AND clamp in the always-on domain, which forces it t
 The clamps take their enable from a register that samples ``pwr_iso_en`` at every rising ``clk_core`` edge, in reset too, so they close at the first edge after ``pwr_iso_en`` rises.
 In release 1.0 they open at the first edge after it falls.
 In release 1.1 they open only once the block has seen a qualifying seam reset since they closed (interface note, section on power control).
-The testbench checks every east-edge output and ``scan_out[7]`` at 0 once isolation has been on for two core cycles.
+The testbench checks every east-edge output and ``scan_out[7]`` at 0 once isolation has been on for two core cycles, and release 1.1's bench from the cycle after the clamps close.
 
 To cut ``VDD_SEAM`` the power controller must:
 

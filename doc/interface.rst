@@ -169,6 +169,7 @@ The east-edge outputs and ``scan_out[7]`` are clamped too.
 ``FWD_COUNT`` is held at 0, the always-on halves of both crossing FIFOs are held flushed, and the seam memory test results are void.
 Wake-up is the reverse: supply up, ``clk_seam`` running, ``rst_seam_n`` released, ``pwr_iso_en`` low, link bring-up, and then ``pwr_seam_park`` low.
 ``pwr_iso_en`` must fall only after a seam reset that started while it was high.
+With the adapter's link up, it must also fall within 60 ``clk_seam`` cycles of the release of ``rst_seam_n``, because ``d2d_link_ready`` rises 64 cycles after the release and the peer's initial credits would otherwise arrive while the clamps are still on and be lost.
 Isolation flushes the always-on halves of both crossing FIFOs but not the seam halves, so lowering it without that reset leaves the Gray pointers of the two halves out of step once any message has crossed.
 In release 1.0 the clamps still open in the cycle after ``pwr_iso_en`` falls, and the block's behaviour is then undefined.
 Release 1.1 keeps the clamps on instead, as described below.

@@ -151,6 +151,7 @@ The synchronizer has no reset, so neither a core reset nor isolation can hide a 
 The count is the only one of these registers that a core reset clears, and a seam reset seen during a core reset is recorded at once.
 A core reset alone therefore never ends the hold, and the resets asserted together at power-up leave ``iso_q`` following its pin from the fourth ``clk_core`` edge on.
 The flush of the always-on halves returns their pointers to zero and keeps their storage, so a seam that stays powered and out of reset under isolation sees the write pointer of the outgoing FIFO jump back.
+What the seam then reads never leaves the die, because its east-edge outputs are clamped too, and the seam reset that must come before the clamps open clears it.
 The record is kept while ``iso_q`` is set and dropped in the cycle after it clears.
 Everything that reads ``seam_iso`` is unchanged, that is the clamps, ``STATUS.ISOLATED``, the clearing of the forwarded status count, the idle and wake logic and the register block's isolation view ``u_cfg.u_iso_sync``.
 In test mode the clamps follow the ``pwr_iso_en`` pin, so the hold has no effect there.

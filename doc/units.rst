@@ -146,7 +146,7 @@ Signal                               Dir    Meaning
 ``local_acknowledge``                S→B    toggle that acknowledges ``local_held``
 ``status_held[80:0]``                S→B    peer feedback, link and park events, held for a qualified transfer
 ``status_request``                   S→B    toggle that marks a new ``status_held``
-``seam_iso``                         B→top  registered ``pwr_iso_en``, the enable of every seam clamp
+``seam_iso``                         B→top  registered ``pwr_iso_en`` (in 1.1 held until a seam reset), the enable of every seam clamp
 ``bist_start_toggle``                cfg→S  seam memory test start
 ``bist_result_toggle``               S→cfg  seam memory test end, with ``bist_pass[3:0]`` and ``bist_fail_addr[31:0]``
 ===================================  =====  ============================================================

@@ -148,6 +148,7 @@ Run                                What it does
 ``+test=registers``                identity and control, unmapped and read-only addresses, back-to-back requests, snapshots in traffic, ``FWD_EN`` off and on, reset and park views in ``STATUS``, first access after ``rst_cfg_n``, counters
 ``+test=bist``                     refused starts during traffic and with the seam not parked, a core and a seam pass, a core reset during a core run, a stuck bit in the seam queues, 'not run' and a refused start under isolation, stuck bits in the descriptor queues and the launch table, traffic afterwards
 ``+test=mixed +seed=7``            random shapes and sizes, peer grids of classes 1, 2 and 0 in turn, launch stalls, gaps on the completion channels, ``FWD_EN`` toggled, bad descriptors
+``+test=hold``                     release 1.1 only: ID revision 0x02; an ordinary park and wake; isolation lowered without a seam reset after blocks crossed both ways (no flit to the peer, nothing forwarded or taken in for 800 cycles); a core reset alone, isolation raised and lowered again, and seam resets of 20 and 36 ns during the hold; a 38.75 ns seam reset ending it, then link bring-up and traffic; a 300 ns seam reset held through its release; a 35 ns seam reset inside a core reset; a seam reset begun before isolation rose
 =================================  ==========================================================================================
 
 The workload is sized for the default of 32 cores, which hold 256 blocks of two warps.
@@ -195,7 +196,7 @@ L3       resets                         core reset alone in traffic with the GPC
 L4       resets                         seam reset alone in traffic and in each seam cycle around a batch; forwarding resumes and no block is lost or repeated
 L5       bist                           starts refused during traffic and with the seam not parked or isolated; passes on idle hardware; planted faults give their first failing address
 B2       workload                       the peak workload reaches 1000; ``scripts/launch_rate.sh`` repeats it at 32 and 64 cores
-B4       park, bist, absent             every east-edge output and ``scan_out[7]`` reads 0 whenever isolation has been on for two core cycles (the four-state check is the isolation simulation's)
+B4       park, bist, absent             every east-edge output and ``scan_out[7]`` reads 0 whenever isolation has been on for two core cycles, in release 1.1 from the cycle after the clamps close (the four-state check is the isolation simulation's)
 C1       resets, park                   the peer's link init retires the ranges that it took before the rest return; no block runs twice
 C2       absent                         park completes with no peer and with the link lost; flushed batches return to local launch
 C3       workload, fit                  remote overcommit counted per class for every batch
@@ -273,9 +274,14 @@ While adding the isolation case we saw that a re-base cannot finish while the re
 With every local core full and completions held, the block took the peer's new link init but sent its answer only after completions resumed, and the peer stayed waiting until then.
 No stated rule bounds that time, so the credits run lets completions resume with the isolation, and the behaviour is listed here for the design review.
 
-The isolation pulse of ``test=absent`` lowers ``pwr_iso_en`` without a seam reset, which the interface note forbids once any message has crossed, because isolation flushes only the always-on halves of the crossing FIFOs.
-The run has no peer and no message has crossed at that point, so both halves still hold zero pointers, and the case tests the wake logic only.
-No run lowers the isolation without a seam reset after traffic, and the RTL does not guard against it.
+Release 1.1's bench is release 1.0's with the patch in ``eco/`` and the ``hold`` run added.
+In every run it steps the reference model's isolation hold at each ``clk_core`` edge, checks every east-edge output and ``scan_out[7]`` at 0 from the cycle after the model's clamps close, and checks ``STATUS.ISOLATED`` and ``STATUS.ISO_HELD`` of every read against the model within the snapshot window.
+In 1.1 the isolation pulse of ``test=absent`` starts a hold, so the run checks that idle, ``ISOLATED`` and ``ISO_HELD`` stay high for 200 cycles and that a 40 ns seam reset ends it; a second one-cycle pulse just after a seam reset keeps 1.0's one-cycle wake case.
+In release 1.0's bench that pulse lowers ``pwr_iso_en`` without a seam reset, which the interface note forbids once any message has crossed; the run has no peer and no message has crossed then, so it tests the wake logic only, and no 1.0 run lowers the isolation without a seam reset after traffic.
+
+While writing the hold run we saw that nothing bounds how late ``pwr_iso_en`` may fall after the seam reset is released, in either release.
+With ``pwr_iso_en`` lowered about 175 ns after the release and the adapter's link up, ``d2d_link_ready`` rose behind its clamp, the peer's eight initial credits arrived while the clamps were still on and were lost, and link init never finished.
+The interface note now bounds that time, and the hold run takes the adapter down for its late wake.
 
 Running
 -------
