@@ -10,7 +10,7 @@ export BUILD_DIR := $(BUILD)
 # Yosys's ABC stalls with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 eco1-iso-sim \
+.PHONY: handoff-views handoff-eco1-compare synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 eco1-iso-sim \
   eco1-iso-sim-fault eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault handoff handoff-compare handoff-compare-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
@@ -73,7 +73,17 @@ $(BUILD)/%.gds: $(BUILD)/%.odb
 # the constraints of each mode and the UPF, in $(BUILD)/handoff. Each corner and each mode is written in a session
 # of its own (flow/handoff.tcl).
 HANDOFF := $(BUILD)/handoff
-handoff: $(HANDOFF)/payette_cwd_SS.lib $(HANDOFF)/payette_cwd_TT.lib $(HANDOFF)/payette_cwd_FF.lib \
+# make handoff writes the views of release 1.0's final database and of the ECO's. A folder's views alone come from
+# make handoff-views BUILD=FOLDER.
+ECO1_KEEP = -o $(ECO1_BUILD)/final.odb -o $(ECO1_BUILD)/final.gds
+
+handoff: handoff-views
+	$(MAKE) handoff-views BUILD=$(ECO1_BUILD) $(ECO1_KEEP)
+
+handoff-eco1-compare:
+	$(MAKE) handoff-compare BUILD=$(ECO1_BUILD) $(ECO1_KEEP)
+
+handoff-views: $(HANDOFF)/payette_cwd_SS.lib $(HANDOFF)/payette_cwd_TT.lib $(HANDOFF)/payette_cwd_FF.lib \
   $(HANDOFF)/payette_cwd_func.sdc $(HANDOFF)/payette_cwd_seam_off.sdc $(HANDOFF)/payette_cwd_shift.sdc $(HANDOFF)/payette_cwd.gds \
   $(HANDOFF)/payette_cwd.upf
 
@@ -213,12 +223,12 @@ $(ECO1_DESIGN): $(ECO1_PATCHES) eco/design.py design.json $(RTL) $(wildcard tb/*
 eco1-synth: $(ECO1_BUILD)/synth.v
 eco1: $(ECO1_BUILD)/final.odb
 
+# The guard keeps these rules out of a run that points BUILD at the ECO's folder, such as make handoff for it.
+ifneq ($(BUILD),$(ECO1_BUILD))
 $(ECO1_BUILD)/synth.v: $(ECO1_DESIGN) flow/synth.tcl flow/lib/kit.tcl flow/payette_cwd/setup.tcl
 	mkdir -p $(ECO1_BUILD)
 	cd $(ECO1_SRC) && BUILD_DIR=$(CURDIR)/$(ECO1_BUILD) yosys -q -l $(CURDIR)/$(ECO1_BUILD)/synth.log -c flow/synth.tcl
 
-# The guard keeps these rules out of a run that points BUILD at the ECO's folder, such as make handoff for it.
-ifneq ($(BUILD),$(ECO1_BUILD))
 $(ECO1_BUILD)/routed.odb: $(BUILD)/final.odb $(BUILD)/synth.v $(ECO1_BUILD)/synth.v flow/payette_cwd/eco1.tcl \
   flow/eco_cones.tcl flow/eco_cones.py flow/eco_lib.tcl flow/route_patches.py $(SDC) $(FLOW_LIB)
 	BUILD_DIR=$(ECO1_BUILD) ECO_START=$(BUILD) $(OPENROAD) flow/payette_cwd/eco1.tcl 2>&1 | tee $(ECO1_BUILD)/eco1.log; \
