@@ -441,7 +441,7 @@ def main():
         clock_bit = connections['CLK'][0]
         siblings = sorted(other for other, (other_master, other_connections) in new.instances.items()
                           if other in old.instances and other_connections.get('CLK', [None])[0] == clock_bit)
-        plan['registers'].append({'name': name, 'master': master, 'clock': clock_bit, 'siblings': siblings[:200],
+        plan['registers'].append({'name': name, 'master': master, 'clock': clock_bit, 'siblings': siblings,
                                   'pins': {pin: 'S:%s:%s' % (name, pin) if pin in outputs[master]
                                            else reference(bits[0])
                                            for pin, bits in connections.items() if pin != 'CLK'}})

@@ -26,8 +26,10 @@ except = ["hold1587", "u_cfg.g1266", "u_cfg.g1267", "u_cfg.g1268", "u_cfg.g1270"
 reason = "the patch replaces the read multiplexer cones of cfg_rdata bits 8, 9 and 18 (ID.REVISION 0x02 and STATUS.ISO_HELD), whose old gates drive nothing afterwards, and the hold buffer that fed seam_iso's data pin from pwr_iso_en, which now takes the hold's cone"
 
 # ECO SIZE
-# From the patch's cones in the run record of the ECO: 91 cells and 11 registers added, 23 cells removed, about 200
-# nets routed again. The bounds leave room for the repair stage's buffers.
+# From the patch's cones (run record of the ECO): 92 cells and 11 registers added, 23 cells removed, and about 200
+# nets whose pins changed. Each of the two detailed routes, the ECO's and the repair stage's, also changed the wires
+# of about 170 kept nets beside its markers, so a trial on run 17 counted 494 nets routed again. The bounds leave
+# room for the repair stage's buffers.
 [[goal]]
 figure = "cells_added"
 max = 130
@@ -38,7 +40,7 @@ max = 30
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 600
 
 # MODES
 [[mode]]
@@ -68,19 +70,20 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # RESETS
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_seam_n", "rst_cfg_n"]
-modes = ["func", "seam_off"]
-reason = "each reset pin is asserted asynchronously and released through cwd_reset_sync of its own clock"
-
-# Release 1.1's isolation hold samples the seam reset pin on clk_core through two flops of its own.
+# Release 1.1's isolation hold samples the seam reset pin on clk_core through two flops of its own. The entry
+# comes first, since the reset entry below takes every crossing from the pin that no earlier entry has taken.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_seam_n"]
 to = ["u_balancer.seam_reset_pin_q*"]
 modes = ["func", "seam_off"]
 reason = "seam reset level into clk_core for the isolation hold, which counts 30 synchronized samples before a reset qualifies, so a sample that resolves late moves the count by one cycle only"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_seam_n", "rst_cfg_n"]
+modes = ["func", "seam_off"]
+reason = "each reset pin is asserted asynchronously and released through cwd_reset_sync of its own clock"
 
 [[crossing]]
 scheme = "other"
