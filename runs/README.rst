@@ -54,6 +54,7 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 18   trials beside run 17         global route   0.0 (clk_core)     0.0       +10.0      0               80,707 cells (loop fence)
                                                  +44.2 (clk_seam)
                                                  +1.8 (bounds)
+19   1.1 ECO on run 17, fb8b31c   sign-off       +4.1 (every mode)  0.0       +1.4       0         0      104 cells added, 23 removed
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -66,6 +67,8 @@ Run 15 is ``make signoff`` from a clean clone of commit e1dcd0e, with buffered s
 
 Run 16 is ``make signoff`` from a clean clone of commit e6fd34e, with the denser power grid; it was stopped in detailed routing when the session's work landed, so its timing is that of global routing and its DRC count the detailed router's after its last finished pass.
 The IR figures of its grid come from trials on run 15's routed database (runs record of run 16).
+
+Run 19 is the release 1.1 ECO run by hand on run 17's final database in a build folder of its own (runs record of run 19); its timing is its sign-off run's, which failed on crossings, clock slew, a size goal and the missing record.
 
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture`` (``scripts/layout_png.py --floorplan``) from run 17's final DEF in its clean clone.
 It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 363 clamps and the signal pins coloured by interface.

@@ -31,7 +31,7 @@ Open:
 - The tracker loop's farthest data cell lies 107.4 um from its commit register on run 17's final database, against the 60 um of review row B1, with +8.8 ps of slack (row `loop-path-distance`). A fence of the registers alone, a fence of their whole fan-in cone and the table banks moved beside the launch pins all missed (runs records of runs 16 and 18). The worst paths start at the table banks, which the plan places beside the launch pins.
 - The densest 10 um bin is 72.6% at the west mouth of the seam SRAM gap, over the plan's 65% (row `densest-bin`), after three attempts.
 - The outline is 4:1 against the requirements' 6:1 and starts at 54.4% against 53% (rows `aspect-ratio` and `starting-utilization`), both fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
-- The hand-off Liberty models differ from the flat timing of the same ports by up to 38.5 ps at SS against the 5 ps of `make handoff-compare`, which fails; the models are written with the constraints' port drivers still set (row `handoff-compare`).
+- The hand-off Liberty models are now written without port drivers, and on run 17's final database `make handoff-compare` passes at SS (-4.6 ps) and misses by 0.4 and 0.9 ps at TT and FF, on east-edge clock-to-output arcs whose output buffer drives 26 fF of wire to the pin, which a Liberty table cannot hold (row `handoff-compare`; before the fix +38.5 ps at SS).
 - The command counts each SRAM at its Liberty power plus the locked 2.5 mW (4.8 to 6.9 mW), where the specification takes 2.5 mW, so its IR load is heavier than the specification's; nothing fails on it.
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note).
 - Three mutants survive within the bars: 23 of the whole draw and 92 and 102 of the control draw (verification note).
@@ -44,6 +44,18 @@ Release 1.0 is the design of run 17: `make signoff` in a clean clone (stages fro
 - Its bench's workload run: 1000 local launches per 1000 core cycles, 484 per 1000 forwarded, 0 blocks over the peer's capacity, 6 cycles from queue head to first launch.
 - Delivered views (`make handoff`): the GDS, the abstract LEF, the netlist, Liberty timing models and SPEF at SS, TT and FF, the SDC of `func`, `seam_off` and `shift`, and the UPF; the integration notes (`doc/integration.rst`) describe them.
 - Open in 1.0: the tracker loop bound, the densest bin, the aspect ratio, the starting utilization and the hand-off models' boundary timing, each in `signoff/pending` with its figure and cause. The sign-off command passes, but the block is not signed off as a whole while `make signoff` fails on the loop bound.
+
+## Release 1.1 (in progress)
+
+Release 1.1 makes the block fail safe when the power controller lowers `pwr_iso_en` without a seam reset: the clamps then stay on until a qualifying seam reset has been seen and released, and `STATUS.ISO_HELD` shows it (interface note, section on power control; `ID.REVISION` 0x02).
+It is a functional ECO on release 1.0's final database: the RTL, model and bench changes are the patches in `eco/`, which `make` applies to a copy in `build/eco1/src`, and `flow/payette_cwd/eco1.tcl` brings the changed cones of the patched synthesis into the routed database, places and legalizes them with every other cell held, routes only their nets, and hands over to the repair and extraction stage. `signoff/payette_cwd_eco1.toml` is its sign-off configuration, with a frozen table from release 1.0's final database and goals on the ECO's size.
+The change went through its own review (design review, rows R1 to R6).
+
+Where it stands:
+
+- On the patched RTL, release 1.1's bench passes all twelve runs (17 items), with 97.6% of lines and 96.75% of branches covered and 29 of 30 and 18 of 20 mutants killed; nine planted faults in the hold logic each fail it. The RTL isolation simulation passes its isolated and hold cases, and fails with the hold removed.
+- Run 19 carried the ECO by hand through both routes on run 17's final database: 15 changed cone roots, 104 cells added (one of them a hold buffer of the repair stage), 23 removed, 15 swapped to SLVT, none moved, and no router marker. Its sign-off run passed 26 checks, equivalence with the patched synthesis, frozen, setup (+4.1 ps) and hold (+1.4 ps) in every mode at every corner, DRC, LVS and IR (1.95%) among them, and failed on four: a crossing entry in the wrong order, clock slew of 147 ps at new registers hung on far clock leaves, a size bound set before the routes were counted, and the missing record (runs record of run 19). The script and the configuration have been changed for the first three and not yet rerun.
+- Not yet done: `make signoff` of both releases from a clean clone, the ECO's release run, the project's own scripts and the hand-off views on the ECO's database. The clean clone started for it was lost in detailed routing, when its router ran out of memory beside the trial's sign-off run.
 
 ## Targets and results
 
@@ -87,7 +99,7 @@ CI runs `.ci/run`, whose test command is:
 
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
-It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults.
+It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults, and release 1.1's bench (`signoff run signoff/payette_cwd_eco1.toml --only design,bench`) with its RTL isolation simulation and fault.
 A dry run of commit 6ca1443 from a clean clone, with an empty HOME and nothing else running on the machine, ended with exit 0 after 844 s (14.1 minutes), within the 20-minute aim.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away.
 
@@ -97,9 +109,11 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 |---|---|
 | `synth`, `floorplan`, `place` | Yosys synthesis, floorplan with power grid and scan flops, global placement, scan stitching and repair |
 | `cts`, `route`, `droute`, `final`, `gds` | clock trees (far registers moved to nearer leaves) and repair, global route and repair, detailed route and fill, the ECO stage on the routed database (extraction, SLVT swaps, slew, setup and hold repair with the changed cells legalized in place, the cells and nets at any router marker placed and routed again, and only those nets routed by the incremental router), and the GDS from KLayout; each saves its database in `build/payette_cwd` |
-| `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database (run 15; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `handoff` | the views for chip integration in `build/payette_cwd/handoff`: the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF, each corner and mode in a session of its own (`flow/handoff.tcl`) |
-| `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, within 5 ps, with a `-fault` twin |
+| `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database (`signoff-base`), then the same for release 1.1's ECO (`signoff-eco1`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `eco1-synth`, `eco1` | release 1.1: the patched copy of the sources synthesized, and the ECO on release 1.0's final database with the repair stage after it, in `build/payette_cwd_eco1` |
+| `eco1-iso-sim`, `eco1-iso-sim-gate` | release 1.1's isolation simulations on the patched RTL and on the ECO's final netlist, with their faults (`-fault`, and `eco1-iso-sim-gate-hold-fault` on release 1.0's netlist) |
+| `handoff` | the views for chip integration in `build/payette_cwd/handoff`, and in `build/payette_cwd_eco1/handoff` for release 1.1 (`handoff-views` for one folder): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF, each corner and mode in a session of its own (`flow/handoff.tcl`) |
+| `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, both without driving cells, within 5 ps at any port, with a `-fault` twin (`handoff-eco1-compare` for the ECO's database) |
 | `picture` | the layout picture of a stage (`PICTURE_STAGE`, default `placed`), with the layers named in `PNG_LAYERS` |
 | `floorplan-picture` | `runs/floorplan.png` from the same stage: outline, macros, seam region, isolation slice and pins by interface |
 | `early` | `signoff run --early` on the placed database |
