@@ -62,5 +62,28 @@ The run ended SIGNOFF FAIL with 26 checks passed (equivalence with the patched s
 * goals: 494 nets routed again against a bound of 400, which had been set before the routes counted the kept nets that they change at their markers. The bound is now 600 with that reason.
 * record: ``runs/signoff.csv`` has no row for the ECO's configuration, which the release run records.
 
-Not run on this trial: the project's own scripts on the ECO's final database (scan shift, clock report, design figures, loop path, launch rate) and the gate-level isolation simulation, and the hand-off views of the ECO's database.
+After the sign-off run, release 1.1's gate-level isolation simulation (``scripts/iso_sim_gate.sh`` of the patched copy) on this trial's final netlist passed both its cases, ``ISO PASS: isolated and hold cases, 7616 flops and 46 clock gate latches checked, 16540 seam nets forced to X``, and the patched copy's ``scripts/launch_rate.sh`` read 1000 local launches per 1000 cycles at 32 and at 64 cores.
+Not run on this trial: the scan shift simulation, clock report, design figures and loop path on the ECO's final database, and the hand-off views of the ECO's database.
 The release clone started for this session (``make signoff`` of commit cb72259) reached detailed routing, was paused for this trial's routes, and its router was killed by the kernel for lack of memory when it resumed beside this trial's sign-off run, so release 1.0 was not rebuilt from a clean clone in this session.
+
+Second trial, with the fixes
+----------------------------
+
+The ECO's script of commit 99a3e19, which takes each new register's clock leaf from the nearest register on its clock, ran again on run 17's final database in a fresh folder (same patched synthesis).
+Its route took 933, 165, 134, 14, 11, 11 and 0 markers in seven passes (3,757 s for the stage), kept 80,789 nets, routed 201 anew and changed 162 kept nets.
+``signoff run signoff/payette_cwd_eco1.toml --only clocks,crossings,slack,frozen,equiv,goals -D stage=routed`` on that routed database, before the repair stage, gave:
+
+======================================  ==========================  =====================================
+Check                                   First trial (final)         Second trial (routed, before repair)
+======================================  ==========================  =====================================
+clocks                                  30 of 33 (147 ps slew)      33 of 33
+crossings                               23 of 24 (entry order)      24 of 24
+equiv, frozen                           pass                        pass
+slack                                   63 of 63                    62 of 63 (-10.4 ps, isolation bound)
+cells added, removed, nets routed       104, 23, 494                103, 23, 412
+======================================  ==========================  =====================================
+
+The setup miss is the one that the first trial's repair stage removed with its threshold swaps, on the same routed database figures (-10.4 ps on the isolation bound into ``d2d_tx_flit[44]``).
+The goals check there counted only the ECO's own three goals, which passed, since the partial run measured none of the locked goals' figures.
+The repair stage, the GDS and the full sign-off run were not run on the second trial, so release 1.1 has no sign-off run that passes yet.
+
