@@ -11,7 +11,7 @@ export BUILD_DIR := $(BUILD)
 export TMPDIR := /tmp
 
 .PHONY: handoff-views handoff-eco1-compare synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 eco1-iso-sim \
-  eco1-iso-sim-fault eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault handoff handoff-compare handoff-compare-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
+  eco1-iso-sim-fault eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
 
@@ -87,11 +87,11 @@ handoff-views: $(HANDOFF)/payette_cwd_SS.lib $(HANDOFF)/payette_cwd_TT.lib $(HAN
   $(HANDOFF)/payette_cwd_func.sdc $(HANDOFF)/payette_cwd_seam_off.sdc $(HANDOFF)/payette_cwd_shift.sdc $(HANDOFF)/payette_cwd.gds \
   $(HANDOFF)/payette_cwd.upf
 
-$(HANDOFF)/payette_cwd_SS.lib: $(BUILD)/final.odb flow/handoff.tcl $(SDC)
+$(HANDOFF)/payette_cwd_SS.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py $(SDC)
 	HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_slow.log; test $${PIPESTATUS[0]} -eq 0
-$(HANDOFF)/payette_cwd_TT.lib: $(BUILD)/final.odb flow/handoff.tcl $(SDC)
+$(HANDOFF)/payette_cwd_TT.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py $(SDC)
 	HANDOFF_CORNER=typical $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_typical.log; test $${PIPESTATUS[0]} -eq 0
-$(HANDOFF)/payette_cwd_FF.lib: $(BUILD)/final.odb flow/handoff.tcl $(SDC)
+$(HANDOFF)/payette_cwd_FF.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py $(SDC)
 	HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_fast.log; test $${PIPESTATUS[0]} -eq 0
 $(HANDOFF)/payette_cwd_%.sdc: $(BUILD)/final.odb flow/handoff.tcl $(SDC)
 	HANDOFF_CORNER=typical HANDOFF_MODE=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_$*.log; test $${PIPESTATUS[0]} -eq 0
@@ -137,6 +137,16 @@ handoff-compare-fault: $(COMPARE)/flat_TT.txt $(HANDOFF)/payette_cwd_TT.lib
 	  COMPARE_OUT=$(COMPARE)/fault/TT.txt $(STA) scripts/boundary_compare.tcl > $(COMPARE)/fault/report.log 2>&1
 	grep -E '^MISS' $(COMPARE)/fault/report.log
 	grep -Eq '^MISS +largest difference .* \(launch_out clock-to-out\)' $(COMPARE)/fault/report.log
+
+# The typical model's flat output figures lose those of d2d_tx_flit[113], so flow/handoff_lib.py must stop on them.
+handoff-lib-fault: $(HANDOFF)/payette_cwd_TT.lib
+	mkdir -p $(COMPARE)/fault
+	grep -v ' d2d_tx_flit\[113\] ' $(BUILD)/handoff_outputs_TT.txt > $(COMPARE)/fault/outputs_TT.txt
+	! cmp -s $(BUILD)/handoff_outputs_TT.txt $(COMPARE)/fault/outputs_TT.txt
+	! python3 flow/handoff_lib.py $(BUILD)/handoff_raw_TT.lib $(COMPARE)/fault/outputs_TT.txt \
+	  $(COMPARE)/fault/lib_TT.lib 2> $(COMPARE)/fault/lib.log
+	cat $(COMPARE)/fault/lib.log
+	grep -q 'pin d2d_tx_flit\[113\]: no flat rise figure' $(COMPARE)/fault/lib.log
 
 # The layout picture of the runs and the README, drawn by KLayout from a stage's DEF
 PICTURE_STAGE := placed

@@ -297,8 +297,8 @@ Hand-off views
      - not checked
    * - Timing models
      - ``payette_cwd_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one Liberty cell per corner in the ``func`` mode, with propagated clocks and extracted parasitics
-     - ``make handoff-compare`` at each corner. Result on run 17: passes at SS, misses by 0.4 and 0.9 ps at TT and FF (below)
+     - one Liberty cell per corner in the ``func`` mode, with propagated clocks and extracted parasitics, its clock-to-output tables from flat timing of the outputs
+     - ``make handoff-compare`` at each corner. Result on run 17's final database: passes at SS, TT and FF, within 0.2 ps (below)
    * - Parasitics
      - ``payette_cwd_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the kit's one extraction rule set at every corner, so the three files hold the same values
@@ -329,8 +329,10 @@ The timing models need care at the top level:
 - The models are written from the ``func`` constraints without any port driver or load, the clock pins included, so every arc starts from an ideal edge at the pin and the top level adds its own driver once.
   A pin's capacitance is the whole port net lumped, and a Liberty table cannot hold the resistance of the net behind the pin.
   A top-level driver into a pin therefore sees the lumped load and the arc inside starts from a sharp edge, which made input setup up to 21.3 ps optimistic at SS with the constraints' drivers set on both sides (run 17's final database).
-  The output tables likewise miss the resistance between an output buffer and its pin, which makes the east-edge clock-to-output arcs about 1.8 ps per fF of top-level load optimistic at TT.
-  Timing at these pins should be closed on the netlist with its SPEF.
+  Timing into these pins with a real top-level driver should be closed on the netlist with its SPEF.
+- Each clock-to-output table is indexed by the pin's capacitance plus an external load of 0 to 92.16 fF (0, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08 and 92.16 fF), and holds the delay and the slew at the pin that flat timing gives at that load, with the extracted parasitics and every output loaded alike (``flow/handoff.tcl``, section on output loads, and ``flow/handoff_lib.py``).
+  The tables therefore carry the resistance between an output buffer and its pin, which the table that ``write_timing_model`` takes from the buffer's own Liberty table does not: on run 17's final database the east-edge buffer of ``d2d_tx_flit[113]`` drives 26 fF of wire to the pin, and the delay to the pin grows by 3.5 ps per fF of external load at TT where the buffer's table gives 1.7.
+  The tables are exact for a lumped load at the pin. A top-level timer that reduces its own net behind the pin to an effective capacitance indexes them by that instead, and loads above 92.16 fF are extrapolated.
 - The east-edge outputs and ``scan_out[7]`` have a second clock-to-output arc from ``clk_core``, which is the isolation level through the clamps.
   Inside the block that path is bounded by one ``clk_seam`` period with no hold check, because the level moves only while the seam is parked and idle.
   The top level must set the same bound from ``clk_core`` to these pins, or the timer takes the arc as an ordinary crossing into ``clk_seam``.
@@ -347,20 +349,25 @@ For every port it gives the input setup and hold requirements and the clock-to-o
 It fails when a port group is missing from either side, when a port is timed on one side only, or when the difference at any one port exceeds 5 ps, half the hold uncertainty.
 ``make handoff-compare-fault`` scales the ``cell_rise`` table of ``launch_valid`` tenfold in a copy of the typical model, and the comparison must fail on it.
 
-On run 17's final database with the hand-off SPEF and the models written without drivers (``make handoff-compare``, run by hand on a copy of that database):
+``make handoff-lib-fault`` drops the flat figures of ``d2d_tx_flit[113]`` from the typical model's output table, and ``flow/handoff_lib.py`` must stop on it rather than write a model.
 
-======  ===========================================  ======  ======================================
+On run 17's final database with the hand-off SPEF and the models written without drivers, with the clock-to-output tables from flat timing (``make handoff-compare``, run by hand on a copy of that database at the commit that brought the tables in; ``handoff-compare-fault`` and ``handoff-lib-fault`` failed as they must):
+
+======  ===========================================  ======  ===============
 Corner  Largest difference                           Result  Ports over 5 ps
-======  ===========================================  ======  ======================================
-SS      -4.6 ps (``d2d_tx_flit[113]`` clock-to-out)  pass    none
-TT      -5.4 ps (``d2d_tx_flit[113]`` clock-to-out)  miss    ``d2d_tx_flit[113]``
-FF      -5.9 ps (``d2d_tx_flit[113]`` clock-to-out)  miss    ``d2d_tx_flit[113]``, ``[86]``, ``[15]``, ``[119]``
-======  ===========================================  ======  ======================================
+======  ===========================================  ======  ===============
+SS      -0.2 ps (``d2d_tx_flit[110]`` clock-to-out)  pass    none
+TT      -0.1 ps (``d2d_tx_flit[108]`` clock-to-out)  pass    none
+FF      -0.1 ps (``d2d_tx_flit[76]`` clock-to-out)   pass    none
+======  ===========================================  ======  ===============
 
 Every input setup and hold requirement matches flat timing to 0.1 ps at each corner.
-The misses are east-edge outputs whose output buffer (``output319`` for bit 113) drives 26 fF of wire to the pin.
-With no load at the pin the model matches flat timing exactly (262.1 ps at TT), but the 3 fF of the ``func`` load costs 10.4 ps in flat timing and 4.95 ps in the model's table, which sees the load without the wire's resistance in front of it.
-The models written with the constraints' drivers set, as before, read +38.5, +24.4 and +17.1 ps against flat timing on the same database.
+What remains at the outputs is the tables' linear interpolation between their points at 2.88 and 5.76 fF for the 3 fF of the ``func`` load: at ``d2d_tx_flit[110]`` at SS the flat delay from the output buffer's input to the pin is 95.26 ps at 3 fF, where the table's points give 95.02 ps.
+Earlier models on the same database read as follows:
+
+- with the clock-to-output tables as ``write_timing_model`` wrote them, from the output buffer's own Liberty table: -4.6, -5.4 and -5.9 ps at SS, TT and FF, at ``d2d_tx_flit[113]``, whose buffer (``output319``) drives 26 fF of wire to the pin. With no load at the pin that model matched flat timing exactly (262.1 ps at TT), but the 3 fF of the ``func`` load cost 10.4 ps in flat timing and 4.95 ps in its table;
+- a first try of the flat tables timed with the constraints' derates, against a model written without them: +0.6, +0.5 and +0.5 ps;
+- written with the constraints' drivers set: +38.5, +24.4 and +17.1 ps.
 
 Estimates
 ---------

@@ -15,7 +15,7 @@ The picture is drawn by `make floorplan-picture` from the final database of run 
 The figures below come from run 17 (runs record of run 17): `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone, whose stages all come from the scripts of commit 36579f1, unless a row names another run or commit.
 Its sign-off run ends in **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable).
 Of the project's own figures that `make signoff` runs after it, only the tracker loop's distance bound misses, so `make signoff` ends with a non-zero exit on that check alone.
-The block is therefore **not signed off** as a whole: the sign-off command passes, also with its release bars, and five targets that the project measures itself stay open in `signoff/pending`, the loop bound and the densest bin after three attempts each, the outline's two fixed at RTL freeze, and the hand-off models' boundary timing.
+The block is therefore **not signed off** as a whole: the sign-off command passes, also with its release bars, and four targets that the project measures itself stay open in `signoff/pending`, the loop bound and the densest bin after three attempts each, and the outline's two fixed at RTL freeze.
 Figures that rest on the abstract SRAM models (power, IR drop, and timing to and from the twelve macros) are estimates, since the fakeram and fakeregfile macros have Liberty and LEF views only.
 
 Closed on run 17:
@@ -25,13 +25,13 @@ Closed on run 17:
 - Detailed routing on that grid converged to no marker in twelve passes; the last eight markers lay in one spot where the clock gates of six tracker cores stand together, and the router's stubborn-tiles pass cleared them.
 - The ECO stage repairs on the routed database: it swapped 741 cells to SLVT, added four hold buffers and two slew buffers, sized four cells, legalized the ten changed cells with every other cell held, and routed only the nets that changed, for setup +5.2 ps and hold +1.5 ps at sign-off (run 15: +0.94 and +0.37 ps).
 - The own clock skew, scan shift simulation of the final netlist, launch rate at 32 and 64 cores, and the isolation simulation on the final netlist with every seam net forced to X.
+- The hand-off Liberty models match flat timing within 0.2 ps at SS, TT and FF on run 17's final database (`make handoff-compare`, by hand on a copy of it): they are written without port drivers, and each clock-to-output table holds the flat delay and slew at the pin for each external load, so that the resistance between an output buffer and its pin is in it (integration notes, boundary comparison; before: +38.5 ps at SS with the drivers, then -5.9 ps at FF with the buffer's own table).
 
 Open:
 
 - The tracker loop's farthest data cell lies 107.4 um from its commit register on run 17's final database, against the 60 um of review row B1, with +8.8 ps of slack (row `loop-path-distance`). A fence of the registers alone, a fence of their whole fan-in cone and the table banks moved beside the launch pins all missed (runs records of runs 16 and 18). The worst paths start at the table banks, which the plan places beside the launch pins.
 - The densest 10 um bin is 72.6% at the west mouth of the seam SRAM gap, over the plan's 65% (row `densest-bin`), after three attempts.
 - The outline is 4:1 against the requirements' 6:1 and starts at 54.4% against 53% (rows `aspect-ratio` and `starting-utilization`), both fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
-- The hand-off Liberty models are now written without port drivers, and on run 17's final database `make handoff-compare` passes at SS (-4.6 ps) and misses by 0.4 and 0.9 ps at TT and FF, on east-edge clock-to-output arcs whose output buffer drives 26 fF of wire to the pin, which a Liberty table cannot hold (row `handoff-compare`; before the fix +38.5 ps at SS).
 - The command counts each SRAM at its Liberty power plus the locked 2.5 mW (4.8 to 6.9 mW), where the specification takes 2.5 mW, so its IR load is heavier than the specification's; nothing fails on it.
 - Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note).
 - Three mutants survive within the bars: 23 of the whole draw and 92 and 102 of the control draw (verification note).
@@ -43,7 +43,7 @@ Release 1.0 is the design of run 17: `make signoff` in a clean clone (stages fro
 - Verdict of the release run: **SIGNOFF PASS**, 28 checks passed (the record among them, against `runs/signoff.csv`), lock, frozen, antenna, rebuilt, levels and faults not applicable, in 1,056 s.
 - Its bench's workload run: 1000 local launches per 1000 core cycles, 484 per 1000 forwarded, 0 blocks over the peer's capacity, 6 cycles from queue head to first launch.
 - Delivered views (`make handoff`): the GDS, the abstract LEF, the netlist, Liberty timing models and SPEF at SS, TT and FF, the SDC of `func`, `seam_off` and `shift`, and the UPF; the integration notes (`doc/integration.rst`) describe them.
-- Open in 1.0: the tracker loop bound, the densest bin, the aspect ratio, the starting utilization and the hand-off models' boundary timing, each in `signoff/pending` with its figure and cause. The sign-off command passes, but the block is not signed off as a whole while `make signoff` fails on the loop bound.
+- Open in 1.0: the tracker loop bound, the densest bin, the aspect ratio, the starting utilization and the hand-off models' boundary timing, each in `signoff/pending` with its figure and cause. The hand-off models as delivered with 1.0 missed flat timing by up to 38.5 ps; `make handoff` now writes them without port drivers and with flat output tables, within 0.2 ps on the same database (Status). The sign-off command passes, but the block is not signed off as a whole while `make signoff` fails on the loop bound.
 
 ## Release 1.1 (in progress)
 
@@ -88,7 +88,7 @@ Where it stands:
 | Power (estimate) | reported, SRAMs at the specification's 2.5 mW each | 86.44 mW at TT on the workload run; the command adds the locked 2.5 mW to each SRAM's Liberty power | run 17, sign-off run |
 | IR drop, static (estimate) | at most 2.4% | VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% | run 17, sign-off run |
 | Isolation on the final netlist | no unknown at an always-on flop with the seam off | 7,605 flops and 46 clock gate latches free of X with 16,540 seam nets forced to X; the planted fault fails | run 17, `make iso-sim-gate ISO_STAGE=final` |
-| Hand-off models against flat timing | within 5 ps | +38.5 ps at SS, +24.4 ps at TT, +17.1 ps at FF (missed) | run 17, `make handoff-compare` |
+| Hand-off models against flat timing | within 5 ps | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | run 17's final database, `make handoff-compare` by hand at the commit that brought in the flat output tables |
 | Protocol models | pass in under 5 minutes each | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | `make model`, commit 1d243f8 |
 
 `runs/signoff.csv` holds the figures of run 17's sign-off run.
@@ -113,7 +113,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | `eco1-synth`, `eco1` | release 1.1: the patched copy of the sources synthesized, and the ECO on release 1.0's final database with the repair stage after it, in `build/payette_cwd_eco1` |
 | `eco1-iso-sim`, `eco1-iso-sim-gate` | release 1.1's isolation simulations on the patched RTL and on the ECO's final netlist, with their faults (`-fault`, and `eco1-iso-sim-gate-hold-fault` on release 1.0's netlist) |
 | `handoff` | the views for chip integration in `build/payette_cwd/handoff`, and in `build/payette_cwd_eco1/handoff` for release 1.1 (`handoff-views` for one folder): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF, each corner and mode in a session of its own (`flow/handoff.tcl`) |
-| `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, both without driving cells, within 5 ps at any port, with a `-fault` twin (`handoff-eco1-compare` for the ECO's database) |
+| `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, both without driving cells, within 5 ps at any port, with a `-fault` twin, and `handoff-lib-fault`, which must stop the output tables' writer on a missing figure (`handoff-eco1-compare` for the ECO's database) |
 | `picture` | the layout picture of a stage (`PICTURE_STAGE`, default `placed`), with the layers named in `PNG_LAYERS` |
 | `floorplan-picture` | `runs/floorplan.png` from the same stage: outline, macros, seam region, isolation slice and pins by interface |
 | `early` | `signoff run --early` on the placed database |
