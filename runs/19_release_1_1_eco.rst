@@ -87,3 +87,19 @@ The setup miss is the one that the first trial's repair stage removed with its t
 The goals check there counted only the ECO's own three goals, which passed, since the partial run measured none of the locked goals' figures.
 The repair stage, the GDS and the full sign-off run were not run on the second trial, so release 1.1 has no sign-off run that passes yet.
 
+Hand-off views of the first trial's final database
+--------------------------------------------------
+
+``make handoff-compare`` at commit 1832515, which writes each model's clock-to-output tables from flat timing of the outputs, ran by hand on a copy of the first trial's final database in a build folder of its own:
+
+======  ===========================================  ======
+Corner  Largest difference                           Result
+======  ===========================================  ======
+SS      -0.2 ps (``d2d_tx_flit[110]`` clock-to-out)  pass
+TT      -0.1 ps (``d2d_tx_flit[108]`` clock-to-out)  pass
+FF      -0.1 ps (``d2d_tx_flit[76]`` clock-to-out)   pass
+======  ===========================================  ======
+
+The figures equal those on run 17's final database, since the ECO changed no output's driver or wire.
+These views are not the release's: ``make handoff`` of release 1.1's database has not run.
+
