@@ -100,6 +100,6 @@ TT      -0.1 ps (``d2d_tx_flit[108]`` clock-to-out)  pass
 FF      -0.1 ps (``d2d_tx_flit[76]`` clock-to-out)   pass
 ======  ===========================================  ======
 
-The figures equal those on run 17's final database, since the ECO changed no output's driver or wire.
+The largest differences and their ports are those of run 17's final database.
 These views are not the release's: ``make handoff`` of release 1.1's database has not run.
 
