@@ -55,6 +55,7 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
                                                  +44.2 (clk_seam)
                                                  +1.8 (bounds)
 19   1.1 ECO on run 17, fb8b31c   sign-off       +4.1 (every mode)  0.0       +1.4       0         0      104 cells added, 23 removed
+20   clean clone, ed3cfe0         1.0 sign-off   +5.2 (every mode)  0.0       +1.5       0         0      80,343 cells
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -69,6 +70,7 @@ Run 16 is ``make signoff`` from a clean clone of commit e6fd34e, with the denser
 The IR figures of its grid come from trials on run 15's routed database (runs record of run 16).
 
 Run 19 is the release 1.1 ECO run by hand on run 17's final database in a build folder of its own (runs record of run 19); its timing is its sign-off run's, which failed on crossings, clock slew, a size goal and the missing record.
+Run 20 is ``make signoff`` of release 1.0 and 1.1 in a clean clone (runs record of run 20), unfinished: its 1.0 part repeats run 17 byte for byte and its sign-off run passes, with the same recorded figures, and the ECO's route was in its last pass when the session's work landed.
 
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture`` (``scripts/layout_png.py --floorplan``) from run 17's final DEF in its clean clone.
 It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 363 clamps and the signal pins coloured by interface.
