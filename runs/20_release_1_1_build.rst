@@ -2,7 +2,7 @@
 =============================================
 
 Run 20 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in a clean clone with an empty build folder, which builds release 1.0 and then release 1.1's ECO on it.
-It is unfinished: it ran through release 1.0's sign-off and into the ECO's route, and the rest of the ECO, the ECO's sign-off run, the release run and the hand-off views are still to run.
+It is unfinished: it ran through release 1.0's sign-off and the ECO's route, and the ECO's repair stage, the ECO's sign-off run, the release run and the hand-off views are still to run.
 
 The clone
 ---------
@@ -29,7 +29,7 @@ Release 1.1's ECO
 The patched copy's synthesis is byte for byte the netlist of run 19's second trial, and the ECO's cone list (``eco_cones.json``) equals that trial's.
 A second ``make eco1-synth`` was started by hand beside the make's own, which wrote the same netlist a minute later.
 
-The ECO's route (``flow/payette_cwd/eco1.tcl``, twelve router threads) repeated the trial's passes, 933, 165, 134, 14, 11 and 11 markers in its first six passes, peak 36.9 GB so far, and was in its last pass when the session's work landed, about 65 minutes after the stage began.
+The ECO's stage (``flow/payette_cwd/eco1.tcl``, twelve router threads) repeated the trial's route, 933, 165, 134, 14, 11, 11 and 0 markers in seven passes (1 h 04 min, peak 37.0 GB), with no marker and no patch written back; the stage took 4,194 s, and its routed netlist is byte for byte the second trial's.
 
-Not run in this session: the end of the ECO's route, the repair stage (``flow/eco.tcl`` and ``flow/eco_apply.tcl``), its GDS, ``signoff-eco1``, ``signoff run signoff/payette_cwd_eco1.toml --release``, and ``make handoff`` of both databases.
-The make stops with the session; ``make signoff-eco1`` in the same clone goes on from release 1.0's final database, whose sign-off part has run.
+Not run in this session: the repair stage (``flow/eco.tcl`` and ``flow/eco_apply.tcl``), its GDS, ``signoff-eco1``, ``signoff run signoff/payette_cwd_eco1.toml --release``, and ``make handoff`` of both databases.
+The make was stopped in the repair stage's first seconds when the session's work landed; ``make signoff-eco1`` in the same clone goes on from the ECO's routed database, and release 1.0's sign-off part has run.

@@ -70,7 +70,7 @@ Run 16 is ``make signoff`` from a clean clone of commit e6fd34e, with the denser
 The IR figures of its grid come from trials on run 15's routed database (runs record of run 16).
 
 Run 19 is the release 1.1 ECO run by hand on run 17's final database in a build folder of its own (runs record of run 19); its timing is its sign-off run's, which failed on crossings, clock slew, a size goal and the missing record.
-Run 20 is ``make signoff`` of release 1.0 and 1.1 in a clean clone (runs record of run 20), unfinished: its 1.0 part repeats run 17 byte for byte and its sign-off run passes, with the same recorded figures, and the ECO's route was in its last pass when the session's work landed.
+Run 20 is ``make signoff`` of release 1.0 and 1.1 in a clean clone (runs record of run 20), unfinished: its 1.0 part repeats run 17 byte for byte and its sign-off run passes, with the same recorded figures, and the ECO reached its routed database with no marker.
 
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture`` (``scripts/layout_png.py --floorplan``) from run 17's final DEF in its clean clone.
 It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 363 clamps and the signal pins coloured by interface.

@@ -56,7 +56,7 @@ Where it stands:
 - On the patched RTL, release 1.1's bench passes all twelve runs (17 items), with 97.6% of lines and 96.75% of branches covered and 29 of 30 and 18 of 20 mutants killed; nine planted faults in the hold logic each fail it. The RTL isolation simulation passes its isolated and hold cases, and fails with the hold removed.
 - Run 19 carried the ECO by hand through both routes on run 17's final database: 15 changed cone roots, 104 cells added (one of them a hold buffer of the repair stage), 23 removed, 15 swapped to SLVT, none moved, and no router marker. Its sign-off run passed 26 checks, equivalence with the patched synthesis, frozen, setup (+4.1 ps) and hold (+1.4 ps) in every mode at every corner, DRC, LVS and IR (1.95%) among them, and failed on four: a crossing entry in the wrong order, clock slew of 147 ps at new registers hung on far clock leaves, a size bound set before the routes were counted, and the missing record (runs record of run 19). The script and the configuration were changed for the first three, and a second trial through the ECO's route passed clocks (33 of 33) and crossings (24 of 24) on its routed database before the repair stage; its repair stage and full sign-off run have not been run. On the first trial's final netlist release 1.1's gate-level isolation simulation passes both cases, and the patched bench's launch rate is 1000 at 32 and 64 cores.
 - The hand-off models are written with clock-to-output tables from flat timing, and on the first trial's final database `make handoff-compare` reads -0.2, -0.1 and -0.1 ps at SS, TT and FF (runs record of run 19).
-- Run 20, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone (started at commit cb72259 with an empty build folder, continued at ed3cfe0 from its global route, with no 1.0 stage input changed between them), rebuilt release 1.0 byte for byte as run 17's final database, and its sign-off run gave SIGNOFF PASS (27 checks, 1,406 s, the same 22 recorded figures); of the own scripts only the known loop bound missed. The ECO's synthesis and cones equal those of run 19's second trial, and its route repeated that trial's passes and was in its last pass when this work landed (runs record of run 20).
+- Run 20, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone (started at commit cb72259 with an empty build folder, continued at ed3cfe0 from its global route, with no 1.0 stage input changed between them), rebuilt release 1.0 byte for byte as run 17's final database, and its sign-off run gave SIGNOFF PASS (27 checks, 1,406 s, the same 22 recorded figures); of the own scripts only the known loop bound missed. The ECO's synthesis and cones equal those of run 19's second trial, and its route repeated that trial's, to no marker and the same routed netlist (runs record of run 20).
 - Not yet done: the ECO's repair stage and sign-off run in that clone, the ECO's release run and `--record` row, the own scripts and the hand-off views on the ECO's database, and so release 1.1's notes.
 
 ## Targets and results
