@@ -10,7 +10,7 @@ export BUILD_DIR := $(BUILD)
 # Yosys's ABC stalls with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: handoff-views handoff-eco1-compare synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 eco1-iso-sim \
+.PHONY: handoff-views handoff-eco1-compare eco1-picture eco1-picture-fault synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 eco1-iso-sim \
   eco1-iso-sim-fault eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
@@ -253,6 +253,15 @@ $(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/routed.odb flow/eco.tcl flow/eco_apply.tc
 $(ECO1_BUILD)/%.gds: $(ECO1_BUILD)/%.odb
 	$(stream_gds)
 endif
+
+# The ECO's picture for the runs record: release 1.1's final floorplan with the cells that the ECO added, swapped
+# or removed against release 1.0's final DEF marked. The -fault twin gives release 1.0's DEF on both sides, where
+# the script must stop, since it finds no change.
+eco1-picture: $(ECO1_BUILD)/final.odb $(BUILD)/final.odb
+	$(PYTHON_EXE) scripts/layout_png.py --eco $(BUILD)/final.def $(ECO1_BUILD)/final.def runs/eco1_final.png
+
+eco1-picture-fault: $(BUILD)/final.odb
+	! $(PYTHON_EXE) scripts/layout_png.py --eco $(BUILD)/final.def $(BUILD)/final.def build/eco1_picture_fault.png
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own figures on the final

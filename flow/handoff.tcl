@@ -26,7 +26,11 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     error "HANDOFF_MODE must be func, seam_off or shift"
   }
   read_sdc_strict constraints/$mode.sdc
-  write_sdc -no_timestamp $out_dir/${design_name}_$mode.sdc
+  set view $out_dir/${design_name}_$mode.sdc
+  write_sdc -no_timestamp $view
+  if {![file exists $view] || [file size $view] == 0} {
+    error "hand-off view $view is missing or empty"
+  }
   puts "Hand-off constraints of $mode written"
   exit
 }
@@ -119,14 +123,18 @@ file rename -force $output_table.part $output_table
 set_load 0 [all_outputs]
 exec python3 flow/handoff_lib.py $raw_model $output_table $out_dir/${design_name}_$code.lib >@ stdout 2>@ stderr
 
+set views [list $spef $out_dir/${design_name}_$code.lib]
 if {$corner eq "typical"} {
   write_abstract_lef $out_dir/$design_name.lef
   write_verilog $out_dir/$design_name.v
+  lappend views $out_dir/$design_name.lef $out_dir/$design_name.v
 }
 
-foreach view [glob -nocomplain $out_dir/*] {
-  if {[file size $view] == 0} {
-    error "empty hand-off view $view"
+# Only this session's views are checked: under make -j the other sessions write theirs into the same folder at the
+# same time, and a view half written there is not this session's to judge.
+foreach view $views {
+  if {![file exists $view] || [file size $view] == 0} {
+    error "hand-off view $view is missing or empty"
   }
 }
-puts "Hand-off views in $out_dir: [lsort [lmap view [glob $out_dir/*] {file tail $view}]]"
+puts "Hand-off views of $code written: [lmap view $views {file tail $view}]"

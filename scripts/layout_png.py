@@ -103,7 +103,40 @@ def interface_of(pin):
     raise SystemExit(f"layout_png: pin {pin} belongs to no interface of the legend")
 
 
-def floorplan_picture(def_path, png_path):
+def placed_instances(def_path):
+    """Name, master and box of every placed instance of a DEF, without its routing."""
+    options = load_options()
+    options.lefdef_config.produce_routing = False
+    options.lefdef_config.instance_property_name = 1
+    layout = db.Layout()
+    layout.read(def_path, options)
+    instances = {}
+    for inst in layout.top_cell().each_inst():
+        # The reader places the DEF's vias as unnamed instances too.
+        if inst.property(1) is not None:
+            instances[str(inst.property(1))] = (inst.cell.name, inst.dbbox())
+    if not instances:
+        raise SystemExit(f"layout_png: no instances in {def_path}")
+    return instances
+
+
+# ECO MARKS
+# With --eco, the cells that an ECO added (in the new DEF only), swapped (another master under the same name) or
+# removed (in the old DEF only) are drawn over the floorplan picture as squares of 2.4 um around each cell's centre,
+# since a cell is about one pixel high at the picture's scale. Fillers, tap cells and decaps are left out.
+def eco_marks(old_def, new_def):
+    skip = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+    old = {name: item for name, item in placed_instances(old_def).items() if not skip.match(item[0])}
+    new = {name: item for name, item in placed_instances(new_def).items() if not skip.match(item[0])}
+    marks = {"added": [box for name, (_, box) in new.items() if name not in old],
+             "swapped": [box for name, (master, box) in new.items() if name in old and old[name][0] != master],
+             "removed": [box for name, (_, box) in old.items() if name not in new]}
+    if not any(marks.values()):
+        raise SystemExit(f"layout_png: {new_def} adds, swaps and removes no cell against {old_def}")
+    return marks
+
+
+def floorplan_picture(def_path, png_path, marks=None):
     options = load_options()
     options.lefdef_config.produce_routing = False
     options.lefdef_config.instance_property_name = 1
@@ -172,6 +205,10 @@ def floorplan_picture(def_path, png_path):
     for number, (_, _, _, colour) in enumerate(pin_interfaces):
         add_layer(("pins", number), colour, colour)
     add_layer("clamps", clamp_colour, clamp_colour)
+    eco_colours = {"added": "#00a650", "swapped": "#ff7f00", "removed": "#000000"}
+    if marks:
+        for kind, colour in eco_colours.items():
+            add_layer(("eco", kind), colour, colour, 0 if kind != "removed" else 1, 1 if kind != "removed" else 2)
     add_layer("text", "#000000", "#000000")
 
     def label(text, x, y, size, rotate=False, halign=db.DText.HAlignLeft):
@@ -192,6 +229,12 @@ def floorplan_picture(def_path, png_path):
     for master, name, box in macros:
         layers[master].insert(box)
         label(macro_label(name), box.center().x, box.center().y, size, True, db.DText.HAlignCenter)
+
+    mark = 1.2
+    for kind, boxes in (marks or {}).items():
+        for box in boxes:
+            centre = box.center()
+            layers[("eco", kind)].insert(db.DBox(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
 
     seam_box = regions["seam"]
     for text, x, y in (("PD_SEAM", seam_box.right - 17.0, seam_box.center().y + size),
@@ -218,7 +261,8 @@ def floorplan_picture(def_path, png_path):
 
     # Title and scale
     stage = os.path.splitext(os.path.basename(def_path))[0]
-    label(f"{top.name} ({stage}), die {die.width():g} x {die.height():g} um", die.left, die.top + 9.0, 4.5)
+    title = f"{top.name} ({stage}{', ECO cells marked' if marks else ''}), die {die.width():g} x {die.height():g} um"
+    label(title, die.left, die.top + 9.0, 4.5)
     for x in range(0, int(die.right) + 1, 50):
         label(f"{x}", die.left + x, die.bottom - 8.0, 3.0, False, db.DText.HAlignCenter)
     label("um", die.right + 6.0, die.bottom - 8.0, 3.0)
@@ -234,6 +278,8 @@ def floorplan_picture(def_path, png_path):
     interfaces = [(("pins", number), f"{ports} {name} ({counts[number]})")
                   for number, (name, _, ports, _) in enumerate(pin_interfaces) if counts[number]]
     rows = [(blocks, 3), (domains, 3), (interfaces[:4], 4), (interfaces[4:], 4)]
+    if marks:
+        rows.append(([(("eco", kind), f"ECO: {len(boxes)} cells {kind}") for kind, boxes in marks.items()], 3))
     for row, (items, columns) in enumerate(rows):
         y = die.bottom - 18.0 - line * row
         for column, (key, text) in enumerate(items):
@@ -255,7 +301,9 @@ def floorplan_picture(def_path, png_path):
 
 if len(sys.argv) == 4 and sys.argv[1] == "--floorplan":
     floorplan_picture(sys.argv[2], sys.argv[3])
+elif len(sys.argv) == 5 and sys.argv[1] == "--eco":
+    floorplan_picture(sys.argv[3], sys.argv[4], eco_marks(sys.argv[2], sys.argv[3]))
 elif len(sys.argv) == 3:
     layer_picture(sys.argv[1], sys.argv[2])
 else:
-    raise SystemExit("usage: layout_png.py [--floorplan] DEF PNG")
+    raise SystemExit("usage: layout_png.py [--floorplan] DEF PNG, or layout_png.py --eco OLD_DEF NEW_DEF PNG")
