@@ -256,11 +256,15 @@ endif
 
 # The ECO's picture for the runs record: release 1.1's final floorplan with the cells that the ECO added, swapped
 # or removed against release 1.0's final DEF marked. The -fault twin gives release 1.0's DEF on both sides, where
-# the script must stop, since it finds no change.
-eco1-picture: $(ECO1_BUILD)/final.odb $(BUILD)/final.odb
+# the script must stop, since it finds no change. Both draw the DEFs that make eco1 has written and stop if there
+# are none: as prerequisites, the ECO's database would be built again after any change in scripts/, which the
+# patched copy of the sources holds (runs record of run 20).
+eco1-picture:
+	test -s $(BUILD)/final.def && test -s $(ECO1_BUILD)/final.def
 	$(PYTHON_EXE) scripts/layout_png.py --eco $(BUILD)/final.def $(ECO1_BUILD)/final.def runs/eco1_final.png
 
-eco1-picture-fault: $(BUILD)/final.odb
+eco1-picture-fault:
+	test -s $(BUILD)/final.def
 	! $(PYTHON_EXE) scripts/layout_png.py --eco $(BUILD)/final.def $(BUILD)/final.def build/eco1_picture_fault.png
 
 # SIGN-OFF
