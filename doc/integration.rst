@@ -8,7 +8,8 @@ It has three asynchronous clocks, a reset for each, and two power domains at the
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its power meshes, with the supply pins on M9.
 
 Every port is registered at the pins, so no path runs from an input to an output.
-Figures come from run 17, the closing run (runs record of run 17).
+The release delivered is 1.1, built in run 20 (runs record of run 20) as a functional ECO on release 1.0, the design of run 17 (runs record of run 17), which run 20 rebuilt byte for byte.
+Figures name their run; where release 1.1 repeats a figure of run 17, both are given.
 
 Pins and budgets
 ----------------
@@ -240,9 +241,9 @@ In a hierarchy the drops of the levels add, so whatever the package and the leve
 =============  ==================  ===============================================
 Rail           Static drop         From
 =============  ==================  ===============================================
-``VDD``        1.95% (13.7 mV)     sign-off run of run 17
-``VDD_SEAM``   1.42% (9.94 mV)     sign-off run of run 17
-``VSS``        1.22% (8.56 mV)     sign-off run of run 17
+``VDD``        1.95% (13.7 mV)     sign-off runs of run 17 and of release 1.1 in run 20
+``VDD_SEAM``   1.42% (9.94 mV)     sign-off runs of run 17 and of release 1.1 in run 20
+``VSS``        1.22% (8.56 mV)     sign-off runs of run 17 and of release 1.1 in run 20
 =============  ==================  ===============================================
 
 Run 17 is the first full run on the current grid; a trial of the same grid laid on run 15's routed design had read 1.95% on ``VDD``, 1.42% on ``VDD_SEAM`` and 1.25% on ``VSS`` (runs record of run 16).
@@ -270,6 +271,7 @@ The command adds the locked 2.5 mW to the Liberty power of each SRAM, so in run 
 Figure                                 Value               From
 =====================================  ==================  ===================================
 Total power, typical corner            86.44 mW            sign-off run of run 17
+Total power, typical corner            86.45 mW            release 1.1's sign-off run in run 20
 Of it, the twelve SRAM macros          68.4 mW             38.4 mW of Liberty and 12 x 2.5 mW
 Measurement window of the workload     3,200 core cycles   activity run of run 17's sign-off run
 =====================================  ==================  ===================================
@@ -277,7 +279,7 @@ Measurement window of the workload     3,200 core cycles   activity run of run 1
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/payette_cwd/handoff`` from the final database, one corner or mode in each session (``flow/handoff.tcl``).
+``make handoff`` writes the views of release 1.1, the release delivered, into ``build/payette_cwd_eco1/handoff`` from the ECO's final database, and those of release 1.0 into ``build/payette_cwd/handoff``, one corner or mode in each session (``flow/handoff.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +292,7 @@ Hand-off views
    * - Layout
      - ``payette_cwd.gds``
      - the final layout, merged with the kit's cell layouts by KLayout, with empty SRAM cells
-     - the sign-off run's drc and lvs, which read the same file. Result: both pass on run 17
+     - the sign-off run's drc and lvs, which read the same file. Result: both pass on run 17 and on release 1.1 in run 20
    * - Abstract
      - ``payette_cwd.lef``
      - outline, pins and obstructions, written in the typical session
@@ -298,11 +300,11 @@ Hand-off views
    * - Timing models
      - ``payette_cwd_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - one Liberty cell per corner in the ``func`` mode, with propagated clocks and extracted parasitics, its clock-to-output tables from flat timing of the outputs
-     - ``make handoff-compare`` at each corner. Result on run 17's final database: passes at SS, TT and FF, within 0.2 ps (below)
+     - ``make handoff-eco1-compare`` (``make handoff-compare`` for release 1.0) at each corner. Result on release 1.1's final database in run 20: passes at SS, TT and FF, within 0.2 ps (below)
    * - Parasitics
      - ``payette_cwd_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the kit's one extraction rule set at every corner, so the three files hold the same values
-     - read back in the session that writes them, and by ``make handoff-compare``
+     - read back in the session that writes them, and by the comparison
    * - Netlist
      - ``payette_cwd.v``
      - the final netlist, written in the typical session
@@ -336,6 +338,8 @@ The timing models need care at the top level:
 - The east-edge outputs and ``scan_out[7]`` have a second clock-to-output arc from ``clk_core``, which is the isolation level through the clamps.
   Inside the block that path is bounded by one ``clk_seam`` period with no hold check, because the level moves only while the seam is parked and idle.
   The top level must set the same bound from ``clk_core`` to these pins, or the timer takes the arc as an ordinary crossing into ``clk_seam``.
+- The input hold requirements are those of an ideal step at the pin. With the ``func`` budgets' minimum input delays and no driver, hold into ``u_intake.buffer_entry`` from ``desc_data`` misses by up to 2.31 ps at FF on release 1.1's final database (``desc_data[110]``, run 20, in a copy of the hand-off session's script), where the sign-off run, with the constraints' driving cells, reads no miss (+1.20 ps worst).
+  The top level must therefore give the ``desc_data`` pins a driver at least as slow as the one assumed in the section on pins and budgets or a later minimum arrival than the budget.
 - The reset pins carry setup arcs made from their one-period bounds, which the comparison below leaves out.
 - There is one model for ``func``, and the ``seam_off`` and ``shift`` modes have constraints but no model.
 
@@ -351,7 +355,7 @@ It fails when a port group is missing from either side, when a port is timed on 
 
 ``make handoff-lib-fault`` drops the flat figures of ``d2d_tx_flit[113]`` from the typical model's output table, and ``flow/handoff_lib.py`` must stop on it rather than write a model.
 
-On run 17's final database with the hand-off SPEF and the models written without drivers, with the clock-to-output tables from flat timing (``make handoff-compare``, run by hand on a copy of that database at the commit that brought the tables in; ``handoff-compare-fault`` and ``handoff-lib-fault`` failed as they must):
+On release 1.1's final database in run 20, with the views of ``make handoff`` at commit 3b16795 (``make handoff-eco1-compare``; ``handoff-compare-fault`` and ``handoff-lib-fault`` on the same views failed as they must):
 
 ======  ===========================================  ======  ===============
 Corner  Largest difference                           Result  Ports over 5 ps
@@ -361,9 +365,11 @@ TT      -0.1 ps (``d2d_tx_flit[108]`` clock-to-out)  pass    none
 FF      -0.1 ps (``d2d_tx_flit[76]`` clock-to-out)   pass    none
 ======  ===========================================  ======  ===============
 
+Release 1.0's views of the same run (``make handoff-compare``) read the same three figures at the same ports, as did run 17's final database at the commit that brought the flat output tables in (by hand on a copy of that database).
+
 Every input setup and hold requirement matches flat timing to 0.1 ps at each corner.
 What remains at the outputs is the tables' linear interpolation between their points at 2.88 and 5.76 fF for the 3 fF of the ``func`` load: at ``d2d_tx_flit[110]`` at SS the flat delay from the output buffer's input to the pin is 95.26 ps at 3 fF, where the table's points give 95.02 ps.
-Earlier models on the same database read as follows:
+Earlier models on run 17's final database read as follows:
 
 - with the clock-to-output tables as ``write_timing_model`` wrote them, from the output buffer's own Liberty table: -4.6, -5.4 and -5.9 ps at SS, TT and FF, at ``d2d_tx_flit[113]``, whose buffer (``output319``) drives 26 fF of wire to the pin. With no load at the pin that model matched flat timing exactly (262.1 ps at TT), but the 3 fF of the ``func`` load cost 10.4 ps in flat timing and 4.95 ps in its table;
 - a first try of the flat tables timed with the constraints' derates, against a model written without them: +0.6, +0.5 and +0.5 ps;

@@ -56,6 +56,7 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
                                                  +1.8 (bounds)
 19   1.1 ECO on run 17, fb8b31c   sign-off       +4.1 (every mode)  0.0       +1.4       0         0      104 cells added, 23 removed
 20   clean clone, ed3cfe0         1.0 sign-off   +5.2 (every mode)  0.0       +1.5       0         0      80,343 cells
+     1.1 ECO, b8aa549             1.1 sign-off   +5.4 (every mode)  0.0       +1.2       0         0      80,424 cells
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -70,11 +71,12 @@ Run 16 is ``make signoff`` from a clean clone of commit e6fd34e, with the denser
 The IR figures of its grid come from trials on run 15's routed database (runs record of run 16).
 
 Run 19 is the release 1.1 ECO run by hand on run 17's final database in a build folder of its own (runs record of run 19); its timing is its sign-off run's, which failed on crossings, clock slew, a size goal and the missing record.
-Run 20 is ``make signoff`` of release 1.0 and 1.1 in a clean clone (runs record of run 20), unfinished: its 1.0 part repeats run 17 byte for byte and its sign-off run passes, with the same recorded figures, and the ECO reached its routed database with no marker.
+Run 20 is ``make signoff`` of release 1.0 and 1.1 in a clean clone, with release 1.1's release run and ``make handoff`` after it (runs record of run 20): its 1.0 part repeats run 17 byte for byte and its sign-off run passes with the same recorded figures; the second row is release 1.1's ECO, whose timing is its sign-off run's worst over every mode at SS (setup) and FF (hold), and whose DRC count is the router's after the repair stage's route.
 
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture`` (``scripts/layout_png.py --floorplan``) from run 17's final DEF in its clean clone.
 It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 363 clamps and the signal pins coloured by interface.
 ``final.png`` is drawn by ``PNG_LAYERS="M5 M6 M7" make picture PICTURE_STAGE=final`` (``scripts/layout_png.py``) from run 17's final DEF in its clean clone.
-``signoff.csv`` is written by ``signoff run ... --record``, last by run 17's sign-off run (``make signoff SIGNOFF_ARGS=--record``, runs record of run 17).
+``eco1_final.png`` is drawn by ``make eco1-picture`` (``scripts/layout_png.py --eco``) from the final DEFs of release 1.0 and 1.1 in run 20's clone, with the ECO's added, swapped and removed cells marked.
+``signoff.csv`` is written by ``signoff run ... --record``: its ``payette_cwd`` rows last by run 17's sign-off run (runs record of run 17; run 20's wrote the same figures), its ``payette_cwd_eco1`` rows by run 20's ECO sign-off run (``make signoff SIGNOFF_ARGS=--record``, runs record of run 20).
 Run 17 is ``make signoff`` in a clean clone on the grid of commit e6fd34e with the routed ECO stage of commit 36579f1; its timing is the sign-off run's worst over every mode at SS (setup) and FF (hold), and its DRC count the router's after the ECO stage's route.
 Run 18 holds the three placement and global-route trials beside run 17; the row gives the loop fence trial's global route, and its record gives all three.

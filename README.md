@@ -12,29 +12,31 @@ The picture is drawn by `make floorplan-picture` from the final database of run 
 
 ## Status
 
-The figures below come from run 17 (runs record of run 17): `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone, whose stages all come from the scripts of commit 36579f1, unless a row names another run or commit.
-Its sign-off run ends in **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable).
-Of the project's own figures that `make signoff` runs after it, only the tracker loop's distance bound misses, so `make signoff` ends with a non-zero exit on that check alone.
+The current release is 1.1, the design of run 20 (runs record of run 20): `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone, which rebuilt release 1.0 byte for byte as run 17's final database and then applied release 1.1's ECO to it.
+The table below gives release 1.1's figures from run 20 beside release 1.0's from run 17 (`make signoff` in a clean clone, whose stages all come from the scripts of commit 36579f1), unless a row names another run or commit.
+Both sign-off configurations end in **SIGNOFF PASS**: release 1.0 with 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable), release 1.1 with 28 (lock, antenna, rebuilt, levels, faults and record not applicable), and 29 in its release run, the record among them.
+Of the project's own figures that `make signoff` runs after each, only the tracker loop's distance bound misses, so `make signoff` ends with a non-zero exit on that check alone.
 The block is therefore **not signed off** as a whole: the sign-off command passes, also with its release bars, and four targets that the project measures itself stay open in `signoff/pending`, the loop bound and the densest bin after three attempts each, and the outline's two fixed at RTL freeze.
 Figures that rest on the abstract SRAM models (power, IR drop, and timing to and from the twelve macros) are estimates, since the fakeram and fakeregfile macros have Liberty and LEF views only.
 
-Closed on run 17:
+Closed on run 17, and held by release 1.1 in run 20:
 
 - Every sign-off check: setup, hold, electrical, clocks, routing, drc, lvs, power, ir, gatesim, rtl, equiv, crossings, the bench, coverage and mutants among them.
 - Static IR drop on the grid of commit e6fd34e: VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% against 2.4% (run 15: 4.39% and 2.87%, missed).
 - Detailed routing on that grid converged to no marker in twelve passes; the last eight markers lay in one spot where the clock gates of six tracker cores stand together, and the router's stubborn-tiles pass cleared them.
 - The ECO stage repairs on the routed database: it swapped 741 cells to SLVT, added four hold buffers and two slew buffers, sized four cells, legalized the ten changed cells with every other cell held, and routed only the nets that changed, for setup +5.2 ps and hold +1.5 ps at sign-off (run 15: +0.94 and +0.37 ps).
 - The own clock skew, scan shift simulation of the final netlist, launch rate at 32 and 64 cores, and the isolation simulation on the final netlist with every seam net forced to X.
-- The hand-off Liberty models match flat timing within 0.2 ps at SS, TT and FF on run 17's final database (`make handoff-compare`, by hand on a copy of it): they are written without port drivers, and each clock-to-output table holds the flat delay and slew at the pin for each external load, so that the resistance between an output buffer and its pin is in it (integration notes, boundary comparison; before: +38.5 ps at SS with the drivers, then -5.9 ps at FF with the buffer's own table).
+- The hand-off Liberty models match flat timing within 0.2 ps at SS, TT and FF on release 1.1's final database in run 20 (`make handoff-eco1-compare`), and by the same figures on release 1.0's: they are written without port drivers, and each clock-to-output table holds the flat delay and slew at the pin for each external load, so that the resistance between an output buffer and its pin is in it (integration notes, boundary comparison; before: +38.5 ps at SS with the drivers, then -5.9 ps at FF with the buffer's own table, on run 17's final database).
+- Release 1.1's ECO on release 1.0's routed database: 103 cells brought in and 23 swept, then 15 SLVT swaps and one hold buffer, with no other cell moved and no router marker; ports, pins, pin order, outline and placement unchanged but the 23 listed removals (frozen check), setup +5.37 ps and hold +1.20 ps in every mode at every corner.
 
 Open:
 
-- The tracker loop's farthest data cell lies 107.4 um from its commit register on run 17's final database, against the 60 um of review row B1, with +8.8 ps of slack (row `loop-path-distance`). A fence of the registers alone, a fence of their whole fan-in cone and the table banks moved beside the launch pins all missed (runs records of runs 16 and 18). The worst paths start at the table banks, which the plan places beside the launch pins.
+- The tracker loop's farthest data cell lies 107.4 um from its commit register on run 17's final database and on release 1.1's, against the 60 um of review row B1, with +8.8 and +8.2 ps of slack (row `loop-path-distance`). A fence of the registers alone, a fence of their whole fan-in cone and the table banks moved beside the launch pins all missed (runs records of runs 16 and 18). The worst paths start at the table banks, which the plan places beside the launch pins.
 - The densest 10 um bin is 72.6% at the west mouth of the seam SRAM gap, over the plan's 65% (row `densest-bin`), after three attempts.
 - The outline is 4:1 against the requirements' 6:1 and starts at 54.4% against 53% (rows `aspect-ratio` and `starting-utilization`), both fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
 - The command counts each SRAM at its Liberty power plus the locked 2.5 mW (4.8 to 6.9 mW), where the specification takes 2.5 mW, so its IR load is heavier than the specification's; nothing fails on it.
-- Two findings of the bench and the crossing review stand without an RTL change: isolation must fall only after a seam reset (a rule of the interface note), and a re-base waits for room in the incoming walker while completions are held (verification note).
-- Three mutants survive within the bars: 23 of the whole draw and 92 and 102 of the control draw (verification note).
+- Two findings of the bench and the crossing review stood without an RTL change in release 1.0: isolation must fall only after a seam reset (a rule of the interface note), against which release 1.1 now fails safe by holding the clamps, and a re-base waits for room in the incoming walker while completions are held (verification note), which stands in release 1.1 too.
+- Three mutants survive within the bars: 23 of the whole draw and 92 and 102 of the control draw (verification note), the same three in release 1.1's draw.
 
 ## Release 1.0
 
@@ -45,55 +47,58 @@ Release 1.0 is the design of run 17: `make signoff` in a clean clone (stages fro
 - Delivered views (`make handoff`): the GDS, the abstract LEF, the netlist, Liberty timing models and SPEF at SS, TT and FF, the SDC of `func`, `seam_off` and `shift`, and the UPF; the integration notes (`doc/integration.rst`) describe them.
 - Open in 1.0: the tracker loop bound, the densest bin, the aspect ratio, the starting utilization and the hand-off models' boundary timing, each in `signoff/pending` with its figure and cause. The hand-off models as delivered with 1.0 missed flat timing by up to 38.5 ps; `make handoff` now writes them without port drivers and with flat output tables, within 0.2 ps on the same database (Status). The sign-off command passes, but the block is not signed off as a whole while `make signoff` fails on the loop bound.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 makes the block fail safe when the power controller lowers `pwr_iso_en` without a seam reset: the clamps then stay on until a qualifying seam reset has been seen and released, and `STATUS.ISO_HELD` shows it (interface note, section on power control; `ID.REVISION` 0x02).
 It is a functional ECO on release 1.0's final database: the RTL, model and bench changes are the patches in `eco/`, which `make` applies to a copy in `build/eco1/src`, and `flow/payette_cwd/eco1.tcl` brings the changed cones of the patched synthesis into the routed database, places and legalizes them with every other cell held, routes only their nets, and hands over to the repair and extraction stage. `signoff/payette_cwd_eco1.toml` is its sign-off configuration, with a frozen table from release 1.0's final database and goals on the ECO's size.
 The change went through its own review (design review, rows R1 to R6).
 
-Where it stands:
+Release 1.1 is the design of run 20 (runs record of run 20): `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone with an empty build folder, started at commit cb72259 and continued, with no stage input changed, at commit ed3cfe0 from its global route and at commit b8aa549 from the ECO's routed database; then `signoff run signoff/payette_cwd_eco1.toml --release -j 12` at commit b8aa549 and `make handoff` at commit 3b16795, which changes no stage input, in the same clone.
 
-- On the patched RTL, release 1.1's bench passes all twelve runs (17 items), with 97.6% of lines and 96.75% of branches covered and 29 of 30 and 18 of 20 mutants killed; nine planted faults in the hold logic each fail it. The RTL isolation simulation passes its isolated and hold cases, and fails with the hold removed.
-- Run 19 carried the ECO by hand through both routes on run 17's final database: 15 changed cone roots, 104 cells added (one of them a hold buffer of the repair stage), 23 removed, 15 swapped to SLVT, none moved, and no router marker. Its sign-off run passed 26 checks, equivalence with the patched synthesis, frozen, setup (+4.1 ps) and hold (+1.4 ps) in every mode at every corner, DRC, LVS and IR (1.95%) among them, and failed on four: a crossing entry in the wrong order, clock slew of 147 ps at new registers hung on far clock leaves, a size bound set before the routes were counted, and the missing record (runs record of run 19). The script and the configuration were changed for the first three, and a second trial through the ECO's route passed clocks (33 of 33) and crossings (24 of 24) on its routed database before the repair stage; its repair stage and full sign-off run have not been run. On the first trial's final netlist release 1.1's gate-level isolation simulation passes both cases, and the patched bench's launch rate is 1000 at 32 and 64 cores.
-- The hand-off models are written with clock-to-output tables from flat timing, and on the first trial's final database `make handoff-compare` reads -0.2, -0.1 and -0.1 ps at SS, TT and FF (runs record of run 19).
-- Run 20, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone (started at commit cb72259 with an empty build folder, continued at ed3cfe0 from its global route, with no 1.0 stage input changed between them), rebuilt release 1.0 byte for byte as run 17's final database, and its sign-off run gave SIGNOFF PASS (27 checks, 1,406 s, the same 22 recorded figures); of the own scripts only the known loop bound missed. The ECO's synthesis and cones equal those of run 19's second trial, and its route repeated that trial's, to no marker and the same routed netlist (runs record of run 20).
-- Not yet done: the ECO's repair stage and sign-off run in that clone, the ECO's release run and `--record` row, the own scripts and the hand-off views on the ECO's database, and so release 1.1's notes.
+- Verdict of the release run: **SIGNOFF PASS**, 29 checks passed (the record among them, 24 of 24 against `runs/signoff.csv`), lock, antenna, rebuilt, levels and faults not applicable, in 1,168 s.
+- The ECO's sign-off run in `make signoff` (with `--record`, which wrote the `payette_cwd_eco1` rows of `runs/signoff.csv`): SIGNOFF PASS, 28 checks; setup +5.37 ps (SS, func and seam_off) and hold +1.20 ps (FF, every mode) against release 1.0's +5.23 and +1.48 ps; IR drop 1.95% (VDD), unchanged; power 86.45 mW (release 1.0: 86.44 mW).
+- The frozen check against release 1.0's final database: no change in ports, pins, pin order, outline or placement beyond the 23 listed removals, 0 cells moved. The ECO's goals: 104 cells added (at most 130: the ECO's 103 and one hold buffer), 23 removed (at most 30), 15 resized (the SLVT swaps), 452 nets routed again (at most 600).
+- The ECO: 15 changed cone roots (11 new registers and the data pins of `seam_iso` and of `cfg_rdata` bits 8, 9 and 18), 92 gates and 11 registers brought in, 23 cells swept; the ECO's route took 933, 165, 134, 14, 11, 11 and 0 markers, the repair stage's 75, 73, 76, 5, 5 and 0. Release 1.0's database was rebuilt byte for byte in the same run, and its own sign-off run passed as before. The picture `runs/eco1_final.png` marks the ECO's cells.
+- Bench of the patched RTL: 12 of 12 runs (17 items) pass, and on the synthesized and final netlists 24 of 24; 97.6% of lines and 96.75% of branches covered; mutants 29 of 30 and 18 of 20; the workload run gives 1000 local launches per 1000 core cycles, 484 forwarded, 0 blocks over the peer's capacity and 6 cycles from queue head to first launch, as in release 1.0.
+- Own scripts on the ECO's final database: clock skew and slew, scan shift, the gate-level isolation simulation in its isolated and hold cases (its two faults fail), the design figures and the launch rate (1000 at 32 and 64 cores) pass; the tracker loop misses its distance bound as in release 1.0.
+- Delivered views: `make handoff` writes release 1.1's in `build/payette_cwd_eco1/handoff` (and release 1.0's in `build/payette_cwd/handoff`); `make handoff-eco1-compare` reads -0.2 ps at SS (`d2d_tx_flit[110]`), -0.1 ps at TT and -0.1 ps at FF against flat timing, within the 5 ps tolerance, and its two faults fail; the integration notes give the table.
+- Open in 1.1: the tracker loop bound (107.4 um, slack +8.2 ps), the densest bin (72.6%), the aspect ratio and the starting utilization, each in `signoff/pending` with its figure and cause and unchanged by the ECO; `make signoff` still ends with a non-zero exit on the loop bound. The hand-off models' limits at the top level stand as in release 1.0 (integration notes, timing models).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Local launch rate, workload run | 1000 per 1000 core cycles | 1000 | run 17, sign-off and release runs (bench `test=workload`) |
-| Forwarded work over the peer's capacity | 0 blocks | 0 | run 17, sign-off and release runs |
-| Blocks forwarded in the workload run | about half | 484 per 1000 | run 17, sign-off and release runs |
-| Queue head to first launch | at most 10 core cycles | 6 | run 17, sign-off run (bench `test=latency`) |
-| Launch rate at 32 and 64 cores | 1000 at both | 1000 at 32 and at 64 cores | run 17, `scripts/launch_rate.sh` in `make signoff` |
-| Bench runs | all pass, under 40 s together | 11 of 11 pass | run 17, sign-off run; time: 4.2 s of simulation in all at commit b0faa20 |
-| Coverage | 90% of lines and branches | 97.6% of lines, 96.6% of branches | run 17, sign-off run |
-| Mutants | 85% of the whole draw, 70% of the control draw | 29 of 30 (96.7%), and 18 of 20 (90%) | run 17, sign-off run |
-| Gate-level bench | every run on the synthesized and final netlist | 22 of 22 pass; on the final netlist the memory test passes on every macro and reports the first failing address of each planted stuck-at-1 bit (51, 71 and 90 for the three macro kinds) | run 17, sign-off run (gatesim, `test=bist`) |
-| Logic checks | pass | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 10,789 registers' next states, which 64 random runs of 20,000 cycles find equal) | run 17, sign-off run |
-| Instances | about 50,000 (32 to 64 cores) | 73,951 cells at synthesis; 80,343 standard cells and 12 macros on the final database, fillers, decaps and taps left out | run 17, `make design-figures FIGURES_STAGE=final` |
-| Utilization | 65% placed at most, no region above about 65% | 60.0% of the core in cells and macros; densest 10 um bin 72.6% at (311, 45) um in the seam region (missed), tracker bins at most 60.0% | run 17, `make design-figures FIGURES_STAGE=final` |
-| Starting utilization | 53% | 54.4% (18,503 um2 over 34,020 um2 of core) (missed) | frozen netlist (specification, section on RTL freeze) |
-| Aspect ratio | about 6:1 | 4:1 die, 4.2:1 core (missed) | frozen outline; run 17, `make design-figures` |
-| Die area | at most 41,000 um2 | 40,000 um2 | run 17, sign-off run (goals) |
-| SLVT share | at most 25% of cells | 20.6% (16,580 of 80,343) | run 17, `make design-figures FIGURES_STAGE=final` |
-| Setup, every clock, mode and corner | met at sign-off | +5.23 ps worst (SS, func and seam_off) | run 17, sign-off run |
-| Hold | met at SS and FF | +1.48 ps worst (FF, func and seam_off) | run 17, sign-off run |
-| Global route overflow | none | 0 | run 17 |
-| Detailed route violations | none | 0 after twelve passes, and 0 after the ECO stage's route; the sign-off's routing check finds no marker, open or short | run 17 |
-| Clock skew, all sinks (own report) | under 60 ps | at SS clk_core 53.0 ps, clk_seam 32.0 ps | run 17, clock report on the final database with the sign-off run's parasitics |
-| Clock slew at TT, register pins | at most 60 ps (sign-off) | 37.3 ps worst, 0 of 10,458 pins over | run 17, sign-off run |
-| Clock slew (own report) | Liberty and SDC limits | worst 140.0 ps against 320 ps (clk_core root input) | run 17, clock report |
-| Tracker loop (review row B1) | slack not negative, within 60 um of the commit register | +8.8 ps; 107.4 um (missed) | run 17, `make loop-path` in `make signoff` |
-| Power (estimate) | reported, SRAMs at the specification's 2.5 mW each | 86.44 mW at TT on the workload run; the command adds the locked 2.5 mW to each SRAM's Liberty power | run 17, sign-off run |
-| IR drop, static (estimate) | at most 2.4% | VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% | run 17, sign-off run |
-| Isolation on the final netlist | no unknown at an always-on flop with the seam off | 7,605 flops and 46 clock gate latches free of X with 16,540 seam nets forced to X; the planted fault fails | run 17, `make iso-sim-gate ISO_STAGE=final` |
-| Hand-off models against flat timing | within 5 ps | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | run 17's final database, `make handoff-compare` by hand at the commit that brought in the flat output tables |
-| Protocol models | pass in under 5 minutes each | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | `make model`, commit 1d243f8 |
+| Target | Specification | Release 1.1 (run 20) | Release 1.0 (run 17) | Source |
+|---|---|---|---|---|
+| Local launch rate, workload run | 1000 per 1000 core cycles | 1000 | 1000 | sign-off and release runs (bench `test=workload`) |
+| Forwarded work over the peer's capacity | 0 blocks | 0 | 0 | sign-off and release runs |
+| Blocks forwarded in the workload run | about half | 484 per 1000 | 484 per 1000 | sign-off and release runs |
+| Queue head to first launch | at most 10 core cycles | 6 | 6 | sign-off run (bench `test=latency`) |
+| Launch rate at 32 and 64 cores | 1000 at both | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | `scripts/launch_rate.sh` in `make signoff` (the patched copy's for 1.1) |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 2.2 s | 11 of 11 pass; 4.2 s of simulation in all at commit b0faa20 | sign-off run |
+| Coverage | 90% of lines and branches | 97.6% of lines, 96.75% of branches | 97.6% of lines, 96.6% of branches | sign-off run |
+| Mutants | 85% of the whole draw, 70% of the control draw | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | sign-off run |
+| Gate-level bench | every run on the synthesized and final netlist | 24 of 24 pass | 22 of 22 pass; on the final netlist the memory test passes on every macro and reports the first failing address of each planted stuck-at-1 bit (51, 71 and 90 for the three macro kinds) | sign-off run (gatesim) |
+| Logic checks | pass | size, equiv (against the patched synthesis), structure, crossings and rtl pass (rtl proves all but 88 of 10,800 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 10,789 registers' next states, which 64 random runs of 20,000 cycles find equal) | sign-off run |
+| Instances | about 50,000 (32 to 64 cores) | 73,934 cells at synthesis; 80,424 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,951 cells at synthesis; 80,343 standard cells and 12 macros | `make design-figures FIGURES_STAGE=final` (for 1.1 in `make signoff-eco1`) |
+| Utilization | 65% placed at most, no region above about 65% | 60.0% of the core in cells and macros; densest 10 um bin 72.6% at (311, 45) um in the seam region (missed), tracker bins at most 60.0% | the same | design figures |
+| Starting utilization | 53% | 54.4% (18,503 um2 over 34,020 um2 of core) (missed) | the same | frozen netlist (specification, section on RTL freeze) |
+| Aspect ratio | about 6:1 | 4:1 die, 4.2:1 core (missed) | the same | frozen outline; design figures |
+| Die area | at most 41,000 um2 | 40,000 um2 | 40,000 um2 | sign-off run (goals) |
+| SLVT share | at most 25% of cells | 20.7% (16,628 of 80,424) | 20.6% (16,580 of 80,343) | design figures |
+| Setup, every clock, mode and corner | met at sign-off | +5.37 ps worst (SS, func and seam_off) | +5.23 ps worst (SS, func and seam_off) | sign-off run |
+| Hold | met at SS and FF | +1.20 ps worst (FF, every mode) | +1.48 ps worst (FF, func and seam_off) | sign-off run |
+| Global route overflow | none | 0 (the ECO's global route) | 0 | flow logs |
+| Detailed route violations | none | 0 after the ECO's route (seven passes) and the repair stage's (six) | 0 after twelve passes, and 0 after the ECO stage's route | flow logs; the sign-off's routing check finds no marker, open or short in either |
+| Clock skew, all sinks (own report) | under 60 ps | at SS clk_core 52.7 ps, clk_seam 32.0 ps | at SS clk_core 53.0 ps, clk_seam 32.0 ps | clock report on the final database with the sign-off run's parasitics |
+| Clock slew at TT, register pins | at most 60 ps (sign-off) | 37.3 ps worst, 0 of 10,469 pins over | 37.3 ps worst, 0 of 10,458 pins over | sign-off run |
+| Clock slew (own report) | Liberty and SDC limits | worst 140.1 ps against 320 ps (clk_core root input) | worst 140.0 ps against 320 ps | clock report |
+| Tracker loop (review row B1) | slack not negative, within 60 um of the commit register | +8.2 ps; 107.4 um (missed) | +8.8 ps; 107.4 um (missed) | `scripts/loop_path.tcl` in `make signoff` |
+| Power (estimate) | reported, SRAMs at the specification's 2.5 mW each | 86.45 mW at TT on the workload run | 86.44 mW | sign-off run; the command adds the locked 2.5 mW to each SRAM's Liberty power |
+| IR drop, static (estimate) | at most 2.4% | VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% | the same | sign-off run |
+| Isolation on the final netlist | no unknown at an always-on flop with the seam off | isolated and hold cases pass: 7,616 flops and 46 clock gate latches free of X with 16,540 seam nets forced to X; the clamp and hold faults fail | 7,605 flops and 46 clock gate latches free of X; the planted fault fails | `make eco1-iso-sim-gate` and its faults (1.1), `make iso-sim-gate ISO_STAGE=final` (1.0) |
+| Hand-off models against flat timing | within 5 ps | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | the same (run 20's rebuild of release 1.0; run 17's database by hand gave the same) | `make handoff-eco1-compare` and `make handoff-compare` in run 20's clone |
+| Protocol models | pass in under 5 minutes each | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | the same | `make model`, commit 1d243f8 |
 
-`runs/signoff.csv` holds the figures of run 17's sign-off run.
+`runs/signoff.csv` holds the figures of run 17's sign-off run for `payette_cwd` and of run 20's ECO sign-off run for `payette_cwd_eco1`.
 
 ## Test command
 
@@ -102,7 +107,7 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults, and release 1.1's bench (`signoff run signoff/payette_cwd_eco1.toml --only design,bench`) with its RTL isolation simulation and fault.
-A dry run of commit 99a3e19, the first with release 1.1's bench, from a clean clone with an empty HOME, ended with exit 0 after 911 s (15.2 minutes), within the 20-minute aim, while a trial of the ECO ran its first steps beside it (commit 6ca1443 alone on the machine: 844 s). CI itself passed on commit ed3cfe0, which has release 1.1's bench, in 852 s. A dry run of commit bfdcab2, with the flat output tables of the hand-off models (which CI does not build), ended with exit 0 after 885 s beside the release clone's detailed route.
+A dry run of commit 99a3e19, the first with release 1.1's bench, from a clean clone with an empty HOME, ended with exit 0 after 911 s (15.2 minutes), within the 20-minute aim, while a trial of the ECO ran its first steps beside it (commit 6ca1443 alone on the machine: 844 s). CI itself passed on commit ed3cfe0, which has release 1.1's bench, in 852 s, and on commit b8aa549 in 888 s. A dry run of commit bfdcab2, with the flat output tables of the hand-off models (which CI does not build), ended with exit 0 after 885 s beside the release clone's detailed route.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away.
 
 ## Make targets
@@ -117,6 +122,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | `handoff` | the views for chip integration in `build/payette_cwd/handoff`, and in `build/payette_cwd_eco1/handoff` for release 1.1 (`handoff-views` for one folder): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF, each corner and mode in a session of its own (`flow/handoff.tcl`) |
 | `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, both without driving cells, within 5 ps at any port, with a `-fault` twin, and `handoff-lib-fault`, which must stop the output tables' writer on a missing figure (`handoff-eco1-compare` for the ECO's database) |
 | `picture` | the layout picture of a stage (`PICTURE_STAGE`, default `placed`), with the layers named in `PNG_LAYERS` |
+| `eco1-picture` | `runs/eco1_final.png`: release 1.1's final floorplan with the ECO's added, swapped and removed cells marked against release 1.0's final DEF, from the DEFs that `make eco1` wrote (with a `-fault` twin) |
 | `floorplan-picture` | `runs/floorplan.png` from the same stage: outline, macros, seam region, isolation slice and pins by interface |
 | `early` | `signoff run --early` on the placed database |
 | `check-floorplan`, `check-floorplan-fault` | the floorplan and scan targets check, and its planted faults |
