@@ -62,7 +62,7 @@ Release 1.1 is the design of run 20 (runs record of run 20): `make signoff SIGNO
 - Bench of the patched RTL: 12 of 12 runs (17 items) pass, and on the synthesized and final netlists 24 of 24; 97.6% of lines and 96.75% of branches covered; mutants 29 of 30 and 18 of 20; the workload run gives 1000 local launches per 1000 core cycles, 484 forwarded, 0 blocks over the peer's capacity and 6 cycles from queue head to first launch, as in release 1.0.
 - Own scripts on the ECO's final database: clock skew and slew, scan shift, the gate-level isolation simulation in its isolated and hold cases (its two faults fail), the design figures and the launch rate (1000 at 32 and 64 cores) pass; the tracker loop misses its distance bound as in release 1.0.
 - Delivered views: `make handoff` writes release 1.1's in `build/payette_cwd_eco1/handoff` (and release 1.0's in `build/payette_cwd/handoff`); `make handoff-eco1-compare` reads -0.2 ps at SS (`d2d_tx_flit[110]`), -0.1 ps at TT and -0.1 ps at FF against flat timing, within the 5 ps tolerance, and its two faults fail; the integration notes give the table.
-- Open in 1.1: the tracker loop bound (107.4 um, slack +8.2 ps), the densest bin (72.6%), the aspect ratio and the starting utilization, each in `signoff/pending` with its figure and cause and unchanged by the ECO; `make signoff` still ends with a non-zero exit on the loop bound. The hand-off models' limits at the top level stand as in release 1.0 (integration notes, timing models).
+- Open in 1.1: the tracker loop bound (107.4 um, slack +8.2 ps), the densest bin (72.6%), the aspect ratio and the starting utilization, each in `signoff/pending` with its figure and cause and unchanged by the ECO; `make signoff` still ends with a non-zero exit on the loop bound. The hand-off models' limits at the top level stand as in release 1.0, and hold into the `desc_data` pins needs at least the constraints' driver there (integration notes, timing models). In a build folder where the ECO was built, a change to any file that its patched copy holds (`rtl/`, `tb/`, `model/`, `tests/`, `scripts/`, `upf/`) makes `make` synthesize and route the ECO again, even where synthesis does not read that file (runs record of run 20).
 
 ## Targets and results
 
