@@ -214,20 +214,35 @@ bump-sources-fault: $(BUILD)/floorplan.odb
 # Release 1.1 is a functional ECO on release 1.0's final database. Its RTL, model and bench changes are the patches
 # in eco/, applied to a copy of the sources in build/eco1/src, so that release 1.0's sources and scripts stay as
 # they are. The copy's scripts find the patched sources beside them.
+# The copy is made in two parts. The RTL part, patched by eco1_rtl.patch, is all that the ECO's synthesis reads
+# besides the flow's own files. The rest of the copy and the design file feed only the bench and the simulations,
+# so a change to the bench, the model, the tests or a script does not synthesize and route the ECO again, as it
+# did while the copy was made in one piece (runs record of run 20).
 ECO1_SRC := build/eco1/src
 ECO1_BUILD := build/payette_cwd_eco1
-ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
-ECO1_COPIED := rtl tb model tests scripts upf design.json
+ECO1_RTL_PATCH := eco/eco1_rtl.patch
+ECO1_BENCH_PATCHES := $(filter-out $(ECO1_RTL_PATCH),$(sort $(wildcard eco/eco1_*.patch)))
+ECO1_BENCH_COPIED := tb model tests scripts upf design.json
+
+# The copy's top file stands for the whole RTL part, which the recipe writes in one go. A marker file would be
+# missing in existing build folders and rebuild their ECO, and a grouped target of every copied file hides the
+# later steps from make -n.
+ECO1_RTL := $(ECO1_SRC)/rtl/payette_cwd.sv
+
+$(ECO1_RTL): $(RTL) $(ECO1_RTL_PATCH)
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/flow $(ECO1_SRC)/constraints
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl $(ECO1_SRC)/
+	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO1_SRC)/
+	patch -p1 -s -d $(ECO1_SRC) < $(ECO1_RTL_PATCH)
 
 ECO1_DESIGN := build/eco1/design.json
 
-$(ECO1_DESIGN): $(ECO1_PATCHES) eco/design.py design.json $(RTL) $(wildcard tb/*.sv tb/macros/*.sv model/*.sv \
-  tests/iso/*.sv scripts/*) upf/payette_cwd.upf
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
-	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+$(ECO1_DESIGN): $(ECO1_RTL) $(ECO1_BENCH_PATCHES) eco/design.py design.json $(wildcard tb/*.sv tb/macros/*.sv \
+  model/*.sv tests/iso/*.sv scripts/*) upf/payette_cwd.upf
+	rm -rf $(addprefix $(ECO1_SRC)/,$(ECO1_BENCH_COPIED))
+	cp -r $(ECO1_BENCH_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_BENCH_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
 	python3 eco/design.py design.json $(ECO1_SRC) > $@
 
 eco1-synth: $(ECO1_BUILD)/synth.v
@@ -235,7 +250,7 @@ eco1: $(ECO1_BUILD)/final.odb
 
 # The guard keeps these rules out of a run that points BUILD at the ECO's folder, such as make handoff for it.
 ifneq ($(BUILD),$(ECO1_BUILD))
-$(ECO1_BUILD)/synth.v: $(ECO1_DESIGN) flow/synth.tcl flow/lib/kit.tcl flow/payette_cwd/setup.tcl
+$(ECO1_BUILD)/synth.v: $(ECO1_RTL) flow/synth.tcl flow/lib/kit.tcl flow/payette_cwd/setup.tcl
 	mkdir -p $(ECO1_BUILD)
 	cd $(ECO1_SRC) && BUILD_DIR=$(CURDIR)/$(ECO1_BUILD) yosys -q -l $(CURDIR)/$(ECO1_BUILD)/synth.log -c flow/synth.tcl
 
@@ -257,8 +272,7 @@ endif
 # The ECO's picture for the runs record: release 1.1's final floorplan with the cells that the ECO added, swapped
 # or removed against release 1.0's final DEF marked. The -fault twin gives release 1.0's DEF on both sides, where
 # the script must stop, since it finds no change. Both draw the DEFs that make eco1 has written and stop if there
-# are none: as prerequisites, the ECO's database would be built again after any change in scripts/, which the
-# patched copy of the sources holds (runs record of run 20).
+# are none, so that a picture does not start a build of either release.
 eco1-picture:
 	test -s $(BUILD)/final.def && test -s $(ECO1_BUILD)/final.def
 	$(PYTHON_EXE) scripts/layout_png.py --eco $(BUILD)/final.def $(ECO1_BUILD)/final.def runs/eco1_final.png

@@ -62,7 +62,7 @@ Release 1.1 is the design of run 20 (runs record of run 20): `make signoff SIGNO
 - Bench of the patched RTL: 12 of 12 runs (17 items) pass, and on the synthesized and final netlists 24 of 24; 97.6% of lines and 96.75% of branches covered; mutants 29 of 30 and 18 of 20; the workload run gives 1000 local launches per 1000 core cycles, 484 forwarded, 0 blocks over the peer's capacity and 6 cycles from queue head to first launch, as in release 1.0.
 - Own scripts on the ECO's final database: clock skew and slew, scan shift, the gate-level isolation simulation in its isolated and hold cases (its two faults fail), the design figures and the launch rate (1000 at 32 and 64 cores) pass; the tracker loop misses its distance bound as in release 1.0.
 - Delivered views: `make handoff` writes release 1.1's in `build/payette_cwd_eco1/handoff` (and release 1.0's in `build/payette_cwd/handoff`); `make handoff-eco1-compare` reads -0.2 ps at SS (`d2d_tx_flit[110]`), -0.1 ps at TT and -0.1 ps at FF against flat timing, within the 5 ps tolerance, and its two faults fail; the integration notes give the table.
-- Open in 1.1: the tracker loop bound (107.4 um, slack +8.2 ps), the densest bin (72.6%), the aspect ratio and the starting utilization, each in `signoff/pending` with its figure and cause and unchanged by the ECO; `make signoff` still ends with a non-zero exit on the loop bound. The hand-off models' limits at the top level stand as in release 1.0, and hold into the `desc_data` pins needs at least the constraints' driver there (integration notes, timing models). In a build folder where the ECO was built, a change to any file that its patched copy holds (`rtl/`, `tb/`, `model/`, `tests/`, `scripts/`, `upf/`) makes `make` synthesize and route the ECO again, even where synthesis does not read that file (runs record of run 20).
+- Open in 1.1: the tracker loop bound (107.4 um, slack +8.2 ps), the densest bin (72.6%), the aspect ratio and the starting utilization, each in `signoff/pending` with its figure and cause and unchanged by the ECO; `make signoff` still ends with a non-zero exit on the loop bound. The hand-off models' limits at the top level stand as in release 1.0, and hold into the `desc_data` pins needs at least the constraints' driver there (integration notes, timing models).
 
 ## Targets and results
 
@@ -117,7 +117,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | `synth`, `floorplan`, `place` | Yosys synthesis, floorplan with power grid and scan flops, global placement, scan stitching and repair |
 | `cts`, `route`, `droute`, `final`, `gds` | clock trees (far registers moved to nearer leaves) and repair, global route and repair, detailed route and fill, the ECO stage on the routed database (extraction, SLVT swaps, slew, setup and hold repair with the changed cells legalized in place, the cells and nets at any router marker placed and routed again, and only those nets routed by the incremental router), and the GDS from KLayout; each saves its database in `build/payette_cwd` |
 | `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database (`signoff-base`), then the same for release 1.1's ECO (`signoff-eco1`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `eco1-synth`, `eco1` | release 1.1: the patched copy of the sources synthesized, and the ECO on release 1.0's final database with the repair stage after it, in `build/payette_cwd_eco1` |
+| `eco1-synth`, `eco1` | release 1.1: the patched copy of the RTL synthesized, and the ECO on release 1.0's final database with the repair stage after it, in `build/payette_cwd_eco1`. The patched copy of the bench, model, tests and scripts and `build/eco1/design.json` feed only the bench and the simulations, so a change there does not synthesize the ECO again |
 | `eco1-iso-sim`, `eco1-iso-sim-gate` | release 1.1's isolation simulations on the patched RTL and on the ECO's final netlist, with their faults (`-fault`, and `eco1-iso-sim-gate-hold-fault` on release 1.0's netlist) |
 | `handoff` | the views for chip integration in `build/payette_cwd/handoff`, and in `build/payette_cwd_eco1/handoff` for release 1.1 (`handoff-views` for one folder): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF, each corner and mode in a session of its own (`flow/handoff.tcl`) |
 | `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, both without driving cells, within 5 ps at any port, with a `-fault` twin, and `handoff-lib-fault`, which must stop the output tables' writer on a missing figure (`handoff-eco1-compare` for the ECO's database) |
