@@ -10,7 +10,7 @@ export BUILD_DIR := $(BUILD)
 # Yosys's ABC stalls with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: handoff-views handoff-eco1-compare eco1-picture eco1-picture-fault synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 eco1-iso-sim \
+.PHONY: handoff-views handoff-eco1-compare eco1-picture eco1-picture-fault synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 signoff-base-run signoff-eco1-run eco1-iso-sim \
   eco1-iso-sim-fault eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
@@ -290,42 +290,66 @@ SIGNOFF_JOBS := 8
 SIGNOFF_OUT := build/signoff/payette_cwd
 SIGNOFF_ARGS :=
 
-signoff:
-	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	exit $$status
+# RELEASES IN TURN
+# Each release's run target builds the release through its prerequisites, runs every step even after one fails,
+# and lists the failed steps in build/signoff-RELEASE.failed. The release's own target (signoff-base, signoff-eco1)
+# fails on that list, and make signoff on any list once every release has run. .NOTPARALLEL keeps the releases in
+# turn under make -j too, so that two sign-off runs never share the machine. A new release needs its name in
+# SIGNOFF_RELEASES and a run target.
+# No recipe here calls make, because make runs such a line even under -n, and a dry run of the old recipes once
+# started a sign-off run (runs record of run 20).
+SIGNOFF_RELEASES := base eco1
 
-signoff-base: $(BUILD)/final.gds
+.NOTPARALLEL: signoff
+signoff: $(SIGNOFF_RELEASES:%=signoff-%-run)
+	status=0; for release in $(SIGNOFF_RELEASES); do $(call signoff_verdict,$$release) || status=1; done; exit $$status
+
+$(SIGNOFF_RELEASES:%=signoff-%): signoff-%: signoff-%-run
+	$(call signoff_verdict,$*)
+
+# A release passes only if its list was written at the end of its run and is empty.
+signoff_verdict = failed=build/signoff-$(1).failed; \
+  if [ ! -f $$failed ]; then echo "signoff-$(1): no list of failed steps"; false; \
+  elif [ -s $$failed ]; then echo "signoff-$(1) failed:" $$(cat $$failed); false; \
+  else echo "signoff-$(1): every step passed"; fi
+
+signoff-base-run: private FAILED := build/signoff-base.failed
+signoff-base-run: $(BUILD)/final.gds
+	rm -f $(FAILED) && : > $(FAILED).part
 	signoff run signoff/payette_cwd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; \
-	status=$${PIPESTATUS[0]}; \
-	$(MAKE) design-figures FIGURES_STAGE=final || status=1; \
+	  test $${PIPESTATUS[0]} -eq 0 || echo signoff-run >> $(FAILED).part
+	FIGURES_DB=$(BUILD)/final.odb $(OPENROAD) scripts/design_figures.tcl || echo design-figures >> $(FAILED).part
 	CLOCK_DB=$(BUILD)/final.odb CLOCK_OUT=build/clock_final CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/SS.spef \
-	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/FF.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
-	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
-	$(MAKE) iso-sim-gate ISO_STAGE=final || status=1; \
-	$(MAKE) iso-sim-gate-fault ISO_STAGE=final || status=1; \
-	$(MAKE) loop-path FIGURES_STAGE=final LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
-	scripts/launch_rate.sh || status=1; \
-	exit $$status
+	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/FF.spef $(OPENROAD) scripts/clock_report.tcl || echo clock-report >> $(FAILED).part
+	scripts/scan_sim.sh $(BUILD)/final.v build/scan_final || echo scan-sim >> $(FAILED).part
+	scripts/iso_sim_gate.sh $(BUILD)/final.v build/iso_gate_final || echo iso-sim-gate >> $(FAILED).part
+	$(call iso_gate_fault,$(BUILD)/final.v,build/iso_gate_final_fault,scripts/iso_sim_gate.sh) \
+	  || echo iso-sim-gate-fault >> $(FAILED).part
+	LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef LOOP_DB=$(BUILD)/final.odb LOOP_OUT=$(BUILD)/loop_final.txt \
+	  $(OPENROAD) scripts/loop_path.tcl || echo loop-path >> $(FAILED).part
+	scripts/launch_rate.sh || echo launch-rate >> $(FAILED).part
+	mv $(FAILED).part $(FAILED)
 
 # The ECO's sign-off configuration and the same own scripts on its final database, with the patched copy's bench
 # and isolation simulations.
 ECO1_SIGNOFF_OUT := build/signoff/payette_cwd_eco1
 
-signoff-eco1: $(ECO1_BUILD)/final.gds $(ECO1_DESIGN)
+signoff-eco1-run: private FAILED := build/signoff-eco1.failed
+signoff-eco1-run: $(ECO1_BUILD)/final.gds $(ECO1_DESIGN) $(BUILD)/final.odb
+	rm -f $(FAILED) && : > $(FAILED).part
 	signoff run signoff/payette_cwd_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
-	  | tee build/signoff_eco1.log; \
-	status=$${PIPESTATUS[0]}; \
-	FIGURES_DB=$(ECO1_BUILD)/final.odb $(OPENROAD) scripts/design_figures.tcl || status=1; \
+	  | tee build/signoff_eco1.log; test $${PIPESTATUS[0]} -eq 0 || echo signoff-run >> $(FAILED).part
+	FIGURES_DB=$(ECO1_BUILD)/final.odb $(OPENROAD) scripts/design_figures.tcl || echo design-figures >> $(FAILED).part
 	CLOCK_DB=$(ECO1_BUILD)/final.odb CLOCK_OUT=build/eco1/clock_final CLOCK_SPEF_slow=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef \
-	  CLOCK_SPEF_fast=$(ECO1_SIGNOFF_OUT)/parasitics/FF.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
-	scripts/scan_sim.sh $(ECO1_BUILD)/final.v build/eco1/scan_final || status=1; \
-	$(MAKE) eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault || status=1; \
+	  CLOCK_SPEF_fast=$(ECO1_SIGNOFF_OUT)/parasitics/FF.spef $(OPENROAD) scripts/clock_report.tcl || echo clock-report >> $(FAILED).part
+	scripts/scan_sim.sh $(ECO1_BUILD)/final.v build/eco1/scan_final || echo scan-sim >> $(FAILED).part
+	$(eco1_iso_gate) || echo eco1-iso-sim-gate >> $(FAILED).part
+	$(eco1_iso_gate_fault) || echo eco1-iso-sim-gate-fault >> $(FAILED).part
+	$(eco1_iso_gate_hold_fault) || echo eco1-iso-sim-gate-hold-fault >> $(FAILED).part
 	LOOP_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef LOOP_DB=$(ECO1_BUILD)/final.odb LOOP_OUT=$(ECO1_BUILD)/loop_final.txt \
-	  $(OPENROAD) scripts/loop_path.tcl || status=1; \
-	LAUNCH_RATE_BUILD=$(CURDIR)/build/eco1/launch_rate $(ECO1_SRC)/scripts/launch_rate.sh || status=1; \
-	exit $$status
+	  $(OPENROAD) scripts/loop_path.tcl || echo loop-path >> $(FAILED).part
+	LAUNCH_RATE_BUILD=$(CURDIR)/build/eco1/launch_rate $(ECO1_SRC)/scripts/launch_rate.sh || echo launch-rate >> $(FAILED).part
+	mv $(FAILED).part $(FAILED)
 
 # Release 1.1's isolation simulations, on the patched RTL and on the ECO's final netlist, with their faults
 eco1-iso-sim: $(ECO1_DESIGN)
@@ -340,20 +364,21 @@ eco1-iso-sim-fault: $(ECO1_DESIGN)
 	! $(ECO1_SRC)/scripts/iso_sim.sh $(CURDIR)/build/eco1/iso_hold_fault/run $(CURDIR)/build/eco1/iso_hold_fault/cwd_balancer.sv
 	grep -E '^hold case: [1-9]' build/eco1/iso_hold_fault/run/iso.log
 
+# The gate-level simulation and its two faults run in make signoff-eco1 as well, with the same commands.
+eco1_iso_gate = $(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/$(ECO1_BUILD)/final.v $(CURDIR)/build/eco1/iso_gate_final
+eco1_iso_gate_fault = $(call iso_gate_fault,$(ECO1_BUILD)/final.v,$(CURDIR)/build/eco1/iso_gate_fault,$(ECO1_SRC)/scripts/iso_sim_gate.sh)
+# Release 1.0's final netlist has no hold logic, so the hold case must fail on it.
+eco1_iso_gate_hold_fault = ! $(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/$(BUILD)/final.v \
+  $(CURDIR)/build/eco1/iso_gate_hold_fault && grep -E '^hold case: [1-9]' build/eco1/iso_gate_hold_fault/iso.log
+
 eco1-iso-sim-gate: $(ECO1_DESIGN)
-	$(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/$(ECO1_BUILD)/final.v $(CURDIR)/build/eco1/iso_gate_final
+	$(eco1_iso_gate)
 
 eco1-iso-sim-gate-fault: $(ECO1_DESIGN)
-	mkdir -p build/eco1/iso_gate_fault
-	sed 's/\\u_clamp_status_request\./\\u_seam.u_clamp_status_request./g' $(ECO1_BUILD)/final.v > build/eco1/iso_gate_fault/final.v
-	! cmp -s $(ECO1_BUILD)/final.v build/eco1/iso_gate_fault/final.v
-	! $(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/build/eco1/iso_gate_fault/final.v $(CURDIR)/build/eco1/iso_gate_fault/run
-	grep -m 3 -E '^X in flop u_balancer\.' build/eco1/iso_gate_fault/run/iso.log
+	$(eco1_iso_gate_fault)
 
-# Release 1.0's final netlist has no hold logic, so the hold case must fail on it.
 eco1-iso-sim-gate-hold-fault: $(ECO1_DESIGN) $(BUILD)/final.odb
-	! $(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/$(BUILD)/final.v $(CURDIR)/build/eco1/iso_gate_hold_fault
-	grep -E '^hold case: [1-9]' build/eco1/iso_gate_hold_fault/iso.log
+	$(eco1_iso_gate_hold_fault)
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
@@ -420,13 +445,16 @@ iso-sim-gate: $(BUILD)/$(ISO_STAGE).odb
 	scripts/iso_sim_gate.sh $(BUILD)/$(ISO_STAGE).v $(ISO_OUT)
 
 # The clamp of status_request is renamed into u_seam, as if it stood on VDD_SEAM. Its output is then X under
-# isolation, and the balancer's synchronizer behind it must be caught holding X.
+# isolation, and the balancer's synchronizer behind it must be caught holding X. The arguments are the netlist, the
+# fault's folder and the isolation script, so that both releases and their sign-off runs share the steps.
+iso_gate_fault = mkdir -p $(2) \
+  && sed 's/\\u_clamp_status_request\./\\u_seam.u_clamp_status_request./g' $(1) > $(2)/$(notdir $(1)) \
+  && ! cmp -s $(1) $(2)/$(notdir $(1)) \
+  && ! $(3) $(2)/$(notdir $(1)) $(2)/run \
+  && grep -m 3 -E '^X in flop u_balancer\.' $(2)/run/iso.log
+
 iso-sim-gate-fault: $(BUILD)/$(ISO_STAGE).odb
-	mkdir -p $(ISO_OUT)_fault
-	sed 's/\\u_clamp_status_request\./\\u_seam.u_clamp_status_request./g' $(BUILD)/$(ISO_STAGE).v > $(ISO_OUT)_fault/$(ISO_STAGE).v
-	! cmp -s $(BUILD)/$(ISO_STAGE).v $(ISO_OUT)_fault/$(ISO_STAGE).v
-	! scripts/iso_sim_gate.sh $(ISO_OUT)_fault/$(ISO_STAGE).v $(ISO_OUT)_fault/run
-	grep -m 3 -E '^X in flop u_balancer\.' $(ISO_OUT)_fault/run/iso.log
+	$(call iso_gate_fault,$(BUILD)/$(ISO_STAGE).v,$(ISO_OUT)_fault,scripts/iso_sim_gate.sh)
 
 SCAN_STAGE := placed
 

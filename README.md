@@ -116,7 +116,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 |---|---|
 | `synth`, `floorplan`, `place` | Yosys synthesis, floorplan with power grid and scan flops, global placement, scan stitching and repair |
 | `cts`, `route`, `droute`, `final`, `gds` | clock trees (far registers moved to nearer leaves) and repair, global route and repair, detailed route and fill, the ECO stage on the routed database (extraction, SLVT swaps, slew, setup and hold repair with the changed cells legalized in place, the cells and nets at any router marker placed and routed again, and only those nets routed by the incremental router), and the GDS from KLayout; each saves its database in `build/payette_cwd` |
-| `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database (`signoff-base`), then the same for release 1.1's ECO (`signoff-eco1`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database (`signoff-base`), then the same for release 1.1's ECO (`signoff-eco1`), one release after the other also under `make -j`. Every step runs even after one fails, and the make fails at the end with the failed steps named. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `eco1-synth`, `eco1` | release 1.1: the patched copy of the RTL synthesized, and the ECO on release 1.0's final database with the repair stage after it, in `build/payette_cwd_eco1`. The patched copy of the bench, model, tests and scripts and `build/eco1/design.json` feed only the bench and the simulations, so a change there does not synthesize the ECO again |
 | `eco1-iso-sim`, `eco1-iso-sim-gate` | release 1.1's isolation simulations on the patched RTL and on the ECO's final netlist, with their faults (`-fault`, and `eco1-iso-sim-gate-hold-fault` on release 1.0's netlist) |
 | `handoff` | the views for chip integration in `build/payette_cwd/handoff`, and in `build/payette_cwd_eco1/handoff` for release 1.1 (`handoff-views` for one folder): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF, each corner and mode in a session of its own (`flow/handoff.tcl`) |
