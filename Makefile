@@ -10,7 +10,7 @@ export BUILD_DIR := $(BUILD)
 # Yosys's ABC stalls with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: handoff-views handoff-eco1-compare eco1-picture eco1-picture-fault synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 signoff-base-run signoff-eco1-run eco1-iso-sim \
+.PHONY: handoff-views handoff-views-fault handoff-eco1-compare eco1-picture eco1-picture-fault synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 signoff-base-run signoff-eco1-run eco1-iso-sim \
   eco1-iso-sim-fault eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
@@ -73,12 +73,12 @@ $(BUILD)/%.gds: $(BUILD)/%.odb
 # the constraints of each mode and the UPF, in $(BUILD)/handoff. Each corner and each mode is written in a session
 # of its own (flow/handoff.tcl).
 HANDOFF := $(BUILD)/handoff
-# make handoff writes the views of release 1.0's final database and of the ECO's. A folder's views alone come from
-# make handoff-views BUILD=FOLDER.
+# make handoff writes the views of release 1.0's final database and of the ECO's, and runs handoff-views-fault on
+# each. A folder's views alone come from make handoff-views BUILD=FOLDER.
 ECO1_KEEP = -o $(ECO1_BUILD)/final.odb -o $(ECO1_BUILD)/final.gds
 
-handoff: handoff-views
-	$(MAKE) handoff-views BUILD=$(ECO1_BUILD) $(ECO1_KEEP)
+handoff: handoff-views handoff-views-fault
+	$(MAKE) handoff-views handoff-views-fault BUILD=$(ECO1_BUILD) $(ECO1_KEEP)
 
 handoff-eco1-compare:
 	$(MAKE) handoff-compare BUILD=$(ECO1_BUILD) $(ECO1_KEEP)
@@ -101,6 +101,20 @@ $(HANDOFF)/payette_cwd.gds: $(BUILD)/final.gds
 $(HANDOFF)/payette_cwd.upf: upf/payette_cwd.upf
 	mkdir -p $(HANDOFF)
 	cp $< $@
+
+# The func constraints' session runs in a scratch folder that links the final database, where the name of its view
+# is taken by a link to the null device. What write_sdc writes is lost and the view comes out empty, so the session
+# must stop on its own check of the views that it wrote.
+HANDOFF_FAULT := $(BUILD)/handoff_fault
+
+handoff-views-fault: $(BUILD)/final.odb
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)/handoff
+	ln -s $(abspath $(BUILD)/final.odb) $(HANDOFF_FAULT)/final.odb
+	ln -s /dev/null $(HANDOFF_FAULT)/handoff/payette_cwd_func.sdc
+	! BUILD_DIR=$(HANDOFF_FAULT) HANDOFF_CORNER=typical HANDOFF_MODE=func $(OPENROAD) flow/handoff.tcl \
+	  > $(HANDOFF_FAULT)/handoff_func.log 2>&1
+	grep -F 'hand-off view $(HANDOFF_FAULT)/handoff/payette_cwd_func.sdc is missing or empty' $(HANDOFF_FAULT)/handoff_func.log
 
 # BOUNDARY COMPARISON
 # Each corner's Liberty model, read back into OpenSTA with the func constraints without driving cells, against the flat timing of the

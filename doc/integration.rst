@@ -280,6 +280,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of release 1.1, the release delivered, into ``build/payette_cwd_eco1/handoff`` from the ECO's final database, and those of release 1.0 into ``build/payette_cwd/handoff``, one corner or mode in each session (``flow/handoff.tcl``).
+Each session stops when a view that it wrote is missing or empty.
+``make handoff`` also runs ``make handoff-views-fault`` for each release, in which the ``func`` constraints' session writes its view into a link to the null device in a scratch folder and must stop with that check's message.
 
 .. list-table::
    :header-rows: 1
