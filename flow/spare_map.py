@@ -7,7 +7,6 @@ import json
 import os
 import re
 import subprocess
-import sys
 from collections import Counter, defaultdict
 
 CANDIDATE_KINDS = [
@@ -159,10 +158,11 @@ class Cones:
         self.registered = set(register['name'] for register in self.registers)
         self.register_data = {register['name']: register['pins']['D'] for register in self.registers}
 
-        self.driver = {}
-        for cell in self.cells:
+        for cell in self.cells + self.registers:
             if cell['master'] not in outputs:
                 fail('%s: master %s of %s is in no kit Liberty file' % (path, cell['master'], cell['name']))
+        self.driver = {}
+        for cell in self.cells:
             for pin, reference in cell['pins'].items():
                 if pin in outputs[cell['master']]:
                     if not reference.startswith('N:'):
@@ -201,9 +201,17 @@ class Cones:
             self.domain[region] = 'seam' if (region + '.').startswith(prefix) else 'aon'
 
         self.loads = defaultdict(list)
-        for cell in self.cells:
+        for cell in self.cells + self.registers:
             for pin, reference in cell['pins'].items():
-                if pin not in outputs[cell['master']]:
+                if pin in outputs[cell['master']]:
+                    continue
+                if reference.startswith('N:') and reference not in self.driver:
+                    fail('%s: %s of %s reads %s, which no cell of the cones drives' % (path, pin, cell['name'],
+                                                                                     reference))
+                if reference[:2] not in ('N:', 'S:', 'W:', 'O:', 'P:', 'C:'):
+                    fail('%s: %s of %s reads %s, an unknown kind of reference' % (path, pin, cell['name'],
+                                                                                reference))
+                if cell in self.cells:
                     self.loads[reference].append(cell)
         self.roots_of_net = {}
         for reference in list(self.driver) + [reference for reference in self.root_net.values()]:
@@ -483,8 +491,8 @@ def main():
     prefix = seam_prefix(arguments.setup)
     libraries = {path: split_library(path) for path in kit_libraries('TT')}
     cells = {}
-    for header, library_cells in libraries.values():
-        cells.update(library_cells)
+    for library in libraries.values():
+        cells.update(library[1])
     pins = {name: cell_pins(body) for name, body in cells.items()}
     outputs = {name: set(pin for pin, (direction, _) in cell.items() if direction == 'output')
                for name, cell in pins.items()}
@@ -511,8 +519,6 @@ def main():
 
     cones = Cones(arguments.cones, outputs, prefix)
     for register in cones.registers:
-        if register['master'] not in cells:
-            fail('register master %s of %s is in no kit Liberty file' % (register['master'], register['name']))
         register['follows'] = flop_polarity(cells[register['master']], pins[register['master']])[0]
         domain = cones.domain[cones.unit(register['name'])]
         if domain in flops and register['follows'] != flops[domain][1] and domain not in flops['inverter']:
