@@ -113,13 +113,12 @@ def read_kinds(path, excluded):
     else:
         with open(path) as handle:
             spares = json.load(handle)
+        # The kinds of each domain are the keys of its table of counts per cluster, or a plain list
         listed = spares.get('kinds') if isinstance(spares, dict) else None
-        if isinstance(listed, list) and all(isinstance(kind, str) for kind in listed):
-            kinds = {domain: list(listed) for domain in DOMAINS}
-        elif isinstance(listed, dict) and set(listed) == set(DOMAINS):
-            kinds = {domain: list(listed[domain]) for domain in DOMAINS}
-        else:
-            fail('%s: "kinds" must be a list of masters or a list for each of %s' % (path, ' and '.join(DOMAINS)))
+        if not isinstance(listed, dict) or set(listed) != set(DOMAINS) or \
+                not all(isinstance(listed[domain], (dict, list)) for domain in DOMAINS):
+            fail('%s: "kinds" must give the masters of each of %s' % (path, ' and '.join(DOMAINS)))
+        kinds = {domain: list(listed[domain]) for domain in DOMAINS}
         source = path
     for domain in DOMAINS:
         kinds[domain] = [kind for kind in kinds[domain]
@@ -479,7 +478,7 @@ def main():
     parser = argparse.ArgumentParser(description='Map the changed cones of a patch onto the spare kinds.')
     parser.add_argument('cones', help='cone file written by flow/eco_cones.py')
     parser.add_argument('out', help='folder for the netlists, the restricted Liberty and the mapped cells')
-    parser.add_argument('--kinds', help='spare description (JSON with "kinds"); the candidate list without it')
+    parser.add_argument('--kinds', help='spare description (JSON with "kinds" by domain); without it, the candidates')
     parser.add_argument('--exclude', action='append', default=[], help='leave out the kinds matching a pattern')
     parser.add_argument('--setup', default='flow/payette_cwd/setup.tcl', help='design settings with seam_prefix')
     parser.add_argument('--plant-fault', action='store_true',
