@@ -19,10 +19,13 @@ if {[info exists ::env(SPARE_MAP_SPARES)]} {
   set handle [open $::env(SPARE_MAP_SPARES)]
   set spares_description [json::json2dict [read $handle]]
   close $handle
-  if {![dict exists $spares_description reach_um] || ![string is double -strict [dict get $spares_description reach_um]]} {
+  if {![dict exists $spares_description reach_um]} {
     error "$::env(SPARE_MAP_SPARES) gives no reach_um"
   }
   set reach_um [dict get $spares_description reach_um]
+  if {![string is double -strict $reach_um]} {
+    error "$::env(SPARE_MAP_SPARES) gives a reach_um of $reach_um"
+  }
   set reach_source $::env(SPARE_MAP_SPARES)
 }
 
