@@ -9,11 +9,6 @@ import re
 import subprocess
 from collections import Counter, defaultdict
 
-CANDIDATE_KINDS = [
-    'SDFHx1_ASAP7_75t_L', 'INVx1_ASAP7_75t_R', 'BUFx2_ASAP7_75t_R', 'NAND2x1_ASAP7_75t_R', 'NOR2x1_ASAP7_75t_R',
-    'AND2x2_ASAP7_75t_R', 'OR2x2_ASAP7_75t_R', 'XNOR2x1_ASAP7_75t_R', 'AOI21x1_ASAP7_75t_R', 'AOI22x1_ASAP7_75t_R',
-    'AO21x1_ASAP7_75t_R', 'OA21x2_ASAP7_75t_R', 'AO22x1_ASAP7_75t_R', 'OA211x2_ASAP7_75t_R',
-]
 DOMAINS = ('aon', 'seam')
 LIBRARY_GROUPS = ('AO', 'INVBUF', 'OA', 'SIMPLE', 'SEQ')
 THRESHOLDS = ('LVT', 'RVT', 'SLVT')
@@ -107,23 +102,18 @@ def flop_polarity(body, pins):
 
 # SPARE KINDS
 def read_kinds(path, excluded):
-    if path is None:
-        kinds = {domain: list(CANDIDATE_KINDS) for domain in DOMAINS}
-        source = 'the candidate list'
-    else:
-        with open(path) as handle:
-            spares = json.load(handle)
-        # The kinds of each domain are the keys of its table of counts per cluster, or a plain list
-        listed = spares.get('kinds') if isinstance(spares, dict) else None
-        if not isinstance(listed, dict) or set(listed) != set(DOMAINS) or \
-                not all(isinstance(listed[domain], (dict, list)) for domain in DOMAINS):
-            fail('%s: "kinds" must give the masters of each of %s' % (path, ' and '.join(DOMAINS)))
-        kinds = {domain: list(listed[domain]) for domain in DOMAINS}
-        source = path
+    """Spare kinds of each domain, the keys of its table of counts per cluster, less the excluded ones."""
+    with open(path) as handle:
+        spares = json.load(handle)
+    listed = spares.get('kinds') if isinstance(spares, dict) else None
+    if not isinstance(listed, dict) or set(listed) != set(DOMAINS) or \
+            not all(isinstance(listed[domain], (dict, list)) for domain in DOMAINS):
+        fail('%s: "kinds" must give the masters of each of %s' % (path, ' and '.join(DOMAINS)))
+    kinds = {}
     for domain in DOMAINS:
-        kinds[domain] = [kind for kind in kinds[domain]
+        kinds[domain] = [kind for kind in listed[domain]
                          if not any(fnmatch.fnmatch(kind, pattern) for pattern in excluded)]
-    return kinds, source
+    return kinds
 
 
 def seam_prefix(setup_path):
@@ -478,7 +468,7 @@ def main():
     parser = argparse.ArgumentParser(description='Map the changed cones of a patch onto the spare kinds.')
     parser.add_argument('cones', help='cone file written by flow/eco_cones.py')
     parser.add_argument('out', help='folder for the netlists, the restricted Liberty and the mapped cells')
-    parser.add_argument('--kinds', help='spare description (JSON with "kinds" by domain); without it, the candidates')
+    parser.add_argument('--kinds', required=True, help='spare description, with the kinds of each domain')
     parser.add_argument('--exclude', action='append', default=[], help='leave out the kinds matching a pattern')
     parser.add_argument('--setup', default='flow/payette_cwd/setup.tcl', help='design settings with seam_prefix')
     parser.add_argument('--plant-fault', action='store_true',
@@ -486,7 +476,7 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
-    kinds, source = read_kinds(arguments.kinds, arguments.exclude)
+    kinds = read_kinds(arguments.kinds, arguments.exclude)
     prefix = seam_prefix(arguments.setup)
     libraries = {path: split_library(path) for path in kit_libraries('TT')}
     cells = {}
@@ -513,7 +503,7 @@ def main():
             inputs = [pin for pin, (direction, _) in pins[kind].items() if direction == 'input']
             if len(functions) == 1 and len(inputs) == 1 and functions[0][1].replace(' ', '') == '!' + inputs[0]:
                 flops['inverter'].setdefault(domain, (kind, inputs[0], functions[0][0]))
-    print('Spare kinds from %s: %s' % (source, '; '.join('%s %s' % (domain, ' '.join(kinds[domain]))
+    print('Spare kinds from %s: %s' % (arguments.kinds, '; '.join('%s %s' % (domain, ' '.join(kinds[domain]))
                                                            for domain in DOMAINS)))
 
     cones = Cones(arguments.cones, outputs, prefix)
@@ -538,7 +528,7 @@ def main():
     design = run_yosys(arguments.out, netlist, regions, function_libraries, spare_libraries, arguments.plant_fault)
     print('Equivalence of each region\'s mapped netlist with its cones: proven by Yosys (equiv_simple)')
 
-    all_kinds = sorted(set(kinds['aon']) | set(kinds['seam']))
+    all_kinds = kinds['aon'] + [kind for kind in kinds['seam'] if kind not in kinds['aon']]
     gates, direct = mapped_cells(design, cones, regions, all_kinds)
     mapped = gates + mapped_registers(cones, flops)
     for net, source in sorted(direct.items()):
@@ -548,18 +538,16 @@ def main():
     high = sum(1 for cell in mapped for reference in cell['pins'].values() if reference == 'C:1')
     if high:
         print('Inputs tied high: %d, each needing an inverter on a low tie' % high)
-    kind_order = [kind for kind in CANDIDATE_KINDS if kind in all_kinds] + \
-        [kind for kind in all_kinds if kind not in CANDIDATE_KINDS]
     print('Spare cells for the changed cones, by kind and region:')
-    by_kind, by_region = print_counts(mapped, kind_order)
+    by_kind, by_region = print_counts(mapped, all_kinds)
     print('Original cones: %d cells and %d registers; mapped: %d spare cells'
           % (len(cones.cells), len(cones.registers), len(mapped)))
     for root in sorted(cones.root_info):
         feeding = sum(1 for cell in mapped if root in cell['roots'])
         print('root %s: %d spare cells' % (root, feeding))
 
-    result = {'cones': arguments.cones, 'kinds': kinds, 'kinds_source': source, 'cells': mapped, 'direct': direct,
-              'roots': cones.root_info, 'by_kind': by_kind, 'by_region': by_region}
+    result = {'cones': arguments.cones, 'kinds': kinds, 'kinds_source': arguments.kinds, 'cells': mapped,
+              'direct': direct, 'roots': cones.root_info, 'by_kind': by_kind, 'by_region': by_region}
     with open(os.path.join(arguments.out, 'spare_map.json'), 'w') as handle:
         json.dump(result, handle, indent=1, sort_keys=True)
     print('Mapped cells written to %s' % os.path.join(arguments.out, 'spare_map.json'))

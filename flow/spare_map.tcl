@@ -12,21 +12,16 @@ foreach key {cells roots} {
   }
 }
 
-# Without a spare description the reach is the planned 30 um
-set reach_um 30.0
-set reach_source "the planned value"
-if {[info exists ::env(SPARE_MAP_SPARES)]} {
-  set handle [open $::env(SPARE_MAP_SPARES)]
-  set spares_description [json::json2dict [read $handle]]
-  close $handle
-  if {![dict exists $spares_description reach_um]} {
-    error "$::env(SPARE_MAP_SPARES) gives no reach_um"
-  }
-  set reach_um [dict get $spares_description reach_um]
-  if {![string is double -strict $reach_um]} {
-    error "$::env(SPARE_MAP_SPARES) gives a reach_um of $reach_um"
-  }
-  set reach_source $::env(SPARE_MAP_SPARES)
+set spares_path $::env(SPARE_MAP_SPARES)
+set handle [open $spares_path]
+set spares_description [json::json2dict [read $handle]]
+close $handle
+if {![dict exists $spares_description reach_um]} {
+  error "$spares_path gives no reach_um"
+}
+set reach_um [dict get $spares_description reach_um]
+if {![string is double -strict $reach_um]} {
+  error "$spares_path gives a reach_um of $reach_um"
 }
 
 read_db $::env(SPARE_MAP_DB)
@@ -252,7 +247,7 @@ foreach pair [lsort -real -index 0 $pairs] {
 # A kind runs short in reach when a cell of it got no free spare of its kind and domain within the reach, that is
 # a spare farther away or none.
 set report {}
-lappend report [format "Reach: %.1f um (from %s)" $reach_um $reach_source]
+lappend report [format "Reach: %.1f um (from %s)" $reach_um $spares_path]
 lappend report [format "%-22s %-5s %6s %6s %9s %8s %7s %5s" Kind Domain Cells Spares Assigned Within Beyond None]
 set kinds [dict create]
 foreach spare $spares {
