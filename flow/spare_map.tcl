@@ -65,6 +65,7 @@ proc find_net {name} {
 set spares {}
 set cluster_total [dict create]
 set cluster_used [dict create]
+set cluster_busy [dict create]
 set tie_count 0
 set busy_count 0
 foreach inst [$block getInsts] {
@@ -77,6 +78,7 @@ foreach inst [$block getInsts] {
   set cluster ${domain}_c$cluster
   dict incr cluster_total $cluster
   dict incr cluster_used $cluster 0
+  dict incr cluster_busy $cluster 0
 
   # A spare whose output already drives a load was taken by an earlier patch
   set busy 0
@@ -89,6 +91,7 @@ foreach inst [$block getInsts] {
   }
   if {$busy} {
     incr busy_count
+    dict incr cluster_busy $cluster
     continue
   }
   lappend spares [list $name [[$inst getMaster] getName] $domain $cluster {*}[inst_centre $inst]]
@@ -293,10 +296,10 @@ set total_assigned [dict size $assigned]
 lappend report "Assigned: $total_assigned of [llength $cells] mapped cells"
 lappend report [format "Longest assigned distance: %.2f um (%s to %s)" {*}$longest]
 lappend report "Kinds short in reach: [expr {[llength $short] > 0 ? [join $short {; }] : {none}}]"
-lappend report "Spares used per cluster:"
+lappend report "Spares per cluster (taken by this patch, already used, all):"
 foreach cluster [lsort -dictionary [dict keys $cluster_total]] {
-  lappend report [format "  %-10s %3d of %3d" $cluster [dict get $cluster_used $cluster] \
-    [dict get $cluster_total $cluster]]
+  lappend report [format "  %-10s %3d %3d %3d" $cluster [dict get $cluster_used $cluster] \
+    [dict get $cluster_busy $cluster] [dict get $cluster_total $cluster]]
 }
 lappend report "Assignments (cell, kind, spare, distance in um):"
 set index 0
