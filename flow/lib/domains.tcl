@@ -168,6 +168,8 @@ proc connect_supplies {} {
   set vdd_seam [$block findNet $seam_supply]
   set moved 0
   foreach inst [[$block findGroup seam] getInsts] {
+    # Don't-touch cells (the spares) keep the supply that they were given when placed, and may not be reconnected.
+    if {[$inst isDoNotTouch]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "POWER"} {
         $iterm connect $vdd_seam
