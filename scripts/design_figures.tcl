@@ -52,12 +52,20 @@ set cell_area 0.0
 set macro_area 0.0
 set left_out 0
 set slvt 0
+set spare_counts [dict create "spare cells" 0 "spare tie cells" 0]
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock]} {
     dict incr counts macros
     set macro_area [expr {$macro_area + [area $master]}]
+    continue
+  }
+  # Spares and their tie cells serve no function until a metal-only ECO uses them, so they are counted apart.
+  if {[string match spare_* [$inst getName]]} {
+    dict incr spare_counts [expr {[string match spare_tie_* [$inst getName]] ? "spare tie cells" : "spare cells"}]
+    set spare_area [expr {$spare_area + [area $master]}]
     continue
   }
   # Fillers and decaps take the gaps that placement left, so their area is left out too, and a final database
@@ -103,12 +111,17 @@ puts [format "%-34s %.2f x %.2f um, aspect %.2f:1, %.0f um2" core [um [$core dx]
 puts [format "%-34s %.1f%%" "cells and macros over the core" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "%-34s %.1f%% (%.0f um2 of %.0f um2)" "cells over the core less macros" \
   [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area [expr {$core_area - $macro_area}]]
+puts [format "%-34s %.1f%% (%.0f um2 more)" "with the spares and their ties" \
+  [expr {100.0 * ($cell_area + $spare_area) / ($core_area - $macro_area)}] $spare_area]
 
 # COUNTS
 dict for {kind count} $counts {
   puts [format "%-34s %d" $kind $count]
 }
 puts [format "%-34s %d" "standard cells" $cells]
+dict for {kind count} $spare_counts {
+  puts [format "%-34s %d, left out" $kind $count]
+}
 puts [format "%-34s %d" "fillers and taps, left out" $left_out]
 
 # SLVT SHARE
@@ -123,7 +136,7 @@ if {!$ok} {
 # PLACED DENSITY BY UNIT
 # Figures only, with no bound: the standard-cell area in 10 x 10 um bins, over the part of each bin that no macro
 # covers, for the bins in which a unit holds the most cell area. Cells go by the first part of their name, so the
-# buffers that repair and the clock tree add count as "other". Fillers and taps are left out; placement blockages
+# buffers that repair and the clock tree add count as "other", and so do the spares, whose area the bins hold. Fillers and taps are left out; placement blockages
 # are not subtracted. Units of under 1,000 cells are counted together.
 set bin_um 10.0
 set core_x0 [um [$core xMin]]

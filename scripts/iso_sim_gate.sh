@@ -205,9 +205,14 @@ seam_nets = set()
 flops = []
 latches = []
 macros = []
+spares = 0
 for instance, (cell, connections) in sorted(instances.items()):
     if cell not in cell_ports:
         raise SystemExit(f"no simulation model for {cell} ({instance})")
+    # Spare cells are tied off and drive nothing, and their flops are never clocked, so they keep X for good.
+    if instance.startswith("spare_"):
+        spares += 1
+        continue
     directions = cell_ports[cell][1]
     if instance.startswith(seam_prefix):
         seam_cells += 1
@@ -288,6 +293,7 @@ with open(f"{out}/macro_init.svh", "w") as handle:
 
 print(f"{seam_cells} cells in {seam_prefix.rstrip('.')}, {len(seam_nets)} nets forced to X")
 print(f"{len(flops)} flops, {len(latches)} clock gate latches and {len(macros)} macros in the always-on domain")
+print(f"{spares} spare cells left out")
 PYTHON
 cat "$out/netlist.txt"
 

@@ -310,9 +310,12 @@ for index in range(len(CHAIN_CLOCKS)):
     chains.append((index, len(flops), inversions % 2, usable, flops))
     print(f"chain {index}: {len(flops)} flops, {inversions} inversions, clocks {' '.join(clocks) or 'none'}")
 
+# Spare flops stand off every chain until a metal-only ECO links one in.
 on_chain = {flop for chain in chains for flop in chain[4]}
+spare_flops = sum(1 for instance, (cell, _) in instances.items() if cell.startswith("SDFH") and instance.startswith("spare_"))
 loose = sorted(instance for instance, (cell, _) in instances.items()
-               if cell.startswith("SDFH") and instance not in on_chain)
+               if cell.startswith("SDFH") and instance not in on_chain and not instance.startswith("spare_"))
+print(f"{spare_flops} spare flops off the chains")
 if loose:
     errors.append(f"{len(loose)} scan flops are on no chain, for example {loose[0]}")
 
