@@ -207,7 +207,8 @@ foreach cluster $clusters {
     set name spare_tie_${domain}_[dict get $cluster name]_$index
     incr index
     set tie [odb::dbInst_create $block $tie_master $name]
-    set net [odb::dbNet_create $block $name]
+    # Verilog keeps nets and instances in one name space, so the tie net takes a name of its own.
+    set net [odb::dbNet_create $block ${name}_low]
     [$tie findITerm [dict get $spares tie_pin]] connect $net
     set sum_x 0
     set sum_y 0
