@@ -214,6 +214,124 @@ Timing is repaired on global-route parasitics with a 10 ps hold margin, and the 
 Detailed routing runs on twelve threads, writes its markers after every pass, and stops after twenty; decaps and fillers then take the gaps, each joining the domain of its region.
 The ECO stage (``flow/eco.tcl``) extracts the routed database and repairs setup by SLVT swaps along the failing paths, which keep every footprint and wire; a second step (``flow/eco_apply.tcl``) makes those swaps on the routed database as the router left it, since extraction drops the router's patches. Hold, slew and router markers left after routing are reported, not repaired (runs record of run 13).
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells in its base layers, so that a fix found after the base layers are made can be done in metal and vias alone.
+The spares are added to release 1.1's final database by ``flow/payette_cwd/eco2.tcl``, from the plan in ``flow/payette_cwd/spares.json``.
+
+Kinds and counts
+~~~~~~~~~~~~~~~~
+
+We sized the clusters from release 1.1's patch and from the kinds that the design's logic uses.
+``flow/spare_map.py`` maps the changed cones of a patch onto the spare kinds alone and takes each of its registers by a spare flop.
+Release 1.1's cones (92 gates and 11 registers) came to 119 spare cells.
+
+================  ========  ==========  ================  ==========================
+Kind              Needed    Balancer    Register block    Without and-or kinds
+================  ========  ==========  ================  ==========================
+SDFHx1 (flop)     11        9           2                 11
+INVx1             18        7           11                16
+NAND2x1           11        3           8                 54
+NOR2x1            18        8           10                10
+AND2x2            17        1           16                49
+OR2x2             6         3           3                 20
+XNOR2x1           2         1           1                 2
+AOI21x1           4         2           2
+AO21x1            11        6           5
+OA21x2            6         0           6
+OA211x2           15        1           14
+Total             119       41          78                162
+================  ========  ==========  ================  ==========================
+
+The and-or kinds save a quarter of the gates, because the kit's three- to five-input gates of the patch otherwise have to be built from two-input ones.
+The design's own logic leans on the same kinds: release 1.1's final netlist holds 7,263 NAND2, 6,558 INV, 5,406 AO21, 5,097 OA211, 4,804 AND2 and 4,773 OA21 cells, and then AND3, OR3, AOI21, NOR2 and XNOR2 at about 2,000 each.
+
+Every cluster of either domain holds the same 21 spares.
+
+======================  =====  ==============================================================
+Kind                    Count  Use
+======================  =====  ==============================================================
+SDFHx1 (LVT)            2      register, on the flops' threshold flavour; scan-capable
+INVx1                   3      polarity and small logic
+BUFx2                   1      repeater or delay
+NAND2x1, NOR2x1         2, 2   general logic
+AND2x2                  2      general logic, and a clamp beside the isolation slice
+OR2x2, XNOR2x1          1, 1   general logic, compare
+AOI21x1                 1      and-or-invert
+AO21x1, OA211x2         2, 2   the design's most used complex gates
+OA21x2                  1      complex gate
+AO22x1                  1      2:1 multiplexer with an inverted select (the kit has no multiplexer)
+======================  =====  ==============================================================
+
+The gates are RVT, the kit's lowest-leakage flavour in this design, because a metal-only fix cannot change a threshold flavour and most fixes land on paths with slack.
+There is no clock-gate spare, because a new gated branch would also need its insertion delay balanced, which metal alone cannot do.
+A fix to an enable uses the spare gates in front of an existing gate's enable instead.
+
+The block holds 882 spares in 42 clusters (672 always-on and 210 in the seam) with 210 tie cells, 113 um2 in all (design figures on the plan-only database).
+That is 1.10% of the 80,424 standard cells, which every size figure of the block counts apart from the spares.
+
+Where the clusters stand
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spare_plan.py`` picks the cluster points from the placed design that the ECO stage writes out.
+Each unit of the data flow first gets a cluster at the free point nearest the middle of its cell area: descriptor intake and its queues, the rasterizer, the tracker's commit registers, the rest of the tracker, the balancer, the register block, the memory test, the isolation slice and the seam's own logic.
+Further clusters then cover the cells that are left, each at the point that reaches the most of them, until every cell of a domain lies within the planning radius of a cluster of its domain.
+
+A point is free for a cluster only under these conditions.
+
+- It lies on rows of its own domain: seam clusters in the seam region on ``VDD_SEAM`` rows, always-on clusters west of the slice and never in it.
+- It is 2.2 um or more from every macro, outside the 2 um keep-out.
+- It is more than 4 um from either mouth of the gap between the stacked seam SRAMs, taken as 10 um deep.
+- Every 10 um bin that the cluster may spread into stays at 62% or below with all of the cluster's 2.7 um2 in it, 3 points under the 65% bound.
+
+The plan placed 32 always-on and 10 seam clusters.
+By the unit with the most cells in reach, the always-on clusters serve the balancer (10), the intake (8), the tracker (7), the rasterizer (3) and the commit registers, register block, memory test and isolation slice (one each).
+The isolation slice's cluster stands just west of the slice, so that its AND2 spares can clamp a new signal out of the seam.
+The legalizer placed all 1,092 cells with every other cell held and moved none of them.
+
+Reach
+~~~~~
+
+A fix that uses a spare adds wire from the logic that it changes to the spare and back.
+At a distance d the detour is about 2d of wire, 0.173 fF/um on the flow's estimate, driven by the cell in front of the spare and by the spare itself.
+An x1 cell at SS adds about 6.5 ps per fF (the kit's Liberty, NAND2x1, INVx1 and AO21x1 at light load), so the detour costs about 2.4 ps per um of d, or 73 ps at 30 um with the wire's own delay.
+
+In release 1.1's sign-off timing at SS (func, extracted), 11,190 of the 13,058 register data pins (86%) have 73 ps of setup slack or more.
+Most of the tighter ones are in the tracker (1,216) and the balancer (456), which their loops and the isolation bounds hold.
+Halving the reach would serve 95% of the pins (37 ps) for about four times the clusters, since the number of clusters grows with the square of the reach.
+We keep the bound at 30 um (Manhattan) and fix a path with less slack than the detour costs by a base-layer ECO, as release 1.1 did.
+
+The bound holds to the farthest spare of a cluster, so that every kind of the cluster is within it.
+A cluster spreads about 2 um around its point after legalization, so the points are planned at 27 um.
+On the plan-only database every always-on cell lies within 28.9 um of a full cluster and every seam cell within 27.9 um, and a typical cell has two full clusters (42 spares) within 30 um.
+
+Tie-off and use
+~~~~~~~~~~~~~~~
+
+Every spare input is tied low by a ``TIELOx1`` cell of the spare's own domain, at most 12 inputs to each, five to a cluster.
+Outputs are left open.
+The spare flops have clock, data, scan enable and scan input tied, so they are off the clock tree and off every chain.
+Spares and tie cells are placed FIRM and marked don't-touch, so that no later repair or resizing takes, moves or removes one, and the ECO routes only the tie nets.
+
+A metal-only fix connects each kind as follows.
+
+- A gate's inputs are cut from the tie net and wired to their new drivers, and its output to its loads.
+- A flop's clock joins the nearest leaf net of its clock, as release 1.1's new registers did, and its data as for a gate.
+- A flop joins a scan chain by relinking, with its scan input taken from the chain's previous flop and its output feeding the next one's. The chain then grows by one inversion, which the scan simulation reads from the netlist, and the scan enable pin goes from the tie net to ``scan_en``.
+- A seam spare's output reaches the always-on side only through a clamp, an always-on AND2 spare of the isolation slice's cluster with the isolation enable on pin B, as every clamp of the slice has.
+- A spare that a fix leaves unused keeps its ties.
+
+Release 1.1's patch on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spare_map.tcl`` gives each mapped cell of a patch the nearest free spare of its kind and domain to the cell's loads, nearest pairs first.
+Run on release 1.1's patch against the plan-only database, as a count only, it assigned all 119 cells, 73 within 30 um and 46 beyond.
+The longest distance was 61.6 um, and the kinds that ran short within reach were AND2 (12 cells), OA211 (10), NOR2 (7), INV and NAND2 (5 each), OA21 (4) and AO21, OR2 and SDFH (1 each).
+The patch took spares from 13 always-on clusters, 19 of the 21 in the register block's.
+Release 1.1's patch is about six clusters' worth and is larger than the spares are planned for, so a fix of that size remains a base-layer ECO.
+A fix of up to about 20 cells in one region, within the kinds of one cluster, fits within reach.
+
 Checks
 ------
 

@@ -190,6 +190,15 @@ def main():
         del covered_by[drop['index']]
 
     # LABELS
+    # A cover cluster is named after the unit of the data flow with the most cells within its reach.
+    def unit_of(cell):
+        for unit, pattern in spares['units']:
+            if pattern.startswith('group:') and cell['group'] == pattern[6:]:
+                return unit
+            if not pattern.startswith('group:') and fnmatch.fnmatchcase(cell['name'], pattern):
+                return unit
+        return 'other'
+
     for cluster in clusters:
         if cluster['unit']:
             continue
@@ -197,7 +206,7 @@ def main():
         for cell in design['cells']:
             if cell['domain'] == cluster['domain'] and \
                     manhattan((cell['x'], cell['y']), (cluster['x'], cluster['y'])) <= radius:
-                unit = cell['name'].split('.')[0] if cell['name'].startswith('u_') else 'other'
+                unit = unit_of(cell)
                 counts[unit] = counts.get(unit, 0) + 1
         cluster['unit'] = max(sorted(counts), key=lambda u: counts[u]) if counts else 'other'
 
