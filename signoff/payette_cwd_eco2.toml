@@ -18,6 +18,8 @@ gds = "$build/$stage.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+except = ["spare_aon_c*_0", "spare_aon_c*_1", "spare_seam_c*_0", "spare_seam_c*_1"]
+reason = "the two spare flops of each cluster (the first two spares, SDFHx1) are new registers to the logic check and new flops to the clock tree check, though their clock pins are tied low and sit on no clock net; the spare gates and the tie cells are counted by neither check"
 
 # ECO SIZE
 # From the plan (floorplan note, spare cells): 42 clusters of 21 spares, each with 5 tie cells, and the router's
