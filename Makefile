@@ -243,6 +243,7 @@ bump-sources-fault: $(BUILD)/floorplan.odb
 # did while the copy was made in one piece (runs record of run 20).
 ECO1_SRC := build/eco1/src
 ECO1_BUILD := build/payette_cwd_eco1
+ECO2_BUILD := build/payette_cwd_eco2
 ECO1_RTL_PATCH := eco/eco1_rtl.patch
 ECO1_BENCH_PATCHES := $(filter-out $(ECO1_RTL_PATCH),$(sort $(wildcard eco/eco1_*.patch)))
 ECO1_BENCH_COPIED := tb model tests scripts upf design.json
@@ -434,8 +435,6 @@ eco1-iso-sim-gate-hold-fault: $(ECO1_DESIGN) $(BUILD)/final.odb
 # Release 1.2 adds spare cells to release 1.1's final database, as an ECO that changes the base layers
 # (flow/payette_cwd/eco2.tcl, planned in flow/payette_cwd/spares.json and flow/spare_plan.py). The spares add no
 # function, so the release keeps release 1.1's patched sources, bench and synthesized netlist.
-ECO2_BUILD := build/payette_cwd_eco2
-
 eco2: $(ECO2_BUILD)/final.odb
 
 ifneq ($(BUILD),$(ECO2_BUILD))

@@ -171,6 +171,15 @@ foreach entry [concat $spares [lmap {name value} $ties {list [$block findInst $n
     lappend wrong_supply "[$inst getName] on [power_net $inst]"
   }
 }
+# Later repair and resizing steps leave don't-touch cells alone, and FIRM cells keep their places.
+set loose {}
+foreach entry [concat $spares [lmap {name value} $ties {list [$block findInst $name] {*}$value}]] {
+  set inst [lindex $entry 0]
+  if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+    lappend loose "[$inst getName] [$inst getPlacementStatus]"
+  }
+}
+result [expr {[llength $loose] == 0}] "every spare and tie cell FIRM and don't-touch ([llength $loose]: [lrange $loose 0 4])"
 result [expr {[llength $outside] == 0}] "no spare or tie cell in the other domain's region or the slice ([llength $outside]: [lrange $outside 0 4])"
 result [expr {[llength $wrong_supply] == 0}] "every spare and tie cell on its domain's supply ([llength $wrong_supply]: [lrange $wrong_supply 0 4])"
 
