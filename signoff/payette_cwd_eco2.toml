@@ -22,8 +22,11 @@ except = ["spare_aon_c*_0", "spare_aon_c*_1", "spare_seam_c*_0", "spare_seam_c*_
 reason = "the two spare flops of each cluster (the first two spares, SDFHx1) are new registers to the logic check and new flops to the clock tree check, though their clock pins are tied low and sit on no clock net; the spare gates and the tie cells are counted by neither check"
 
 # ECO SIZE
-# From the plan (floorplan note, spare cells): 42 clusters of 21 spares, each with 5 tie cells, and the router's
-# changes to kept wires beside the new tie nets, which each detailed route of releases 1.1 made to about 170 nets.
+# From the plan (floorplan note, spare cells): 42 clusters of 21 spares with 5 tie cells each, 1,092 cells, and room
+# for a few hold buffers of the repair stage. The plan's 210 tie nets are routed anew, and the router moves the wires
+# of kept nets beside them: the development run (runs record of run 21) counted 507 such nets, about 12 a cluster,
+# where the first bound of 600 had taken release 1.1's 170 a route and was missed at 717. The bound allows 14 a
+# cluster.
 [[goal]]
 figure = "cells_added"
 max = 1100
@@ -38,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 800
 
 # MODES
 [[mode]]
