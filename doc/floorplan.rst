@@ -268,7 +268,7 @@ The gates are RVT, the kit's lowest-leakage flavour in this design, because a me
 There is no clock-gate spare, because a new gated branch would also need its insertion delay balanced, which metal alone cannot do.
 A fix to an enable uses the spare gates in front of an existing gate's enable instead.
 
-The block holds 882 spares in 42 clusters (672 always-on and 210 in the seam) with 210 tie cells, 113 um2 in all (design figures on the plan-only database).
+The block holds 882 spares in 42 clusters (672 always-on and 210 in the seam) with 210 tie cells, 113 um2 in all (design figures on the final database of run 21, a development run).
 That is 1.10% of the 80,424 standard cells, which every size figure of the block counts apart from the spares.
 
 Where the clusters stand
@@ -288,7 +288,7 @@ A point is free for a cluster only under these conditions.
 The plan placed 32 always-on and 10 seam clusters.
 By the unit with the most cells in reach, the always-on clusters serve the balancer (10), the intake (8), the tracker (7), the rasterizer (3) and the commit registers, register block, memory test and isolation slice (one each).
 The isolation slice's cluster stands just west of the slice, so that its AND2 spares can clamp a new signal out of the seam.
-The legalizer placed all 1,092 cells with every other cell held and moved none of them.
+In run 21 the legalizer placed all 1,092 cells with every other cell held and moved none of them, and the densest bin holding a spare reads 61.4%.
 
 Reach
 ~~~~~
@@ -304,7 +304,7 @@ We keep the bound at 30 um (Manhattan) and fix a path with less slack than the d
 
 The bound holds to the farthest spare of a cluster, so that every kind of the cluster is within it.
 A cluster spreads about 2 um around its point after legalization, so the points are planned at 27 um.
-On the plan-only database every always-on cell lies within 28.9 um of a full cluster and every seam cell within 27.9 um, and a typical cell has two full clusters (42 spares) within 30 um.
+On run 21's final database every always-on cell lies within 28.9 um of a full cluster and every seam cell within 27.9 um (spare check), and a typical cell has two full clusters (42 spares) within 30 um.
 
 Tie-off and use
 ~~~~~~~~~~~~~~~
@@ -326,7 +326,7 @@ Release 1.1's patch on the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/spare_map.tcl`` gives each mapped cell of a patch the nearest free spare of its kind and domain to the cell's loads, nearest pairs first.
-Run on release 1.1's patch against the plan-only database, as a count only, it assigned all 119 cells, 73 within 30 um and 46 beyond.
+Run on release 1.1's patch against run 21's final database, as a count only, it assigned all 119 cells, 73 within 30 um and 46 beyond.
 The longest distance was 61.6 um, and the kinds that ran short within reach were AND2 (12 cells), OA211 (10), NOR2 (7), INV and NAND2 (5 each), OA21 (4) and AO21, OR2 and SDFH (1 each).
 The patch took spares from 13 always-on clusters, 19 of the 21 in the register block's.
 Release 1.1's patch is about six clusters' worth and is larger than the spares are planned for, so a fix of that size remains a base-layer ECO.

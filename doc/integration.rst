@@ -10,6 +10,7 @@ Signals route on M2 to M7 inside the block, and M8 and M9 carry its power meshes
 Every port is registered at the pins, so no path runs from an input to an output.
 The release delivered is 1.1, built in run 20 (runs record of run 20) as a functional ECO on release 1.0, the design of run 17 (runs record of run 17), which run 20 rebuilt byte for byte.
 Figures name their run; where release 1.1 repeats a figure of run 17, both are given.
+Release 1.2, which adds spare cells and no function, has been built in a development run only (run 21), and its release run is still to come.
 
 Pins and budgets
 ----------------
@@ -319,6 +320,10 @@ Each session stops when a view that it wrote is missing or empty.
      - ``payette_cwd.upf``
      - copied from the repository
      - not read by any tool of the flow
+   * - Spare cells (release 1.2)
+     - ``payette_cwd_spares.csv``
+     - every spare and tie cell of release 1.2: name, kind, spare or tie, domain, cluster, lower-left corner in um and orientation, written from the final database by ``scripts/check_spares.tcl``
+     - the spare check of the same run, which passes before the file is written
 
 Names with an escaped underscore (the SRAM clock buffers and their nets) lose the backslash before extraction, because the SPEF reader stops on them.
 The SPEF and the netlist carry the plain names, and the GDS and the sign-off's own extraction carry the original ones.
@@ -345,6 +350,17 @@ The timing models need care at the top level:
 - The reset pins carry setup arcs made from their one-period bounds, which the comparison below leaves out.
 - There is one model for ``func``, and the ``seam_off`` and ``shift`` modes have constraints but no model.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 882 spare cells in 42 clusters, 21 in each, with 210 tie cells (floorplan note, spare cells).
+Every standard cell lies within 30 um (Manhattan) of a cluster of its own domain that holds every spare kind.
+The spares are tied low, their outputs are open, and their flops are off the clock tree and the scan chains, so they take no part in the block's function, timing or test.
+They draw leakage only, which the sign-off power run includes.
+A fix after the base layers are made connects spares by changing metal and vias alone.
+``make handoff`` writes ``build/payette_cwd_eco2/handoff/payette_cwd_spares.csv``, the inventory that such a fix starts from, and ``flow/spare_map.py`` with ``flow/spare_map.tcl`` maps a patch onto them.
+A seam spare may drive an always-on cell only through a clamp, for which the isolation slice's cluster west of the slice holds AND2 spares.
+
 Boundary comparison
 -------------------
 
@@ -368,6 +384,7 @@ FF      -0.1 ps (``d2d_tx_flit[76]`` clock-to-out)   pass    none
 ======  ===========================================  ======  ===============
 
 Release 1.0's views of the same run (``make handoff-compare``) read the same three figures at the same ports, as did run 17's final database at the commit that brought the flat output tables in (by hand on a copy of that database).
+Release 1.2's views of the development run 21 (``make handoff-eco2-compare``) read -0.2 ps at SS (``d2d_tx_flit[110]``), -0.1 ps at TT (``cfg_rdata[13]``) and +0.1 ps at FF (``d2d_tx_flit[73]``), and both faults failed on them as they must.
 
 Every input setup and hold requirement matches flat timing to 0.1 ps at each corner.
 What remains at the outputs is the tables' linear interpolation between their points at 2.88 and 5.76 fF for the 3 fF of the ``func`` load: at ``d2d_tx_flit[110]`` at SS the flat delay from the output buffer's input to the pin is 95.26 ps at 3 fF, where the table's points give 95.02 ps.

@@ -57,6 +57,8 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 19   1.1 ECO on run 17, fb8b31c   sign-off       +4.1 (every mode)  0.0       +1.4       0         0      104 cells added, 23 removed
 20   clean clone, ed3cfe0         1.0 sign-off   +5.2 (every mode)  0.0       +1.5       0         0      80,343 cells
      1.1 ECO, b8aa549             1.1 sign-off   +5.4 (every mode)  0.0       +1.2       0         0      80,424 cells
+21   1.2 spares on run 20,        1.2 sign-off   +5.1 (every mode)  0.0       +1.6       0         0      80,424 cells, 882 spares,
+     8924c2e (development)                                                                                  210 tie cells
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -73,10 +75,13 @@ The IR figures of its grid come from trials on run 15's routed database (runs re
 Run 19 is the release 1.1 ECO run by hand on run 17's final database in a build folder of its own (runs record of run 19); its timing is its sign-off run's, which failed on crossings, clock slew, a size goal and the missing record.
 Run 20 is ``make signoff`` of release 1.0 and 1.1 in a clean clone, with release 1.1's release run and ``make handoff`` after it (runs record of run 20): its 1.0 part repeats run 17 byte for byte and its sign-off run passes with the same recorded figures; the second row is release 1.1's ECO, whose timing is its sign-off run's worst over every mode at SS (setup) and FF (hold), and whose DRC count is the router's after the repair stage's route.
 
+Run 21 is release 1.2's spare ECO built by hand and then through ``make`` in a development folder that started from copies of run 20's release 1.0 and 1.1 folders (runs record of run 21); its timing is its sign-off run's, its overflow that of the incremental global route of the tie nets, and its DRC count the router's after the ECO's route. It is not the release run.
+
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture`` (``scripts/layout_png.py --floorplan``) from run 17's final DEF in its clean clone.
 It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 363 clamps and the signal pins coloured by interface.
 ``final.png`` is drawn by ``PNG_LAYERS="M5 M6 M7" make picture PICTURE_STAGE=final`` (``scripts/layout_png.py``) from run 17's final DEF in its clean clone.
+``eco2_final.png`` is drawn by ``make eco2-picture`` from the final DEFs of release 1.1 and 1.2 in run 21's folder, with the spares and their tie cells marked.
 ``eco1_final.png`` is drawn by ``make eco1-picture`` (``scripts/layout_png.py --eco``) from the final DEFs of release 1.0 and 1.1 in run 20's clone, with the ECO's added, swapped and removed cells marked.
-``signoff.csv`` is written by ``signoff run ... --record``: its ``payette_cwd`` rows last by run 17's sign-off run (runs record of run 17; run 20's wrote the same figures), its ``payette_cwd_eco1`` rows by run 20's ECO sign-off run (``make signoff SIGNOFF_ARGS=--record``, runs record of run 20).
+``signoff.csv`` is written by ``signoff run ... --record``: its ``payette_cwd`` rows last by run 17's sign-off run (runs record of run 17; run 20's wrote the same figures), its ``payette_cwd_eco1`` rows by run 20's ECO sign-off run (``make signoff SIGNOFF_ARGS=--record``, runs record of run 20), its ``payette_cwd_eco2`` rows by run 21's first sign-off run (``make signoff-eco2-run SIGNOFF_ARGS=--record``, runs record of run 21).
 Run 17 is ``make signoff`` in a clean clone on the grid of commit e6fd34e with the routed ECO stage of commit 36579f1; its timing is the sign-off run's worst over every mode at SS (setup) and FF (hold), and its DRC count the router's after the ECO stage's route.
 Run 18 holds the three placement and global-route trials beside run 17; the row gives the loop fence trial's global route, and its record gives all three.

@@ -13,6 +13,7 @@ The picture is drawn by `make floorplan-picture` from the final database of run 
 ## Status
 
 The current release is 1.1, the design of run 20 (runs record of run 20): `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone, which rebuilt release 1.0 byte for byte as run 17's final database and then applied release 1.1's ECO to it.
+Release 1.2, which adds spare cells, has been built in a development run only (run 21, section Release 1.2 below).
 The table below gives release 1.1's figures from run 20 beside release 1.0's from run 17 (`make signoff` in a clean clone, whose stages all come from the scripts of commit 36579f1), unless a row names another run or commit.
 Both sign-off configurations end in **SIGNOFF PASS**: release 1.0 with 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable), release 1.1 with 28 (lock, antenna, rebuilt, levels, faults and record not applicable), and 29 in its release run, the record among them.
 Of the project's own figures that `make signoff` runs after each, only the tracker loop's distance bound misses, so `make signoff` ends with a non-zero exit on that check alone.
@@ -64,6 +65,24 @@ Release 1.1 is the design of run 20 (runs record of run 20): `make signoff SIGNO
 - Delivered views: `make handoff` writes release 1.1's in `build/payette_cwd_eco1/handoff` (and release 1.0's in `build/payette_cwd/handoff`); `make handoff-eco1-compare` reads -0.2 ps at SS (`d2d_tx_flit[110]`), -0.1 ps at TT and -0.1 ps at FF against flat timing, within the 5 ps tolerance, and its two faults fail; the integration notes give the table.
 - Open in 1.1: the tracker loop bound (107.4 um, slack +8.2 ps), the densest bin (72.6%), the aspect ratio and the starting utilization, each in `signoff/pending` with its figure and cause and unchanged by the ECO; `make signoff` still ends with a non-zero exit on the loop bound. The hand-off models' limits at the top level stand as in release 1.0, and hold into the `desc_data` pins needs at least the constraints' driver there (integration notes, timing models).
 
+## Release 1.2 (in development)
+
+Release 1.2 puts 882 spare cells into the base layers, in 42 clusters of 21 (32 always-on and 10 on `VDD_SEAM` in the seam region) with 210 tie cells, so that a fix after the base layers are made can be done in metal and vias alone (floorplan note, spare cells).
+It is an ECO on release 1.1's final database: `flow/payette_cwd/eco2.tcl` picks the cluster points from the placed design (`flow/spare_plan.py`, from the plan in `flow/payette_cwd/spares.json`), places the spares and their tie cells with every other cell held, marks them FIRM and don't-touch, routes only the tie nets and hands over to the repair and extraction stage.
+`signoff/payette_cwd_eco2.toml` is its sign-off configuration, with release 1.1's design file and netlist, a frozen table from release 1.1's final database and goals from the plan.
+`scripts/check_spares.tcl` (`make check-spares`, with two faults) checks the spares, and `flow/spare_map.py` with `flow/spare_map.tcl` (`make spare-map`) maps a patch onto them.
+
+Release 1.2 has been built only in a development run (runs record of run 21), from copies of run 20's release 1.0 and 1.1 folders. Its release run, `make signoff` from a clean checkout with an empty build folder and then `signoff run signoff/payette_cwd_eco2.toml --release` and `make handoff`, has not been made, so release 1.1 stays the current release.
+
+- ECO: 1,092 cells added, none moved or removed; the tie nets' route took 790, 598, 599, 68, 5, 5 and 0 markers (57 min, 37.1 GB); the repair stage changed nothing.
+- Spare check on the final database: every cluster full, every input tied to a tie cell of its own domain, outputs open, spare flops off the clock tree and the chains, none in the other domain or at the seam SRAM gap's mouths; reach 28.9 um (always-on) and 27.9 um (seam) against 30 um; densest bin holding a spare 61.4% against 65%. Both faults fail as they must.
+- Sign-off of the development run's final database: **SIGNOFF PASS**, 30 checks passed (goals and the record among them; antenna, rebuilt, levels and faults not applicable). The run's first sign-off run had failed on one goal, 717 nets routed again against a first bound of 600, which the configuration now sets at 800 from the 42 clusters (runs record of run 21). The frozen check reads no change in ports, pins, pin order, outline or placement, and 1,092 cells added, none removed, moved or resized; the logic and clock-tree checks except the 84 spare flops.
+- Against release 1.1: setup +5.13 ps (+5.37), hold +1.61 ps (+1.20), IR drop 1.95% / 1.22% / 1.42% (unchanged), power 86.456 mW (86.454), densest bin 72.6% (unchanged), 80,424 design cells with the spares counted apart.
+- Release 1.1's patch mapped onto the spares, as a count: 119 cells, all assigned, 73 within 30 um; the longest distance 61.6 um, and AND2, OA211 and NOR2 the kinds most short, so a fix of that size stays a base-layer ECO.
+- Hand-off views of the development run, with the spare inventory (`payette_cwd_spares.csv`): `make handoff-eco2-compare` reads -0.2 ps at SS, -0.1 ps at TT and +0.1 ps at FF against flat timing, within 5 ps, and its faults fail.
+- Own scripts on its final database: design figures, clock skew and slew, scan shift (84 spare flops off the chains), the gate-level isolation simulation (1,092 spare cells left out) and its fault pass; the tracker loop misses its distance bound as before.
+- Open in 1.2: the release run; the tracker loop bound, the densest bin, the aspect ratio and the starting utilization, unchanged.
+
 ## Targets and results
 
 | Target | Specification | Release 1.1 (run 20) | Release 1.0 (run 17) | Source |
@@ -98,7 +117,7 @@ Release 1.1 is the design of run 20 (runs record of run 20): `make signoff SIGNO
 | Hand-off models against flat timing | within 5 ps | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | the same (run 20's rebuild of release 1.0; run 17's database by hand gave the same) | `make handoff-eco1-compare` and `make handoff-compare` in run 20's clone |
 | Protocol models | pass in under 5 minutes each | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | the same | `make model`, commit 1d243f8 |
 
-`runs/signoff.csv` holds the figures of run 17's sign-off run for `payette_cwd` and of run 20's ECO sign-off run for `payette_cwd_eco1`.
+`runs/signoff.csv` holds the figures of run 17's sign-off run for `payette_cwd`, of run 20's ECO sign-off run for `payette_cwd_eco1` and of run 21's first sign-off run, a development run, for `payette_cwd_eco2`.
 
 ## Test command
 
@@ -106,7 +125,7 @@ CI runs `.ci/run`, whose test command is:
 
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
-It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults, and release 1.1's bench (`signoff run signoff/payette_cwd_eco1.toml --only design,bench`) with its RTL isolation simulation and fault.
+It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults, and release 1.1's bench (`signoff run signoff/payette_cwd_eco1.toml --only design,bench`) with its RTL isolation simulation and fault, and release 1.2's design and bench checks on its own configuration (the same bench, 67 s at two threads on this machine).
 A dry run of commit 99a3e19, the first with release 1.1's bench, from a clean clone with an empty HOME, ended with exit 0 after 911 s (15.2 minutes), within the 20-minute aim, while a trial of the ECO ran its first steps beside it (commit 6ca1443 alone on the machine: 844 s). CI itself passed on commit ed3cfe0, which has release 1.1's bench, in 852 s, and on commit b8aa549 in 888 s. A dry run of commit bfdcab2, with the flat output tables of the hand-off models (which CI does not build), ended with exit 0 after 885 s beside the release clone's detailed route. A dry run of commit bd09136, with release 1.1's records and the ECO's picture targets, from a clean clone with an empty HOME, ended with exit 0 after 852 s, alone on the machine.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away.
 
@@ -116,12 +135,14 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 |---|---|
 | `synth`, `floorplan`, `place` | Yosys synthesis, floorplan with power grid and scan flops, global placement, scan stitching and repair |
 | `cts`, `route`, `droute`, `final`, `gds` | clock trees (far registers moved to nearer leaves) and repair, global route and repair, detailed route and fill, the ECO stage on the routed database (extraction, SLVT swaps, slew, setup and hold repair with the changed cells legalized in place, the cells and nets at any router marker placed and routed again, and only those nets routed by the incremental router), and the GDS from KLayout; each saves its database in `build/payette_cwd` |
-| `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database (`signoff-base`), then the same for release 1.1's ECO (`signoff-eco1`), one release after the other also under `make -j`. Every step runs even after one fails, and the make fails at the end with the failed steps named. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database (`signoff-base`), then the same for release 1.1's ECO (`signoff-eco1`) and release 1.2's (`signoff-eco2`, with the spare check, its faults and the patch mapping), one release after the other also under `make -j`. Every step runs even after one fails, and the make fails at the end with the failed steps named. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `eco1-synth`, `eco1` | release 1.1: the patched copy of the RTL synthesized, and the ECO on release 1.0's final database with the repair stage after it, in `build/payette_cwd_eco1`. The patched copy of the bench, model, tests and scripts and `build/eco1/design.json` feed only the bench and the simulations, so a change there does not synthesize the ECO again |
+| `eco2`, `check-spares`, `spare-map` | release 1.2: the spare ECO on release 1.1's final database with the repair stage after it, in `build/payette_cwd_eco2`; the spare check (with `check-spares-fault`); release 1.1's patch mapped onto the spares as a count (with `spare-map-fault`) |
 | `eco1-iso-sim`, `eco1-iso-sim-gate` | release 1.1's isolation simulations on the patched RTL and on the ECO's final netlist, with their faults (`-fault`, and `eco1-iso-sim-gate-hold-fault` on release 1.0's netlist) |
-| `handoff` | the views for chip integration in `build/payette_cwd/handoff`, and in `build/payette_cwd_eco1/handoff` for release 1.1 (`handoff-views` for one folder): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF, each corner and mode in a session of its own (`flow/handoff.tcl`), and `handoff-views-fault` for each folder, in which the `func` constraints' view comes out empty and its session must stop on its own check |
-| `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, both without driving cells, within 5 ps at any port, with a `-fault` twin, and `handoff-lib-fault`, which must stop the output tables' writer on a missing figure (`handoff-eco1-compare` for the ECO's database) |
+| `handoff` | the views for chip integration in `build/payette_cwd/handoff`, in `build/payette_cwd_eco1/handoff` for release 1.1 and in `build/payette_cwd_eco2/handoff` for release 1.2 with its spare inventory (`handoff-views` for one folder): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF, each corner and mode in a session of its own (`flow/handoff.tcl`), and `handoff-views-fault` for each folder, in which the `func` constraints' view comes out empty and its session must stop on its own check |
+| `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, both without driving cells, within 5 ps at any port, with a `-fault` twin, and `handoff-lib-fault`, which must stop the output tables' writer on a missing figure (`handoff-eco1-compare` and `handoff-eco2-compare` for the ECOs' databases) |
 | `picture` | the layout picture of a stage (`PICTURE_STAGE`, default `placed`), with the layers named in `PNG_LAYERS` |
+| `eco2-picture` | `runs/eco2_final.png`: release 1.2's final floorplan with the spares and their tie cells marked against release 1.1's final DEF |
 | `eco1-picture` | `runs/eco1_final.png`: release 1.1's final floorplan with the ECO's added, swapped and removed cells marked against release 1.0's final DEF, from the DEFs that `make eco1` wrote (with a `-fault` twin) |
 | `floorplan-picture` | `runs/floorplan.png` from the same stage: outline, macros, seam region, isolation slice and pins by interface |
 | `early` | `signoff run --early` on the placed database |
