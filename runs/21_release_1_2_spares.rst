@@ -154,6 +154,6 @@ Not done
 --------
 
 - The release run: ``make signoff`` from a clean checkout with an empty build folder, building releases 1.0, 1.1 and 1.2 in turn, then ``signoff run signoff/payette_cwd_eco2.toml --release`` and ``make handoff``. That run also shows whether releases 1.0 and 1.1 still come out byte for byte as in run 20 with this commit's scripts.
-- ``connect_supplies`` (``flow/lib/domains.tcl``), which release 1.0's stages read too, now leaves don't-touch cells alone. Release 1.0 and 1.1 have no such cell, so their stages should come out as before, but make rebuilds release 1.0 from its floorplan in a folder built before this change, and no run has rebuilt them with it yet.
+- ``connect_supplies`` (``flow/lib/domains.tcl``), which release 1.0's stages read too, now leaves don't-touch cells alone, and release 1.0 and 1.1 have no such cell. A clean clone of commit a283ce0 with run 20's synthesized netlist copied in ran ``make route``: its floorplan, placed, clock-tree and global-route databases are byte for byte run 20's (``cmp``, 34 min). Its detailed route, the repair stage and release 1.1's ECO were not run with this commit's scripts, and make rebuilds release 1.0 from its floorplan in a folder built before the change.
 - The repair stage made no change here, so no run has shown the don't-touch marks holding against an actual repair.
 - The tracker loop bound, the densest bin, the aspect ratio and the starting utilization stay open as in release 1.1.
