@@ -313,6 +313,7 @@ Every spare input is tied low by a ``TIELOx1`` cell of the spare's own domain, a
 Outputs are left open.
 The spare flops have clock, data, scan enable and scan input tied, so they are off the clock tree and off every chain.
 Spares and tie cells are placed FIRM and marked don't-touch, so that no later repair or resizing takes, moves or removes one, and the ECO routes only the tie nets.
+In a trial on run 21's final database the marks kept the tie-off from ``repair_tie_fanout``, but ``remove_buffers`` removed spare buffers named to it despite them, so no later stage may call it on spares.
 
 A metal-only fix connects each kind as follows.
 

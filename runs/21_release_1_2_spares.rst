@@ -59,8 +59,17 @@ The repair stage (``flow/eco.tcl`` and ``flow/eco_apply.tcl``, 130 s and 155 s) 
     ECO cells: 0 added, 0 resized, 0 swapped in place
     Router markers: 0, with 0 cells beside them and 0 signal nets
 
-So the spares' protection from repair was not exercised by this run.
+So the spares' protection from repair was not exercised by the stage.
 The spare check reads every spare and tie cell FIRM and don't-touch on the final database.
+
+A trial then read the final database twice in an OpenROAD session, once as it is and once with the spares' and tie nets' marks cleared, ran ``repair_design`` with 30% slew and capacitance margins, the placement stage's ``repair_tie_fanout -separation 1`` on ``TIELOx1``, and ``remove_buffers`` naming the 42 spare buffers, and compared every spare and tie cell's master, place and pin connections before and after (a script outside the repository, nothing saved)::
+
+    marks kept:     spare and tie cells changed: 42 of 1092    (the 42 spare buffers removed)
+    marks cleared:  spare and tie cells changed: 1092 of 1092  (210 tie cells and the 42 buffers removed, every tie input
+                                                                given a tie cell of its own)
+
+The marks keep the tie-off from ``repair_tie_fanout``, but ``remove_buffers`` removes buffers that it is given by name even when they are marked don't-touch, so no stage after this ECO may call it on spares; the flow's stages do not call it.
+Two wider trials, hold repair at a 30 ps margin and power recovery, were stopped after 20 and 15 minutes in their first iterations.
 
 The sign-off runs
 -----------------
@@ -142,6 +151,12 @@ The spare inventory, ``build/payette_cwd_eco2/handoff/payette_cwd_spares.csv``, 
 
 ``handoff-compare-fault`` (+4,344.5 ps on ``launch_valid``) and ``handoff-lib-fault`` failed on release 1.2's views as they must.
 
+CI
+--
+
+``.ci/run`` now runs release 1.2's design and bench checks on ``signoff/payette_cwd_eco2.toml`` beside release 1.1's (56 s of bench at two threads).
+A dry run of commit b69c261 from a clean clone with an empty HOME ended with exit 0 after 795 s alone on the machine, and one of commit 8924c2e beside this run's other work after 959 s.
+
 Layout
 ------
 
@@ -155,5 +170,5 @@ Not done
 
 - The release run: ``make signoff`` from a clean checkout with an empty build folder, building releases 1.0, 1.1 and 1.2 in turn, then ``signoff run signoff/payette_cwd_eco2.toml --release`` and ``make handoff``. That run also shows whether releases 1.0 and 1.1 still come out byte for byte as in run 20 with this commit's scripts.
 - ``connect_supplies`` (``flow/lib/domains.tcl``), which release 1.0's stages read too, now leaves don't-touch cells alone, and release 1.0 and 1.1 have no such cell. A clean clone of commit a283ce0 with run 20's synthesized netlist copied in ran ``make route``: its floorplan, placed, clock-tree and global-route databases are byte for byte run 20's (``cmp``, 34 min). Its detailed route, the repair stage and release 1.1's ECO were not run with this commit's scripts, and make rebuilds release 1.0 from its floorplan in a folder built before the change.
-- The repair stage made no change here, so no run has shown the don't-touch marks holding against an actual repair.
+- The repair stage made no change here, so no stage of the flow has shown the don't-touch marks holding against an actual repair; the trial above shows them holding against tie repair and not against ``remove_buffers`` by name.
 - The tracker loop bound, the densest bin, the aspect ratio and the starting utilization stay open as in release 1.1.

@@ -125,8 +125,8 @@ CI runs `.ci/run`, whose test command is:
 
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
-It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults, and release 1.1's bench (`signoff run signoff/payette_cwd_eco1.toml --only design,bench`) with its RTL isolation simulation and fault, and release 1.2's design and bench checks on its own configuration (the same bench, 67 s at two threads on this machine).
-A dry run of commit 99a3e19, the first with release 1.1's bench, from a clean clone with an empty HOME, ended with exit 0 after 911 s (15.2 minutes), within the 20-minute aim, while a trial of the ECO ran its first steps beside it (commit 6ca1443 alone on the machine: 844 s). CI itself passed on commit ed3cfe0, which has release 1.1's bench, in 852 s, and on commit b8aa549 in 888 s. A dry run of commit bfdcab2, with the flat output tables of the hand-off models (which CI does not build), ended with exit 0 after 885 s beside the release clone's detailed route. A dry run of commit bd09136, with release 1.1's records and the ECO's picture targets, from a clean clone with an empty HOME, ended with exit 0 after 852 s, alone on the machine.
+It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults, and release 1.1's bench (`signoff run signoff/payette_cwd_eco1.toml --only design,bench`) with its RTL isolation simulation and fault, and release 1.2's design and bench checks on its own configuration (the same bench, 56 s at two threads in the dry run below).
+A dry run of commit 99a3e19, the first with release 1.1's bench, from a clean clone with an empty HOME, ended with exit 0 after 911 s (15.2 minutes), within the 20-minute aim, while a trial of the ECO ran its first steps beside it (commit 6ca1443 alone on the machine: 844 s). CI itself passed on commit ed3cfe0, which has release 1.1's bench, in 852 s, and on commit b8aa549 in 888 s. A dry run of commit bfdcab2, with the flat output tables of the hand-off models (which CI does not build), ended with exit 0 after 885 s beside the release clone's detailed route. A dry run of commit bd09136, with release 1.1's records and the ECO's picture targets, from a clean clone with an empty HOME, ended with exit 0 after 852 s, alone on the machine. A dry run of commit b69c261, with release 1.2's design and bench checks, from a clean clone with an empty HOME, ended with exit 0 after 795 s (13.3 minutes) alone on the machine (commit 8924c2e beside other runs: 959 s).
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away.
 
 ## Make targets
