@@ -81,7 +81,7 @@ Release 1.2 has been built only in a development run (runs record of run 21), fr
 - Release 1.1's patch mapped onto the spares, as a count: 119 cells, all assigned, 73 within 30 um; the longest distance 61.6 um, and AND2, OA211 and NOR2 the kinds most short, so a fix of that size stays a base-layer ECO.
 - Hand-off views of the development run, with the spare inventory (`payette_cwd_spares.csv`): `make handoff-eco2-compare` reads -0.2 ps at SS, -0.1 ps at TT and +0.1 ps at FF against flat timing, within 5 ps, and its faults fail.
 - Own scripts on its final database: design figures, clock skew and slew, scan shift (84 spare flops off the chains), the gate-level isolation simulation (1,092 spare cells left out) and its fault pass; the tracker loop misses its distance bound as before.
-- Open in 1.2: the release run; the tracker loop bound, the densest bin, the aspect ratio and the starting utilization, unchanged.
+- Open in 1.2: the release run, which will also show whether releases 1.0 and 1.1 still come out byte for byte with this commit's scripts (release 1.0's stages up to global route already do); the tracker loop bound, the densest bin, the aspect ratio and the starting utilization, unchanged. The spares' don't-touch marks hold against tie repair in a trial, but `remove_buffers` removes spare buffers named to it despite them, so no later stage may call it on spares (runs record of run 21).
 
 ## Targets and results
 
