@@ -59,6 +59,8 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
      1.1 ECO, b8aa549             1.1 sign-off   +5.4 (every mode)  0.0       +1.2       0         0      80,424 cells
 21   1.2 spares on run 20,        1.2 sign-off   +5.1 (every mode)  0.0       +1.6       0         0      80,424 cells, 882 spares,
      8924c2e (development)                                                                                  210 tie cells
+22   clean clone, 710e93c         1.0 sign-off   +5.2 (every mode)  0.0       +1.5       0         0      80,343 cells
+     1.1 ECO, 710e93c             ECO route      not timed                               0         0      80,423 cells
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -76,6 +78,8 @@ Run 19 is the release 1.1 ECO run by hand on run 17's final database in a build 
 Run 20 is ``make signoff`` of release 1.0 and 1.1 in a clean clone, with release 1.1's release run and ``make handoff`` after it (runs record of run 20): its 1.0 part repeats run 17 byte for byte and its sign-off run passes with the same recorded figures; the second row is release 1.1's ECO, whose timing is its sign-off run's worst over every mode at SS (setup) and FF (hold), and whose DRC count is the router's after the repair stage's route.
 
 Run 21 is release 1.2's spare ECO built by hand and then through ``make`` in a development folder that started from copies of run 20's release 1.0 and 1.1 folders (runs record of run 21); its timing is its sign-off run's, its overflow that of the incremental global route of the tie nets, and its DRC count the router's after the ECO's route. It is not the release run.
+
+Run 22 is release 1.2's release run, ``make signoff`` in a clean clone of commit 710e93c (runs record of run 22); its release 1.0 part repeats run 20 byte for byte up to the final database and passes sign-off with the same figures, and release 1.1's ECO reached its routed database, byte for byte run 20's, before the make was stopped for the session's work to land.
 
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture`` (``scripts/layout_png.py --floorplan``) from run 17's final DEF in its clean clone.
 It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 363 clamps and the signal pins coloured by interface.
