@@ -72,7 +72,7 @@ It is an ECO on release 1.1's final database: `flow/payette_cwd/eco2.tcl` picks 
 `signoff/payette_cwd_eco2.toml` is its sign-off configuration, with release 1.1's design file and netlist, a frozen table from release 1.1's final database and goals from the plan.
 `scripts/check_spares.tcl` (`make check-spares`, with two faults) checks the spares, and `flow/spare_map.py` with `flow/spare_map.tcl` (`make spare-map`) maps a patch onto them.
 
-Release 1.2 has been built only in a development run (runs record of run 21), from copies of run 20's release 1.0 and 1.1 folders. Its release run, `make signoff` from a clean checkout with an empty build folder and then `signoff run signoff/payette_cwd_eco2.toml --release` and `make handoff`, has not been made, so release 1.1 stays the current release.
+Release 1.2 has been built only in a development run (runs record of run 21), from copies of run 20's release 1.0 and 1.1 folders. Its release run, `make signoff` from a clean checkout with an empty build folder and then `signoff run signoff/payette_cwd_eco2.toml --release` and `make handoff`, has been started (run 22, a clean clone of commit 710e93c) and is not finished, so release 1.1 stays the current release. Its first part rebuilt release 1.0 byte for byte as run 20 (final database and netlist; the GDS differs only in its date records) with SIGNOFF PASS, and release 1.1's ECO up to its routed database, again byte for byte run 20's (runs record of run 22).
 
 - ECO: 1,092 cells added, none moved or removed; the tie nets' route took 790, 598, 599, 68, 5, 5 and 0 markers (57 min, 37.1 GB); the repair stage changed nothing.
 - Spare check on the final database: every cluster full, every input tied to a tie cell of its own domain, outputs open, spare flops off the clock tree and the chains, none in the other domain or at the seam SRAM gap's mouths; reach 28.9 um (always-on) and 27.9 um (seam) against 30 um; densest bin holding a spare 61.4% against 65%. Both faults fail as they must.
@@ -81,7 +81,7 @@ Release 1.2 has been built only in a development run (runs record of run 21), fr
 - Release 1.1's patch mapped onto the spares, as a count: 119 cells, all assigned, 73 within 30 um; the longest distance 61.6 um, and AND2, OA211 and NOR2 the kinds most short, so a fix of that size stays a base-layer ECO.
 - Hand-off views of the development run, with the spare inventory (`payette_cwd_spares.csv`): `make handoff-eco2-compare` reads -0.2 ps at SS, -0.1 ps at TT and +0.1 ps at FF against flat timing, within 5 ps, and its faults fail.
 - Own scripts on its final database: design figures, clock skew and slew, scan shift (84 spare flops off the chains), the gate-level isolation simulation (1,092 spare cells left out) and its fault pass; the tracker loop misses its distance bound as before.
-- Open in 1.2: the release run, which will also show whether releases 1.0 and 1.1 still come out byte for byte with this commit's scripts (release 1.0's stages up to global route already do); the tracker loop bound, the densest bin, the aspect ratio and the starting utilization, unchanged. The spares' don't-touch marks hold against tie repair in a trial, but `remove_buffers` removes spare buffers named to it despite them, so no later stage may call it on spares (runs record of run 21).
+- Open in 1.2: the rest of the release run (release 1.1's repair stage and sign-off, release 1.2, the release run of its configuration and its hand-off views), which will also show whether release 1.1's final database still comes out byte for byte with this commit's scripts; the tracker loop bound, the densest bin, the aspect ratio and the starting utilization, unchanged. The spares' don't-touch marks hold against tie repair in a trial, but `remove_buffers` removes spare buffers named to it despite them, so no later stage may call it on spares (runs record of run 21).
 
 ## Targets and results
 
