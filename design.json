@@ -96,7 +96,8 @@
       "+test=credits",
       "+test=registers",
       "+test=bist",
-      "+test=mixed +seed=7"
+      "+test=mixed +seed=7",
+      "+test=hold"
     ]
   },
   "spec": "doc/specification.rst",

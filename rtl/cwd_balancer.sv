@@ -12,8 +12,10 @@ module cwd_balancer
   // POWER CONTROL PINS
   input  logic                                  pwr_seam_park,
   input  logic                                  pwr_iso_en,
+  input  logic                                  rst_seam_n,         // pin, asynchronous
   output logic                                  pwr_seam_idle,
   output logic                                  seam_iso,           // registered clamp enable
+  output logic                                  iso_held,
 
   // RASTERIZER
   input  logic [NUM_GRIDS-1:0]                  slot_active,
@@ -105,10 +107,50 @@ module cwd_balancer
     end
   end
 
-  // The isolation register follows its pin in reset too, so a core reset neither opens nor closes the clamps.
+  // ISOLATION HOLD
+  // The seam reset pin has a synchronizer of its own without reset, so neither a core reset nor the clamps hide a
+  // seam reset from the hold. A seam reset qualifies after 30 samples (40 ns always does at 800 MHz), or at once
+  // when the core domain is in reset with it, which also settles these registers at power-up.
+  localparam logic [4:0] HOLD_RESET_LAST = 5'd29;
+
+  logic [1:0] seam_reset_pin_q;
+  logic       seam_in_reset;
+  logic [4:0] seam_reset_cycles_q;
+  logic       seam_reset_seen_q;
+  logic       iso_held_q;
+
   always_ff @(posedge clk) begin
-    iso_q <= pwr_iso_en;
+    seam_reset_pin_q <= {seam_reset_pin_q[0], !rst_seam_n};
   end
+
+  assign seam_in_reset = seam_reset_pin_q[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !seam_in_reset) begin
+      seam_reset_cycles_q <= '0;
+    end else if (seam_reset_cycles_q != HOLD_RESET_LAST) begin
+      seam_reset_cycles_q <= seam_reset_cycles_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seam_reset_seen_q <= (seam_in_reset && (seam_reset_cycles_q == HOLD_RESET_LAST || !rst_n))
+                         || (seam_reset_seen_q && iso_q);
+  end
+
+  // The isolation register has no reset, so a core reset neither opens nor closes the clamps. Once closed, they
+  // open only after a qualifying seam reset has been released, so that a hold never ends onto a seam whose supply
+  // is cut under its reset. In a core reset the release needs no wait, which settles the clamps at power-up.
+  logic hold_release;
+
+  assign hold_release = seam_reset_seen_q && (!seam_in_reset || !rst_n);
+
+  always_ff @(posedge clk) begin
+    iso_q <= pwr_iso_en || (iso_q && !hold_release);
+    iso_held_q <= !pwr_iso_en && iso_q && !hold_release;
+  end
+
+  assign iso_held = iso_held_q;
 
   assign seam_iso = iso_q;
   assign core_active = rst_n;

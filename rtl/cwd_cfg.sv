@@ -29,6 +29,7 @@ module cwd_cfg #(
   input  logic [31:0] fwd_count,
   input  logic [31:0] recv_count,
   input  logic        iso_pass,            // registered isolation level, 1 = not isolated
+  input  logic        iso_held,
 
   // CORE-DOMAIN CONTROL
   output logic        fwd_enable,
@@ -48,7 +49,7 @@ module cwd_cfg #(
 );
 
   localparam logic [15:0] ID_CODE = 16'h4357;
-  localparam logic [7:0]  ID_REVISION = 8'h01;
+  localparam logic [7:0]  ID_REVISION = 8'h02;
   localparam logic [7:0]  ID_CORES = 8'(NUM_CORES);
   localparam logic [2:0]  SETTLE_CYCLES = 3'd7;
 
@@ -69,7 +70,7 @@ module cwd_cfg #(
 
   // CORE HALF SIGNALS
   logic         snap_req_toggle;
-  logic [139:0] snap_data;
+  logic [140:0] snap_data;
   logic         core_done_toggle;
   logic         core_refused;
 
@@ -92,7 +93,7 @@ module cwd_cfg #(
 
   // SNAPSHOT
   logic         snap_ack_q;
-  logic [139:0] shadow_q;
+  logic [140:0] shadow_q;
   logic         shadow_intake_empty;
   logic         shadow_raster_idle;
   logic         shadow_tracker_idle;
@@ -103,6 +104,7 @@ module cwd_cfg #(
   logic [31:0]  shadow_fwd_count;
   logic [31:0]  shadow_recv_count;
   logic         shadow_seam_error;
+  logic         shadow_iso_held;
   logic         shadow_core_idle;
 
   // REGISTERS
@@ -154,6 +156,7 @@ module cwd_cfg #(
     .raster_idle        (raster_idle),
     .tracker_idle       (tracker_idle),
     .seam_status        (seam_status),
+    .iso_held           (iso_held),
     .seam_error         (seam_error),
     .desc_error_count   (desc_error_count),
     .cpl_error_count    (cpl_error_count),
@@ -273,6 +276,7 @@ module cwd_cfg #(
   assign shadow_fwd_count = shadow_q[106:75];
   assign shadow_recv_count = shadow_q[138:107];
   assign shadow_seam_error = shadow_q[139];
+  assign shadow_iso_held = shadow_q[140];
   assign shadow_core_idle = shadow_intake_empty && shadow_raster_idle && shadow_tracker_idle;
 
   // REQUEST AND ACKNOWLEDGE
@@ -424,7 +428,8 @@ module cwd_cfg #(
   end
 
   // READ DATA
-  assign status_word = {14'd0,
+  assign status_word = {13'd0,
+                        shadow_iso_held,
                         shadow_seam_error,
                         !core_view_n,
                         shadow_seam_status,

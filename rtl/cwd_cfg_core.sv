@@ -10,7 +10,7 @@ module cwd_cfg_core (
 
   // TO THE REGISTER HALF
   output logic        snap_req_toggle,
-  output logic [139:0] snap_data,
+  output logic [140:0] snap_data,
   output logic        done_toggle,
   output logic        refused,
 
@@ -19,6 +19,7 @@ module cwd_cfg_core (
   input  logic        raster_idle,
   input  logic        tracker_idle,
   input  logic [7:0]  seam_status,
+  input  logic        iso_held,
   input  logic        seam_error,
   input  logic [15:0] desc_error_count,
   input  logic [15:0] cpl_error_count,
@@ -50,7 +51,7 @@ module cwd_cfg_core (
   logic [2:0]   settle_q;
   logic         settled;
   logic         snap_req_q;
-  logic [139:0] snap_data_q;
+  logic [140:0] snap_data_q;
   state_t       state_q;
   logic [2:0]   hold_count_q;
   logic         start_seen_q;
@@ -102,7 +103,8 @@ module cwd_cfg_core (
       snap_data_q <= '0;
     end else if (settled && snap_ack_sync == snap_req_q) begin
       snap_req_q <= !snap_req_q;
-      snap_data_q <= {seam_error,
+      snap_data_q <= {iso_held,
+                      seam_error,
                       recv_count,
                       fwd_count,
                       launch_count,

@@ -127,6 +127,7 @@ module payette_cwd #(
   localparam int STATUS_W = 4 * FIT_W + 2 * cwd_pkg::COUNT_W + 9;
 
   logic                        seam_iso;
+  logic                        iso_held;
   logic                        seam_error;
   logic                        core_active;
   logic [2:0]                  out_write_gray;
@@ -291,8 +292,10 @@ module payette_cwd #(
     .rst_n              (core_rst_n),
     .pwr_seam_park      (pwr_seam_park),
     .pwr_iso_en         (pwr_iso_en),
+    .rst_seam_n         (rst_seam_n),
     .pwr_seam_idle      (pwr_seam_idle),
     .seam_iso           (seam_iso),
+    .iso_held           (iso_held),
     .slot_active        (slot_active),
     .slot_class         (slot_class),
     .slot_left          (slot_left),
@@ -368,6 +371,7 @@ module payette_cwd #(
     .fwd_count               (fwd_count),
     .recv_count              (recv_count),
     .iso_pass                (iso_pass),
+    .iso_held                (iso_held),
     .fwd_enable              (fwd_enable),
     .bist_hold               (bist_hold),
     .core_bist_start_toggle  (core_bist_start_toggle),

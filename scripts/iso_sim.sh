@@ -3,20 +3,43 @@ set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/iso}
-top=${2:-$root/rtl/payette_cwd.sv}
+if [ $# -gt 0 ]; then
+  shift
+fi
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
 mkdir -p "$out"
 rm -f "$out"/*.v "$out"/*.svh "$out"/*.json "$out"/*.vvp "$out"/*.log
 
+# SOURCES
+# Each further argument replaces the RTL file of the same name, for a copy with a planted fault.
+for file in "$@"; do
+  if [ ! -f "$file" ] || [ ! -f "$root/rtl/$(basename "$file")" ]; then
+    echo "ISO FAIL: $file does not replace a file of rtl/"
+    exit 1
+  fi
+done
+rtl=""
+for file in "$root"/rtl/*.sv; do
+  name=$(basename "$file")
+  for replacement in "$@"; do
+    if [ "$(basename "$replacement")" = "$name" ]; then
+      file=$replacement
+    fi
+  done
+  if [ "$name" != cwd_pkg.sv ]; then
+    rtl="$rtl $file"
+  fi
+done
+
 # RTL TO PLAIN VERILOG
-# The seam is read as a black box, so that the bench can put a model in its place whose every output is X.
-rtl=$(ls "$root"/rtl/*.sv | grep -v '/cwd_pkg\.sv$' | grep -v '/payette_cwd\.sv$' | tr '\n' ' ')
+# The seam is read as a black box, so that the bench can put a model in its place whose outputs all
+# follow one level of the bench, X while the seam is unpowered.
 macros=$(ls "$root"/tb/macros/*.sv | tr '\n' ' ')
 yosys -q -l "$out/yosys.log" -p "
   read_liberty -lib $liberty/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
   read_liberty -lib $liberty/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
-  read_slang $root/tb/cwd_fault_pkg.sv $macros $root/rtl/cwd_pkg.sv $rtl $top --top payette_cwd \
+  read_slang $root/tb/cwd_fault_pkg.sv $macros $root/rtl/cwd_pkg.sv $rtl --top payette_cwd \
     --blackboxed-module cwd_seam \
     --blackboxed-module fakeram_256x128 \
     --blackboxed-module fakeram_256x64 \
@@ -65,7 +88,7 @@ lines.append(",\n".join(ports))
 lines.append(");")
 for name, port in seam["ports"].items():
     if port["direction"] == "output":
-        lines.append(f"  assign {name} = {{{len(port['bits'])}{{1'bx}}}};")
+        lines.append(f"  assign {name} = {{{len(port['bits'])}{{iso_tb.seam_level}}}};")
 lines.append("endmodule")
 open(f"{out}/seam_x.v", "w").write("\n".join(lines) + "\n")
 
@@ -134,7 +157,7 @@ iverilog -g2012 -o "$out/iso.vvp" -I "$out" \
   > "$out/iverilog.log" 2>&1 || { cat "$out/iverilog.log"; exit 1; }
 timeout 600 vvp -n "$out/iso.vvp" > "$out/iso.log" 2>&1 || true
 tail -n 20 "$out/iso.log"
-grep -q '^ISO PASS' "$out/iso.log"
+grep -q '^ISO PASS: isolated and hold cases' "$out/iso.log"
 
 # A failed assertion of the RTL fails the check as well.
 if grep -q '^ERROR' "$out/iso.log"; then

@@ -10,6 +10,16 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-$root/build/payette_cwd/final.v}
 out=${2:-$root/build/iso_gate_final}
 
+# CASES
+# Both cases run by default. "isolated" alone runs the first, for a netlist of release 1.0, which has
+# no isolation hold, and the verdict then says that the hold case was not run.
+cases=${3:-isolated hold}
+case $cases in
+  "isolated hold") plusargs="" ;;
+  isolated) plusargs="+isolated_only" ;;
+  *) fail "unknown cases \"$cases\", expected \"isolated hold\" or \"isolated\"" ;;
+esac
+
 # TOOLS, KIT AND NETLIST
 for tool in python3 iverilog vvp timeout; do
   command -v "$tool" > /dev/null 2>&1 || fail "$tool is not installed"
@@ -30,7 +40,8 @@ macros=$(ls "$root"/tb/macros/*.sv | tr '\n' ' ')
 
 # SEAM NETS, FLOPS AND MACROS
 # The seam's cells are found by the instance prefix of PD_SEAM in the UPF. Every net that one of them drives is
-# forced to X from time zero, as a cut VDD_SEAM leaves it. Every other sequential cell is checked for X.
+# forced from time zero to the bench's seam level, which is X while VDD_SEAM is cut. Every other sequential cell
+# is checked for X.
 python3 - "$netlist" "$out" "$root/upf/payette_cwd.upf" $models -- $macros > "$out/netlist.txt" 2>&1 <<'PYTHON' || \
   fail "the netlist could not be read: $(tail -n 1 "$out/netlist.txt")"
 import re
@@ -248,7 +259,7 @@ with open(f"{out}/seam_x.svh", "w") as handle:
     handle.write(f"localparam int SEAM_NETS = {len(seam_nets)};\n")
     handle.write("initial begin\n")
     for net in sorted(seam_nets):
-        handle.write(f"  force dut.{net} = 1'bx;\n")
+        handle.write(f"  force dut.{net} = seam_level;\n")
     handle.write("end\n")
     handle.write("task automatic hold_start_values();\n")
     for _, _, path, node, data in flops:
@@ -309,7 +320,7 @@ iverilog -g2012 -s iso_gate_tb -o "$out/iso.vvp" -I "$out" \
 
 start=$(date +%s)
 status=0
-timeout 1200 vvp -n "$out/iso.vvp" > "$out/iso.log" 2>&1 || status=$?
+timeout 1200 vvp -n "$out/iso.vvp" $plusargs > "$out/iso.log" 2>&1 || status=$?
 [ "$status" -ne 124 ] || fail "the simulation ran past 1200 s"
 grep -v '^ISO' "$out/iso.log" | tail -n 20
 verdict=$(grep '^ISO' "$out/iso.log" | tail -n 1)
@@ -317,6 +328,7 @@ verdict=$(grep '^ISO' "$out/iso.log" | tail -n 1)
 echo "$verdict"
 echo "simulation time $(( $(date +%s) - start )) s"
 case $verdict in
-  "ISO PASS"*) exit 0 ;;
+  "ISO PASS: isolated and hold cases"*) exit 0 ;;
+  "ISO PASS: isolated case only"*) [ "$cases" = isolated ] && exit 0 ;;
 esac
 exit 1

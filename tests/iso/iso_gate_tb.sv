@@ -91,6 +91,9 @@ module iso_gate_tb;
     .scan_out       (scan_out)
   );
 
+  // Every forced seam net takes this level: X while VDD_SEAM is cut, 0 for a powered seam in reset.
+  logic seam_level = 1'bx;
+
   `include "seam_x.svh"
   `include "flop_check.svh"
   `include "macro_init.svh"
@@ -208,11 +211,96 @@ module iso_gate_tb;
     end
   endtask
 
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    cfg_access(1'b0, 8'h02, 32'd0, value);
+    if ((value & mask) !== (expected & mask)) begin
+      errors++;
+      $display("%s: STATUS %h, expected %h under mask %h", what, value, expected, mask);
+    end
+  endtask
+
+  task automatic send_grids(input int first, input int count);
+    for (int grid = first; grid < first + count; grid++) begin
+      send_grid(grid, 1 + grid % 8, 1 + grid % 4, 1 + 7 * (grid % 4), grid % 8);
+    end
+  endtask
+
+  // ISOLATION HOLD
+  // Isolation first falls while the seam reset is still held with VDD_SEAM cut, and the clamps must wait for
+  // the release. The seam is then powered and held in reset, with every net at 0, while a wake opens the
+  // clamps, so that the record of the seam reset is dropped. Isolation rises again without a seam reset,
+  // VDD_SEAM is cut, and isolation falls. The clamps must stay on through traffic, a core reset alone and a
+  // seam reset too short to qualify. A netlist without the hold fails here.
+  bit run_hold;
+  int hold_errors;
+  int hold_flop_x;
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic hold_case();
+    hold_errors = errors;
+    hold_flop_x = flop_x;
+    core_cycles(1);
+    pwr_iso_en = 1'b0;
+    send_grids(24, 8);
+    core_cycles(1000);
+    drain_completions();
+    expect_status(32'h0004_1000, 32'h0004_1000, "isolation lowered under a held seam reset");
+    core_cycles(1);
+    pwr_iso_en = 1'b1;
+    core_cycles(10);
+
+    seam_level = 1'b0;
+    core_cycles(20);
+    rst_seam_n = 1'b1;
+    core_cycles(8);
+    pwr_iso_en = 1'b0;
+    core_cycles(200);
+    expect_status(32'h0004_1000, 32'h0000_0000, "clamps open after a wake");
+
+    core_cycles(1);
+    pwr_iso_en = 1'b1;
+    core_cycles(10);
+    seam_level = 1'bx;
+    core_cycles(100);
+    pwr_iso_en = 1'b0;
+    core_cycles(100);
+    expect_status(32'h0004_1000, 32'h0004_1000, "isolation lowered without a seam reset");
+
+    send_grids(32, 12);
+    core_cycles(1500);
+    drain_completions();
+    core_cycles(100);
+    rst_core_n = 1'b0;
+    #40;
+    rst_core_n = 1'b1;
+    core_cycles(200);
+    expect_status(32'h0004_1000, 32'h0004_1000, "after a core reset alone in the hold");
+    core_cycles(1);
+    rst_seam_n = 1'b0;
+    #20;
+    rst_seam_n = 1'b1;
+    send_grids(44, 12);
+    core_cycles(1500);
+    drain_completions();
+    core_cycles(100);
+    expect_status(32'h0004_1000, 32'h0004_1000, "after a 20 ns seam reset in the hold");
+    read_all_registers();
+    hold_errors = errors - hold_errors;
+    hold_flop_x = flop_x - hold_flop_x;
+  endtask
+
   // SEQUENCE
   logic [31:0] value;
   realtime test_start;
 
   initial begin
+    run_hold = !$test$plusargs("isolated_only");
+    hold_errors = 0;
+    hold_flop_x = 0;
     #100;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
@@ -222,9 +310,7 @@ module iso_gate_tb;
 
     fork
       begin
-        for (int grid = 0; grid < 24; grid++) begin
-          send_grid(grid, 1 + grid % 8, 1 + grid % 4, 1 + 7 * (grid % 4), grid % 8);
-        end
+        send_grids(0, 24);
       end
       begin
         read_all_registers();
@@ -253,6 +339,11 @@ module iso_gate_tb;
     $display("BIST_STATUS after the core test: %h", value);
     read_all_registers();
 
+    if (run_hold) begin
+      hold_case();
+      $display("hold case: %0d port and status errors, %0d flop checks with X", hold_errors, hold_flop_x);
+    end
+
     $display("launches %0d, completions %0d", launches, completions);
     $display("%0d seam cells, %0d seam nets forced to X", SEAM_CELLS, SEAM_NETS);
     $display("%0d flops and %0d clock gate latches checked, %0d macros cleared", FLOP_CELLS, LATCH_CELLS, MACRO_CELLS);
@@ -264,11 +355,14 @@ module iso_gate_tb;
       errors++;
       $display("nothing forced or nothing checked");
     end
-    if (errors == 0 && flop_x == 0) begin
-      $display("ISO PASS: %0d flops and %0d clock gate latches checked, %0d seam nets forced to X", FLOP_CELLS,
-               LATCH_CELLS, SEAM_NETS);
+    if (errors == 0 && flop_x == 0 && run_hold) begin
+      $display("ISO PASS: isolated and hold cases, %0d flops and %0d clock gate latches checked, %0d seam nets forced to X",
+               FLOP_CELLS, LATCH_CELLS, SEAM_NETS);
+    end else if (errors == 0 && flop_x == 0) begin
+      $display("ISO PASS: isolated case only, the hold case was not run, %0d flops and %0d clock gate latches checked, %0d seam nets forced to X",
+               FLOP_CELLS, LATCH_CELLS, SEAM_NETS);
     end else begin
-      $display("ISO FAIL: %0d port errors, %0d flop checks with X", errors, flop_x);
+      $display("ISO FAIL: %0d port and status errors, %0d flop checks with X", errors, flop_x);
     end
     $finish;
   end

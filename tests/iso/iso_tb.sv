@@ -91,6 +91,9 @@ module iso_tb;
     .scan_out       (scan_out)
   );
 
+  // Every output of the seam model takes this level: X while VDD_SEAM is cut, 0 for a powered seam in reset.
+  logic seam_level = 1'bx;
+
   `include "flop_check.svh"
   `include "macro_init.svh"
 
@@ -203,10 +206,95 @@ module iso_tb;
     end
   endtask
 
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    cfg_access(1'b0, 8'h02, 32'd0, value);
+    if ((value & mask) !== (expected & mask)) begin
+      errors++;
+      $display("%s: STATUS %h, expected %h under mask %h", what, value, expected, mask);
+    end
+  endtask
+
+  task automatic send_grids(input int first, input int count);
+    for (int grid = first; grid < first + count; grid++) begin
+      send_grid(grid, 1 + grid % 8, 1 + grid % 4, 1 + 7 * (grid % 4), grid % 8);
+    end
+  endtask
+
+  // ISOLATION HOLD
+  // Isolation first falls while the seam reset is still held with VDD_SEAM cut, and the clamps must wait for
+  // the release. The seam is then powered and held in reset, with every output at 0, while a wake opens the
+  // clamps, so that the record of the seam reset is dropped. Isolation rises again without a seam reset,
+  // VDD_SEAM is cut, and isolation falls. The clamps must stay on through traffic, a core reset alone and a
+  // seam reset too short to qualify.
+  bit run_hold;
+  int hold_errors;
+  int hold_flop_x;
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic hold_case();
+    hold_errors = errors;
+    hold_flop_x = flop_x;
+    core_cycles(1);
+    pwr_iso_en = 1'b0;
+    send_grids(24, 8);
+    core_cycles(1000);
+    drain_completions();
+    expect_status(32'h0004_1000, 32'h0004_1000, "isolation lowered under a held seam reset");
+    core_cycles(1);
+    pwr_iso_en = 1'b1;
+    core_cycles(10);
+
+    seam_level = 1'b0;
+    core_cycles(20);
+    rst_seam_n = 1'b1;
+    core_cycles(8);
+    pwr_iso_en = 1'b0;
+    core_cycles(200);
+    expect_status(32'h0004_1000, 32'h0000_0000, "clamps open after a wake");
+
+    core_cycles(1);
+    pwr_iso_en = 1'b1;
+    core_cycles(10);
+    seam_level = 1'bx;
+    core_cycles(100);
+    pwr_iso_en = 1'b0;
+    core_cycles(100);
+    expect_status(32'h0004_1000, 32'h0004_1000, "isolation lowered without a seam reset");
+
+    send_grids(32, 12);
+    core_cycles(1500);
+    drain_completions();
+    core_cycles(100);
+    rst_core_n = 1'b0;
+    #40;
+    rst_core_n = 1'b1;
+    core_cycles(200);
+    expect_status(32'h0004_1000, 32'h0004_1000, "after a core reset alone in the hold");
+    core_cycles(1);
+    rst_seam_n = 1'b0;
+    #20;
+    rst_seam_n = 1'b1;
+    send_grids(44, 12);
+    core_cycles(1500);
+    drain_completions();
+    core_cycles(100);
+    expect_status(32'h0004_1000, 32'h0004_1000, "after a 20 ns seam reset in the hold");
+    read_all_registers();
+    hold_errors = errors - hold_errors;
+    hold_flop_x = flop_x - hold_flop_x;
+  endtask
+
   // SEQUENCE
   logic [31:0] value;
 
   initial begin
+    run_hold = !$test$plusargs("isolated_only");
+    hold_errors = 0;
+    hold_flop_x = 0;
     #100;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
@@ -216,9 +304,7 @@ module iso_tb;
 
     fork
       begin
-        for (int grid = 0; grid < 24; grid++) begin
-          send_grid(grid, 1 + grid % 8, 1 + grid % 4, 1 + 7 * (grid % 4), grid % 8);
-        end
+        send_grids(0, 24);
       end
       begin
         read_all_registers();
@@ -244,6 +330,11 @@ module iso_tb;
     $display("BIST_STATUS after the core test: %h", value);
     read_all_registers();
 
+    if (run_hold) begin
+      hold_case();
+      $display("hold case: %0d port and status errors, %0d flop checks with X", hold_errors, hold_flop_x);
+    end
+
     $display("launches %0d, completions %0d, flop signals checked %0d (%0d bits, %0d bits without a name)",
              launches, completions, FLOP_SIGNALS, FLOP_BITS, UNNAMED_FLOP_BITS);
     if (launches == 0) begin
@@ -251,9 +342,13 @@ module iso_tb;
       $display("no launch took place");
     end
     if (errors == 0 && flop_x == 0) begin
-      $display("ISO PASS");
+      if (run_hold) begin
+        $display("ISO PASS: isolated and hold cases");
+      end else begin
+        $display("ISO PASS: isolated case only, the hold case was not run");
+      end
     end else begin
-      $display("ISO FAIL: %0d port errors, %0d flops with X", errors, flop_x);
+      $display("ISO FAIL: %0d port and status errors, %0d flop checks with X", errors, flop_x);
     end
     $finish;
   end
