@@ -10,9 +10,8 @@ export BUILD_DIR := $(BUILD)
 # Yosys's ABC stalls with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: handoff-views handoff-views-fault handoff-eco1-compare handoff-eco2-compare eco1-picture eco1-picture-fault eco2 eco2-picture \
-  check-spares check-spares-fault spare-map spare-map-fault signoff-eco2 signoff-eco2-run synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 signoff-base-run signoff-eco1-run eco1-iso-sim \
-  eco1-iso-sim-fault eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
+.PHONY: handoff-views handoff-views-fault synth floorplan place cts route droute final gds signoff-base signoff-base-run \
+  iso-sim-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
 
@@ -74,23 +73,7 @@ $(BUILD)/%.gds: $(BUILD)/%.odb
 # the constraints of each mode and the UPF, in $(BUILD)/handoff. Each corner and each mode is written in a session
 # of its own (flow/handoff.tcl).
 HANDOFF := $(BUILD)/handoff
-# make handoff writes the views of release 1.0's final database and of the two ECOs', runs handoff-views-fault on
-# each, and lists release 1.2's spare cells for integration. A folder's views alone come from make handoff-views
-# BUILD=FOLDER.
-ECO1_KEEP = -o $(ECO1_BUILD)/final.odb -o $(ECO1_BUILD)/final.gds
-
-ECO2_KEEP = -o $(ECO2_BUILD)/final.odb -o $(ECO2_BUILD)/final.gds
-
 handoff: handoff-views handoff-views-fault
-	$(MAKE) handoff-views handoff-views-fault BUILD=$(ECO1_BUILD) $(ECO1_KEEP)
-	$(MAKE) handoff-views handoff-views-fault BUILD=$(ECO2_BUILD) $(ECO2_KEEP)
-	$(MAKE) $(ECO2_SPARE_INVENTORY) $(ECO2_KEEP)
-
-handoff-eco1-compare:
-	$(MAKE) handoff-compare BUILD=$(ECO1_BUILD) $(ECO1_KEEP)
-
-handoff-eco2-compare:
-	$(MAKE) handoff-compare BUILD=$(ECO2_BUILD) $(ECO2_KEEP)
 
 handoff-views: $(HANDOFF)/payette_cwd_SS.lib $(HANDOFF)/payette_cwd_TT.lib $(HANDOFF)/payette_cwd_FF.lib \
   $(HANDOFF)/payette_cwd_func.sdc $(HANDOFF)/payette_cwd_seam_off.sdc $(HANDOFF)/payette_cwd_shift.sdc $(HANDOFF)/payette_cwd.gds \
@@ -233,105 +216,24 @@ bump-sources-fault: $(BUILD)/floorplan.odb
 	grep -E 'has no M9 strap' build/bumps_fault/report.log
 	test ! -e build/bumps_fault/bumps.toml
 
-# RELEASE 1.1
-# Release 1.1 is a functional ECO on release 1.0's final database. Its RTL, model and bench changes are the patches
-# in eco/, applied to a copy of the sources in build/eco1/src, so that release 1.0's sources and scripts stay as
-# they are. The copy's scripts find the patched sources beside them.
-# The copy is made in two parts. The RTL part, patched by eco1_rtl.patch, is all that the ECO's synthesis reads
-# besides the flow's own files. The rest of the copy and the design file feed only the bench and the simulations,
-# so a change to the bench, the model, the tests or a script does not synthesize and route the ECO again, as it
-# did while the copy was made in one piece (runs record of run 20).
-ECO1_SRC := build/eco1/src
-ECO1_BUILD := build/payette_cwd_eco1
-ECO2_BUILD := build/payette_cwd_eco2
-ECO1_RTL_PATCH := eco/eco1_rtl.patch
-ECO1_BENCH_PATCHES := $(filter-out $(ECO1_RTL_PATCH),$(sort $(wildcard eco/eco1_*.patch)))
-ECO1_BENCH_COPIED := tb model tests scripts upf design.json
-
-# The copy's top file stands for the whole RTL part, which the recipe writes in one go. A marker file would be
-# missing in existing build folders and rebuild their ECO, and a grouped target of every copied file hides the
-# later steps from make -n.
-ECO1_RTL := $(ECO1_SRC)/rtl/payette_cwd.sv
-
-$(ECO1_RTL): $(RTL) $(ECO1_RTL_PATCH)
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/flow $(ECO1_SRC)/constraints
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl $(ECO1_SRC)/
-	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO1_SRC)/
-	patch -p1 -s -d $(ECO1_SRC) < $(ECO1_RTL_PATCH)
-
-ECO1_DESIGN := build/eco1/design.json
-
-$(ECO1_DESIGN): $(ECO1_RTL) $(ECO1_BENCH_PATCHES) eco/design.py design.json $(wildcard tb/*.sv tb/macros/*.sv \
-  model/*.sv tests/iso/*.sv scripts/*) upf/payette_cwd.upf
-	rm -rf $(addprefix $(ECO1_SRC)/,$(ECO1_BENCH_COPIED))
-	cp -r $(ECO1_BENCH_COPIED) $(ECO1_SRC)/
-	for patch in $(ECO1_BENCH_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
-	python3 eco/design.py design.json $(ECO1_SRC) > $@
-
-eco1-synth: $(ECO1_BUILD)/synth.v
-eco1: $(ECO1_BUILD)/final.odb
-
-# The guard keeps these rules out of a run that points BUILD at the ECO's folder, such as make handoff for it.
-ifneq ($(BUILD),$(ECO1_BUILD))
-$(ECO1_BUILD)/synth.v: $(ECO1_RTL) flow/synth.tcl flow/lib/kit.tcl flow/payette_cwd/setup.tcl
-	mkdir -p $(ECO1_BUILD)
-	cd $(ECO1_SRC) && BUILD_DIR=$(CURDIR)/$(ECO1_BUILD) yosys -q -l $(CURDIR)/$(ECO1_BUILD)/synth.log -c flow/synth.tcl
-
-$(ECO1_BUILD)/routed.odb: $(BUILD)/final.odb $(BUILD)/synth.v $(ECO1_BUILD)/synth.v flow/payette_cwd/eco1.tcl \
-  flow/eco_cones.tcl flow/eco_cones.py flow/eco_lib.tcl flow/route_patches.py $(SDC) $(FLOW_LIB)
-	BUILD_DIR=$(ECO1_BUILD) ECO_START=$(BUILD) $(OPENROAD) flow/payette_cwd/eco1.tcl 2>&1 | tee $(ECO1_BUILD)/eco1.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
-$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/routed.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_lib.tcl flow/route_patches.py \
-  $(SDC) $(FLOW_LIB)
-	BUILD_DIR=$(ECO1_BUILD) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO1_BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
-	BUILD_DIR=$(ECO1_BUILD) $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(ECO1_BUILD)/eco_apply.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
-$(ECO1_BUILD)/%.gds: $(ECO1_BUILD)/%.odb
-	$(stream_gds)
-endif
-
-# The ECO's picture for the runs record: release 1.1's final floorplan with the cells that the ECO added, swapped
-# or removed against release 1.0's final DEF marked. The -fault twin gives release 1.0's DEF on both sides, where
-# the script must stop, since it finds no change. Both draw the DEFs that make eco1 has written and stop if there
-# are none, so that a picture does not start a build of either release.
-eco1-picture:
-	test -s $(BUILD)/final.def && test -s $(ECO1_BUILD)/final.def
-	$(PYTHON_EXE) scripts/layout_png.py --eco $(BUILD)/final.def $(ECO1_BUILD)/final.def runs/eco1_final.png
-
-eco1-picture-fault:
-	test -s $(BUILD)/final.def
-	! $(PYTHON_EXE) scripts/layout_png.py --eco $(BUILD)/final.def $(BUILD)/final.def build/eco1_picture_fault.png
-
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own figures on the final
-# database, for release 1.0 and then for release 1.1's ECO. The clock report reads the parasitics that the sign-off
-# run extracted.
+# database. The clock report reads the parasitics that the sign-off run extracted. Every step runs even after one
+# fails, the failed steps are listed in build/signoff-base.failed, and make signoff fails at the end on that list.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares against otherwise.
+# No recipe here calls make, because make runs such a line even under -n, and a dry run of older recipes once
+# started a sign-off run (runs record of run 20).
 SIGNOFF_JOBS := 8
 SIGNOFF_OUT := build/signoff/payette_cwd
 SIGNOFF_ARGS :=
 
-# RELEASES IN TURN
-# Each release's run target builds the release through its prerequisites, runs every step even after one fails,
-# and lists the failed steps in build/signoff-RELEASE.failed. The release's own target (signoff-base, signoff-eco1)
-# fails on that list, and make signoff on any list once every release has run. .NOTPARALLEL keeps the releases in
-# turn under make -j too, so that two sign-off runs never share the machine. A new release needs its name in
-# SIGNOFF_RELEASES and a run target.
-# No recipe here calls make, because make runs such a line even under -n, and a dry run of the old recipes once
-# started a sign-off run (runs record of run 20).
-SIGNOFF_RELEASES := base eco1 eco2
+signoff: signoff-base-run
+	$(call signoff_verdict,base)
 
-.NOTPARALLEL: signoff
-signoff: $(SIGNOFF_RELEASES:%=signoff-%-run)
-	status=0; for release in $(SIGNOFF_RELEASES); do $(call signoff_verdict,$$release) || status=1; done; exit $$status
+signoff-base: signoff-base-run
+	$(call signoff_verdict,base)
 
-$(SIGNOFF_RELEASES:%=signoff-%): signoff-%: signoff-%-run
-	$(call signoff_verdict,$*)
-
-# A release passes only if its list was written at the end of its run and is empty.
+# The run passes only if its list was written at the end of the run and is empty.
 signoff_verdict = failed=build/signoff-$(1).failed; \
   if [ ! -f $$failed ]; then echo "signoff-$(1): no list of failed steps"; false; \
   elif [ -s $$failed ]; then echo "signoff-$(1) failed:" $$(cat $$failed); false; \
@@ -353,172 +255,6 @@ signoff-base-run: $(BUILD)/final.gds
 	  $(OPENROAD) scripts/loop_path.tcl || echo loop-path >> $(FAILED).part
 	scripts/launch_rate.sh || echo launch-rate >> $(FAILED).part
 	mv $(FAILED).part $(FAILED)
-
-# The ECO's sign-off configuration and the same own scripts on its final database, with the patched copy's bench
-# and isolation simulations.
-ECO1_SIGNOFF_OUT := build/signoff/payette_cwd_eco1
-
-signoff-eco1-run: private FAILED := build/signoff-eco1.failed
-signoff-eco1-run: $(ECO1_BUILD)/final.gds $(ECO1_DESIGN) $(BUILD)/final.odb
-	rm -f $(FAILED) && : > $(FAILED).part
-	signoff run signoff/payette_cwd_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
-	  | tee build/signoff_eco1.log; test $${PIPESTATUS[0]} -eq 0 || echo signoff-run >> $(FAILED).part
-	FIGURES_DB=$(ECO1_BUILD)/final.odb $(OPENROAD) scripts/design_figures.tcl || echo design-figures >> $(FAILED).part
-	CLOCK_DB=$(ECO1_BUILD)/final.odb CLOCK_OUT=build/eco1/clock_final CLOCK_SPEF_slow=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef \
-	  CLOCK_SPEF_fast=$(ECO1_SIGNOFF_OUT)/parasitics/FF.spef $(OPENROAD) scripts/clock_report.tcl || echo clock-report >> $(FAILED).part
-	scripts/scan_sim.sh $(ECO1_BUILD)/final.v build/eco1/scan_final || echo scan-sim >> $(FAILED).part
-	$(eco1_iso_gate) || echo eco1-iso-sim-gate >> $(FAILED).part
-	$(eco1_iso_gate_fault) || echo eco1-iso-sim-gate-fault >> $(FAILED).part
-	$(eco1_iso_gate_hold_fault) || echo eco1-iso-sim-gate-hold-fault >> $(FAILED).part
-	LOOP_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef LOOP_DB=$(ECO1_BUILD)/final.odb LOOP_OUT=$(ECO1_BUILD)/loop_final.txt \
-	  $(OPENROAD) scripts/loop_path.tcl || echo loop-path >> $(FAILED).part
-	LAUNCH_RATE_BUILD=$(CURDIR)/build/eco1/launch_rate $(ECO1_SRC)/scripts/launch_rate.sh || echo launch-rate >> $(FAILED).part
-	mv $(FAILED).part $(FAILED)
-
-# Release 1.2's sign-off configuration and the own scripts on its final database, with the spare check and its
-# two faults and the count of release 1.1's patch on the spares. The spares add no function, so the launch rate,
-# an RTL figure, is release 1.1's.
-ECO2_SIGNOFF_OUT := build/signoff/payette_cwd_eco2
-
-signoff-eco2-run: private FAILED := build/signoff-eco2.failed
-signoff-eco2-run: $(ECO2_BUILD)/final.gds $(ECO1_DESIGN) $(ECO1_BUILD)/synth.v
-	rm -f $(FAILED) && : > $(FAILED).part
-	signoff run signoff/payette_cwd_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
-	  | tee build/signoff_eco2.log; test $${PIPESTATUS[0]} -eq 0 || echo signoff-run >> $(FAILED).part
-	FIGURES_DB=$(ECO2_BUILD)/final.odb $(OPENROAD) scripts/design_figures.tcl || echo design-figures >> $(FAILED).part
-	$(eco2_spares) || echo check-spares >> $(FAILED).part
-	$(call eco2_spares_fault,domain,'^MISS +no spare or tie cell in the other domain') || echo check-spares-fault >> $(FAILED).part
-	$(call eco2_spares_fault,open,'^MISS +every spare input tied') || echo check-spares-fault >> $(FAILED).part
-	CLOCK_DB=$(ECO2_BUILD)/final.odb CLOCK_OUT=build/eco2/clock_final CLOCK_SPEF_slow=$(ECO2_SIGNOFF_OUT)/parasitics/SS.spef \
-	  CLOCK_SPEF_fast=$(ECO2_SIGNOFF_OUT)/parasitics/FF.spef $(OPENROAD) scripts/clock_report.tcl || echo clock-report >> $(FAILED).part
-	scripts/scan_sim.sh $(ECO2_BUILD)/final.v build/eco2/scan_final || echo scan-sim >> $(FAILED).part
-	$(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/$(ECO2_BUILD)/final.v $(CURDIR)/build/eco2/iso_gate_final \
-	  || echo iso-sim-gate >> $(FAILED).part
-	$(call iso_gate_fault,$(ECO2_BUILD)/final.v,$(CURDIR)/build/eco2/iso_gate_fault,$(ECO1_SRC)/scripts/iso_sim_gate.sh) \
-	  || echo iso-sim-gate-fault >> $(FAILED).part
-	LOOP_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/SS.spef LOOP_DB=$(ECO2_BUILD)/final.odb LOOP_OUT=$(ECO2_BUILD)/loop_final.txt \
-	  $(OPENROAD) scripts/loop_path.tcl || echo loop-path >> $(FAILED).part
-	$(eco2_spare_map) || echo spare-map >> $(FAILED).part
-	$(eco2_spare_map_fault) || echo spare-map-fault >> $(FAILED).part
-	mv $(FAILED).part $(FAILED)
-
-# Release 1.1's isolation simulations, on the patched RTL and on the ECO's final netlist, with their faults
-eco1-iso-sim: $(ECO1_DESIGN)
-	$(ECO1_SRC)/scripts/iso_sim.sh $(CURDIR)/build/eco1/iso
-
-# The hold is removed from the patched isolation register, so the hold case must see the seam's X.
-eco1-iso-sim-fault: $(ECO1_DESIGN)
-	mkdir -p build/eco1/iso_hold_fault
-	sed 's/iso_q <= pwr_iso_en || (iso_q \&\& !hold_release);/iso_q <= pwr_iso_en;/' $(ECO1_SRC)/rtl/cwd_balancer.sv \
-	  > build/eco1/iso_hold_fault/cwd_balancer.sv
-	! cmp -s $(ECO1_SRC)/rtl/cwd_balancer.sv build/eco1/iso_hold_fault/cwd_balancer.sv
-	! $(ECO1_SRC)/scripts/iso_sim.sh $(CURDIR)/build/eco1/iso_hold_fault/run $(CURDIR)/build/eco1/iso_hold_fault/cwd_balancer.sv
-	grep -E '^hold case: [1-9]' build/eco1/iso_hold_fault/run/iso.log
-
-# The gate-level simulation and its two faults run in make signoff-eco1 as well, with the same commands.
-eco1_iso_gate = $(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/$(ECO1_BUILD)/final.v $(CURDIR)/build/eco1/iso_gate_final
-eco1_iso_gate_fault = $(call iso_gate_fault,$(ECO1_BUILD)/final.v,$(CURDIR)/build/eco1/iso_gate_fault,$(ECO1_SRC)/scripts/iso_sim_gate.sh)
-# Release 1.0's final netlist has no hold logic, so the hold case must fail on it.
-eco1_iso_gate_hold_fault = ! $(ECO1_SRC)/scripts/iso_sim_gate.sh $(CURDIR)/$(BUILD)/final.v \
-  $(CURDIR)/build/eco1/iso_gate_hold_fault && grep -E '^hold case: [1-9]' build/eco1/iso_gate_hold_fault/iso.log
-
-eco1-iso-sim-gate: $(ECO1_DESIGN)
-	$(eco1_iso_gate)
-
-eco1-iso-sim-gate-fault: $(ECO1_DESIGN)
-	$(eco1_iso_gate_fault)
-
-eco1-iso-sim-gate-hold-fault: $(ECO1_DESIGN) $(BUILD)/final.odb
-	$(eco1_iso_gate_hold_fault)
-
-# RELEASE 1.2
-# Release 1.2 adds spare cells to release 1.1's final database, as an ECO that changes the base layers
-# (flow/payette_cwd/eco2.tcl, planned in flow/payette_cwd/spares.json and flow/spare_plan.py). The spares add no
-# function, so the release keeps release 1.1's patched sources, bench and synthesized netlist.
-eco2: $(ECO2_BUILD)/final.odb
-
-ifneq ($(BUILD),$(ECO2_BUILD))
-$(ECO2_BUILD)/routed.odb: $(ECO1_BUILD)/final.odb flow/payette_cwd/eco2.tcl flow/payette_cwd/spares.json flow/spare_plan.py \
-  flow/eco_lib.tcl flow/route_patches.py $(SDC) $(FLOW_LIB)
-	mkdir -p $(ECO2_BUILD)
-	BUILD_DIR=$(ECO2_BUILD) ECO_START=$(ECO1_BUILD) $(OPENROAD) flow/payette_cwd/eco2.tcl 2>&1 | tee $(ECO2_BUILD)/eco2.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
-$(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/routed.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_lib.tcl flow/route_patches.py \
-  $(SDC) $(FLOW_LIB)
-	BUILD_DIR=$(ECO2_BUILD) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO2_BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
-	BUILD_DIR=$(ECO2_BUILD) $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(ECO2_BUILD)/eco_apply.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
-$(ECO2_BUILD)/%.gds: $(ECO2_BUILD)/%.odb
-	$(stream_gds)
-endif
-
-# SPARE CELLS
-# The spare check reports the spares by domain and kind and their reach, and fails on a missed bound, an input
-# that is not tied to its own domain's tie cell, a spare on a clock or chain, or a spare in the other domain. Its
-# two faults move an always-on spare into the seam region and leave a spare flop's scan input open.
-eco2_spares = SPARES_DB=$(ECO2_BUILD)/final.odb $(OPENROAD) scripts/check_spares.tcl
-eco2_spares_fault = mkdir -p build/eco2/spares_fault \
-  && SPARES_DB=$(ECO2_BUILD)/final.odb SPARES_FAULT=$(1) SPARES_FAULT_DB=build/eco2/spares_fault/$(1).odb \
-    $(OPENROAD) tests/cases/spares_fault.tcl \
-  && ! SPARES_DB=build/eco2/spares_fault/$(1).odb $(OPENROAD) scripts/check_spares.tcl > build/eco2/spares_fault/$(1).log 2>&1 \
-  && grep -E '^MISS' build/eco2/spares_fault/$(1).log && grep -Eq $(2) build/eco2/spares_fault/$(1).log
-
-check-spares: $(ECO2_BUILD)/final.odb
-	$(eco2_spares)
-
-check-spares-fault: $(ECO2_BUILD)/final.odb
-	$(call eco2_spares_fault,domain,'^MISS +no spare or tie cell in the other domain')
-	$(call eco2_spares_fault,open,'^MISS +every spare input tied')
-
-# SPARE MAPPING
-# Release 1.1's patch mapped onto the spare kinds and given to the free spares of release 1.2's database, as the
-# next metal-only ECO will be, for a count only. The fault names a cone root that the database lacks, where the
-# assignment must stop, and turns the mapped NAND2 cells into NOR2 cells, where the mapping's equivalence check must
-# stop.
-SPARE_MAP := build/eco2/spare_map
-SPARE_KINDS := flow/payette_cwd/spares.json
-
-eco2_spare_map = test -s $(ECO1_BUILD)/eco_cones.json && mkdir -p $(SPARE_MAP) \
-  && python3 flow/spare_map.py --kinds $(SPARE_KINDS) $(ECO1_BUILD)/eco_cones.json $(SPARE_MAP) > $(SPARE_MAP)/map.log \
-  && python3 flow/spare_map.py --kinds $(SPARE_KINDS) --exclude 'AO*' --exclude 'OA*' $(ECO1_BUILD)/eco_cones.json \
-    $(SPARE_MAP)/plain > $(SPARE_MAP)/map_plain.log \
-  && SPARE_MAP_DB=$(ECO2_BUILD)/final.odb SPARE_MAP_CELLS=$(SPARE_MAP)/spare_map.json SPARE_MAP_SPARES=$(SPARE_KINDS) \
-    SPARE_MAP_OUT=$(SPARE_MAP)/assignment.txt $(OPENROAD) flow/spare_map.tcl > $(SPARE_MAP)/assign.log 2>&1 \
-  && cat $(SPARE_MAP)/map.log && sed -n '/^Spare cells for the changed cones/,/^Original cones/p' $(SPARE_MAP)/map_plain.log \
-  && sed -n '/^Spares:/,/^Spares per cluster/p' $(SPARE_MAP)/assign.log
-
-eco2_spare_map_fault = test -s $(ECO1_BUILD)/eco_cones.json && mkdir -p $(SPARE_MAP)/fault \
-  && sed 's|seam_iso\$$_DFF_P_/D|seam_iso_missing$$_DFF_P_/D|' $(ECO1_BUILD)/eco_cones.json > $(SPARE_MAP)/fault/eco_cones.json \
-  && ! cmp -s $(ECO1_BUILD)/eco_cones.json $(SPARE_MAP)/fault/eco_cones.json \
-  && python3 flow/spare_map.py --kinds $(SPARE_KINDS) $(SPARE_MAP)/fault/eco_cones.json $(SPARE_MAP)/fault > $(SPARE_MAP)/fault/map.log \
-  && ! SPARE_MAP_DB=$(ECO2_BUILD)/final.odb SPARE_MAP_CELLS=$(SPARE_MAP)/fault/spare_map.json SPARE_MAP_SPARES=$(SPARE_KINDS) \
-    $(OPENROAD) flow/spare_map.tcl > $(SPARE_MAP)/fault/report.log 2>&1 \
-  && grep -q 'register pin u_balancer.seam_iso_missing' $(SPARE_MAP)/fault/report.log \
-  && ! python3 flow/spare_map.py --kinds $(SPARE_KINDS) --plant-fault $(ECO1_BUILD)/eco_cones.json $(SPARE_MAP)/fault/equiv \
-    > $(SPARE_MAP)/fault/equiv.log 2>&1 \
-  && grep -q "unproven \$$equiv cells" $(SPARE_MAP)/fault/equiv.log \
-  && echo "spare mapping faults stopped as they must"
-
-spare-map: $(ECO2_BUILD)/final.odb
-	$(eco2_spare_map)
-
-spare-map-fault: $(ECO2_BUILD)/final.odb
-	$(eco2_spare_map_fault)
-
-# For chip integration: name, kind, domain, cluster and place of every spare and tie cell
-ECO2_SPARE_INVENTORY := $(ECO2_BUILD)/handoff/payette_cwd_spares.csv
-
-$(ECO2_SPARE_INVENTORY): $(ECO2_BUILD)/final.odb scripts/check_spares.tcl flow/payette_cwd/spares.json
-	mkdir -p $(@D)
-	SPARES_DB=$< SPARES_INVENTORY=$@ $(OPENROAD) scripts/check_spares.tcl
-
-# The ECO's picture for the runs record: release 1.2's final floorplan with the spares and their tie cells marked
-# against release 1.1's final DEF. Like eco1-picture, it draws DEFs that exist and starts no build.
-eco2-picture:
-	test -s $(ECO1_BUILD)/final.def && test -s $(ECO2_BUILD)/final.def
-	$(PYTHON_EXE) scripts/layout_png.py --eco $(ECO1_BUILD)/final.def $(ECO2_BUILD)/final.def runs/eco2_final.png
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
@@ -577,6 +313,15 @@ iso-sim-fault:
 	! cmp -s rtl/payette_cwd.sv build/iso_fault/payette_cwd.sv
 	! scripts/iso_sim.sh build/iso_fault/run build/iso_fault/payette_cwd.sv
 
+# The hold is removed from the isolation register, so the hold case must see the seam's X.
+iso-sim-hold-fault:
+	mkdir -p build/iso_hold_fault
+	sed 's/iso_q <= pwr_iso_en || (iso_q \&\& !hold_release);/iso_q <= pwr_iso_en;/' rtl/cwd_balancer.sv \
+	  > build/iso_hold_fault/cwd_balancer.sv
+	! cmp -s rtl/cwd_balancer.sv build/iso_hold_fault/cwd_balancer.sv
+	! scripts/iso_sim.sh build/iso_hold_fault/run build/iso_hold_fault/cwd_balancer.sv
+	grep -E '^hold case: [1-9]' build/iso_hold_fault/run/iso.log
+
 # The same check on the flat netlist of a stage, where the seam is every cell named from u_seam
 ISO_STAGE := final
 ISO_OUT := build/iso_gate_$(ISO_STAGE)
@@ -609,7 +354,7 @@ scan-sim-fault: $(BUILD)/placed.odb
 	! scripts/scan_sim.sh build/scan_fault/placed.v build/scan_fault/run
 
 clean:
-	rm -rf $(BUILD) $(ECO1_BUILD) $(ECO2_BUILD) build/eco1 build/eco2 build/model build/xprop build/xprop_fault build/iso build/iso_fault build/iso_gate_* build/scan_* \
+	rm -rf $(BUILD) build/model build/xprop build/xprop_fault build/iso build/iso_fault build/iso_gate_* build/scan_* \
   build/scan_fault build/clock_fault build/figures_fault build/bumps_fault build/loop_fault
 
 # The floorplan check must fail on a database with planted faults, and name each of them.
