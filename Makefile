@@ -10,7 +10,7 @@ export BUILD_DIR := $(BUILD)
 # Yosys's ABC stalls with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: handoff-views handoff-views-fault handoff-eco1-compare handoff-eco2-compare eco1-picture eco1-picture-fault eco2 eco2-picture \
+.PHONY: handoff-views handoff-views-fault check-upf check-upf-fault handoff-eco1-compare handoff-eco2-compare eco1-picture eco1-picture-fault eco2 eco2-picture \
   check-spares check-spares-fault spare-map spare-map-fault signoff-eco2 signoff-eco2-run synth floorplan place cts route droute final gds eco1 eco1-synth signoff-base signoff-eco1 signoff-base-run signoff-eco1-run eco1-iso-sim \
   eco1-iso-sim-fault eco1-iso-sim-gate eco1-iso-sim-gate-fault eco1-iso-sim-gate-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
@@ -72,18 +72,18 @@ $(BUILD)/%.gds: $(BUILD)/%.odb
 # HAND-OFF VIEWS
 # For chip integration: the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF for each corner,
 # the constraints of each mode and the UPF, in $(BUILD)/handoff. Each corner and each mode is written in a session
-# of its own (flow/handoff.tcl).
+# of its own (flow/handoff.tcl). The typical session writes the netlist and, from the same names, the UPF.
 HANDOFF := $(BUILD)/handoff
-# make handoff writes the views of release 1.0's final database and of the two ECOs', runs handoff-views-fault on
-# each, and lists release 1.2's spare cells for integration. A folder's views alone come from make handoff-views
+# make handoff writes the views of release 1.0's final database and of the two ECOs', runs handoff-views-fault,
+# check-upf and check-upf-fault on each, and lists release 1.2's spare cells for integration. A folder's views alone come from make handoff-views
 # BUILD=FOLDER.
 ECO1_KEEP = -o $(ECO1_BUILD)/final.odb -o $(ECO1_BUILD)/final.gds
 
 ECO2_KEEP = -o $(ECO2_BUILD)/final.odb -o $(ECO2_BUILD)/final.gds
 
-handoff: handoff-views handoff-views-fault
-	$(MAKE) handoff-views handoff-views-fault BUILD=$(ECO1_BUILD) $(ECO1_KEEP)
-	$(MAKE) handoff-views handoff-views-fault BUILD=$(ECO2_BUILD) $(ECO2_KEEP)
+handoff: handoff-views handoff-views-fault check-upf check-upf-fault
+	$(MAKE) handoff-views handoff-views-fault check-upf check-upf-fault BUILD=$(ECO1_BUILD) $(ECO1_KEEP)
+	$(MAKE) handoff-views handoff-views-fault check-upf check-upf-fault BUILD=$(ECO2_BUILD) $(ECO2_KEEP)
 	$(MAKE) $(ECO2_SPARE_INVENTORY) $(ECO2_KEEP)
 
 handoff-eco1-compare:
@@ -98,7 +98,7 @@ handoff-views: $(HANDOFF)/payette_cwd_SS.lib $(HANDOFF)/payette_cwd_TT.lib $(HAN
 
 $(HANDOFF)/payette_cwd_SS.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py $(SDC)
 	HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_slow.log; test $${PIPESTATUS[0]} -eq 0
-$(HANDOFF)/payette_cwd_TT.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py $(SDC)
+$(HANDOFF)/payette_cwd_TT.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py flow/handoff_upf.tcl upf/payette_cwd.upf $(SDC)
 	HANDOFF_CORNER=typical $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_typical.log; test $${PIPESTATUS[0]} -eq 0
 $(HANDOFF)/payette_cwd_FF.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py $(SDC)
 	HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_fast.log; test $${PIPESTATUS[0]} -eq 0
@@ -107,9 +107,8 @@ $(HANDOFF)/payette_cwd_%.sdc: $(BUILD)/final.odb flow/handoff.tcl $(SDC)
 $(HANDOFF)/payette_cwd.gds: $(BUILD)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
-$(HANDOFF)/payette_cwd.upf: upf/payette_cwd.upf
-	mkdir -p $(HANDOFF)
-	cp $< $@
+$(HANDOFF)/payette_cwd.upf: $(HANDOFF)/payette_cwd_TT.lib
+	test -s $@
 
 # The func constraints' session runs in a scratch folder that links the final database, where the name of its view
 # is taken by a link to the null device. What write_sdc writes is lost and the view comes out empty, so the session
@@ -124,6 +123,35 @@ handoff-views-fault: $(BUILD)/final.odb
 	! BUILD_DIR=$(HANDOFF_FAULT) HANDOFF_CORNER=typical HANDOFF_MODE=func $(OPENROAD) flow/handoff.tcl \
 	  > $(HANDOFF_FAULT)/handoff_func.log 2>&1
 	grep -F 'hand-off view $(HANDOFF_FAULT)/handoff/payette_cwd_func.sdc is missing or empty' $(HANDOFF_FAULT)/handoff_func.log
+
+# UPF AGAINST THE NETLIST
+# The UPF and the netlist of a stage are read together, and every element, supply, isolation signal and clamp that
+# the UPF names must be found (scripts/check_upf.tcl). The final stage's pair is the hand-off's. Any other stage's is
+# written from its database as the typical hand-off session writes them (scripts/upf_views.tcl).
+UPF_STAGE := final
+UPF_VIEWS := $(if $(filter final,$(UPF_STAGE)),$(HANDOFF),$(BUILD)/upf_$(UPF_STAGE))
+UPF_FAULT := $(BUILD)/upf_fault_$(UPF_STAGE)
+
+$(BUILD)/upf_%/payette_cwd.upf: $(BUILD)/%.odb scripts/upf_views.tcl flow/handoff_upf.tcl upf/payette_cwd.upf
+	UPF_STAGE=$* UPF_OUT=$(@D) $(OPENROAD) scripts/upf_views.tcl 2>&1 | tee $(BUILD)/upf_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+check-upf: $(UPF_VIEWS)/payette_cwd.upf
+	UPF_NETLIST=$(UPF_VIEWS)/payette_cwd.v UPF_FILE=$< $(OPENROAD) scripts/check_upf.tcl
+
+# The UPF of the RTL, whose PD_SEAM is the instance u_seam, and the stage's UPF with one seam cell renamed must
+# each be refused with that element named.
+check-upf-fault: $(UPF_VIEWS)/payette_cwd.upf
+	mkdir -p $(UPF_FAULT)
+	! UPF_NETLIST=$(UPF_VIEWS)/payette_cwd.v UPF_FILE=upf/payette_cwd.upf $(OPENROAD) scripts/check_upf.tcl \
+	  > $(UPF_FAULT)/rtl.log 2>&1
+	grep -E '^MISS' $(UPF_FAULT)/rtl.log
+	grep -Eq '^MISS +every domain element in the netlist .* not found u_seam' $(UPF_FAULT)/rtl.log
+	sed '0,/^  u_seam\./s/^  u_seam\./  u_seam.missing_/' $< > $(UPF_FAULT)/renamed.upf
+	! cmp -s $< $(UPF_FAULT)/renamed.upf
+	! UPF_NETLIST=$(UPF_VIEWS)/payette_cwd.v UPF_FILE=$(UPF_FAULT)/renamed.upf $(OPENROAD) scripts/check_upf.tcl \
+	  > $(UPF_FAULT)/renamed.log 2>&1
+	grep -E '^MISS' $(UPF_FAULT)/renamed.log
+	grep -Eq '^MISS +every domain element in the netlist .* not found u_seam\.missing_' $(UPF_FAULT)/renamed.log
 
 # BOUNDARY COMPARISON
 # Each corner's Liberty model, read back into OpenSTA with the func constraints without driving cells, against the flat timing of the

@@ -208,12 +208,14 @@ These hold as well:
 - ``pwr_iso_en`` falls only with ``VDD_SEAM`` up and ``clk_seam`` running.
   The isolation hold checks that a seam reset was seen, not that the supply is up.
 
-The UPF (``payette_cwd.upf`` in the hand-off) expresses the same structure:
+The UPF (``payette_cwd.upf`` in the hand-off) expresses the same structure for the flat hand-off netlist:
 
-- ``PD_AON`` covers the whole block on ``VDD`` and ``VSS``, and ``PD_SEAM`` covers ``u_seam`` on ``VDD_SEAM`` and ``VSS``.
+- ``PD_AON`` covers the whole block on ``VDD`` and ``VSS``, and ``PD_SEAM`` covers the cells on ``VDD_SEAM`` and ``VSS``.
+  The netlist has no instance ``u_seam``, so ``PD_SEAM`` lists every cell of the seam rows by its flat name: the cells named ``u_seam.*`` and the end caps, taps and buffers that the flow placed there.
+  The dots in these names belong to the name (an escaped identifier in the netlist) and do not mark a hierarchy.
 - The strategy ``iso_seam_outputs`` isolates every output of ``PD_SEAM`` to 0, in the parent domain, powered by ``VDD``.
-  Its signal is ``iso_pass``, active low, which is the inverse of the registered isolation level (in test mode, of the ``pwr_iso_en`` pin).
-  The clamps are cells of the RTL (``cwd_clamp``), so no tool inserts isolation cells for this strategy.
+  Its signal is the net that the clamps' buffered enable starts from (``iso_pass``), active low, which is the inverse of the registered isolation level (in test mode, of the ``pwr_iso_en`` pin).
+  The clamps are cells of the RTL (``cwd_clamp``, flat names ``u_clamp_*``), and the strategy lists each of them with its data pin ``A`` under ``-instance``, so no tool inserts isolation cells for this strategy.
 - The power state table has two states: ``run`` with both supplies on and ``seam_off`` with ``VDD_SEAM`` off.
   Both supplies are at the same voltage, so there are no level shifters.
 
@@ -282,7 +284,7 @@ Hand-off views
 
 ``make handoff`` writes the views of release 1.1, the release delivered, into ``build/payette_cwd_eco1/handoff`` from the ECO's final database, and those of release 1.0 into ``build/payette_cwd/handoff``, one corner or mode in each session (``flow/handoff.tcl``).
 Each session stops when a view that it wrote is missing or empty.
-``make handoff`` also runs ``make handoff-views-fault`` for each release, in which the ``func`` constraints' session writes its view into a link to the null device in a scratch folder and must stop with that check's message.
+``make handoff`` also runs ``make handoff-views-fault`` for each release, in which the ``func`` constraints' session writes its view into a link to the null device in a scratch folder and must stop with that check's message, and the UPF check with its fault (below).
 
 .. list-table::
    :header-rows: 1
@@ -318,15 +320,21 @@ Each session stops when a view that it wrote is missing or empty.
      - read with no warning when written, not read back
    * - Power intent
      - ``payette_cwd.upf``
-     - copied from the repository
-     - not read by any tool of the flow
+     - ``upf/payette_cwd.upf`` written again in the typical session for the names of the netlist above (``flow/handoff_upf.tcl``)
+     - ``make check-upf`` reads it with the netlist in OpenROAD and fails on any domain element, supply, isolation signal or clamp that it cannot find, or on a ``u_seam.*`` cell outside ``PD_SEAM``. Result: not yet run on a final database (below)
    * - Spare cells (release 1.2)
      - ``payette_cwd_spares.csv``
      - every spare and tie cell of release 1.2: name, kind, spare or tie, domain, cluster, lower-left corner in um and orientation, written from the final database by ``scripts/check_spares.tcl``
      - the spare check of the same run, which passes before the file is written
 
+OpenROAD's ``read_upf`` stores a domain's elements without looking them up, and it has no supply or power state commands.
+``scripts/check_upf.tcl`` therefore takes those commands itself and looks every name up in the netlist.
+``make check-upf-fault`` gives it the UPF of the RTL, whose ``PD_SEAM`` is the instance ``u_seam``, and a copy of the stage's UPF with one seam cell renamed, and both must fail with the missing element named.
+``UPF_STAGE`` selects the stage (default ``final``, the hand-off's pair). For another stage the netlist and the UPF are written from its database as the typical session writes them.
+On a placed database of the current sources, ``make check-upf UPF_STAGE=placed`` passes with 18,151 cells in ``PD_SEAM`` (16,288 of them named ``u_seam.*``, the rest end caps, taps and the buffers that placement added in the seam rows) and 363 clamps on ``iso_pass``, and ``make check-upf-fault UPF_STAGE=placed`` fails on both inputs as it must.
+
 Names with an escaped underscore (the SRAM clock buffers and their nets) lose the backslash before extraction, because the SPEF reader stops on them.
-The SPEF and the netlist carry the plain names, and the GDS and the sign-off's own extraction carry the original ones.
+The SPEF, the netlist and the UPF carry the plain names, and the GDS and the sign-off's own extraction carry the original ones.
 
 The timing models need care at the top level:
 

@@ -6,7 +6,7 @@
 # Each corner's session extracts the routed database (the kit has one rule set for every corner), writes the
 # corner's Liberty timing model of the block in the func mode with propagated clocks, its clock-to-output tables
 # taken from flat timing of the outputs (OUTPUT LOADS below), and its SPEF. The typical
-# session also writes the abstract LEF and the netlist.
+# session also writes the abstract LEF, the netlist and the UPF for that netlist's names (flow/handoff_upf.tcl).
 source flow/lib/stage.tcl
 
 if {![info exists ::env(HANDOFF_CORNER)] || $::env(HANDOFF_CORNER) ni {slow typical fast}} {
@@ -127,7 +127,9 @@ set views [list $spef $out_dir/${design_name}_$code.lib]
 if {$corner eq "typical"} {
   write_abstract_lef $out_dir/$design_name.lef
   write_verilog $out_dir/$design_name.v
-  lappend views $out_dir/$design_name.lef $out_dir/$design_name.v
+  source flow/handoff_upf.tcl
+  write_handoff_upf upf/payette_cwd.upf $out_dir/$design_name.upf $build_dir/final.odb
+  lappend views $out_dir/$design_name.lef $out_dir/$design_name.v $out_dir/$design_name.upf
 }
 
 # Only this session's views are checked: under make -j the other sessions write theirs into the same folder at the

@@ -1,4 +1,4 @@
-upf_version 2.0
+upf_version 2.1
 set_design_top payette_cwd
 
 # SUPPLIES
@@ -20,7 +20,8 @@ set_domain_supply_net PD_SEAM -primary_power_net VDD_SEAM -primary_ground_net VS
 
 # ISOLATION
 # The clamps are AND gates of the RTL (cwd_clamp, instances u_clamp_*) in the always-on domain. Their enable is the
-# registered isolation level, low while pwr_iso_en has been seen high, so no tool inserts cells for this strategy.
+# registered isolation level, low while pwr_iso_en has been seen high. The UPF of the flat netlist lists them with
+# -instance, so no tool inserts cells for this strategy.
 set_isolation iso_seam_outputs -domain PD_SEAM -applies_to outputs -clamp_value 0 \
   -isolation_power_net VDD -isolation_ground_net VSS \
   -isolation_signal iso_pass -isolation_sense low -location parent

@@ -127,7 +127,7 @@ CI runs `.ci/run`, whose test command is:
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults, and release 1.1's bench (`signoff run signoff/payette_cwd_eco1.toml --only design,bench`) with its RTL isolation simulation and fault, and release 1.2's design and bench checks on its own configuration (the same bench, 56 s at two threads in the dry run below).
 A dry run of commit 99a3e19, the first with release 1.1's bench, from a clean clone with an empty HOME, ended with exit 0 after 911 s (15.2 minutes), within the 20-minute aim, while a trial of the ECO ran its first steps beside it (commit 6ca1443 alone on the machine: 844 s). CI itself passed on commit ed3cfe0, which has release 1.1's bench, in 852 s, and on commit b8aa549 in 888 s. A dry run of commit bfdcab2, with the flat output tables of the hand-off models (which CI does not build), ended with exit 0 after 885 s beside the release clone's detailed route. A dry run of commit bd09136, with release 1.1's records and the ECO's picture targets, from a clean clone with an empty HOME, ended with exit 0 after 852 s, alone on the machine. A dry run of commit b69c261, with release 1.2's design and bench checks, from a clean clone with an empty HOME, ended with exit 0 after 795 s (13.3 minutes) alone on the machine (commit 8924c2e beside other runs: 959 s).
-Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array and the tracker loop report with its commit registers moved away.
+Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, the tracker loop report with its commit registers moved away, and the UPF check on the placed netlist with its fault.
 
 ## Make targets
 
@@ -139,8 +139,9 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | `eco1-synth`, `eco1` | release 1.1: the patched copy of the RTL synthesized, and the ECO on release 1.0's final database with the repair stage after it, in `build/payette_cwd_eco1`. The patched copy of the bench, model, tests and scripts and `build/eco1/design.json` feed only the bench and the simulations, so a change there does not synthesize the ECO again |
 | `eco2`, `check-spares`, `spare-map` | release 1.2: the spare ECO on release 1.1's final database with the repair stage after it, in `build/payette_cwd_eco2`; the spare check (with `check-spares-fault`); release 1.1's patch mapped onto the spares as a count (with `spare-map-fault`) |
 | `eco1-iso-sim`, `eco1-iso-sim-gate` | release 1.1's isolation simulations on the patched RTL and on the ECO's final netlist, with their faults (`-fault`, and `eco1-iso-sim-gate-hold-fault` on release 1.0's netlist) |
-| `handoff` | the views for chip integration in `build/payette_cwd/handoff`, in `build/payette_cwd_eco1/handoff` for release 1.1 and in `build/payette_cwd_eco2/handoff` for release 1.2 with its spare inventory (`handoff-views` for one folder): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF, each corner and mode in a session of its own (`flow/handoff.tcl`), and `handoff-views-fault` for each folder, in which the `func` constraints' view comes out empty and its session must stop on its own check |
+| `handoff` | the views for chip integration in `build/payette_cwd/handoff`, in `build/payette_cwd_eco1/handoff` for release 1.1 and in `build/payette_cwd_eco2/handoff` for release 1.2 with its spare inventory (`handoff-views` for one folder): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF for the netlist's flat names, each corner and mode in a session of its own (`flow/handoff.tcl`), and `handoff-views-fault` for each folder, in which the `func` constraints' view comes out empty and its session must stop on its own check, with `check-upf` and its fault |
 | `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, both without driving cells, within 5 ps at any port, with a `-fault` twin, and `handoff-lib-fault`, which must stop the output tables' writer on a missing figure (`handoff-eco1-compare` and `handoff-eco2-compare` for the ECOs' databases) |
+| `check-upf` | the UPF and the netlist of a stage (`UPF_STAGE`, default `final`, the hand-off's pair) read together in OpenROAD, failing on any domain element, supply, isolation signal or clamp that the netlist lacks, with a `-fault` twin that gives it the UPF of the RTL and a UPF with one seam cell renamed |
 | `picture` | the layout picture of a stage (`PICTURE_STAGE`, default `placed`), with the layers named in `PNG_LAYERS` |
 | `eco2-picture` | `runs/eco2_final.png`: release 1.2's final floorplan with the spares and their tie cells marked against release 1.1's final DEF |
 | `eco1-picture` | `runs/eco1_final.png`: release 1.1's final floorplan with the ECO's added, swapped and removed cells marked against release 1.0's final DEF, from the DEFs that `make eco1` wrote (with a `-fault` twin) |
