@@ -10,7 +10,7 @@ export BUILD_DIR := $(BUILD)
 # Yosys's ABC stalls with a long TMPDIR
 export TMPDIR := /tmp
 
-.PHONY: handoff-views handoff-views-fault synth floorplan place cts route droute final gds signoff-base signoff-base-run \
+.PHONY: handoff-views handoff-views-fault check-upf check-upf-fault synth floorplan place cts route droute final gds signoff-base signoff-base-run \
   iso-sim-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
@@ -71,9 +71,10 @@ $(BUILD)/%.gds: $(BUILD)/%.odb
 # HAND-OFF VIEWS
 # For chip integration: the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF for each corner,
 # the constraints of each mode and the UPF, in $(BUILD)/handoff. Each corner and each mode is written in a session
-# of its own (flow/handoff.tcl).
+# of its own (flow/handoff.tcl). The typical session writes the netlist and, from the same names, the UPF.
 HANDOFF := $(BUILD)/handoff
-handoff: handoff-views handoff-views-fault
+# make handoff writes the views and runs handoff-views-fault, check-upf and check-upf-fault.
+handoff: handoff-views handoff-views-fault check-upf check-upf-fault
 
 handoff-views: $(HANDOFF)/payette_cwd_SS.lib $(HANDOFF)/payette_cwd_TT.lib $(HANDOFF)/payette_cwd_FF.lib \
   $(HANDOFF)/payette_cwd_func.sdc $(HANDOFF)/payette_cwd_seam_off.sdc $(HANDOFF)/payette_cwd_shift.sdc $(HANDOFF)/payette_cwd.gds \
@@ -81,7 +82,7 @@ handoff-views: $(HANDOFF)/payette_cwd_SS.lib $(HANDOFF)/payette_cwd_TT.lib $(HAN
 
 $(HANDOFF)/payette_cwd_SS.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py $(SDC)
 	HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_slow.log; test $${PIPESTATUS[0]} -eq 0
-$(HANDOFF)/payette_cwd_TT.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py $(SDC)
+$(HANDOFF)/payette_cwd_TT.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py flow/handoff_upf.tcl upf/payette_cwd.upf $(SDC)
 	HANDOFF_CORNER=typical $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_typical.log; test $${PIPESTATUS[0]} -eq 0
 $(HANDOFF)/payette_cwd_FF.lib: $(BUILD)/final.odb flow/handoff.tcl flow/handoff_lib.py $(SDC)
 	HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_fast.log; test $${PIPESTATUS[0]} -eq 0
@@ -90,9 +91,8 @@ $(HANDOFF)/payette_cwd_%.sdc: $(BUILD)/final.odb flow/handoff.tcl $(SDC)
 $(HANDOFF)/payette_cwd.gds: $(BUILD)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
-$(HANDOFF)/payette_cwd.upf: upf/payette_cwd.upf
-	mkdir -p $(HANDOFF)
-	cp $< $@
+$(HANDOFF)/payette_cwd.upf: $(HANDOFF)/payette_cwd_TT.lib
+	test -s $@
 
 # The func constraints' session runs in a scratch folder that links the final database, where the name of its view
 # is taken by a link to the null device. What write_sdc writes is lost and the view comes out empty, so the session
@@ -107,6 +107,35 @@ handoff-views-fault: $(BUILD)/final.odb
 	! BUILD_DIR=$(HANDOFF_FAULT) HANDOFF_CORNER=typical HANDOFF_MODE=func $(OPENROAD) flow/handoff.tcl \
 	  > $(HANDOFF_FAULT)/handoff_func.log 2>&1
 	grep -F 'hand-off view $(HANDOFF_FAULT)/handoff/payette_cwd_func.sdc is missing or empty' $(HANDOFF_FAULT)/handoff_func.log
+
+# UPF AGAINST THE NETLIST
+# The UPF and the netlist of a stage are read together, and every element, supply, isolation signal and clamp that
+# the UPF names must be found (scripts/check_upf.tcl). The final stage's pair is the hand-off's. Any other stage's is
+# written from its database as the typical hand-off session writes them (scripts/upf_views.tcl).
+UPF_STAGE := final
+UPF_VIEWS := $(if $(filter final,$(UPF_STAGE)),$(HANDOFF),$(BUILD)/upf_$(UPF_STAGE))
+UPF_FAULT := $(BUILD)/upf_fault_$(UPF_STAGE)
+
+$(BUILD)/upf_%/payette_cwd.upf: $(BUILD)/%.odb scripts/upf_views.tcl flow/handoff_upf.tcl upf/payette_cwd.upf
+	UPF_STAGE=$* UPF_OUT=$(@D) $(OPENROAD) scripts/upf_views.tcl 2>&1 | tee $(BUILD)/upf_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+check-upf: $(UPF_VIEWS)/payette_cwd.upf
+	UPF_NETLIST=$(UPF_VIEWS)/payette_cwd.v UPF_FILE=$< $(OPENROAD) scripts/check_upf.tcl
+
+# The UPF of the RTL, whose PD_SEAM is the instance u_seam, and the stage's UPF with one seam cell renamed must
+# each be refused with that element named.
+check-upf-fault: $(UPF_VIEWS)/payette_cwd.upf
+	mkdir -p $(UPF_FAULT)
+	! UPF_NETLIST=$(UPF_VIEWS)/payette_cwd.v UPF_FILE=upf/payette_cwd.upf $(OPENROAD) scripts/check_upf.tcl \
+	  > $(UPF_FAULT)/rtl.log 2>&1
+	grep -E '^MISS' $(UPF_FAULT)/rtl.log
+	grep -Eq '^MISS +every domain element in the netlist .* not found u_seam' $(UPF_FAULT)/rtl.log
+	sed '0,/^  u_seam\./s/^  u_seam\./  u_seam.missing_/' $< > $(UPF_FAULT)/renamed.upf
+	! cmp -s $< $(UPF_FAULT)/renamed.upf
+	! UPF_NETLIST=$(UPF_VIEWS)/payette_cwd.v UPF_FILE=$(UPF_FAULT)/renamed.upf $(OPENROAD) scripts/check_upf.tcl \
+	  > $(UPF_FAULT)/renamed.log 2>&1
+	grep -E '^MISS' $(UPF_FAULT)/renamed.log
+	grep -Eq '^MISS +every domain element in the netlist .* not found u_seam\.missing_' $(UPF_FAULT)/renamed.log
 
 # BOUNDARY COMPARISON
 # Each corner's Liberty model, read back into OpenSTA with the func constraints without driving cells, against the flat timing of the
