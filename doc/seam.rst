@@ -36,14 +36,20 @@ Counts, retention and re-base
 -----------------------------
 
 The balancer keeps two 16-bit protocol counts: the forwarded count (``fwd_base``) and the retired count.
-The received count is the low half of ``recv_count``, which counts blocks at ``in_take``.
+The received count is the low half of ``recv_count``, which counts a peer batch when its last block leaves on ``launch_data``.
 All three live in the always-on domain, so seam resets and park leave them alone.
+
+The incoming walker tags the last block of each peer range with the range's count (``src_end_count``).
+The tag rides with the block through the tracker's launch buffer, and the tracker reports it on ``peer_launched`` in the cycle after the block left the pins.
+The balancer keeps ``uncounted``, the blocks of peer ranges taken at ``in_take`` and not yet reported, so that it knows when every batch taken is counted.
 
 Every range that goes out is written to the retention table, a 16-entry ring of grid slot, first block, count and class.
 Feedback that arrives while a re-base runs is dropped without a check, because the counts are not settled until its last cycle.
 When accepted feedback reports a received count beyond the retired count, the head entries that it covers are retired one per cycle, and their charge leaves ``reserve``.
 The table is a prefix of what was sent, because the seam never lets a later batch out after an earlier one was lost (below).
-A count that ends inside an entry, or runs ahead of the forwarded count, sets ``seam_error`` and is not used.
+A count that runs ahead of the forwarded count sets ``seam_error`` and is not used.
+A count that ends inside an entry retires the entries before it and sets ``seam_error`` once that entry is at the head, and the entry stays until a later count covers it.
+Only the feedback that the balancer reads from the mirror is checked, so a feedback header that the next one replaces before a status snapshot is not.
 
 A re-base runs on a link init that is new or that acknowledges the die's own sequence:
 
@@ -77,7 +83,9 @@ Flag                 Set while
 ===================  =================================================================================
 
 A new sequence starts when ``link_view`` rises, and when ``pwr_seam_park`` falls after the die's park went out.
-The link init is queued once no range is in flight and no incoming batch is on offer, so its received count stays frozen from then on.
+No batch is offered while a link init, starting or answer, waits to be queued, and the link init is queued once no range is in flight and ``uncounted`` is 0.
+Its received count therefore stays frozen from then on.
+No incoming message is taken in the cycle that queues a starting link init, so an acknowledge of the sequence it replaces is read against the new ``seq``.
 The seam keeps the link down for 16 cycles after any drop, and a seam reset outlasts the core synchronizers, so the balancer sees every drop and every reset.
 
 Incoming messages are handled in order, one at a time:
@@ -85,10 +93,10 @@ Incoming messages are handled in order, one at a time:
 ===============  ==================================================================================
 Message          Action
 ===============  ==================================================================================
-batch            offered on ``in_valid`` unless the die is waiting or fresh, in which case it is dropped
+batch            offered on ``in_valid`` unless the die is waiting or fresh, in which case it is dropped, and left waiting while idle
 link init        adopted as the feedback epoch, re-based on if new or acknowledging, answered if new
 park             sets ``peer_parked`` and queues a park acknowledge, unless the die is waiting
-park ack         completes the park exchange, and is an error with no park outstanding unless the die is waiting
+park ack         completes the park exchange, and is an error with no park sent since the last re-base, or after an acknowledge, unless the die is waiting
 handed back      scanned for in the retention table and returned
 ===============  ==================================================================================
 
@@ -109,6 +117,7 @@ Link up                                Link down
 park sent and acknowledged             seam gate closed, so everything queued was discarded
 not waiting                            not in a wake before the link came up
 retention table empty
+``uncounted`` 0
 incoming path empty, seam and core     incoming path empty, seam and core
 outgoing path empty, seam and core     outgoing path empty, seam and core
 every credit back
@@ -118,11 +127,27 @@ final received count sent in feedback
 The second snapshot was sampled after every flit that the core side counted had left the crossings, so the seam's view and the core's agree.
 While parking, the seam sends no unchanged periodic feedback, otherwise one credit would nearly always be out.
 
-Once idle, the balancer takes and queues no messages.
+Once idle, the balancer takes only park, park acknowledge and link init messages, and only while ``link_view`` is still set.
+It queues park acknowledges and link init answers, but no park, no starting link init and no range.
+A batch stays in the incoming path until idle falls.
 Idle falls when ``pwr_seam_park`` falls, or when ``seam_iso`` falls after it had risen during idle (a wake).
 In release 1.0 ``seam_iso`` follows ``pwr_iso_en`` one cycle late.
 In release 1.1 it stays high through the isolation hold, so the wake is seen only when the hold ends and idle stays high until then.
 After a wake the die may not park again without a link until the link has come up, so that link init can run while ``pwr_seam_park`` is still high.
+
+The park exchange (``park_sent``, ``ack_seen``) is cleared only by a re-base.
+When ``pwr_seam_park`` falls after the park message went out, planning stays closed until the re-base of the new sequence, and an acknowledge that arrives after the fall still completes the exchange.
+
+The wake is kept in ``iso_seen`` (isolation seen while idle) and ``woke`` (a wake that has not yet reached the link), which have no reset, and ``park_q`` follows its pin through a core reset:
+
+==============  ==========================================================================================
+Register        Next value
+==============  ==========================================================================================
+``iso_seen_q``  ``park_q && iso_q && (iso_seen_q || idle_q || !rst_n)``
+``woke_q``      ``park_q && !link_view_q && (woke_q || iso_seen_q && !iso_q) && (rst_n || !seam_in_reset)``
+==============  ==========================================================================================
+
+A core reset under isolation or in the isolation hold therefore keeps the wake, and one that overlaps a seam reset, as at power-up, clears a wake not yet reached.
 
 Isolation and resets
 --------------------
@@ -160,7 +185,7 @@ In test mode the clamps follow the ``pwr_iso_en`` pin, so the hold has no effect
 Event             Effect
 ================  ================================================================================
 seam reset        seam queues, receive buffer, credits and mirror cleared, link down, retention kept, isolation hold ended once it qualifies
-core reset        counts and retention cleared, both seam queues flushed, next link init has ``core_reset``
+core reset        counts and retention cleared, both seam queues flushed, seam error flags cleared, next link init has ``core_reset``
 isolation         balancer sees no seam, forwarded status count cleared, retention kept, in the hold too
 ================  ================================================================================
 
@@ -183,8 +208,12 @@ It sorts the buffer head:
 
 * feedback updates the mirror and is dropped,
 * a batch header updates the mirror and is held until its descriptor arrives, then both are written to the incoming queue (the header without its feedback field),
-* a link init increments the 2-bit epoch, clears the mirror and is written with the new epoch in its reserved bits 51:50,
+* a link init increments the 9-bit epoch, clears the mirror and is written with the new epoch in its reserved bits 51:43,
 * park and park acknowledge are written as they are.
+
+The epoch counts link inits as they enter the incoming queue, and the balancer adopts one when it takes the link init.
+At most 271 link inits can lie between the two (receive buffer, incoming queue with its output buffer, crossing and message register), so 9 bits never wrap onto the balancer's epoch while one waits untaken.
+The receiver's and the transmitter's protocol error flags are cleared while the core domain is in reset, so that ``STATUS.LINK_ERROR`` holds only until a core reset.
 
 A held batch header whose descriptor has not arrived when the link drops is discarded.
 A held header that meets a flush of the incoming queue (a core reset) is marked bad, so its descriptor is dropped instead of reaching the core side alone.
@@ -205,6 +234,7 @@ A queue flush from a core reset or a link drop can therefore never separate the 
 A header leaves at most two cycles after ``d2d_link_up`` falls, so its descriptor stays within the four cycles that the interface allows.
 The local feedback crosses from ``clk_core`` some cycles behind the received count that a link init carries.
 After each link init the transmitter holds feedback back, on batch headers too, until the local count has reached the count of that link init, so the peer never sees the count go back.
+It compares the two counts only until they first agree in that sequence, because the sign of their difference turns over once 0x8000 more blocks have been received.
 
 Queues
 ~~~~~~
@@ -226,7 +256,7 @@ Macros 0 and 1 of ``u_bist_seam`` are the outgoing queue's low and high halves, 
 Mirror
 ~~~~~~
 
-``u_mirror`` keeps the latest feedback from the peer with its epoch, and sends it to the balancer with the seam status (outgoing path empty, incoming path empty, credits full, gate open, last feedback sent and its count, protocol error) as one 81-bit snapshot.
+``u_mirror`` keeps the latest feedback from the peer with its epoch, and sends it to the balancer with the seam status (outgoing path empty, incoming path empty, credits full, gate open, last feedback sent and its count, protocol error) as one 88-bit snapshot.
 It also receives the local feedback snapshot (four fits, the received count and the parking flag) for the transmitter.
 The balancer accepts mirrored feedback only when its epoch equals that of the last link init that it took, so feedback from before a link init is never used after it.
 
@@ -245,7 +275,7 @@ Instance                                   Scheme                           Carr
 ``u_balancer.u_in_fifo``                   Gray FIFO read half              incoming flits into the balancer
 ``u_balancer.u_local_send``                qualified transfer, 57 bits      local feedback and parking flag
 ``u_seam.u_mirror.u_local_receive``        qualified transfer, receive      local feedback for the transmitter
-``u_seam.u_mirror.u_status_send``          qualified transfer, 81 bits      mirror, epoch and seam status
+``u_seam.u_mirror.u_status_send``          qualified transfer, 88 bits      mirror, epoch and seam status
 ``u_balancer.u_status_receive``            qualified transfer, receive      mirror, epoch and seam status
 ``u_balancer.u_seam_active_sync``          ``cwd_sync``, 1 bit              seam domain out of reset, flushes core halves
 ``u_balancer.u_link_sync``                 ``cwd_sync``, 1 bit              seam link live
@@ -275,9 +305,9 @@ Interface assumptions
 The balancer relies on two timings of its neighbours:
 
 * ``pending_charge`` rises no later than the cycle after the ``in_take`` or ``ret_take`` that it counts.
-  The received count is sent three cycles late, so feedback never counts a block as received before its charge is subtracted.
 * ``fit_count`` shows a launch within three cycles of the cycle in which that block left ``pending_charge``.
   The pending charge is held at its largest over four cycles to cover this.
+  The received count moves two cycles after the take of a batch's last block at the earliest and is sent three cycles late, so feedback never counts a batch whose launches ``fit_count`` does not yet show.
 
 Protocol model
 --------------

@@ -49,6 +49,7 @@ Signal               Dir    Meaning
 ``src_kernel[k]``    R→T    kernel handle
 ``src_remote[k]``    R→T    block of a peer grid (only source 4 sets it)
 ``src_take[k]``      T→R    one-hot: source k's block was committed this cycle
+``in_end_count``     R→T    the block offered by source 4 is the last of a peer range of this many blocks (0 for any other block)
 ===================  =====  ==================================================================
 
 Rasterizer and balancer
@@ -75,7 +76,7 @@ Signal                  Dir    Meaning
 ``in_valid``            B→R    an incoming batch from the peer, at the head of the incoming queue
 ``in_desc``             B→R    its descriptor
 ``in_range``            B→R    its first block and count (grid slot unused)
-``in_take``             R→B    the incoming walker took the batch; this counts the blocks as received
+``in_take``             R→B    the incoming walker took the batch
 ``pending_charge[c]``   R→B    for each class c (FIT_W bits, saturating, rising no later than the cycle after the take that it counts), the charge of blocks received or returned but not yet launched
 ======================  =====  ===============================================================
 
@@ -93,6 +94,7 @@ Tracker and balancer
 Signal                 Dir    Meaning
 =====================  =====  ================================================================
 ``fit_count[c]``       T→B    registered: how many blocks of class c's largest shape fit the local cores now
+``peer_launched``      T→B    the last block of a peer range of this many blocks left on ``launch_data`` in the last cycle, which counts the range as received
 =====================  =====  ================================================================
 
 Class c covers blocks of at most 8·2^c warps, 32·2^c register blocks and 16·2^c shared-memory blocks.
@@ -114,7 +116,7 @@ Signal                      From      Meaning
 ``launch_count[31:0]``      tracker   blocks launched, wrapping
 ``cpl_error_count[15:0]``   tracker   completions dropped, saturating
 ``fwd_count[31:0]``         balancer  blocks forwarded to the peer, wrapping
-``recv_count[31:0]``        balancer  blocks received from the peer, wrapping
+``recv_count[31:0]``        balancer  blocks of peer ranges whose every block has launched, wrapping
 ``seam_status[7:0]``        balancer  link and park state (register map)
 ``seam_error``              balancer  protocol error on the flit channels, held until core reset (``STATUS.LINK_ERROR``)
 ``fwd_enable``              cfg       forwarding allowed (synchronized to clk_core)
@@ -124,7 +126,7 @@ Signal                      From      Meaning
 Balancer and seam
 -----------------
 
-Every output of ``u_seam`` passes a ``u_clamp_*`` whose pass level is the inverse of ``seam_iso`` (in test mode, the inverse of ``pwr_iso_en``), 390 bits in all.
+Every output of ``u_seam`` passes a ``u_clamp_*`` whose pass level is the inverse of ``seam_iso`` (in test mode, the inverse of ``pwr_iso_en``), 397 bits in all.
 
 ===================================  =====  ============================================================
 Signal                               Dir    Meaning
@@ -144,7 +146,7 @@ Signal                               Dir    Meaning
 ``in_write_gray[2:0]``               S→B    incoming FIFO write pointer, Gray code
 ``in_read_data[127:0]``              S→B    incoming FIFO word at the core's read address (storage on clk_seam)
 ``local_acknowledge``                S→B    toggle that acknowledges ``local_held``
-``status_held[80:0]``                S→B    peer feedback, link and park events, held for a qualified transfer
+``status_held[87:0]``                S→B    peer feedback, link and park events, held for a qualified transfer
 ``status_request``                   S→B    toggle that marks a new ``status_held``
 ``seam_iso``                         B→top  registered ``pwr_iso_en`` (in 1.1 held until a seam reset), the enable of every seam clamp
 ``bist_start_toggle``                cfg→S  seam memory test start

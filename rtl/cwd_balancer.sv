@@ -3,7 +3,7 @@ module cwd_balancer
   import cwd_pkg::*;
 #(
   parameter int FB_W = 4 * FIT_W + COUNT_W + 1,
-  parameter int STATUS_W = 4 * FIT_W + 2 * COUNT_W + 9,
+  parameter int STATUS_W = 4 * FIT_W + 2 * COUNT_W + EPOCH_W + 7,
   parameter int RET_DEPTH = 16
 ) (
   input  logic                                  clk,
@@ -35,6 +35,7 @@ module cwd_balancer
   output desc_t                                 in_desc,
   output range_t                                in_range,
   input  logic                                  in_take,
+  input  logic [4:0]                            peer_launched,      // a peer range of this many blocks has launched
   input  logic [NUM_CLASSES-1:0][FIT_W-1:0]     pending_charge,
 
   // TRACKER
@@ -93,18 +94,14 @@ module cwd_balancer
   endfunction
 
   // PIN REGISTERS
+  // The park registers have no reset, so that a core reset does not read as a fall of pwr_seam_park.
   logic park_q;
   logic park_prev_q;
   logic iso_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_q <= 1'b0;
-      park_prev_q <= 1'b0;
-    end else begin
-      park_q <= pwr_seam_park;
-      park_prev_q <= park_q;
-    end
+    park_q <= pwr_seam_park;
+    park_prev_q <= park_q;
   end
 
   // ISOLATION HOLD
@@ -234,7 +231,7 @@ module cwd_balancer
   logic                st_sent_valid;
   logic [COUNT_W-1:0]  st_sent_recv;
   logic                st_mirror_valid;
-  logic [1:0]          st_mirror_epoch;
+  logic [EPOCH_W-1:0]  st_mirror_epoch;
   logic [FB_W-2:0]     st_mirror;
 
   cwd_snapshot_receive #(
@@ -360,7 +357,7 @@ module cwd_balancer
   logic        peer_seen_valid_q;
   logic        core_reset_flag_q;
   logic        epoch_valid_q;
-  logic [1:0]  epoch_q;
+  logic [EPOCH_W-1:0] epoch_q;
   logic        park_sent_q;
   logic        ack_seen_q;
   logic        peer_parked_q;
@@ -408,16 +405,18 @@ module cwd_balancer
   desc_t             msg_desc_q;
   logic [2:0]        msg_type;
   logic              msg_ready;
+  logic              msg_open;
   logic              dropping;
   logic              msg_done;
+  logic              push_start;
 
   assign msg_type = msg_q[127:125];
   assign msg_ready = msg_valid_q && (msg_type != T_BATCH || msg_desc_valid_q);
   assign dropping = waiting_q || fresh_q;
   assign in_fifo_pop = in_fifo_valid && (!msg_valid_q || (msg_type == T_BATCH && !msg_desc_valid_q));
 
-  // A batch is offered only when no sequence is about to start, so the count in a starting link init stays frozen.
-  assign in_valid = msg_ready && msg_type == T_BATCH && !dropping && !idle_q && !start_pending_q;
+  // A batch is offered only when no link init waits to be queued, so the count in a link init stays frozen.
+  assign in_valid = msg_ready && msg_type == T_BATCH && !dropping && !idle_q && !start_pending_q && !answer_pending_q;
   assign in_desc = msg_desc_q;
   assign in_range.grid_slot = '0;
   assign in_range.first = msg_q[55:24];
@@ -429,7 +428,7 @@ module cwd_balancer
   logic [3:0]         init_ack;
   logic               init_ack_valid;
   logic               init_core_reset;
-  logic [1:0]         init_epoch;
+  logic [EPOCH_W-1:0] init_epoch;
   logic               init_new;
   logic               init_acked;
 
@@ -438,19 +437,24 @@ module cwd_balancer
   assign init_ack = msg_q[59:56];
   assign init_ack_valid = msg_q[55];
   assign init_core_reset = msg_q[54];
-  assign init_epoch = msg_q[51:50];
+  assign init_epoch = msg_q[51 -: EPOCH_W];
   assign init_new = init_core_reset || !peer_seen_valid_q || (init_seq != peer_seen_q);
   assign init_acked = waiting_q && init_ack_valid && (init_ack == seq_q);
 
   // MESSAGE HANDLING
+  // An idle die still takes control messages while its link is up, so that it acknowledges a late park of the
+  // peer. No message is taken in the cycle that queues a starting link init, because an acknowledge of the
+  // sequence being replaced would end the waiting of the new one.
   logic msg_start_rebase;
   logic msg_start_scan;
+
+  assign msg_open = msg_ready && engine_q == E_IDLE && !push_start && (!idle_q || (link_view_q && msg_type != T_BATCH));
 
   always_comb begin
     msg_done = 1'b0;
     msg_start_rebase = 1'b0;
     msg_start_scan = 1'b0;
-    if (msg_ready && !idle_q && engine_q == E_IDLE) begin
+    if (msg_open) begin
       if (fresh_q) begin
         msg_done = 1'b1;
       end else begin
@@ -812,7 +816,7 @@ module cwd_balancer
   logic                   pick_valid;
   logic [GRID_SLOT_W-1:0] pick_slot;
 
-  assign forward_open = link_view_q && !waiting_q && !fresh_q && fb_valid_q && !peer_parked_q && !park_q &&
+  assign forward_open = link_view_q && !waiting_q && !fresh_q && fb_valid_q && !peer_parked_q && !park_q && !park_sent_q &&
                         fwd_enable && !idle_q && engine_q == E_IDLE && !msg_start_rebase &&
                         !start_pending_q && !answer_pending_q && !ack_pending_q &&
                         !plan_valid_q && !stage_valid_q && fb_settle_q == 2'd0 &&
@@ -889,10 +893,26 @@ module cwd_balancer
     end
   end
 
+  // PEER RANGES NOT YET COUNTED
+  // A peer range is counted only once its last block has left on launch_data, so that a core reset, which
+  // clears the incoming walker, never loses a range that the peer has retired. A link init is queued only when
+  // every range taken is counted, so that its count is final.
+  logic [6:0] uncounted_q;                      // up to two ranges in the walker and two in the launch buffer
+  logic       peer_settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uncounted_q <= '0;
+    end else begin
+      uncounted_q <= uncounted_q + ((in_valid && in_take) ? {2'd0, in_range.count} : 7'd0) - {2'd0, peer_launched};
+    end
+  end
+
+  assign peer_settled = (uncounted_q == 7'd0);
+
   // OUTGOING PUSHES
   // Batch flits go first. Link init, acknowledge and park wait until every planned range is queued.
   logic [FLIT_W-1:0] init_flit;
-  logic              push_start;
   logic              push_answer;
   logic              push_ack;
   logic              push_park;
@@ -925,10 +945,10 @@ module cwd_balancer
       out_push = 1'b1;
       out_flit = stage_desc_q;
     end else if (pipeline_empty && seam_live && !out_full && engine_q == E_IDLE) begin
-      if (start_pending_q && !in_valid) begin
-        push_start = 1'b1;
+      if (start_pending_q) begin
+        push_start = peer_settled;
       end else if (answer_pending_q) begin
-        push_answer = 1'b1;
+        push_answer = peer_settled;
       end else if (ack_pending_q) begin
         push_ack = 1'b1;
       end else if (park_q && link_view_q && !dropping && !park_sent_q && !idle_q) begin
@@ -1021,7 +1041,7 @@ module cwd_balancer
       end
 
       // incoming control messages
-      if (msg_ready && !idle_q && engine_q == E_IDLE && !fresh_q) begin
+      if (msg_open && !fresh_q) begin
         if (msg_type == T_INIT) begin
           epoch_valid_q <= 1'b1;
           epoch_q <= init_epoch;
@@ -1043,13 +1063,9 @@ module cwd_balancer
         end
       end
 
-      // park
+      // park, whose exchange ends only at the next re-base
       if (push_park) begin
         park_sent_q <= 1'b1;
-      end
-      if (park_fell) begin
-        park_sent_q <= 1'b0;
-        ack_seen_q <= 1'b0;
       end
 
       // feedback
@@ -1082,6 +1098,10 @@ module cwd_balancer
         retired_q <= retired_q + {11'd0, ent_count_q[head_index]};
       end
       if (engine_q == E_RETIRE && (table_empty || (!head_skip && !head_covered)) && retire_delta != '0) begin
+        error_q <= 1'b1;
+      end
+      if (engine_q == E_IDLE && fb_valid_q && !table_empty && ent_valid_q[head_index] && !head_covered &&
+          retire_delta != '0) begin
         error_q <= 1'b1;
       end
 
@@ -1122,22 +1142,15 @@ module cwd_balancer
                           !start_pending_q && !answer_pending_q && !ack_pending_q;
   assign idle_candidate = park_q && !idle_q && seam_live && status_valid && engine_q == E_IDLE &&
                           in_path_empty && out_path_empty &&
-                          ((link_view_q && !dropping && park_sent_q && ack_seen_q && table_empty &&
+                          ((link_view_q && !dropping && park_sent_q && ack_seen_q && table_empty && peer_settled &&
                             st_credits_full && st_sent_valid && st_sent_recv == recv_q) ||
                            (!link_view_q && !st_gate_open && !woke_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_q <= 1'b0;
-      iso_seen_q <= 1'b0;
       idle_arrivals_q <= '0;
-      woke_q <= 1'b0;
     end else begin
-      if (iso_seen_q && !iso_q) begin
-        woke_q <= 1'b1;
-      end else if (!park_q || link_view_q) begin
-        woke_q <= 1'b0;
-      end
       if (!idle_candidate) begin
         idle_arrivals_q <= '0;
       end else if (status_arrived && idle_arrivals_q != 2'd2) begin
@@ -1145,13 +1158,19 @@ module cwd_balancer
       end
       if (!park_q || (iso_seen_q && !iso_q)) begin
         idle_q <= 1'b0;
-        iso_seen_q <= 1'b0;
       end else if (idle_candidate && idle_arrivals_q == 2'd2) begin
         idle_q <= 1'b1;
-      end else if (idle_q && iso_q) begin
-        iso_seen_q <= 1'b1;
       end
     end
+  end
+
+  // WAKE
+  // These registers have no reset, so that a core reset under isolation or in the isolation hold keeps the wake.
+  // Such a core reset counts as isolation seen while idle. A core reset that overlaps a seam reset, as at
+  // power-up, clears a wake that has not yet reached the link.
+  always_ff @(posedge clk) begin
+    iso_seen_q <= park_q && iso_q && (iso_seen_q || idle_q || !rst_n);
+    woke_q <= park_q && !link_view_q && (woke_q || (iso_seen_q && !iso_q)) && (rst_n || !seam_in_reset);
   end
 
   assign pwr_seam_idle = idle_q;
@@ -1162,9 +1181,7 @@ module cwd_balancer
       recv_count <= '0;
       fwd_count <= '0;
     end else begin
-      if (in_valid && in_take) begin
-        recv_count <= recv_count + {27'd0, in_range.count};
-      end
+      recv_count <= recv_count + {27'd0, peer_launched};
       if (iso_q) begin
         fwd_count <= '0;
       end else if (rebase_finish) begin
@@ -1187,5 +1204,15 @@ module cwd_balancer
   assign seam_status[6] = table_empty;
   assign seam_status[7] = peer_parked_q;
   assign seam_error = error_q;
+
+  // ASSERTIONS
+  // The received count stays frozen while the die waits, and no range follows the park message.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      count_frozen: assert (!(waiting_q && peer_launched != 5'd0));
+      no_range_after_park: assert (!(table_push && park_sent_q));
+      walker_count_kept: assert ({2'd0, peer_launched} <= uncounted_q);
+    end
+  end
 
 endmodule

@@ -18,6 +18,7 @@ package cwd_pkg;
   localparam int FIT_W = 10;
   localparam int COUNT_W = 16;
   localparam int CREDITS = 8;
+  localparam int EPOCH_W = 9;                   // link inits counted at the receiver, more than can wait untaken
 
   // PER-CORE CAPACITY
   localparam int CORE_WARPS = 64;

@@ -18,6 +18,7 @@ module cwd_raster (
   output logic [cwd_pkg::NUM_SOURCES-1:0]             src_remote,
   output logic [cwd_pkg::NUM_SOURCES-1:0]             src_more,
   input  logic [cwd_pkg::NUM_SOURCES-1:0]             src_take,
+  output logic [4:0]                                  in_end_count,
 
   // SLOT STATUS
   output logic [cwd_pkg::NUM_GRIDS-1:0]               slot_active,
@@ -187,6 +188,7 @@ module cwd_raster (
     .src_remote     (src_remote[cwd_pkg::INCOMING_SOURCE]),
     .src_more       (src_more[cwd_pkg::INCOMING_SOURCE]),
     .src_take       (src_take[cwd_pkg::INCOMING_SOURCE]),
+    .src_end_count  (in_end_count),
     .pending_charge (pending_charge),
     .empty          (incoming_empty)
   );

@@ -30,6 +30,7 @@ module cwd_raster_incoming (
   output logic                   src_remote,
   output logic                   src_more,        // a take now leaves a block of the same shape offered
   input  logic                   src_take,
+  output logic [4:0]             src_end_count,   // blocks of the peer range that the offered block ends, or 0
 
   // STATUS
   output logic [cwd_pkg::NUM_CLASSES-1:0][cwd_pkg::FIT_W-1:0] pending_charge,
@@ -218,6 +219,7 @@ module cwd_raster_incoming (
   assign src_grid_id = current.grid_id;
   assign src_kernel = current.kernel;
   assign src_remote = src_valid && current.remote;
+  assign src_end_count = (src_valid && current.remote && last) ? current.count : 5'd0;
 
   // A range arriving in this cycle is left out, to keep the seam inputs off the path to the tracker
   assign src_more = !last || (fill == 2'd2 && waiting.shape == current.shape);
@@ -225,7 +227,7 @@ module cwd_raster_incoming (
 
   // Fields that the walker takes from elsewhere, or that it never needs
   assign unused_fields = ^{in_desc.queue_id, in_desc.dim_z_m1, in_desc.reserved, in_range.grid_slot, ret_range.grid_slot,
-                           current.first, current.count, waiting.remote, waiting.grid_id, waiting.dim_x_m1, waiting.dim_y_m1,
+                           current.first, waiting.remote, waiting.grid_id, waiting.dim_x_m1, waiting.dim_y_m1,
                            waiting.kernel, waiting.size_class};
 
   // PENDING CHARGE

@@ -3,7 +3,7 @@ module cwd_seam
   import cwd_pkg::*;
 #(
   parameter int FB_W = 4 * FIT_W + COUNT_W + 1,
-  parameter int STATUS_W = 4 * FIT_W + 2 * COUNT_W + 9
+  parameter int STATUS_W = 4 * FIT_W + 2 * COUNT_W + EPOCH_W + 7
 ) (
   input  logic                  clk_seam,
   input  logic                  rst_seam_n,
@@ -177,7 +177,7 @@ module cwd_seam
   logic              feedback_valid;
   logic [FB_W-2:0]   feedback;
   logic              init_seen;
-  logic [1:0]        epoch;
+  logic [EPOCH_W-1:0] epoch;
   logic              rx_empty;
   logic              rx_error;
 

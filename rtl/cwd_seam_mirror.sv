@@ -3,7 +3,7 @@ module cwd_seam_mirror
   import cwd_pkg::*;
 #(
   parameter int FB_W = 4 * FIT_W + COUNT_W + 1,
-  parameter int STATUS_W = 4 * FIT_W + 2 * COUNT_W + 9
+  parameter int STATUS_W = 4 * FIT_W + 2 * COUNT_W + EPOCH_W + 7
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -13,7 +13,7 @@ module cwd_seam_mirror
   input  logic                feedback_valid,
   input  logic [FB_W-2:0]     feedback,
   input  logic                init_seen,
-  input  logic [1:0]          epoch,
+  input  logic [EPOCH_W-1:0]  epoch,
 
   // SEAM STATE FOR THE CORE
   input  logic                out_empty,
@@ -40,7 +40,7 @@ module cwd_seam_mirror
   // MIRROR
   logic            mirror_valid_q;
   logic [FB_W-2:0] mirror_q;
-  logic [1:0]      mirror_epoch_q;
+  logic [EPOCH_W-1:0] mirror_epoch_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -26,7 +26,7 @@ module cwd_seam_rx
   output logic                  feedback_valid,
   output logic [4*FIT_W+COUNT_W-1:0] feedback,
   output logic                  init_seen,
-  output logic [1:0]            epoch,
+  output logic [EPOCH_W-1:0]    epoch,
 
   // STATUS
   output logic                  empty,
@@ -148,7 +148,7 @@ module cwd_seam_rx
   logic        batch_bad_q;
   logic        header_written_q;
   logic [FLIT_W-1:0] header_q;
-  logic [1:0]  epoch_q;
+  logic [EPOCH_W-1:0] epoch_q;
 
   assign head_type = head[127:125];
   assign head_count = head[23:19];
@@ -182,7 +182,7 @@ module cwd_seam_rx
         end
         3'd3: begin
           queue_valid = 1'b1;
-          queue_data = {head[127:52], epoch_q + 2'd1, head[49:0]};
+          queue_data[51 -: EPOCH_W] = epoch_q + 1'b1;
           head_pop = queue_ready;
           init_seen = queue_ready;
         end
@@ -226,7 +226,7 @@ module cwd_seam_rx
         batch_held_q <= 1'b0;
       end
       if (init_seen) begin
-        epoch_q <= epoch_q + 2'd1;
+        epoch_q <= epoch_q + 1'b1;
       end
     end
   end
@@ -235,8 +235,9 @@ module cwd_seam_rx
   assign empty = !head_valid && !batch_held_q;
 
   // PROTOCOL ERRORS
+  // Kept until the core domain is reset, because LINK_ERROR holds until then.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       error <= 1'b0;
     end else if (overflow || credit_error) begin
       error <= 1'b1;

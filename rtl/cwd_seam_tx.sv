@@ -105,6 +105,7 @@ module cwd_seam_tx
   logic [COUNT_W-1:0] init_recv_q;
   logic [COUNT_W-1:0] fb_lead;
   logic            fb_behind;
+  logic            fb_caught_q;
 
   // A parking die repeats no unchanged feedback, so that its credits can all come home.
   assign fb_now = local_feedback[FB_W-1:0];
@@ -112,9 +113,10 @@ module cwd_seam_tx
   assign fb_changed = !sent_valid || (last_fb_q != fb_now);
 
   // The local snapshot lags the received count in our last link init. Feedback waits until it has caught up,
-  // so that the peer never sees the count go back.
+  // so that the peer never sees the count go back. The sign of the lead is read only until then, because it
+  // turns over once 0x8000 more blocks have been received in the sequence.
   assign fb_lead = fb_now[COUNT_W-1:0] - init_recv_q;
-  assign fb_behind = fb_lead[COUNT_W-1];
+  assign fb_behind = !fb_caught_q && fb_lead[COUNT_W-1];
 
   assign fb_ready = fb_open_q && local_valid && !fb_behind && link_live && (credits_q != 4'd0);
   assign fb_urgent = fb_ready && (fb_due_q || (since_fb_q[5] && !fb_quiet));
@@ -193,6 +195,7 @@ module cwd_seam_tx
       last_fb_q <= '0;
       sent_valid <= 1'b0;
       init_recv_q <= '0;
+      fb_caught_q <= 1'b0;
     end else begin
       if (link_live_q && !link_live) begin
         gate_q <= 1'b0;
@@ -206,6 +209,12 @@ module cwd_seam_tx
         init_recv_q <= queue_data[79:64];
       end else if (send_feedback) begin
         fb_due_q <= 1'b0;
+      end
+
+      if (send_head && head_type == 3'd3) begin
+        fb_caught_q <= 1'b0;
+      end else if (local_valid && !fb_lead[COUNT_W-1]) begin
+        fb_caught_q <= 1'b1;
       end
 
       if (send_feedback || (send_two && carry_fb)) begin
@@ -262,7 +271,7 @@ module cwd_seam_tx
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !core_live) begin
       error <= 1'b0;
     end else if (credit_overflow) begin
       error <= 1'b1;

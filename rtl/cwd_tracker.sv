@@ -18,9 +18,11 @@ module cwd_tracker
   input  logic [NUM_SOURCES-1:0]              src_remote,
   input  logic [NUM_SOURCES-1:0]              src_more,       // another block of the same shape if taken now
   output logic [NUM_SOURCES-1:0]              src_take,
+  input  logic [4:0]                          in_end_count,   // blocks of the peer range that the incoming block ends
 
   // BALANCER
   output logic [NUM_CLASSES-1:0][FIT_W-1:0]   fit_count,
+  output logic [4:0]                          peer_launched,  // blocks of a peer range whose last block left the pins
 
   // STATUS
   output logic                                tracker_idle,
@@ -310,6 +312,9 @@ module cwd_tracker
   logic                                winner_is_cpl;
   logic                                winner_room;
   launch_t                             payload;
+  logic [4:0]                          payload_end;
+  logic [4:0]                          pins_end;
+  logic [4:0]                          shown_end_q;
 
   // COMPLETION PATH
   logic                                cpl0_head_valid;
@@ -694,20 +699,34 @@ module cwd_tracker
     payload.smem = pick_shape_q.smem;
   end
 
+  // The end of a peer range rides with its last block to the pins, so that the balancer counts the range only
+  // once every block of it has been launched.
+  assign payload_end = (pick_source_q == SOURCE_W'(INCOMING_SOURCE)) ? in_end_count : 5'd0;
+
   cwd_tracker_launch_out #(
-    .WIDTH (LAUNCH_W)
+    .WIDTH (LAUNCH_W + 5)
   ) u_launch_out (
     .clk          (clk),
     .rst_n        (rst_n),
     .push         (take),
-    .push_data    (payload),
+    .push_data    ({payload_end, payload}),
     .space        (out_space),
     .launch_valid (launch_valid),
     .launch_ready (launch_ready),
-    .launch_data  (launch_data),
+    .launch_data  ({pins_end, launch_data}),
     .sent         (launch_sent),
     .empty        (launch_empty)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shown_end_q <= '0;
+    end else begin
+      shown_end_q <= launch_valid ? pins_end : 5'd0;
+    end
+  end
+
+  assign peer_launched = launch_sent ? shown_end_q : 5'd0;
 
   // COMPLETION CHANNELS AND ARBITER
 

@@ -102,6 +102,8 @@ module payette_cwd #(
   cwd_pkg::desc_t                          in_desc;
   cwd_pkg::range_t                         in_range;
   logic                                    in_take;
+  logic [4:0]                              in_end_count;
+  logic [4:0]                              peer_launched;
   logic [NUM_CLASSES-1:0][FIT_W-1:0]       pending_charge;
 
   // TRACKER AND BALANCER
@@ -124,7 +126,7 @@ module payette_cwd #(
 
   // CROSSINGS TO THE SEAM
   localparam int FB_W = 4 * FIT_W + cwd_pkg::COUNT_W + 1;   // fits, received count and parking flag
-  localparam int STATUS_W = 4 * FIT_W + 2 * cwd_pkg::COUNT_W + 9;
+  localparam int STATUS_W = 4 * FIT_W + 2 * cwd_pkg::COUNT_W + cwd_pkg::EPOCH_W + 7;
 
   logic                        seam_iso;
   logic                        iso_held;
@@ -233,6 +235,7 @@ module payette_cwd #(
     .src_remote     (src_remote),
     .src_more       (src_more),
     .src_take       (src_take),
+    .in_end_count   (in_end_count),
     .slot_active    (slot_active),
     .slot_class     (slot_class),
     .slot_left      (slot_left),
@@ -269,7 +272,9 @@ module payette_cwd #(
     .src_remote      (src_remote),
     .src_more        (src_more),
     .src_take        (src_take),
+    .in_end_count    (in_end_count),
     .fit_count       (fit_count),
+    .peer_launched   (peer_launched),
     .tracker_idle    (tracker_idle),
     .launch_count    (launch_count),
     .cpl_error_count (cpl_error_count),
@@ -313,6 +318,7 @@ module payette_cwd #(
     .in_desc            (in_desc),
     .in_range           (in_range),
     .in_take            (in_take),
+    .peer_launched      (peer_launched),
     .pending_charge     (pending_charge),
     .fit_count          (fit_count),
     .fwd_enable         (fwd_enable),

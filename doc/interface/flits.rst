@@ -18,7 +18,7 @@ Bits       Field            Meaning
 109:100    ``fit2``         feedback, class 2
 99:90      ``fit1``         feedback, class 1
 89:80      ``fit0``         feedback, class 0
-79:64      ``recv_count``   blocks received by the sender, modulo 2^16
+79:64      ``recv_count``   peer blocks launched by the sender, modulo 2^16
 63:0       message fields   by type, below
 =========  ===============  ==============================================================
 
@@ -66,12 +66,15 @@ Feedback
 Class c covers blocks of at most 8·2^c warps, 32·2^c register blocks and 16·2^c shared-memory blocks.
 A block of class g is charged max(1, 2^(g-c)) to class c.
 Every fit field is 0 while the sender's ``pwr_seam_park`` is high.
-``recv_count`` counts the blocks that the sender's core domain has taken from its incoming queue, modulo 2^16.
+``recv_count`` counts the blocks of the peer's batches that the sender has launched, modulo 2^16.
+A batch is counted whole, at the ``clk_core`` edge after the one at which its last block left on ``launch_data``, so a block that the sender has taken but not yet launched is never covered by the count.
 It is kept through seam resets and park, and restarts at 0 only with the sender's core domain.
+Until its batch is counted, a received block is charged twice, once in the sender's ``fit<c>`` and once at the peer, which errs on the safe side.
 
 The fit fields and ``recv_count`` of one header come from one snapshot of the sender, in which ``recv_count`` is never newer than the fit fields.
 Within one link sequence (below) ``recv_count`` never decreases and moves only by whole batches.
 The ``recv_count`` of a feedback header is never older than the count in the sender's last link init, so feedback waits after a link init until the sender's snapshot has caught up.
+Once it has caught up, feedback is not held back again before the next link init, whatever the count.
 
 Feedback is sent only after the sender has sent a link init since its seam or core domain was last reset.
 Before that, batch headers go out with ``fb_valid`` = 0.
@@ -122,7 +125,7 @@ A sender holds one credit per free entry of the peer's buffer, at most 8.
 * ``d2d_rx_valid`` and ``d2d_tx_credit`` are also ignored while the die's own ``d2d_link_ready`` is low, and flits and pulses dropped this way are no protocol error.
 
 A credit pulse that would raise the credits above 8, a flit that finds the receive buffer full, a header of a reserved type and a batch with a ``count`` outside 1 to 16 are protocol errors.
-Each is dropped (a bad batch together with its descriptor flit) and sets ``STATUS.LINK_ERROR``, which holds until the next core reset.
+Each is dropped (a bad batch together with its descriptor flit) and sets ``STATUS.LINK_ERROR``, which holds until the next core reset and is cleared by it.
 
 The adapter must deliver the flits, credit pulses and ``d2d_link_ready`` level of one direction in order and with one latency, so that a credit never arrives before the level that it belongs to.
 When the adapter drops ``d2d_link_up``, the flits and credit pulses still on their way are either delivered before the fall or discarded, so none arrives after the next rise.
@@ -162,6 +165,10 @@ From sending such a link init until it receives a link init whose ``ack`` equals
 While waiting it forwards nothing, and it drops every incoming batch without counting or launching it, so the ``recv_count`` in its link init stays frozen.
 The peer returns the dropped ranges to its own local launch.
 
+A die queues a link init, starting or answer, only once every batch that it has taken is counted, and it takes no batch while a link init waits to be queued.
+A link init can therefore wait until the last blocks of the batches taken before it have launched.
+Its count is final for every batch received before it, because a batch counted later would be returned by the peer and launched on both dies.
+
 A die that receives a link init takes it as **new** if ``core_reset`` is set, or if ``seq`` differs from the last peer ``seq`` that it took, or if it has taken none since its core domain was reset.
 It **re-bases** on a link init that is new, or whose ``ack`` equals its own ``seq`` while it is waiting:
 
@@ -176,20 +183,24 @@ A link init that is neither new nor acknowledges the receiver's waiting ``seq`` 
 A die whose core domain was reset ignores every incoming message until it has sent its own starting link init.
 
 Every link init taken by the core domain, re-basing or not, ends the use of feedback received before it, and only feedback received after it counts.
+Feedback that arrives behind a link init that the core domain has not yet taken is not used either, however many link inits wait.
 
 This gives the following outcomes when two events meet:
 
 * Both dies start a sequence at once (link up): each link init is new to the other, so each die re-bases, answers, and stops waiting when the answer arrives.
+* A die that has just queued a starting link init takes the acknowledge of its previous ``seq`` as stale, so only a link init whose ``ack`` is the new ``seq`` ends its waiting.
 * Only one die starts a sequence (its core reset): the other die re-bases and answers, and the answer both acknowledges and is new to the starter, which re-bases on it.
 * A core reset sets ``core_reset``, so the peer retires nothing on that link init and returns every range that its last feedback did not cover.
-  A block that the reset die had taken after its last feedback and before its reset is then launched a second time, on the peer.
-  Its first launch ran on cores that ``rst_core_n`` reset together with the block, so only the second launch can complete.
+  A batch that the reset die had taken but not wholly launched is among them, so the peer launches it in full.
+  Blocks of it that had launched before the reset ran on cores that ``rst_core_n`` reset together with them, so only the launch on the peer can complete, and no block is lost.
 * The link drops while a die is waiting: it stays waiting, and starts another sequence when the link comes back.
 * The link drops with batches queued or on the wire: the queued ones come back and return to local launch, the lost ones are returned by the next re-base, and those received are covered by the peer's count.
 * A batch that reaches a waiting die is dropped, whatever its age.
 
 The retention table holds every forwarded range until feedback or a link init covers it.
 A count that ends inside a retained range is a protocol error.
+The die checks the count of every link init that it re-bases on and of every feedback that its core domain reads from the mirror.
+A feedback header that a later one replaces in the mirror before the next status snapshot reaches the core domain is not checked.
 
 Park
 ~~~~
@@ -203,12 +214,15 @@ The channel keeps order, so every batch of the peer arrives before its acknowled
 * the park acknowledge has arrived,
 * the incoming queue has drained into the core domain,
 * the outgoing queue is empty and every credit has returned,
-* the retention table is empty, and
+* the retention table is empty,
+* every batch taken from the peer is counted, and
 * a feedback header carrying the final received count has been sent.
 
 Both dies may park at once: each acknowledges the other's park, and both reach idle.
-A park received by a die that is waiting is stale and is dropped, and so is a park acknowledge received while no park of the current sequence is outstanding.
-A re-base starts the park exchange afresh, so a die whose ``pwr_seam_park`` is still high sends park again after it.
+A park received by a die that is waiting is stale and is dropped, and so is a park acknowledge received while the die is waiting.
+The park exchange of a die lasts from its park message until its next re-base, also after ``pwr_seam_park`` has fallen, so an acknowledge that arrives after the fall still completes it.
+A park acknowledge that arrives when the die has sent no park since its last re-base, or a second one for the same park, is a protocol error.
+A re-base starts the park exchange afresh, so a die whose ``pwr_seam_park`` is still high and that is not idle sends park again after it.
 
 Park without a link.
 While the link is down, ``pwr_seam_idle`` needs no acknowledge, no returned credits and no empty retention table.
@@ -216,7 +230,11 @@ The seam has discarded the outgoing queue, so the die waits until the discarded 
 Ranges that were sent before the link dropped stay in the retention table until the next link init settles them.
 
 ``pwr_seam_idle`` stays high until ``pwr_seam_park`` falls, or until ``pwr_iso_en`` falls after having risen while it was high (a wake).
-While it is high the die neither sends nor takes messages.
+While it is high and the link has stayed up since it rose, the die still takes park, park acknowledge and link init messages and handles them as usual.
+It acknowledges a park, so that a peer that parks later also reaches idle, and it re-bases on and answers a link init.
+It sends no park and starts no sequence while idle, and a batch waits in its incoming queue until idle falls.
+Its fit fields are 0, so the peer forwards nothing to it.
+After a link drop during idle, the die takes no message until idle falls.
 
 Wake
 ~~~~
@@ -224,7 +242,12 @@ Wake
 After ``VDD_SEAM`` returns, ``rst_seam_n`` is released and ``pwr_iso_en`` falls, the link comes up and both dies start a new sequence.
 The peer's parked state is cleared by every re-base.
 After a wake the die does not park again without a link until the link has come up, so that the link init can run while ``pwr_seam_park`` is still high.
+A core reset alone does not end this.
+A core reset while the clamps are on and ``pwr_seam_park`` is high counts as isolation seen while idle, so the opening of the clamps after it is a wake too.
+A core reset that overlaps a seam reset, as at power-up, clears a wake that has not yet reached the link.
+
 If its park message went out in the current sequence, the die starts a new sequence when ``pwr_seam_park`` falls, which clears the peer's parked state.
+From the fall until that sequence is acknowledged and re-based on, the die forwards nothing, so no batch comes between its park message and its starting link init.
 Forwarding resumes with the next feedback.
 
 Isolation and resets

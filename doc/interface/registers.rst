@@ -35,7 +35,7 @@ Address      Name                Access  Contents
 0x05         ``CPL_ERRORS``      RO      completions dropped
 0x06         ``LAUNCH_COUNT``    RO      blocks launched on local cores
 0x07         ``FWD_COUNT``       RO      blocks forwarded to the peer
-0x08         ``RECV_COUNT``      RO      blocks received from the peer
+0x08         ``RECV_COUNT``      RO      blocks of the peer's batches launched here
 0x10         ``BIST_CTRL``       WO      memory test start
 0x11         ``BIST_STATUS``     RO      memory test state and pass bits
 0x20 - 0x2B  ``BIST_FAIL0``      RO      first failing address of macro 0 to 11
@@ -103,11 +103,13 @@ Register            Bits    Overflow   Counts
 ``CPL_ERRORS``      15:0    saturates  completions for a slot not in use or a core at or above ``NUM_CORES``
 ``LAUNCH_COUNT``    31:0    wraps      blocks launched on ``launch_data``, local and remote
 ``FWD_COUNT``       31:0    wraps      blocks forwarded to the peer
-``RECV_COUNT``      31:0    wraps      blocks received from the peer
+``RECV_COUNT``      31:0    wraps      blocks of the peer's batches, each batch once its last block has left on ``launch_data``
 ==================  ======  =========  =================================================
 
 The counters live in the core domain and are cleared by ``rst_core_n`` alone.
-``FWD_COUNT`` and ``RECV_COUNT`` are the balancer's running counts, so they are re-based by link init and ``FWD_COUNT`` is cleared while the seam clamps are on (``pwr_iso_en`` high, or in release 1.1 the isolation hold).
+``FWD_COUNT`` and ``RECV_COUNT`` are the balancer's running counts.
+``FWD_COUNT`` is re-based by link init and cleared while the seam clamps are on (``pwr_iso_en`` high, or in release 1.1 the isolation hold).
+``RECV_COUNT`` moves by whole batches, like the ``recv_count`` that the die sends to the peer (its low 16 bits), so a batch taken but not wholly launched is not in it.
 
 Core-domain values
 ~~~~~~~~~~~~~~~~~~
