@@ -3,7 +3,7 @@ Payette-CWD verification
 
 The top-level testbench ``payette_cwd_tb`` drives every port of ``payette_cwd`` from models of its neighbours and checks what comes out against a reference model.
 It is written from the specification, the interface note and the design review, and it never looks inside ``dut``.
-Eleven runs, each chosen by a plusarg, cover normal traffic first and then the limits, resets, power modes, the register port and the memory test.
+Twelve runs, each chosen by a plusarg, cover normal traffic first and then the limits, resets, power modes, the register port and the memory test.
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Testbench
@@ -47,13 +47,20 @@ Peer model
 ~~~~~~~~~~
 
 The peer stands behind an adapter that delays each direction by 25 seam cycles, so the seam round trip outside the block is 50 ns, or 40 core cycles.
+A run may set another delay while the adapter's link is down.
 Flits, credit pulses and the link level of one direction share one delay line, as the interface note requires.
+When the adapter drops the link, it loses what is on the wire and whatever the block sends until the link is back.
 The peer follows the flit rules of the interface note as a second die would:
 
 * an 8-entry receive buffer with initial credits granted on the rise of its link, one credit returned per freed entry;
 * link sequence numbers, waiting, re-base and answers to link init, with the retention of its own forwarded ranges;
-* feedback on change (at least 8 seam cycles apart) and every 32 seam cycles, from as many cores as the block has (``NUM_CORES``) less the charge of pending blocks;
-* park, park acknowledge behind the last batch, idle with and without the link, and a new sequence when its park falls.
+* feedback on change (at least 8 seam cycles apart) and every 32 seam cycles, from as many cores as the block has (``NUM_CORES``, or 64 where a run says so) less the charge of pending blocks;
+* park, park acknowledge behind the last batch, idle with and without the link, and a new sequence when its park falls;
+* a core reset of its own, during which its seam returns credits and sends nothing, and after which it starts a sequence with ``core_reset`` set and its count at 0.
+
+A core reset of the peer loses the blocks on its cores.
+The block's re-base then returns every range that the peer took after the last count it sent, and the scoreboard expects those blocks to launch here.
+For the error cases the peer can also send a header of a reserved type, a batch with a bad count, or one feedback whose count ends one block inside the range that it has just taken.
 
 The peer launches the blocks that it receives on its own cores, and in the workload it also runs work of its own in the cycles that those blocks leave free.
 For every block that it takes it sends one block of its own grids back, within the capacity that the block feeds back, so both dies forward the same share.
@@ -78,6 +85,10 @@ The scoreboard follows the reference model through these checks:
   The credits run isolates the seam in traffic while it still sends, so the clamps are seen to act on live outputs.
 * ``desc_ready`` is low until the fourth rising ``clk_core`` edge after each release of ``rst_core_n`` and high after it, also when the reset ended a core memory test.
 * After a wake, ``pwr_seam_idle`` stays low while ``pwr_seam_park`` is held and the link is down.
+* No batch header leaves the block between a park message and its next link init.
+  The flit after a batch header is taken as its descriptor, whatever its bits.
+* After a starting link init of the block, no batch of it reaches the peer before a link init whose ``ack`` equals the new ``seq`` can have reached the block.
+  A link init that arrives up to 40 seam cycles before the starting one left also counts, because the block's queue and crossings lie between its pins and the order in which it sends and takes messages.
 * Every ``BIST_FAIL`` register reads the same in two reads three ``clk_cfg`` cycles apart, since a result holds until the next start.
 * A block whose one fitting core is freed by a completion reaches the pins within the wake limit below.
 
@@ -105,6 +116,7 @@ descriptor transfer to the queue head    3 cycles        assumed, intake write a
 descriptor transfer to ``launch_valid``  13 cycles       10 from the queue head, plus the 3 above
 forwarding after the last link init      160 ns          two seam round trips and one feedback period
 feedback gap while the link is up        98 seam         32-cycle period, one round trip for a credit, 16 margin
+launch gap while a grid waits to load    16 cycles       assumed, the load of a grid slot behind the ones that are walking
 ``LAUNCH_COUNT`` snapshot                55 ns           at most 50 ns old, and up to 4 launches registered ahead of the pins
 first register access after reset        3 edges         two synchronizer edges, then the sampling edge
 freed core to ``launch_valid``            47 cycles       40 assumed for the completion, 3 for the commit, 4 for the pins; 13 after the descriptor if that is later
@@ -138,17 +150,17 @@ Runs
 Run                                What it does
 =================================  ==========================================================================================
 ``+test=workload``                 peak workload: own grids kept topped up, the peer returning the same share, completions at full rate on both channels; measures the steady-state window of 3,200 core cycles
-``+test=latency``                  one descriptor into each queue of an idle block, one behind a dropped descriptor, one beside a running grid
+``+test=latency``                  one descriptor into each queue of an idle block, one behind a dropped descriptor, one beside a running grid; sixteen grids of 128 small blocks with completions 100 cycles after launch, a peer of 64 empty cores and an adapter of 20 seam cycles each way, with no stretch of more than 16 cycles without a launch while a grid waits to load
 ``+test=queues``                   every core full and all four grid slots blocked, then 44 descriptors in scrambled queue order and one queue filled past its depth; priority order at release
-``+test=fit``                      one-warp blocks on idle cores, core-filling blocks in a burst and sustained, a block that fits only a more loaded core, two idle cores taking four 32-warp blocks in turn (cores 30, 31, 30, 31), the one free core freed by a completion in each of 17 cycles around a grid's arrival, a 40-warp grid in grid slot 1 forwarded from a full die, two own grids beside peer ranges of alternating shapes at one launch per cycle, a grid that fits nowhere beside three that fit, a 64-warp block behind a stream of 8-warp blocks, a full die forwarding to an empty peer, exact and impossible resources, random shapes
-``+test=resets +seed=3 ...``       from a random start state (``+verilator+rand+reset+2``), staggered release of the seam and a late peer; each reset alone and all together in traffic at 40 ns; a core reset in each of 8 core cycles of a ``FWD_EN`` transfer, a register port reset in each of 8 cycles of a status read, a seam reset in each of 4 seam cycles around a batch; an access in the first cycle after each reset
-``+test=park``                     park and wake in traffic, both dies parking at once, the peer alone parking, powering down and waking
+``+test=fit``                      one-warp blocks on idle cores, core-filling blocks in a burst and sustained, a block that fits only a more loaded core, two idle cores taking four 32-warp blocks in turn (cores 30, 31, 30, 31), the one free core freed by a completion in each of 17 cycles around a grid's arrival, a 40-warp grid in grid slot 1 forwarded from a full die, two own grids beside peer ranges of alternating shapes at one launch per cycle, a grid that fits nowhere beside three that fit, a 64-warp block behind a stream of 8-warp blocks, a full die forwarding to an empty peer; eight grids of one-warp blocks queued on a full die that completes nothing, which must all go to the peer but for one block per grid slot; four grids forwarding to a peer whose core domain is held in reset, after which eight new grids must launch within 800 cycles; exact and impossible resources, random shapes
+``+test=resets +seed=3 ...``       from a random start state (``+verilator+rand+reset+2``), staggered release of the seam and a late peer; each reset alone and all together in traffic at 40 ns; a core reset in each of 8 core cycles of a ``FWD_EN`` transfer, a register port reset in each of 8 cycles of a status read, a seam reset in each of 4 seam cycles around a batch; an access in the first cycle after each reset; a feedback count one block inside a range, which must set ``LINK_ERROR``; a reserved header and a batch of 20 blocks, each followed by a core reset that must clear ``LINK_ERROR``; a peer block that the block takes but cannot launch before a core reset, which must still be launched once on either die
+``+test=park``                     park and wake in traffic, both dies parking at once, the peer alone parking, powering down and waking; ``pwr_seam_park`` lowered 0 to 30 seam cycles after the park message with every local core full; four core resets of the peer at an idle die, which must leave ``LINK_ERROR`` at 0; the peer parking after the block is idle, after which both dies must be idle; ``pwr_seam_park`` lowered one seam cycle at a time around the arrival of the park acknowledge, which must leave ``LINK_ERROR`` at 0
 ``+test=absent``                   peer absent from power-up, park without a peer, a wake by an isolation pulse of one core cycle, park and wake without a peer, late bring-up, link lost with batches queued behind exhausted credits, park without the link, return of the peer
-``+test=credits``                  late adapter, an idle peer taking a long grid's ranges while its buffer drains slowly, feedback and peer batches between them; exactly eight flits leave when no credit returns; isolation in traffic with every local core full, batches queued and credits on their way back, then a seam reset under isolation
+``+test=credits``                  late adapter, an idle peer taking a long grid's ranges while its buffer drains slowly, feedback and peer batches between them; exactly eight flits leave when no credit returns; isolation in traffic with every local core full, batches queued and credits on their way back, then a seam reset under isolation; at an adapter delay of 40 seam cycles and with every local core full, a link drop of 26 seam cycles that loses a burst of three ranges and one of 13 seam cycles after the peer's answer to the new sequence; the peer forwarding one-warp blocks until the block has received 0x8400 in one sequence, with feedback at least every 98 seam cycles
 ``+test=registers``                identity and control, unmapped and read-only addresses, back-to-back requests, snapshots in traffic, ``FWD_EN`` off and on, reset and park views in ``STATUS``, first access after ``rst_cfg_n``, counters
 ``+test=bist``                     refused starts during traffic and with the seam not parked, a core and a seam pass, a core reset during a core run, a stuck bit in the seam queues, 'not run' and a refused start under isolation, stuck bits in the descriptor queues and the launch table, traffic afterwards
 ``+test=mixed +seed=7``            random shapes and sizes, peer grids of classes 1, 2 and 0 in turn, launch stalls, gaps on the completion channels, ``FWD_EN`` toggled, bad descriptors
-``+test=hold``                     release 1.1 only: ID revision 0x02; an ordinary park and wake; isolation lowered without a seam reset after blocks crossed both ways (no flit to the peer, nothing forwarded or taken in for 800 cycles); a core reset alone, isolation raised and lowered again, and seam resets of 20 and 36 ns during the hold; a 38.75 ns seam reset ending it, then link bring-up and traffic; a 300 ns seam reset held through its release; a 35 ns seam reset inside a core reset; a seam reset begun before isolation rose
+``+test=hold``                     release 1.1 only: ID revision 0x02; an ordinary park and wake; isolation lowered without a seam reset after blocks crossed both ways (no flit to the peer, nothing forwarded or taken in for 800 cycles); a core reset alone, isolation raised and lowered again, and seam resets of 20 and 36 ns during the hold; a 38.75 ns seam reset ending it, then link bring-up and traffic; a 300 ns seam reset held through its release; a 35 ns seam reset inside a core reset; a seam reset begun before isolation rose; a core reset alone while parked under isolation with the seam reset held, and again in the isolation hold, after each of which link init must run with ``pwr_seam_park`` still high
 =================================  ==========================================================================================
 
 The workload is sized for the default of 32 cores, which hold 256 blocks of two warps.

@@ -24,9 +24,15 @@ module cwd_tb_peer #(
   localparam logic [2:0] TYPE_PARK = 3'd4;
   localparam logic [2:0] TYPE_PARK_ACK = 3'd5;
 
-  // The adapter takes 25 seam cycles each way, so the seam round trip is 40 core cycles.
-  localparam int LINK_DELAY = 25;
-  localparam int ROUND_TRIP = 2 * LINK_DELAY;
+  // The adapter takes 25 seam cycles each way by default, so the seam round trip is 40 core cycles.
+  // A test may set another latency while the adapter's link is down.
+  localparam int MAX_LINK_DELAY = 64;
+
+  int unsigned link_delay;
+
+  function automatic real round_trip();
+    return 2.0 * link_delay;
+  endfunction
 
   // KNOBS
   bit          adapter_on;              // adapter trained and the peer powered
@@ -42,6 +48,8 @@ module cwd_tb_peer #(
   bit          check_feedback_age;
   int unsigned grant_delay;             // seam cycles from our link rise to the initial credits
   bit          hold_sending;            // nothing leaves, for a credit audit
+  bit          core_in_reset;           // the peer's core domain and GPCs are held in reset
+  bit          short_feedback;          // the next feedback message reports one block too few, then nothing leaves
   bit          dut_park_pin;            // the block's pwr_seam_park, kept by the testbench
   realtime     feedback_grace_until;    // a core reset of the DUT stops its feedback until link init
   bit          trace;
@@ -56,6 +64,7 @@ module cwd_tb_peer #(
   bit              waiting;
   longint unsigned batches_received;
   longint unsigned blocks_received;     // blocks taken from DUT batches, never re-based
+  longint unsigned received_base;       // blocks_received at the peer's last core reset
   longint unsigned blocks_dropped;
   longint unsigned link_inits_received;
   longint unsigned link_inits_sent;
@@ -82,8 +91,8 @@ module cwd_tb_peer #(
     logic         level;
   } wire_t;
 
-  wire_t to_peer[LINK_DELAY];
-  wire_t to_dut[LINK_DELAY];
+  wire_t to_peer[MAX_LINK_DELAY];
+  wire_t to_dut[MAX_LINK_DELAY];
   int    wire_index;
   bit    adapter_link_was;
   bit    dead_link;                     // the adapter dropped the link and the DUT has not yet seen it
@@ -167,6 +176,51 @@ module cwd_tb_peer #(
   bit              class_uncovered[NUM_CLASSES];
   realtime         class_covered_time[NUM_CLASSES];
 
+  // PEER CORE RESET
+  typedef struct {
+    int              grid;
+    longint unsigned first;
+    int unsigned     count;
+    longint unsigned end_total;         // blocks_received once the range was taken
+  } taken_t;
+
+  taken_t          taken_ranges[$];     // own-grid ranges taken since the last count that left
+  longint unsigned count_sent;          // blocks_received as of the last count that left
+  bit              ignore_messages;     // from a core reset until the peer's starting link init leaves
+  bit              rebased_since_reset;
+  int unsigned     last_taken_count;
+
+  // SEQUENCE CHECK
+  // A starting link init of the DUT makes it wait for a link init that acknowledges its seq, so
+  // none of its batches may leave before such an acknowledge has reached its pins.
+  logic [3:0]      dut_last_seq;
+  bit              dut_last_seq_valid;
+  logic [3:0]      dut_start_seq;
+  bit              dut_start_open;
+  longint unsigned dut_start_left;      // seam cycle in which the starting link init left the DUT
+  typedef struct {
+    longint unsigned cycle;
+    logic [3:0]      ack;
+  } ack_record_t;
+
+  ack_record_t     acks_sent[$];        // recent link inits sent with ack_valid
+  longint unsigned early_batches;
+  logic [15:0]     dut_init_count;      // received count in the DUT's last link init
+
+  initial begin
+    count_sent = 0;
+    ignore_messages = 1'b0;
+    rebased_since_reset = 1'b0;
+    last_taken_count = 0;
+    dut_last_seq = '0;
+    dut_last_seq_valid = 1'b0;
+    dut_start_seq = '0;
+    dut_start_open = 1'b0;
+    dut_start_left = 0;
+    early_batches = 0;
+    dut_init_count = '0;
+  end
+
   // PEER CORES
   typedef struct {
     shape_t shape;
@@ -201,6 +255,8 @@ module cwd_tb_peer #(
     grant_delay = 0;
     void'($value$plusargs("grant_delay=%d", grant_delay));
     hold_sending = 1'b0;
+    core_in_reset = 1'b0;
+    short_feedback = 1'b0;
     dut_park_pin = 1'b0;
     feedback_grace_until = 0;
     trace = $test$plusargs("trace");
@@ -212,6 +268,7 @@ module cwd_tb_peer #(
     waiting = 1'b0;
     batches_received = 0;
     blocks_received = 0;
+    received_base = 0;
     blocks_dropped = 0;
     link_inits_received = 0;
     link_inits_sent = 0;
@@ -228,10 +285,11 @@ module cwd_tb_peer #(
     last_batch_time = 0;
     dut_fit_valid = 1'b0;
     dut_recv_count = '0;
+    link_delay = 25;
     wire_index = 0;
     adapter_link_was = 1'b0;
     dead_link = 1'b0;
-    for (int stage = 0; stage < LINK_DELAY; stage++) begin
+    for (int stage = 0; stage < MAX_LINK_DELAY; stage++) begin
       to_peer[stage] = '0;
       to_dut[stage] = '0;
     end
@@ -285,6 +343,21 @@ module cwd_tb_peer #(
     dut_link_up = 1'b0;
   end
 
+  // The lines must hold nothing of the old link when the latency changes.
+  function automatic void set_link_delay(int unsigned delay);
+    link_delay = delay;
+    wire_index = 0;
+    for (int stage = 0; stage < MAX_LINK_DELAY; stage++) begin
+      to_peer[stage] = '0;
+      to_dut[stage] = '0;
+    end
+  endfunction
+
+  // The received count as the peer's core domain sends it, restarted by its core reset
+  function automatic logic [15:0] received_count();
+    return 16'(blocks_received - received_base);
+  endfunction
+
   // FLIT FIELDS
   function automatic logic [2:0] flit_type(logic [127:0] flit);
     return flit[127:125];
@@ -307,18 +380,19 @@ module cwd_tb_peer #(
     flit[109:100] = 10'(fit[2]);
     flit[99:90] = 10'(fit[1]);
     flit[89:80] = 10'(fit[0]);
-    flit[79:64] = 16'(blocks_received);
+    flit[79:64] = received_count();
     log_feedback(fit);
     note_count_sent();
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       last_sent_fit[class_index] = fit[class_index];
     end
     last_feedback_cycle = seam_cycle;
-    if (16'(blocks_received) != last_feedback_count || last_feedback_time == 0) begin
+    if (received_count() != last_feedback_count || last_feedback_time == 0) begin
       final_count_time = $realtime;
     end
-    last_feedback_count = 16'(blocks_received);
+    last_feedback_count = received_count();
     last_feedback_time = $realtime;
+    note_total_sent();
     return flit;
   endfunction
 
@@ -339,7 +413,7 @@ module cwd_tb_peer #(
 
   function automatic void log_feedback(int unsigned fit[NUM_CLASSES]);
     feedback_record_t record;
-    record.visible = $realtime + ROUND_TRIP * 1.0;
+    record.visible = $realtime + round_trip();
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       record.fit[class_index] = fit[class_index];
       record.charge[class_index] = received_charge[class_index];
@@ -357,7 +431,7 @@ module cwd_tb_peer #(
   endfunction
 
   function automatic bit class_in_flight_at_dut(int unsigned class_index);
-    return class_uncovered[class_index] || class_covered_time[class_index] + ROUND_TRIP * 1.0 > $realtime;
+    return class_uncovered[class_index] || class_covered_time[class_index] + round_trip() > $realtime;
   endfunction
 
   function automatic void forget_feedback();
@@ -384,7 +458,7 @@ module cwd_tb_peer #(
     logic [127:0] flit;
     flit = '0;
     flit[127:125] = TYPE_LINK_INIT;
-    flit[79:64] = 16'(blocks_received);
+    flit[79:64] = received_count();
     flit[63:60] = seq;
     flit[59:56] = dut_seq_taken;
     flit[55] = dut_seq_valid;
@@ -508,11 +582,12 @@ module cwd_tb_peer #(
       return;
     end
 
-    if (!core_reset) begin
-      retire_covered(count, "link init");
-    end else begin
+    if (core_reset) begin
       dut_core_reset_pending = 1'b0;
+    end else if (rebased_since_reset) begin
+      retire_covered(count, "link init");
     end
+    rebased_since_reset = 1'b1;
     return_retained(core_reset);
     fwd_count = count;
     dut_recv_count = count;
@@ -535,7 +610,7 @@ module cwd_tb_peer #(
 
   function automatic void take_feedback(logic [127:0] flit);
     logic [15:0] count;
-    if (!flit[124]) begin
+    if (!flit[124] || ignore_messages || !rebased_since_reset) begin
       return;
     end
     feedback_received++;
@@ -601,6 +676,13 @@ module cwd_tb_peer #(
     if (park_ack_seen) begin
       fail($sformatf("batch of grid %0d arrived after the DUT acknowledged our park", desc.grid_id));
     end
+    check_batch_after_ack(desc.grid_id);
+
+    // The reset core domain takes nothing, so the DUT's next re-base returns the range.
+    if (ignore_messages) begin
+      blocks_dropped += count;
+      return;
+    end
 
     // A waiting die drops the batch, and the DUT returns it to local launch.
     if (waiting) begin
@@ -657,6 +739,8 @@ module cwd_tb_peer #(
     end
     blocks_received += count;
     forwarded_blocks += count;
+    last_taken_count = count;
+    taken_ranges.push_back('{grid: key, first: first_index, count: count, end_total: blocks_received});
     if (return_share) begin
       owed += count;
     end
@@ -668,6 +752,12 @@ module cwd_tb_peer #(
         || (flit_type(flit) == TYPE_LINK_INIT && (flit[119:80] != 0 || flit[53:0] != 0))
         || ((flit_type(flit) == TYPE_PARK || flit_type(flit) == TYPE_PARK_ACK) && flit[124:0] != 0)) begin
       fail($sformatf("flit %h sets a field that its type does not use", flit));
+    end
+    if (flit_type(flit) == TYPE_LINK_INIT) begin
+      note_dut_sequence(flit);
+    end
+    if (ignore_messages) begin
+      return;
     end
     case (flit_type(flit))
       TYPE_FEEDBACK: begin
@@ -712,6 +802,155 @@ module cwd_tb_peer #(
         pending_push(desc_shape(grid.desc), 1'b1);
       end
       fwd_count = fwd_count - 16'(entry.count);
+    end
+  endfunction
+
+  // PEER CORE RESET
+  // The peer's core domain resets with its GPCs, so the blocks on its cores and in its walker are
+  // gone, and the DUT's re-base on the peer's next link init returns every range that the last
+  // count sent did not cover. The seam keeps returning credits and sends nothing until the reset ends.
+  function automatic void core_reset_begin();
+    bit descriptor_owed;
+    descriptor_owed = descriptor_next;
+    flush_queued_batches();
+    descriptor_next = descriptor_owed;
+    foreach (taken_ranges[entry]) begin
+      grid_record grid;
+      grid = own_grids[taken_ranges[entry].grid];
+      for (int unsigned offset = 0; offset < taken_ranges[entry].count; offset++) begin
+        if (grid.state[taken_ranges[entry].first + offset] == BLOCK_PEER) begin
+          grid.state[taken_ranges[entry].first + offset] = BLOCK_WAITING;
+          grid.peer_count--;
+        end
+      end
+    end
+    taken_ranges.delete();
+    pending.delete();
+    jobs.delete();
+    cores.clear();
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      pending_charge[class_index] = 0;
+    end
+    retained.delete();
+    fwd_count = '0;
+    dut_recv_count = '0;
+    owed = 0;
+    received_base = blocks_received;
+    count_sent = blocks_received;
+    last_feedback_count = '0;
+    send_queue.delete();
+    core_in_reset = 1'b1;
+    ignore_messages = 1'b1;
+    rebased_since_reset = 1'b0;
+    core_reset_flag = 1'b1;
+    dut_seq_valid = 1'b0;
+    waiting = 1'b0;
+    park_sent = 1'b0;
+    park_ack_pending = 1'b0;
+    park_ack_seen = 1'b0;
+    dut_parked = 1'b0;
+    dut_park_acked = 1'b0;
+    dut_fit_valid = 1'b0;
+    feedback_since_init = 1'b0;
+    sent_init_since_reset = 1'b0;
+    forget_feedback();
+  endfunction
+
+  function automatic void core_reset_end();
+    core_in_reset = 1'b0;
+    if (link_up_seen) begin
+      start_sequence();
+    end
+  endfunction
+
+  function automatic void note_total_sent();
+    count_sent = blocks_received;
+    while (taken_ranges.size() > 0 && taken_ranges[0].end_total <= count_sent) begin
+      void'(taken_ranges.pop_front());
+    end
+  endfunction
+
+  function automatic bit range_unreported();
+    return last_taken_count >= 2 && blocks_received - count_sent >= last_taken_count;
+  endfunction
+
+  // A header of a reserved type, or a batch whose count lies outside 1 to 16, which the DUT must drop.
+  function automatic void queue_bad_header(logic [2:0] kind, int unsigned count);
+    logic [127:0] head;
+    head = header(kind);
+    if (kind == TYPE_BATCH) begin
+      head[23:19] = 5'(count);
+      queue_flit(head, 1'b1, 1'b0);
+      queue_flit(128'(peer_grid_desc), 1'b0, 1'b0);
+    end else begin
+      queue_flit(head, 1'b0, 1'b0);
+    end
+  endfunction
+
+  // Grids with blocks left are closed, so the next range starts a grid of the current shape.
+  function automatic void close_peer_grids();
+    foreach (peer_grids[key]) begin
+      peer_grids[key].next_walk = peer_grids[key].size;
+    end
+  endfunction
+
+  // SEQUENCE CHECK
+  // Any link init of the peer whose ack equals the new seq and that the DUT takes after it queued
+  // its starting link init ends the waiting, including one sent before the peer saw that init. The
+  // DUT's own queue and crossings lie between its pins and that order, hence the allowance.
+  localparam int ACK_ALLOWANCE = 40;
+
+  function automatic void note_dut_sequence(logic [127:0] flit);
+    if (flit[54] || !dut_last_seq_valid || flit[63:60] != dut_last_seq) begin
+      dut_start_seq = flit[63:60];
+      dut_start_open = 1'b1;
+      dut_start_left = seam_cycle - link_delay;
+    end
+    dut_last_seq = flit[63:60];
+    dut_last_seq_valid = 1'b1;
+    dut_init_count = flit[79:64];
+  endfunction
+
+  function automatic void note_ack_sent(logic [127:0] flit);
+    if (flit[55]) begin
+      acks_sent.push_back('{cycle: seam_cycle, ack: flit[59:56]});
+    end
+    while (acks_sent.size() > 64) begin
+      void'(acks_sent.pop_front());
+    end
+  endfunction
+
+  // Seam cycle in which the first link init that may end the DUT's waiting reaches it, 0 for none
+  function automatic longint unsigned start_ack_arrival();
+    foreach (acks_sent[entry]) begin
+      if (acks_sent[entry].ack == dut_start_seq
+          && acks_sent[entry].cycle + link_delay + ACK_ALLOWANCE >= dut_start_left) begin
+        return acks_sent[entry].cycle + link_delay;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Called as the descriptor arrives, so the header left the DUT one seam cycle earlier.
+  function automatic void check_batch_after_ack(int unsigned grid_id);
+    longint unsigned left;
+    longint unsigned arrival;
+    if (!dut_start_open) begin
+      return;
+    end
+    left = seam_cycle - link_delay - 1;
+    arrival = start_ack_arrival();
+    if (arrival != 0 && left > arrival) begin
+      dut_start_open = 1'b0;
+      return;
+    end
+    early_batches++;
+    if (arrival == 0) begin
+      fail($sformatf("batch before the acknowledge of a new sequence: grid %0d left the block after its link init of seq %0d, and no link init acknowledging it was sent",
+                     grid_id, dut_start_seq));
+    end else begin
+      fail($sformatf("batch before the acknowledge of a new sequence: grid %0d left the block %0d seam cycles before the acknowledge of its seq %0d reached it",
+                     grid_id, arrival - left, dut_start_seq));
     end
   endfunction
 
@@ -898,6 +1137,7 @@ module cwd_tb_peer #(
     wire_t   leaving;
     bit      link_up;
     bit      sending;
+    bit      shorten;
     logic [127:0] out_flit;
 
     seam_cycle++;
@@ -905,7 +1145,7 @@ module cwd_tb_peer #(
     // A drop of the adapter's link loses every flit and credit on the wire in both directions,
     // and what the DUT sends before it sees the drop, so nothing of the old link arrives later.
     if (adapter_link_was && !(adapter_on && peer_seam_on)) begin
-      for (int stage = 0; stage < LINK_DELAY; stage++) begin
+      for (int stage = 0; stage < MAX_LINK_DELAY; stage++) begin
         to_peer[stage].valid = 1'b0;
         to_peer[stage].credit = 1'b0;
         to_dut[stage].valid = 1'b0;
@@ -920,8 +1160,11 @@ module cwd_tb_peer #(
 
     // DUT outputs enter the line, and the oldest entry arrives at the peer.
     arriving = to_peer[wire_index];
+    // The adapter also discards what the DUT sends while the link is down, so none of it arrives after the next rise.
     if (checking) begin
-      to_peer[wire_index] = '{valid: dut_tx_valid && !dead_link, flit: dut_tx_flit, credit: dut_rx_credit && !dead_link,
+      to_peer[wire_index] = '{valid: dut_tx_valid && !dead_link && adapter_link_was,
+                              flit: dut_tx_flit,
+                              credit: dut_rx_credit && !dead_link && adapter_link_was,
                               level: dut_link_ready};
     end else begin
       to_peer[wire_index] = '0;
@@ -949,7 +1192,9 @@ module cwd_tb_peer #(
       outstanding = 0;
       last_dut_feedback_cycle = seam_cycle;
       age_reported = 1'b0;
-      start_sequence();
+      if (!core_in_reset) begin
+        start_sequence();
+      end
     end
     if (!link_up) begin
       credits = 0;
@@ -1036,10 +1281,10 @@ module cwd_tb_peer #(
     if (peer_park && !link_up && !peer_idle) begin
       flush_queued_batches();
     end
-    if (!peer_park && peer_park_was && link_up) begin
+    if (!peer_park && peer_park_was && link_up && !core_in_reset) begin
       start_sequence();
     end
-    if (peer_park && link_up && !waiting && !park_sent) begin
+    if (peer_park && link_up && !waiting && !park_sent && !core_in_reset) begin
       queue_flit(header(TYPE_PARK), 1'b0, 1'b0);
       park_sent = 1'b1;
     end
@@ -1047,21 +1292,21 @@ module cwd_tb_peer #(
     if (link_up) begin
       peer_idle = peer_park && park_sent && park_ack_seen && rx_buffer.size() == 0 && send_queue.size() == 0
                   && !descriptor_next && credits == CREDITS && retained.size() == 0
-                  && last_feedback_count == 16'(blocks_received);
+                  && last_feedback_count == received_count();
     end else begin
       peer_idle = peer_park && rx_buffer.size() == 0;
     end
 
     // feedback of the DUT must keep coming while it has credits
-    if (link_up && dut_fit_valid && !dut_parked && !waiting && check_feedback_age && !age_reported
+    if (link_up && dut_fit_valid && !dut_parked && !waiting && !ignore_messages && check_feedback_age && !age_reported
         && $realtime > feedback_grace_until
-        && seam_cycle - last_dut_feedback_cycle > 32 + ROUND_TRIP + 16 + receive_hold) begin
+        && seam_cycle - last_dut_feedback_cycle > 32 + 2 * link_delay + 16 + receive_hold) begin
       fail($sformatf("no feedback from the DUT for %0d seam cycles", seam_cycle - last_dut_feedback_cycle));
       age_reported = 1'b1;
     end
 
     // forwarding and feedback
-    if (link_up && !peer_idle) begin
+    if (link_up && !peer_idle && !core_in_reset) begin
       plan_range();
       if (sent_init_since_reset && send_queue.size() == 0 && !descriptor_next && credits > 0) begin
         int unsigned fit[NUM_CLASSES];
@@ -1071,9 +1316,10 @@ module cwd_tb_peer #(
         for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
           changed |= fit[class_index] != last_sent_fit[class_index];
         end
-        changed |= last_feedback_count != 16'(blocks_received);
+        changed |= last_feedback_count != received_count();
         // A parking die repeats no unchanged feedback, so that all of its credits can come back.
-        if ((changed && seam_cycle - last_feedback_cycle >= 8) || (seam_cycle - last_feedback_cycle >= 32 && !peer_park)) begin
+        if ((changed && seam_cycle - last_feedback_cycle >= 8) || (seam_cycle - last_feedback_cycle >= 32 && !peer_park)
+            || (short_feedback && range_unreported())) begin
           queue_flit(header(TYPE_FEEDBACK), 1'b0, 1'b1);
         end
       end
@@ -1087,22 +1333,33 @@ module cwd_tb_peer #(
         sending = 1'b1;
         out_flit = descriptor_flit;
         descriptor_next = 1'b0;
-      end else if (send_queue.size() > 0 && credits >= (send_queue[0].pair ? 2 : 1)) begin
+      end else if (send_queue.size() > 0 && credits >= (send_queue[0].pair ? 2 : 1) && !core_in_reset) begin
         outgoing_t message;
         message = send_queue.pop_front();
         sending = 1'b1;
         out_flit = message.flit;
+        shorten = short_feedback && flit_type(out_flit) == TYPE_FEEDBACK && range_unreported();
         if (message.feedback && sent_init_since_reset) begin
           out_flit = add_feedback(out_flit);
+        end
+
+        // The count ends inside the range just taken, which the DUT must flag as a protocol error.
+        if (shorten) begin
+          out_flit[79:64] = out_flit[79:64] - 16'd1;
+          short_feedback = 1'b0;
+          hold_sending = 1'b1;
         end
         // Only a new sequence surely re-bases the block; it may ignore an answer, and then it
         // keeps using the feedback sent before it, so the log is kept across answers.
         if (flit_type(out_flit) == TYPE_LINK_INIT) begin
-          out_flit[79:64] = 16'(blocks_received);
+          out_flit[79:64] = received_count();
           note_count_sent();
+          note_total_sent();
+          note_ack_sent(out_flit);
           sent_init_since_reset = 1'b1;
           if (message.new_sequence) begin
             forget_feedback();
+            ignore_messages = 1'b0;
           end
           last_init_time = $realtime;
         end
@@ -1152,7 +1409,7 @@ module cwd_tb_peer #(
     dut_link_up = to_dut[wire_index].level && adapter_on;
     to_dut[wire_index] = leaving;
 
-    wire_index = (wire_index + 1) % LINK_DELAY;
+    wire_index = (wire_index + 1) % link_delay;
   end
 
 endmodule

@@ -656,7 +656,7 @@ module payette_cwd_tb #(
   // What the peer model saw when idle rose: the acknowledge and every credit are back at our pins.
   function automatic void park_idle_checks();
     real arrival;
-    arrival = u_peer.LINK_DELAY * 1.0;
+    arrival = u_peer.link_delay * 1.0;
     if (u_peer.link_up_seen) begin
       if (!u_peer.dut_park_acked || u_peer.park_ack_sent_time == 0 || $realtime < u_peer.park_ack_sent_time + arrival) begin
         fail("pwr_seam_idle rose before the park acknowledge could arrive");
@@ -665,7 +665,7 @@ module payette_cwd_tb #(
           || $realtime < u_peer.last_credit_pulse_time + arrival) begin
         fail("pwr_seam_idle rose before every credit had returned");
       end
-      if (16'(u_peer.blocks_received) != u_peer.last_feedback_count || $realtime < u_peer.final_count_time + arrival) begin
+      if (u_peer.received_count() != u_peer.last_feedback_count || $realtime < u_peer.final_count_time + arrival) begin
         fail("pwr_seam_idle rose before the peer model's final received count could arrive");
       end
 
@@ -773,6 +773,17 @@ module payette_cwd_tb #(
                        u_peer.dut_fit[class_index], expected, NUM_CORES));
       end
     end
+  endtask
+
+  // Each case of a run names itself in the log, and its failures carry the same name.
+  function automatic void begin_case(string name);
+    note($sformatf("case: %s", name));
+  endfunction
+
+  // A snapshot may be 50 ns old, so the read waits that long first.
+  task automatic read_status(output logic [31:0] value);
+    #(60.0);
+    cfg_read(REG_STATUS, value);
   endtask
 
   task automatic check_link_error(input string phase);
@@ -1039,7 +1050,7 @@ module payette_cwd_tb #(
     int grid_id;
     int latency;
 
-    watchdog_ns = 9000.0;
+    watchdog_ns = 16000.0;
     u_gpc.run_min = 20;
     u_gpc.run_max = 40;
     u_peer.return_share = 1'b0;
@@ -1071,6 +1082,7 @@ module payette_cwd_tb #(
     wait_first_launch(grid_id, 200);
     note($sformatf("second grid beside a running one: %0d core cycles", latency_cycles(grid_id)));
 
+    check_rate_at_round_trip();
     wait_quiet(3000);
     check_idle_feedback();
     check_counters();
@@ -1079,6 +1091,83 @@ module payette_cwd_tb #(
       fail($sformatf("first launch %0d core cycles after the descriptor, above %0d", worst,
                      LAUNCH_LATENCY_MAX + HEAD_ALLOWANCE));
     end
+  endtask
+
+  // Sixteen grids of 128 small blocks wait in queue 0, every block completes 100 core cycles after
+  // its launch, the peer has 64 empty cores, and the adapter takes 20 seam cycles each way, which
+  // gives the specification's 40-cycle round trip. Every block fits, so a launch is due in every
+  // cycle while a grid waits to load; the limit leaves room for the load of a grid slot.
+  localparam int RATE_GAP_LIMIT = 16;
+
+  task automatic check_rate_at_round_trip();
+    int              grids[$];
+    int unsigned     waiting_grids;
+    int unsigned     stretch;
+    int unsigned     longest;
+    int unsigned     waiting_at_longest;
+    int unsigned     waited;
+    longint unsigned launches_seen;
+
+    begin_case("launch rate with a 40-cycle round trip");
+    wait_quiet(2000);
+    u_peer.adapter_on = 1'b0;
+    core_wait(40);
+    u_peer.set_link_delay(20);
+    u_peer.cores.num_cores = MAX_CORES;
+    u_peer.adapter_on = 1'b1;
+    wait_link_settled(4000);
+    u_gpc.run_min = 100;
+    u_gpc.run_max = 100;
+    for (int index = 0; index < 16; index++) begin
+      grids.push_back(send_grid(0, 128, 1, 1, 2, 16, 8));
+    end
+
+    stretch = 0;
+    longest = 0;
+    waiting_at_longest = 0;
+    waited = 0;
+    launches_seen = local_launches;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      waiting_grids = 0;
+      foreach (grids[index]) begin
+        grid_record grid;
+        grid = own_grids[grid_key(1'b0, grids[index])];
+        waiting_grids += int'(grid.local_count + grid.peer_count == 0);
+      end
+      if (local_launches == launches_seen) begin
+        stretch++;
+      end else begin
+        stretch = 0;
+        launches_seen = local_launches;
+      end
+      if (waiting_grids > 0 && stretch > longest) begin
+        longest = stretch;
+        waiting_at_longest = waiting_grids;
+      end
+    end while (waiting_grids > 0 && waited < 8000);
+    note($sformatf("longest stretch without a launch while grids waited: %0d core cycles, %0d blocks forwarded",
+                   longest, forwarded_blocks));
+    if (longest > RATE_GAP_LIMIT) begin
+      fail($sformatf("launch rate with a 40-cycle round trip: no launch for %0d core cycles while %0d grids waited to load",
+                     longest, waiting_at_longest));
+    end
+
+    wait_quiet(6000);
+    waited = 0;
+    while ((u_peer.pending.size() != 0 || u_peer.jobs.size() != 0) && waited < 4000) begin
+      core_wait(16);
+      waited += 16;
+    end
+    u_peer.adapter_on = 1'b0;
+    core_wait(40);
+    u_peer.set_link_delay(25);
+    u_peer.cores.num_cores = NUM_CORES;
+    u_peer.adapter_on = 1'b1;
+    wait_link_settled(4000);
+    u_gpc.run_min = 20;
+    u_gpc.run_max = 40;
   endtask
 
   // QUEUES
@@ -1173,7 +1262,7 @@ module payette_cwd_tb #(
     int unsigned     seen_before[MAX_CORES];
     int              worst_wake;
 
-    watchdog_ns = 30000.0;
+    watchdog_ns = 45000.0;
     u_gpc.check_order = 1'b1;
     start_up(1'b1);
     set_forwarding(1'b0);
@@ -1455,6 +1544,9 @@ module payette_cwd_tb #(
     set_forwarding(1'b0);
     u_gpc.check_order = 1'b1;
 
+    check_queued_grids_forwarded();
+    check_slots_with_peer_in_reset();
+
     // resource limits: exact fits, impossible shapes, and grids of several dimensions
     u_gpc.run_min = 20;
     u_gpc.run_max = 200;
@@ -1474,6 +1566,96 @@ module payette_cwd_tb #(
     wait_quiet(12000);
     check_idle_feedback();
     check_counters();
+  endtask
+
+  // Every local core is full and completes nothing, and eight grids of one-warp blocks arrive while
+  // the peer has room for all of them. At most one waiting block per grid slot may stay behind.
+  task automatic check_queued_grids_forwarded();
+    int          grids[$];
+    int unsigned waited;
+    int unsigned untouched;
+
+    begin_case("queued grids from a full die");
+    u_gpc.check_order = 1'b0;
+    u_gpc.hold_completions = 1'b1;
+    u_peer.return_share = 1'b0;
+    u_peer.incoming_run = 20;
+    wait_grid_launched(send_grid(0, NUM_CORES, 1, 1, 64, 0, 0), 300);
+    set_forwarding(1'b1);
+    for (int index = 0; index < 2 * NUM_GRIDS; index++) begin
+      grids.push_back(send_grid(0, 40, 1, 1, 1, 0, 0));
+    end
+    waited = 0;
+    while (own_blocks_left() > NUM_GRIDS && waited < 3000) begin
+      core_wait(16);
+      waited += 16;
+    end
+    if (own_blocks_left() > NUM_GRIDS) begin
+      untouched = 0;
+      foreach (grids[index]) begin
+        grid_record grid;
+        grid = own_grids[grid_key(1'b0, grids[index])];
+        untouched += int'(grid.local_count + grid.peer_count == 0);
+      end
+      fail($sformatf("queued grids from a full die: %0d blocks wait after %0d core cycles, and %0d of %0d grids have no block launched or forwarded",
+                     own_blocks_left(), waited, untouched, grids.size()));
+    end
+    u_peer.return_share = 1'b1;
+    u_peer.incoming_run = 80;
+    release_and_quiet(6000);
+    set_forwarding(1'b0);
+    u_gpc.check_order = 1'b1;
+  endtask
+
+  // The peer's core domain is held in reset before four grids forward to it, so no range is ever
+  // covered. Once their walks have ended, new grids must still load and launch locally.
+  task automatic check_slots_with_peer_in_reset();
+    int          late_grids[$];
+    int unsigned waited;
+    int unsigned waiting_grids;
+    logic [31:0] value;
+
+    begin_case("grid slots with the peer core in reset");
+    u_gpc.check_order = 1'b0;
+    u_gpc.hold_completions = 1'b1;
+    u_peer.return_share = 1'b0;
+    set_forwarding(1'b1);
+    u_peer.core_reset_begin();
+    for (int index = 0; index < NUM_GRIDS; index++) begin
+      void'(send_grid(0, 120, 1, 1, 1, 0, 0));
+    end
+    core_wait(1200);
+    u_gpc.run_min = 20;
+    u_gpc.run_max = 40;
+    u_gpc.hold_completions = 1'b0;
+    core_wait(400);
+
+    for (int index = 0; index < 2 * NUM_GRIDS; index++) begin
+      late_grids.push_back(send_grid(1, 4, 1, 1, 1, 0, 0));
+    end
+    waited = 0;
+    do begin
+      core_wait(8);
+      waited += 8;
+      waiting_grids = 0;
+      foreach (late_grids[index]) begin
+        waiting_grids += int'(own_grids[grid_key(1'b0, late_grids[index])].first_launch_time == 0);
+      end
+    end while (waiting_grids != 0 && waited < 800);
+    if (waiting_grids != 0) begin
+      read_status(value);
+      fail($sformatf("grid slots with the peer core in reset: %0d of %0d new grids had no launch within %0d core cycles (STATUS %h)",
+                     waiting_grids, late_grids.size(), waited, value));
+    end
+
+    u_peer.core_reset_end();
+    wait_link_settled(4000);
+    u_peer.return_share = 1'b1;
+    u_gpc.run_min = 40;
+    u_gpc.run_max = 80;
+    wait_quiet(6000);
+    set_forwarding(1'b0);
+    u_gpc.check_order = 1'b1;
   endtask
 
   // A block that fits nowhere gets a core set aside within 69 cycles of a 64-cycle wait, and
@@ -1561,7 +1743,7 @@ module payette_cwd_tb #(
     longint unsigned received_before;
     longint unsigned launches_before;
 
-    watchdog_ns = 45000.0;
+    watchdog_ns = 60000.0;
     u_gpc.run_min = 40;
     u_gpc.run_max = 90;
     u_peer.own_work = 1'b0;
@@ -1727,10 +1909,125 @@ module payette_cwd_tb #(
     end
     check_link_error("link drops");
 
+    check_short_feedback_count();
+    check_core_reset_clears_error();
+    traffic_on = 1'b0;
+    wait_quiet(12000);
+    check_counted_block_at_reset();
+    set_forwarding(1'b1);
+
     traffic_on = 1'b0;
     wait_quiet(12000);
     check_idle_feedback();
     check_counters();
+  endtask
+
+  // The peer reports one block less than the range that it has just taken, and then stays silent.
+  task automatic check_short_feedback_count();
+    int unsigned waited;
+    logic [31:0] value;
+
+    begin_case("feedback count inside a range");
+    u_peer.return_share = 1'b0;
+    u_peer.owed = 0;
+    u_peer.short_feedback = 1'b1;
+    waited = 0;
+    while (!u_peer.hold_sending && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!u_peer.hold_sending) begin
+      fail("feedback count inside a range: no range of two or more blocks reached the peer model within 4000 core cycles");
+    end else begin
+      core_wait(600);
+      read_status(value);
+      if (!value[STATUS_LINK_ERROR]) begin
+        fail($sformatf("feedback count inside a range: STATUS %h, a count ending inside a retained range left LINK_ERROR at 0",
+                       value));
+      end
+    end
+    u_peer.short_feedback = 1'b0;
+    u_peer.hold_sending = 1'b0;
+    u_peer.return_share = 1'b1;
+    u_peer.feedback_grace_until = $realtime + 500.0;
+    core_reset_in_traffic(1'b0, 1'b0);
+  endtask
+
+  // LINK_ERROR holds until the next core reset, and no error follows the two bad headers.
+  task automatic check_core_reset_clears_error();
+    logic [31:0] value;
+
+    begin_case("core reset clears LINK_ERROR");
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        u_peer.queue_bad_header(3'd6, 0);
+      end else begin
+        u_peer.queue_bad_header(3'd1, 20);
+      end
+      core_wait(150);
+      read_status(value);
+      if (!value[STATUS_LINK_ERROR]) begin
+        fail($sformatf("core reset clears LINK_ERROR: STATUS %h, bad header %0d from the peer did not set LINK_ERROR",
+                       value, round));
+      end
+      pulse_reset(1'b1, 1'b0, 1'b0, 60.0);
+      wait_link_settled(4000);
+      core_wait(100);
+      read_status(value);
+      if (value[STATUS_LINK_ERROR]) begin
+        fail($sformatf("core reset clears LINK_ERROR: STATUS %h after a core reset and link init", value));
+      end
+    end
+  endtask
+
+  // Every core but one is full, so the die reports room for one 64-warp block, which the peer
+  // forwards while a local 64-warp block takes that core first. The peer's block then waits here
+  // until a core reset, and must still be launched once, here or on the peer.
+  task automatic check_counted_block_at_reset();
+    longint unsigned sent_before;
+    int unsigned     waited;
+    int              grid_id;
+    int              peer_key;
+    byte             state;
+
+    begin_case("counted peer block at a core reset");
+    set_forwarding(1'b0);
+    u_gpc.hold_completions = 1'b1;
+    wait_grid_launched(send_grid(0, NUM_CORES - 1, 1, 1, 64, 0, 0), 300);
+    core_wait(100);
+    u_peer.return_share = 1'b0;
+    u_peer.owed = 0;
+    u_peer.close_peer_grids();
+    u_peer.peer_grid_descs = '{make_desc(0, 0, 1, 1, 1, 64, 0, 0, 0)};
+    sent_before = peer_sent_blocks;
+    u_peer.extra_blocks = 1;
+    waited = 0;
+    while (peer_sent_blocks == sent_before && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (peer_sent_blocks == sent_before) begin
+      fail("counted peer block at a core reset: the peer model forwarded no 64-warp block within 1000 core cycles");
+    end
+    grid_id = send_grid(0, 1, 1, 1, 64, 0, 0);
+    wait_grid_launched(grid_id, 100);
+    core_wait(300);
+    peer_key = grid_key(1'b1, u_peer.peer_grid_count);
+    note($sformatf("peer block in state %0d, %0d ranges retained by the peer model before the core reset",
+                   peer_grids[peer_key].state[0], u_peer.retained.size()));
+
+    pulse_reset(1'b1, 1'b0, 1'b0, 60.0);
+    wait_link_settled(4000);
+    core_wait(1000);
+    state = peer_grids[peer_key].state[0];
+    if (state != BLOCK_LOCAL && state != BLOCK_BACK) begin
+      fail($sformatf("counted peer block at a core reset: block 0 of peer grid %0d was taken here and launched on neither die (state %0d)",
+                     peer_key & 8'hFF, state));
+    end
+    u_peer.peer_grid_descs.delete();
+    u_peer.extra_blocks = 0;
+    u_peer.return_share = 1'b1;
+    u_gpc.hold_completions = 1'b0;
   endtask
 
   task automatic wait_batch_leaving(input int unsigned limit_cycles);
@@ -1750,6 +2047,77 @@ module payette_cwd_tb #(
     u_peer.peer_seam_on = 1'b0;
     #(length_ns);
     u_peer.peer_seam_on = 1'b1;
+  endtask
+
+  // PARK MESSAGE ORDER
+  // The park message goes behind the last batch, and a die whose park went out starts a new
+  // sequence before it forwards again, so no batch header leaves between a park message and the
+  // next link init at the pins. The flit after a batch header is its descriptor, whatever its bits.
+  bit      tx_descriptor_next;
+  bit      tx_park_out;
+  realtime tx_park_time;
+  realtime tx_feedback_time;
+  longint unsigned tx_batches;
+
+  initial begin
+    tx_batches = 0;
+    tx_descriptor_next = 1'b0;
+    tx_park_out = 1'b0;
+    tx_park_time = 0;
+    tx_feedback_time = 0;
+  end
+
+  always @(negedge clk_link) begin
+    if (!checking || !d2d_tx_valid) begin
+      tx_descriptor_next = 1'b0;
+    end else if (tx_descriptor_next) begin
+      tx_descriptor_next = 1'b0;
+    end else begin
+      case (d2d_tx_flit[127:125])
+        3'd1: begin
+          tx_descriptor_next = 1'b1;
+          tx_batches++;
+          if (tx_park_out) begin
+            fail($sformatf("park lowered behind the park message: a batch header left %0.1f ns after the park message, before a new link init",
+                           $realtime - tx_park_time));
+          end
+        end
+        3'd2: tx_feedback_time = $realtime;
+        3'd3: tx_park_out = 1'b0;
+        3'd4: begin
+          tx_park_out = 1'b1;
+          tx_park_time = $realtime;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // On a quiet link the park request is raised just after a feedback header has left, so that the
+  // block's next feedback can carry the zero fit fields of the park.
+  task automatic raise_park_after_feedback();
+    realtime last;
+    int unsigned waited;
+    last = tx_feedback_time;
+    waited = 0;
+    while (tx_feedback_time == last && waited < 200) begin
+      @(negedge clk_link);
+      waited++;
+    end
+    @(negedge clk_core);
+    pwr_seam_park = 1'b1;
+  endtask
+
+  task automatic wait_park_message(input realtime after, input int unsigned limit_cycles);
+    int unsigned waited;
+    waited = 0;
+    while (tx_park_time <= after && waited < limit_cycles) begin
+      @(negedge clk_link);
+      waited++;
+    end
+    if (tx_park_time <= after) begin
+      fail($sformatf("no park message left the block within %0d seam cycles of the park request", limit_cycles));
+    end
   endtask
 
   // PARK AND WAKE
@@ -1832,10 +2200,155 @@ module payette_cwd_tb #(
     traffic_on = 1'b1;
     wait_resumed(3000);
 
+    // LINK_ERROR holds until a core reset, so a core and seam reset follows each case that may set
+    // it, and the next case starts from a clean status.
+    check_park_lowered_behind_message();
+    core_wait(600);
+    traffic_on = 1'b0;
+    wait_quiet(12000);
+    check_peer_resets_at_idle();
+    core_reset_in_traffic(1'b1, 1'b0);
+    check_link_error("after the peer's core resets and a core and seam reset");
+    check_peer_park_after_idle();
+    core_reset_in_traffic(1'b1, 1'b0);
+    check_link_error("after the peer parks at an idle die and a core and seam reset");
+    check_ack_as_park_falls();
+
     traffic_on = 1'b0;
     wait_quiet(12000);
     check_idle_feedback();
     check_counters();
+  endtask
+
+  task automatic wait_dut_link_init(input longint unsigned seen, input int unsigned limit_cycles);
+    int unsigned waited;
+    waited = 0;
+    while (u_peer.link_inits_received == seen && waited < limit_cycles) begin
+      @(negedge clk_core);
+      waited++;
+    end
+  endtask
+
+  // Every local core is full and the block forwards steadily, and pwr_seam_park falls 0 to 30 seam
+  // cycles after the park message. The order of the flits is checked at the pins.
+  task automatic check_park_lowered_behind_message();
+    begin_case("park lowered behind the park message");
+    u_gpc.run_min = 500;
+    u_gpc.run_max = 900;
+    traffic_backlog = 800;
+    core_wait(1200);
+    for (int delay = 0; delay <= 30; delay++) begin
+      realtime         asked;
+      longint unsigned inits;
+      wait_batch_leaving(4000);
+      @(negedge clk_core);
+      asked = $realtime;
+      pwr_seam_park = 1'b1;
+      wait_park_message(asked, 2000);
+      repeat (delay) @(negedge clk_link);
+      inits = u_peer.link_inits_received;
+      @(negedge clk_core);
+      pwr_seam_park = 1'b0;
+      wait_dut_link_init(inits, 1000);
+      wait_link_settled(3000);
+      core_wait(40);
+    end
+    u_gpc.run_min = 60;
+    u_gpc.run_max = 110;
+    traffic_backlog = 500;
+  endtask
+
+  // On a quiet link the peer acknowledges the park at once, and pwr_seam_park falls one seam cycle
+  // at a time around the arrival of that acknowledge.
+  task automatic check_ack_as_park_falls();
+    logic [31:0] value;
+
+    begin_case("park acknowledge as park falls");
+    read_status(value);
+    if (value[STATUS_LINK_ERROR]) begin
+      fail($sformatf("park acknowledge as park falls: STATUS %h shows LINK_ERROR before the case", value));
+    end
+    for (int delay = 2 * u_peer.link_delay - 2; delay <= 2 * u_peer.link_delay + 10; delay++) begin
+      realtime         asked;
+      longint unsigned inits;
+      asked = $realtime;
+      raise_park_after_feedback();
+      wait_park_message(asked, 2000);
+      repeat (delay) @(negedge clk_link);
+      inits = u_peer.link_inits_received;
+      @(negedge clk_core);
+      pwr_seam_park = 1'b0;
+      wait_dut_link_init(inits, 1000);
+      wait_link_settled(3000);
+      read_status(value);
+      if (value[STATUS_LINK_ERROR]) begin
+        fail($sformatf("park acknowledge as park falls: STATUS %h with pwr_seam_park lowered %0d seam cycles after the park message",
+                       value, delay));
+        break;
+      end
+    end
+  endtask
+
+  // The peer parks once this die is idle, so its park arrives after pwr_seam_idle has risen.
+  task automatic check_peer_park_after_idle();
+    int unsigned waited;
+    logic [31:0] value;
+
+    begin_case("peer park after idle");
+    for (int gap = 0; gap < 2; gap++) begin
+      raise_park_after_feedback();
+      wait_idle(3000);
+      core_wait(gap * 40);
+      u_peer.peer_park = 1'b1;
+      waited = 0;
+      while (!(u_peer.peer_idle && pwr_seam_idle) && waited < 1500) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (!(u_peer.peer_idle && pwr_seam_idle)) begin
+        read_status(value);
+        fail($sformatf("peer park after idle: the two dies were not idle together within %0d core cycles of the peer's park (peer idle %0d, its park acknowledged %0d, pwr_seam_idle %0d, STATUS %h)",
+                       waited, u_peer.peer_idle, u_peer.park_ack_seen, pwr_seam_idle, value));
+      end
+      u_peer.peer_park = 1'b0;
+      core_wait(4);
+      pwr_seam_park = 1'b0;
+      wait_link_settled(4000);
+      core_wait(100);
+    end
+  endtask
+
+  // The die is idle with the park request held, and the peer's core domain resets four times, each
+  // time sending a link init with core_reset set and its count at 0, then feedback.
+  task automatic check_peer_resets_at_idle();
+    logic [31:0] value;
+
+    begin_case("peer core resets at an idle die");
+    note($sformatf("%0d blocks forwarded since the last link init of the block",
+                   16'(u_peer.dut_recv_count - u_peer.dut_init_count)));
+    @(negedge clk_core);
+    pwr_seam_park = 1'b1;
+    wait_idle(4000);
+    core_wait(40);
+    for (int round = 0; round < 4; round++) begin
+      u_peer.core_reset_begin();
+      core_wait(40);
+      u_peer.core_reset_end();
+      core_wait(200 + 60 * round);
+      read_status(value);
+      if (value[STATUS_LINK_ERROR]) begin
+        fail($sformatf("peer core resets at an idle die: STATUS %h after link init %0d of the peer", value, round + 1));
+        break;
+      end
+    end
+    @(negedge clk_core);
+    pwr_seam_park = 1'b0;
+    wait_link_settled(4000);
+    core_wait(100);
+    read_status(value);
+    if (value[STATUS_LINK_ERROR]) begin
+      fail($sformatf("peer core resets at an idle die: STATUS %h once pwr_seam_park fell", value));
+    end
   endtask
 
   // Park request held, idle without the link, a seam memory test, then the request withdrawn.
@@ -1883,7 +2396,7 @@ module payette_cwd_tb #(
     if (!u_peer.peer_idle) begin
       fail($sformatf("the peer model's park did not complete within %0d core cycles (ack %0d, buffer %0d, queue %0d, credits %0d, retained %0d, count sent %0d of %0d)",
                      limit_cycles, u_peer.park_ack_seen, u_peer.rx_buffer.size(), u_peer.send_queue.size(), u_peer.credits,
-                     u_peer.retained.size(), u_peer.last_feedback_count, 16'(u_peer.blocks_received)));
+                     u_peer.retained.size(), u_peer.last_feedback_count, u_peer.received_count()));
     end
   endtask
 
@@ -2026,7 +2539,7 @@ module payette_cwd_tb #(
   // CREDITS
   task automatic run_credits();
     int grid_id;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 100000.0;
     u_gpc.run_min = 300;
     u_gpc.run_max = 400;
     u_peer.own_work = 1'b0;
@@ -2097,8 +2610,135 @@ module payette_cwd_tb #(
     wait_link_settled(4000);
     wait_grid_launched(grid_id, 12000);
     wait_quiet(12000);
+
+    check_link_drops_during_init();
+    check_feedback_past_half_count();
+    wait_quiet(12000);
     check_idle_feedback();
     check_counters();
+  endtask
+
+  // Every local core is full while the block forwards, so the re-base after a link drop of 26 seam
+  // cycles returns ranges into an incoming walker that cannot launch them, and the peer's answer to
+  // the new sequence waits behind it. The link then drops again for 13 seam cycles. The peer model
+  // checks that no batch leaves before a link init acknowledging the block's newest seq arrives.
+  // Every local core is full and holds its blocks when forwarding is enabled, so the block sends a
+  // burst of ranges of 32-warp blocks to an idle peer. The adapter drops the link for 26 seam
+  // cycles while three of them are on the wire, so the re-base returns them to an incoming walker
+  // that cannot launch them all, and the peer's answer to the new sequence waits behind that. The
+  // link then drops for 13 seam cycles, and the cores complete again. The peer model checks that
+  // no batch leaves before a link init acknowledging the block's newest seq can have reached it.
+  task automatic check_link_drops_during_init();
+    int unsigned     waited;
+    longint unsigned inits;
+    longint unsigned batches;
+
+    begin_case("link drops during link init");
+    u_peer.adapter_on = 1'b0;
+    core_wait(40);
+    u_peer.set_link_delay(40);
+    u_peer.adapter_on = 1'b1;
+    wait_link_settled(4000);
+    u_gpc.run_min = 40;
+    u_gpc.run_max = 80;
+    u_peer.return_share = 1'b0;
+    u_peer.owed = 0;
+    for (int round = 0; round < 2; round++) begin
+      set_forwarding(1'b0);
+      u_gpc.hold_completions = 1'b1;
+      void'(send_grid(0, 32, 16, 1, 32, 0, 0));
+      core_wait(300);
+      batches = tx_batches;
+      fork
+        cfg_write_reg(REG_CTRL, 32'h1);
+      join_none
+      waited = 0;
+      while (tx_batches < batches + 3 && waited < 2000) begin
+        @(negedge clk_link);
+        waited++;
+      end
+      @(negedge clk_link);
+      inits = u_peer.link_inits_received;
+      u_peer.adapter_on = 1'b0;
+      #(26.0);
+      u_peer.adapter_on = 1'b1;
+      wait_dut_link_init(inits, 2000);
+      waited = 0;
+      while (u_peer.start_ack_arrival() == 0 && waited < 2000) begin
+        @(negedge clk_link);
+        waited++;
+      end
+      repeat (u_peer.link_delay + 4 + 8 * round) @(negedge clk_link);
+      u_peer.adapter_on = 1'b0;
+      #(13.0);
+      u_peer.adapter_on = 1'b1;
+      core_wait(60);
+      u_gpc.hold_completions = 1'b0;
+      wait_link_settled(4000);
+      wait_quiet(6000);
+    end
+    note($sformatf("%0d batches left the block before its sequence was acknowledged", u_peer.early_batches));
+    u_peer.adapter_on = 1'b0;
+    core_wait(40);
+    u_peer.set_link_delay(25);
+    u_peer.adapter_on = 1'b1;
+    wait_link_settled(4000);
+  endtask
+
+  // The peer forwards one-warp blocks as fast as the feedback allows and the block forwards
+  // nothing, so its received count passes 0x8000 within one link sequence. Feedback must keep
+  // coming at least every 32 seam cycles, with the credit loop and the peer's buffer as slack.
+  localparam int FEEDBACK_GAP_LIMIT = 32 + 16;
+
+  task automatic check_feedback_past_half_count();
+    logic [15:0]     received;
+    longint unsigned gap;
+    longint unsigned worst_gap;
+    int unsigned     waited;
+
+    begin_case("feedback after 0x8000 blocks");
+    set_forwarding(1'b0);
+    u_gpc.run_min = 20;
+    u_gpc.run_max = 40;
+    u_peer.return_share = 1'b0;
+    u_peer.owed = 0;
+    u_peer.close_peer_grids();
+    u_peer.peer_grid_descs = '{make_desc(0, 0, 256, 16, 1, 1, 0, 0, 0)};
+    u_peer.extra_blocks = 34000;
+    worst_gap = 0;
+    waited = 0;
+    received = 0;
+    while (waited < 48000) begin
+      core_wait(8);
+      waited += 8;
+      received = u_peer.dut_recv_count - u_peer.dut_init_count;
+      gap = u_peer.seam_cycle - u_peer.last_dut_feedback_cycle;
+      if (gap > worst_gap) begin
+        worst_gap = gap;
+      end
+      if (gap > FEEDBACK_GAP_LIMIT + 2 * u_peer.link_delay || received >= 16'h8400) begin
+        break;
+      end
+    end
+    note($sformatf("received count %h after %0d core cycles, longest feedback gap %0d seam cycles", received, waited,
+                   worst_gap));
+    if (worst_gap > FEEDBACK_GAP_LIMIT + 2 * u_peer.link_delay) begin
+      fail($sformatf("feedback after 0x8000 blocks: no feedback for %0d seam cycles once the block had reported %h blocks received since its link init",
+                     worst_gap, received));
+    end else if (received < 16'h8400) begin
+      fail($sformatf("feedback after 0x8000 blocks: only %h blocks received in %0d core cycles", received, waited));
+    end
+
+    // A new link sequence covers whatever the lost feedback left open.
+    u_peer.extra_blocks = 0;
+    u_peer.peer_grid_descs.delete();
+    u_peer.return_share = 1'b1;
+    core_wait(200);
+    u_peer.adapter_on = 1'b0;
+    core_wait(40);
+    u_peer.adapter_on = 1'b1;
+    wait_link_settled(4000);
+    set_forwarding(1'b1);
   endtask
 
   task automatic isolate_after_credit_return(input int unsigned limit_cycles);
@@ -2410,8 +3050,64 @@ module payette_cwd_tb #(
 
     traffic_on = 1'b0;
     wait_quiet(12000);
+    check_wake_after_core_reset(1'b0);
+    check_wake_after_core_reset(1'b1);
+
+    traffic_on = 1'b0;
+    wait_quiet(12000);
     check_idle_feedback();
     check_counters();
+  endtask
+
+  // The die is parked and idle, and its core domain alone resets under isolation with the seam reset
+  // held, or in the isolation hold. The wake that follows must run link init with pwr_seam_park high.
+  task automatic check_wake_after_core_reset(input bit in_hold);
+    string           name;
+    longint unsigned inits;
+    int unsigned     waited;
+    logic [31:0]     value;
+
+    name = in_hold ? "core reset in the isolation hold" : "core reset under isolation";
+    begin_case(name);
+    @(negedge clk_core);
+    pwr_seam_park = 1'b1;
+    wait_idle(4000);
+    core_wait(20);
+    inits = u_peer.link_inits_received;
+    if (!in_hold) begin
+      pwr_iso_en = 1'b1;
+      core_wait(4);
+      rst_seam_n = 1'b0;
+      core_wait(20);
+      pulse_reset(1'b1, 1'b0, 1'b0, 60.0);
+      core_wait(20);
+      rst_seam_n = 1'b1;
+      repeat (20) @(negedge clk_link);
+      @(negedge clk_core);
+      pwr_iso_en = 1'b0;
+    end else begin
+      start_hold(20);
+      core_wait(40);
+      pulse_reset(1'b1, 1'b0, 1'b0, 60.0);
+      core_wait(40);
+      pulse_reset(1'b0, 1'b1, 1'b0, 60.0);
+    end
+
+    waited = 0;
+    while (u_peer.link_inits_received == inits && waited < 3000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    core_wait(300);
+    read_status(value);
+    if (u_peer.link_inits_received == inits || !value[STATUS_LINK_UP]) begin
+      fail($sformatf("%s: %0d link inits from the block within %0d core cycles of the wake with pwr_seam_park high, STATUS %h",
+                     name, u_peer.link_inits_received - inits, waited, value));
+    end
+    @(negedge clk_core);
+    pwr_seam_park = 1'b0;
+    wait_link_settled(4000);
+    core_wait(100);
   endtask
 
   // REGISTER PORT
