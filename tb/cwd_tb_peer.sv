@@ -125,6 +125,7 @@ module cwd_tb_peer #(
   longint unsigned last_feedback_cycle;
   int unsigned  last_sent_fit[NUM_CLASSES];
   longint unsigned last_dut_feedback_cycle;
+  longint unsigned dut_park_low_cycle;   // first seam cycle of the DUT's pwr_seam_park low
 
   // LINK SEQUENCE
   logic [3:0]   seq;
@@ -308,6 +309,7 @@ module cwd_tb_peer #(
     seam_cycle = 0;
     last_feedback_cycle = 0;
     last_dut_feedback_cycle = 0;
+    dut_park_low_cycle = 0;
     seq = '0;
     dut_seq_taken = '0;
     dut_seq_valid = 1'b0;
@@ -1297,10 +1299,14 @@ module cwd_tb_peer #(
       peer_idle = peer_park && rx_buffer.size() == 0;
     end
 
-    // feedback of the DUT must keep coming while it has credits
-    if (link_up && dut_fit_valid && !dut_parked && !waiting && !ignore_messages && check_feedback_age && !age_reported
+    // feedback of the DUT must keep coming while it has credits and its pwr_seam_park is low
+    if (dut_park_pin) begin
+      dut_park_low_cycle = seam_cycle + 1;
+    end
+    if (link_up && dut_fit_valid && !dut_parked && !dut_park_pin && !waiting && !ignore_messages && check_feedback_age && !age_reported
         && $realtime > feedback_grace_until
-        && seam_cycle - last_dut_feedback_cycle > 32 + 2 * link_delay + 16 + receive_hold) begin
+        && seam_cycle - last_dut_feedback_cycle > 32 + 2 * link_delay + 16 + receive_hold
+        && seam_cycle - dut_park_low_cycle > 32 + 2 * link_delay + 16 + receive_hold) begin
       fail($sformatf("no feedback from the DUT for %0d seam cycles", seam_cycle - last_dut_feedback_cycle));
       age_reported = 1'b1;
     end
