@@ -96,7 +96,7 @@ Message          Action
 batch            offered on ``in_valid`` unless the die is waiting or fresh, in which case it is dropped, and left waiting while idle
 link init        adopted as the feedback epoch, re-based on if new or acknowledging, answered if new
 park             sets ``peer_parked`` and queues a park acknowledge, unless the die is waiting
-park ack         completes the park exchange, and is an error with no park sent since the last re-base, or after an acknowledge, unless the die is waiting
+park ack         completes the park exchange; dropped as stale with no park outstanding since the last re-base
 handed back      scanned for in the retention table and returned
 ===============  ==================================================================================
 

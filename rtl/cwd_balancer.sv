@@ -504,7 +504,9 @@ module cwd_balancer
   logic [COUNT_W-1:0] fb_outstanding;
   logic               fb_accept;
 
-  assign fb_offered = status_arrived && st_mirror_valid && epoch_valid_q && (st_mirror_epoch == epoch_q);
+  // While the die waits for the acknowledge of its own link init, the peer may still report counts from before it,
+  // so feedback is neither used nor checked then.
+  assign fb_offered = status_arrived && st_mirror_valid && epoch_valid_q && (st_mirror_epoch == epoch_q) && !waiting_q;
   assign fb_delta = st_mirror[COUNT_W-1:0] - retired_q;
   assign fb_outstanding = fwd_base_q - retired_q;
   assign fb_accept = fb_offered && (fb_delta <= fb_outstanding) && engine_q == E_IDLE && !msg_start_rebase;
@@ -1050,12 +1052,9 @@ module cwd_balancer
           peer_parked_q <= 1'b1;
           ack_pending_q <= 1'b1;
         end
-        if (msg_type == T_ACK) begin
-          if (park_sent_q && !ack_seen_q) begin
-            ack_seen_q <= 1'b1;
-          end else if (!dropping) begin
-            error_q <= 1'b1;
-          end
+        // An acknowledge with no park of the current sequence outstanding is stale, and is dropped.
+        if (msg_type == T_ACK && park_sent_q) begin
+          ack_seen_q <= 1'b1;
         end
         if (msg_type != T_BATCH && msg_type != T_INIT && msg_type != T_PARK && msg_type != T_ACK &&
             msg_type != T_RETURN) begin

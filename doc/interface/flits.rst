@@ -162,7 +162,7 @@ A die starts a new sequence (increments ``seq`` and sends a link init) when:
 * its core domain leaves reset while the link is up.
 
 From sending such a link init until it receives a link init whose ``ack`` equals its ``seq`` (with ``ack_valid`` set), the die is **waiting**.
-While waiting it forwards nothing, and it drops every incoming batch without counting or launching it, so the ``recv_count`` in its link init stays frozen.
+While waiting it forwards nothing, it drops every incoming batch without counting or launching it, so the ``recv_count`` in its link init stays frozen, and it neither uses nor checks the peer's feedback, which may still predate its link init.
 The peer returns the dropped ranges to its own local launch.
 
 A die queues a link init, starting or answer, only once every batch that it has taken is counted, and it takes no batch while a link init waits to be queued.
@@ -221,7 +221,7 @@ The channel keeps order, so every batch of the peer arrives before its acknowled
 Both dies may park at once: each acknowledges the other's park, and both reach idle.
 A park received by a die that is waiting is stale and is dropped, and so is a park acknowledge received while the die is waiting.
 The park exchange of a die lasts from its park message until its next re-base, also after ``pwr_seam_park`` has fallen, so an acknowledge that arrives after the fall still completes it.
-A park acknowledge that arrives when the die has sent no park since its last re-base, or a second one for the same park, is a protocol error.
+A park acknowledge that arrives when no park of the die is outstanding (none sent since its last re-base, or already acknowledged) is stale and is dropped; it is no protocol error.
 A re-base starts the park exchange afresh, so a die whose ``pwr_seam_park`` is still high and that is not idle sends park again after it.
 
 Park without a link.
