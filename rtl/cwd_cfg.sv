@@ -49,7 +49,7 @@ module cwd_cfg #(
 );
 
   localparam logic [15:0] ID_CODE = 16'h4357;
-  localparam logic [7:0]  ID_REVISION = 8'h02;
+  localparam logic [7:0]  ID_REVISION = 8'h03;
   localparam logic [7:0]  ID_CORES = 8'(NUM_CORES);
   localparam logic [2:0]  SETTLE_CYCLES = 3'd7;
 

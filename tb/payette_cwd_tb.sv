@@ -186,7 +186,7 @@ module payette_cwd_tb #(
 
   // IDENTITY
   localparam logic [15:0] ID_CODE = 16'h4357;
-  localparam logic [7:0]  ID_REVISION = 8'h02;
+  localparam logic [7:0]  ID_REVISION = 8'h03;
 
   // The specification's minimum length of every reset.
   localparam real RESET_MIN_NS = 40.0;

@@ -51,7 +51,7 @@ ID (0x00)
 Bits     Field           Value        Meaning
 =======  ==============  ===========  ===============================================
 31:16    ``CODE``        0x4357       block code
-15:8     ``REVISION``    0x01, 0x02   register map revision, 0x01 in release 1.0 and 0x02 in release 1.1
+15:8     ``REVISION``    0x03         register map revision of release 2.0
 7:0      ``NUM_CORES``   param        number of local cores tracked
 =======  ==============  ===========  ===============================================
 
