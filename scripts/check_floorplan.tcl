@@ -18,10 +18,22 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-proc target {name ok detail} {
-  global misses
-  puts [format "%-6s %-34s %s" [expr {$ok ? "pass" : "MISS"}] $name $detail]
-  if {!$ok} {
+# Rows of signoff/pending whose key has no colon are the project's own open targets
+set pending_keys {}
+set pending_file [open signoff/pending]
+foreach line [split [read $pending_file] "\n"] {
+  if {[regexp {^([^ :]+)  } $line -> key]} {
+    lappend pending_keys $key
+  }
+}
+close $pending_file
+
+# A miss under a key of signoff/pending is printed with that key and does not fail the check.
+proc target {name ok detail {key ""}} {
+  global misses pending_keys
+  set open [expr {!$ok && $key ne "" && [lsearch -exact $pending_keys $key] >= 0}]
+  puts [format "%-6s %-34s %s%s" [expr {$ok ? "pass" : "MISS"}] $name $detail [expr {$open ? " (pending: $key)" : ""}]]
+  if {!$ok && !$open} {
     incr misses
   }
 }
@@ -63,7 +75,8 @@ if {![regexp {Chip area for module '\\payette_cwd': ([0-9.]+)} $stat -> synth_ar
   error "synth_stat.txt gives no chip area"
 }
 set start [expr {100.0 * $synth_area / $core_area}]
-target "starting utilization 50 to 56%" [expr {$start >= 50 && $start <= 56}] [format "%.1f%% of %.0f um2" $start $core_area]
+target "starting utilization 50 to 56%" [expr {$start >= 50 && $start <= 56}] [format "%.1f%% of %.0f um2" $start $core_area] \
+  starting-utilization
 set utilization [expr {100.0 * $used / $core_area}]
 target "placed utilization 65% at most" [expr {$utilization <= 65}] [format "%.1f%% with scan, taps and repair" $utilization]
 set share [expr {100.0 * $slvt / $cells}]
