@@ -209,3 +209,55 @@ In its ``ir/VDD.voltage.csv`` the worst bank's pin lies at 0.6693 V and the stan
 The same file puts the drop east of x = 250 um at about 20 mV below y = 40 um, and ``power/instances.tsv`` places 17.7 of the 20.3 mW that Liberty gives the cells and macros east of x = 240 um in the four tracker banks, each of which the run counts at 6.94 mW (4.44 mW from Liberty and the locked 2.5 mW added to it).
 The grid then got M8 straps twice as dense (1.6 um at 5.4 um for each net), M5 straps at 1.08 um over the always-on SRAMs, and M7 landings twice as dense (commits c56cfad and e6fd34e).
 Laid on run 15's routed database in place of its own grid, and judged by ``signoff run signoff/payette_cwd.toml --only power,ir`` with ``-D build=`` naming the trial folder, the new grid reads VDD 1.95% (13.7 mV), VSS 1.25% and VDD_SEAM 1.42%, all within 2.4%; the M8 and SRAM changes alone read 2.16%, 1.32% and 1.47% (floorplan note, power grid section).
+
+Review of release 2.0's change
+------------------------------
+
+Release 2.0 frees a grid slot while ranges of its grid are retained, withdraws a stale offered block to forward it, counts a peer batch at the launch of its last block, and changes park, link init, feedback and error handling at the seam (interface note, flit section).
+A reviewer who had no part in the change was given the requirements and the plan as written, without the RTL, and worked cases through it.
+The seam message model, run on the changed protocol, gave the first two rows before the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A park acknowledge that waited behind a link init reached the peer after the re-base had closed the peer's park exchange, and was flagged as a protocol error (message model, scenarios 1 to 4).
+     - medium
+     - A park acknowledge with no park outstanding is stale and is dropped, never a protocol error.
+     - ``make model``; ``test=park`` (acknowledge as park falls)
+   * - S2
+     - After a core reset a die re-based on a stale answer of the peer, then took the peer's feedback, whose count had grown by a block launched since, as beyond its forwarded count (message model, scenario 8).
+     - medium
+     - A waiting die neither uses nor checks the peer's feedback.
+     - ``make model``
+   * - S3
+     - A park queued after a re-base could overtake the die's pending answer and reach a waiting peer, which drops it, so the parking die would never reach idle.
+     - high
+     - None needed in the RTL, which queues no park or acknowledge while a link init waits to be queued; the flit section now states that order.
+     - reading of the push order; no test
+   * - S4
+     - With every grid gone but a range still retained, a core memory test start was accepted, and a re-base in the run could return the range to the launch table under test.
+     - medium
+     - A memory test start also needs ``STATUS.RETAIN_EMPTY``.
+     - none yet (listed in the verification note)
+   * - S5
+     - A die that is idle with the link up sees the link retrain; it starts no sequence while idle, so the peer's new sequence waits until the idle die's ``pwr_seam_park`` falls, and the peer cannot reach idle meanwhile.
+     - medium
+     - None; the start is deferred until idle falls (flit section, Park), which the integration notes tell the power controller.
+     - none
+   * - S6
+     - A range of which some blocks have launched and completed on the receiver, and whose last block has not, is returned to the sender by the link init after the receiver's core reset, so its launched blocks run again.
+     - medium
+     - None in release 2.0: a batch is counted whole at the launch of its last block, because the flit section makes a count inside a retained range a protocol error. The interface note states the exception.
+     - none
+   * - S7
+     - A set-aside ticket of a source whose stale block is being withdrawn could give a core to a source that no longer waits.
+     - medium
+     - None needed in the RTL: a held source leaves the waiting set in the first held cycle, a set-aside needs a waiting source at the commit, and one set in the first held cycle is released in the second.
+     - reading of the tracker's pick and commit stages; no test

@@ -67,6 +67,7 @@ module cwd_cfg #(
 
   localparam int SEAM_IDLE_BIT = 1;
   localparam int SEAM_EMPTY_BIT = 2;
+  localparam int RETAIN_EMPTY_BIT = 6;
 
   // CORE HALF SIGNALS
   logic         snap_req_toggle;
@@ -312,12 +313,14 @@ module cwd_cfg #(
   assign core_end = core_up && (core_done_late != core_done_seen_q);
   assign seam_end = seam_up && (seam_done_late != seam_done_seen_q);
 
+  // A retained range can come back to local launch at a re-base, so the retention table must be empty too.
   assign core_accept = write_bist
                        && cfg_wdata[0]
                        && core_up
                        && !core_busy
                        && shadow_core_idle
-                       && shadow_seam_status[SEAM_EMPTY_BIT];
+                       && shadow_seam_status[SEAM_EMPTY_BIT]
+                       && shadow_seam_status[RETAIN_EMPTY_BIT];
 
   assign seam_accept = write_bist
                        && cfg_wdata[1]
@@ -326,6 +329,7 @@ module cwd_cfg #(
                        && !seam_busy
                        && shadow_core_idle
                        && shadow_seam_status[SEAM_EMPTY_BIT]
+                       && shadow_seam_status[RETAIN_EMPTY_BIT]
                        && shadow_seam_status[SEAM_IDLE_BIT];
 
   // A start toggle copies the returned toggle whenever its channel is down, so a reset or isolation on either side ends a run without a result.

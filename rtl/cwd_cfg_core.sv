@@ -39,6 +39,7 @@ module cwd_cfg_core (
   localparam logic [2:0] SETTLE_CYCLES = 3'd7;
   localparam logic [2:0] HOLD_CYCLES = 3'd7;
   localparam int SEAM_EMPTY_BIT = 2;
+  localparam int RETAIN_EMPTY_BIT = 6;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -122,7 +123,8 @@ module cwd_cfg_core (
 
   // MEMORY TEST INTERLOCK
   // The register half judged idle on a stale snapshot, so desc_ready is held low first and the block is checked again here before the engine starts.
-  assign block_idle = intake_empty && raster_idle && tracker_idle && seam_status[SEAM_EMPTY_BIT];
+  assign block_idle = intake_empty && raster_idle && tracker_idle && seam_status[SEAM_EMPTY_BIT]
+                      && seam_status[RETAIN_EMPTY_BIT];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
