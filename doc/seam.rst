@@ -235,6 +235,9 @@ A header leaves at most two cycles after ``d2d_link_up`` falls, so its descripto
 The local feedback crosses from ``clk_core`` some cycles behind the received count that a link init carries.
 After each link init the transmitter holds feedback back, on batch headers too, until the local count has reached the count of that link init, so the peer never sees the count go back.
 It compares the two counts only until they first agree in that sequence, because the sign of their difference turns over once 0x8000 more blocks have been received.
+The park message reaches the transmitter through the outgoing queue, and the parking flag through the local feedback snapshot, so the snapshot can still report room sampled before the park.
+From each park message the transmitter therefore sends fit fields of 0 until two more local snapshots have arrived, since the second of them was sampled after the message had reached the seam.
+It also sends them as 0 whenever the snapshot's parking flag is set.
 
 Queues
 ~~~~~~

@@ -134,6 +134,7 @@ module cwd_seam
   logic [FLIT_W-1:0] return_data;
   logic              return_ready;
   logic              local_valid;
+  logic              local_arrived;
   logic [FB_W-1:0]   local_feedback;
   logic              tx_idle;
   logic              credits_full;
@@ -161,6 +162,7 @@ module cwd_seam
     .return_data    (return_data),
     .return_ready   (return_ready),
     .local_valid    (local_valid),
+    .local_arrived  (local_arrived),
     .local_feedback (local_feedback),
     .idle           (tx_idle),
     .credits_full   (credits_full),
@@ -299,6 +301,7 @@ module cwd_seam
     .local_request      (local_request),
     .local_acknowledge  (local_acknowledge),
     .local_valid        (local_valid),
+    .local_arrived      (local_arrived),
     .local_feedback     (local_feedback)
   );
 

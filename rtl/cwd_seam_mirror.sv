@@ -34,6 +34,7 @@ module cwd_seam_mirror
   input  logic                local_request,
   output logic                local_acknowledge,
   output logic                local_valid,
+  output logic                local_arrived,
   output logic [FB_W-1:0]     local_feedback
 );
 
@@ -85,9 +86,7 @@ module cwd_seam_mirror
     .held        (local_held),
     .request     (local_request),
     .acknowledge (local_acknowledge),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .arrived     (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .arrived     (local_arrived),
     .valid       (local_valid),
     .data        (local_feedback)
   );

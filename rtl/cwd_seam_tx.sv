@@ -28,6 +28,7 @@ module cwd_seam_tx
 
   // LOCAL FEEDBACK
   input  logic                       local_valid,
+  input  logic                       local_arrived,   // pulse: a new snapshot in local_feedback
   input  logic [4*FIT_W+COUNT_W:0]   local_feedback,  // quiet flag, fits, received count
 
   // STATUS
@@ -106,10 +107,17 @@ module cwd_seam_tx
   logic [COUNT_W-1:0] fb_lead;
   logic            fb_behind;
   logic            fb_caught_q;
+  logic [1:0]      park_hold_q;
+  logic            fb_no_room;
+
+  // The park message and the local snapshot cross by different paths, so the snapshot can still show
+  // room sampled before the park. The fits read 0 from the park message until two more snapshots have
+  // arrived, because the second of them was sampled after the message had reached this side.
+  assign fb_quiet = local_feedback[FB_W];
+  assign fb_no_room = fb_quiet || (park_hold_q != 2'd0);
+  assign fb_now = {fb_no_room ? {(4 * FIT_W){1'b0}} : local_feedback[FB_W-1:COUNT_W], local_feedback[COUNT_W-1:0]};
 
   // A parking die repeats no unchanged feedback, so that its credits can all come home.
-  assign fb_now = local_feedback[FB_W-1:0];
-  assign fb_quiet = local_feedback[FB_W];
   assign fb_changed = !sent_valid || (last_fb_q != fb_now);
 
   // The local snapshot lags the received count in our last link init. Feedback waits until it has caught up,
@@ -196,6 +204,7 @@ module cwd_seam_tx
       sent_valid <= 1'b0;
       init_recv_q <= '0;
       fb_caught_q <= 1'b0;
+      park_hold_q <= '0;
     end else begin
       if (link_live_q && !link_live) begin
         gate_q <= 1'b0;
@@ -209,6 +218,12 @@ module cwd_seam_tx
         init_recv_q <= queue_data[79:64];
       end else if (send_feedback) begin
         fb_due_q <= 1'b0;
+      end
+
+      if (send_head && head_type == 3'd4) begin
+        park_hold_q <= 2'd2;
+      end else if (local_arrived && park_hold_q != 2'd0) begin
+        park_hold_q <= park_hold_q - 2'd1;
       end
 
       if (send_head && head_type == 3'd3) begin

@@ -1297,7 +1297,11 @@ module cwd_tb_peer #(
       peer_idle = peer_park && rx_buffer.size() == 0;
     end
 
-    // feedback of the DUT must keep coming while it has credits
+    // Feedback of the DUT must keep coming while it has credits. A DUT whose park pin is high repeats
+    // no unchanged feedback, also after a re-base has cleared its park here, so the age counts from the pin's fall.
+    if (dut_park_pin && last_dut_feedback_cycle < seam_cycle) begin
+      last_dut_feedback_cycle = seam_cycle;
+    end
     if (link_up && dut_fit_valid && !dut_parked && !waiting && !ignore_messages && check_feedback_age && !age_reported
         && $realtime > feedback_grace_until
         && seam_cycle - last_dut_feedback_cycle > 32 + 2 * link_delay + 16 + receive_hold) begin

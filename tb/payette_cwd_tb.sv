@@ -2057,9 +2057,11 @@ module payette_cwd_tb #(
   bit      tx_park_out;
   realtime tx_park_time;
   realtime tx_feedback_time;
+  realtime tx_room_time;
   longint unsigned tx_batches;
 
   initial begin
+    tx_room_time = 0;
     tx_batches = 0;
     tx_descriptor_next = 1'b0;
     tx_park_out = 1'b0;
@@ -2073,6 +2075,11 @@ module payette_cwd_tb #(
     end else if (tx_descriptor_next) begin
       tx_descriptor_next = 1'b0;
     end else begin
+      // room reported behind the park message while the request is still high
+      if (tx_park_out && pwr_seam_park && d2d_tx_flit[124] && d2d_tx_flit[119:80] != '0
+          && (d2d_tx_flit[127:125] == 3'd1 || d2d_tx_flit[127:125] == 3'd2)) begin
+        tx_room_time = $realtime;
+      end
       case (d2d_tx_flit[127:125])
         3'd1: begin
           tx_descriptor_next = 1'b1;
@@ -2213,6 +2220,7 @@ module payette_cwd_tb #(
     core_reset_in_traffic(1'b1, 1'b0);
     check_link_error("after the peer parks at an idle die and a core and seam reset");
     check_ack_as_park_falls();
+    check_park_feedback_phases();
 
     traffic_on = 1'b0;
     wait_quiet(12000);
@@ -2286,6 +2294,43 @@ module payette_cwd_tb #(
                        value, delay));
         break;
       end
+    end
+  endtask
+
+  // On a quiet link pwr_seam_park rises 0 to 40 seam cycles after a feedback message has left, so the
+  // park message meets the 32-cycle feedback timer and the local snapshot at every phase. No header
+  // behind the park message may report room while the request is still high.
+  task automatic check_park_feedback_phases();
+    begin_case("park at each phase of the feedback timer");
+    for (int phase = 0; phase <= 40; phase++) begin
+      realtime         last;
+      realtime         asked;
+      longint unsigned inits;
+      int unsigned     waited;
+
+      last = tx_feedback_time;
+      waited = 0;
+      while (tx_feedback_time == last && waited < 200) begin
+        @(negedge clk_link);
+        waited++;
+      end
+      repeat (phase) @(negedge clk_link);
+      @(negedge clk_core);
+      asked = $realtime;
+      pwr_seam_park = 1'b1;
+      wait_park_message(asked, 2000);
+      repeat (80) @(negedge clk_link);
+      if (tx_room_time > tx_park_time) begin
+        fail($sformatf("park at each phase of the feedback timer: a header reported room %0.1f ns after the park message, with pwr_seam_park raised %0d seam cycles after a feedback message",
+                       tx_room_time - tx_park_time, phase));
+      end
+
+      inits = u_peer.link_inits_received;
+      @(negedge clk_core);
+      pwr_seam_park = 1'b0;
+      wait_dut_link_init(inits, 1000);
+      wait_link_settled(3000);
+      core_wait(40);
     end
   endtask
 

@@ -66,6 +66,8 @@ Feedback
 Class c covers blocks of at most 8·2^c warps, 32·2^c register blocks and 16·2^c shared-memory blocks.
 A block of class g is charged max(1, 2^(g-c)) to class c.
 Every fit field is 0 while the sender's ``pwr_seam_park`` is high.
+The fields follow the pin through a clock crossing, so a header that leaves just after the pin rises can still report room.
+Every header that leaves after the park message carries fit fields of 0 until ``pwr_seam_park`` has fallen.
 ``recv_count`` counts the blocks of the peer's batches that the sender has launched, modulo 2^16.
 A batch is counted whole, at the ``clk_core`` edge after the one at which its last block left on ``launch_data``, so a block that the sender has taken but not yet launched is never covered by the count.
 It is kept through seam resets and park, and restarts at 0 only with the sender's core domain.
