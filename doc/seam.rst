@@ -285,47 +285,80 @@ Protocol model
 The model of the messages between two dies (Murphi) checks, at the smallest size where requests collide:
 
 * no block is lost or launched twice, except a block that the core reset of its die cut short, which may be launched once more,
-* a block is never retired unless the peer took it, and never returned after the peer took it,
+* a block is never retired unless the peer launched it, and never returned after the peer took it,
+* a block that the peer took and lost to its core reset before launch is returned and launched here,
 * every plan, with the blocks truly in flight, fits the feedback that it was sized on, in its own class and in every class with a block in flight,
 * the credits held, plus the flits on the wire and in the buffer, never exceed the buffer,
 * the retention table always holds exactly the forwarded blocks not yet retired,
 * from every state, a state is reachable where every block is launched and nothing is retained, and one where a park request has completed (deadlock freedom).
 
-A message that a state does not expect is an error in the model.
-Its sizes are: 2 credits, a retention table of 2, a grid of 2 blocks forwarded in ranges of 1 or 2, fits of 0 to 2 per class in two classes (charges 1 and 2), counts modulo 4, sequence numbers modulo 4 and epochs modulo 4.
+A message that a state does not expect is an error in the model, and so is a park acknowledge that the balancer would flag.
+The model follows the balancer in these points:
+
+* A peer range is counted, all its blocks at once, when its last block launches.
+  Ranges are launched in order by the incoming walker.
+* A starting link init, a link init answer and a park acknowledge each wait in the balancer until they are queued, in that order of priority.
+  A link init is queued only when every taken peer range has been counted, and a batch at the head of the incoming queue is not taken while a link init waits.
+* An idle die takes park, park acknowledge and link init messages while its link has stayed up since idle rose, and takes no batch.
+  It sends no park and starts no sequence while idle.
+* The park exchange ends only at a re-base, so a fall of ``pwr_seam_park`` leaves the park sent, and forwarding needs no park sent.
+* A core reset keeps ``pwr_seam_park`` and the wake.
+* Feedback is accepted while idle.
+
+Its sizes are: 2 credits, a retention table of 2, a grid of 2 blocks forwarded in ranges of 1 or 2, outgoing and incoming queues of 3 messages, 2 peer ranges taken and not counted, fits of 0 to 2 per class in two classes (charges 1 and 2), counts modulo 4, sequence numbers modulo 4 and epochs modulo 4.
+The epoch modulus exceeds the 3 link inits that the incoming queue can hold untaken, as the 9-bit epoch of the balancer exceeds its incoming queue.
+A taken range launches whole, except in scenarios 8 and 9, where a core reset can fall between its two blocks.
 Each run allows one kind of disturbance, because runs with two kinds go past five minutes:
 
-========  ===============================================  ==========  ========
-Scenario  Disturbance                                      States      Run time
-========  ===============================================  ==========  ========
-0         the link drops once, losing flits on the wire    2,150,992   101 s
-1         the receiving die parks, powers down and wakes   1,127,821   48 s
-2         the forwarding die parks, powers down and wakes  1,141,494   47 s
-3         both dies park                                   2,106,724   116 s
-4         the forwarding die withdraws its park            334,535     19 s
-5         the peer goes away, then the die parks           82,537      4 s
-6         seam reset of the forwarding die                 787,580     28 s
-7         seam reset of the receiving die                  827,168     33 s
-8         core reset of the forwarding die                 74,940      2 s
-9         core reset of the receiving die                  268,854     10 s
-========  ===============================================  ==========  ========
+========  ===============================================  ===========  ==========  ===================================
+Scenario  Disturbance                                      States       Run time    Result
+========  ===============================================  ===========  ==========  ===================================
+0         the link drops once, losing flits on the wire    11,530,000+  over 300 s  cut off in the liveness pass
+1         the receiving die parks, powers down and wakes   113,008      2 s         park acknowledge without a park
+2         the forwarding die parks, powers down and wakes  353,801      5 s         park acknowledge without a park
+3         both dies park                                   95,246       2 s         park acknowledge without a park
+4         the forwarding die withdraws its park            48,673       1 s         park acknowledge without a park
+5         the peer goes away, then the die parks           196,905      8 s         no error
+6         seam reset of the forwarding die                 3,045,155    80 s        no error
+7         seam reset of the receiving die                  2,349,656    59 s        no error
+8         core reset of the forwarding die                 91,863       1 s         peer count ahead of forwarded count
+9         core reset of the receiving die                  422,752      11 s        no error
+========  ===============================================  ===========  ==========  ===================================
 
-Run times are on two threads, about seven minutes for all ten.
+Run times are on two threads.
 The scenario is the constant ``SCENARIO`` at the top of the model, so each run compiles the model with its own value.
+
+Scenarios 1 to 4 end in a park acknowledge that the balancer flags as a protocol error, although every message was legal.
+In scenario 3, die 1 reaches idle and ``pwr_seam_park`` falls, so die 1 must start a sequence.
+Die 0's park reaches die 1 before that starting link init is queued, and die 1's acknowledge is queued behind the link init.
+Die 0 re-bases on the link init, which ends its park exchange, and then takes the acknowledge with no park sent since the re-base.
+Scenario 1 reaches the same end from the other side: die 0 takes die 1's park and then die 1's starting link init, and its answer goes ahead of the acknowledge, so die 1 re-bases before the acknowledge arrives.
+In a copy of the model that queues a waiting acknowledge ahead of a waiting link init, scenarios 1 and 3 pass.
+This case is open in the RTL.
+
+Scenario 8 ends in feedback whose count is ahead of the forwarded count.
+The receiving die takes a range and, before it is counted, the forwarding die's core is reset.
+The receiving die's answer to an earlier link init, sent before that reset, re-bases the forwarding die on a count of 0, and the receiving die then launches and counts the range and sends its feedback in the same epoch.
+This case is open as well.
+Scenario 0 does not finish in five minutes, so the link drop is not checked on the current model.
+
 The model leaves out:
 
 * forwarding from the second die, which follows the same rules with the roles swapped,
 * two disturbances in one run,
+* grid slots, because each die has one grid and its local launch never waits for the retention table, so neither the freeing of a slot nor the forwarding of a slot's offered block is checked,
+* the entry index of a handed-back batch, because first block and count already name the entry with one grid,
+* events in the same cycle, since every step of the model is atomic (for example a starting link init queued in the cycle in which an acknowledge of the old sequence is taken),
 * the delay of the snapshot crossings (an older snapshot behaves as an older message) and of credit pulses,
 * the two flits of a batch, which the model sends as one message,
 * stale flits and credit pulses after a seam reset, because a seam reset empties the wire toward that die as the 64-cycle ``d2d_link_ready`` window does,
 * the rule that a range goes out only when the peer's capacity exceeds the local one (it only removes behaviour),
 * the pipeline lag between ``pending_charge`` and ``fit_count``, and the plan and refund pipeline, which a plan covers at once,
 * a re-base, a return and a scan as single steps,
+* the feedback period and the age of the received count, and ``STATUS.LINK_ERROR`` with its clearing, since a flagged error ends a run,
 * block shapes beyond two classes, and counts beyond modulo 4,
-* ranges of more than one class from one die, so the capacity check never skips the class of a block in flight.
-
-Three checks were confirmed by planting faults in a copy of the model: counting batches while waiting gives a block taken twice in scenario 0, never closing the gate on a link drop gives a retired range that the peer never took, and adopting the epoch only on re-basing link inits fails the liveness property in scenario 9.
+* ranges of more than one class from one die, so the capacity check never skips the class of a block in flight,
+* a second park request after a withdrawn or completed one, and a park on a link that dropped with a link init queued.
 
 Counterexamples and their tests
 -------------------------------

@@ -9,9 +9,10 @@ const
   FIT: 2;                 -- fit of each class on an empty die
   COUNT_MOD: 4;
   SEQ_MOD: 4;
-  EPOCH_MOD: 4;
-  OUT_DEPTH: 4;
-  IN_DEPTH: 4;
+  OUT_DEPTH: 3;
+  IN_DEPTH: 3;
+  EPOCH_MOD: 4;           -- above the link inits that the incoming queue can hold untaken
+  TAKEN_DEPTH: 2;         -- peer ranges taken and not yet counted
 
 type
   die_t: 0..NUM_DIES-1;
@@ -32,6 +33,8 @@ type
   in_fill_t: 0..IN_DEPTH;
   rx_index_t: 0..CREDITS-1;
   rx_fill_t: 0..CREDITS;
+  taken_index_t: 0..TAKEN_DEPTH-1;
+  taken_fill_t: 0..TAKEN_DEPTH;
   budget_t: 0..2;
 
   -- M_RETURN: a batch that the seam discarded, handed back to its own core
@@ -60,9 +63,10 @@ type
   end;
 
   -- B_PENDING: taken by the peer, not launched yet
+  -- B_LOST: taken by the peer and dropped by its core reset before launch
   -- B_RETURNED: back from the retention table, waiting for local launch
   -- B_DONE: launched; a launch that the core reset of its die cuts short becomes B_KILLED
-  status_t: enum { B_HOME, B_INFLIGHT, B_PENDING, B_RETURNED, B_DONE, B_KILLED };
+  status_t: enum { B_HOME, B_INFLIGHT, B_PENDING, B_LOST, B_RETURNED, B_DONE, B_KILLED };
 
   block_state_t: record
     status: status_t;
@@ -76,11 +80,18 @@ type
     aligned: boolean;           -- a re-base happened since the core reset
     link_view: boolean;
     waiting: boolean;
+    start_pending: boolean;     -- a starting link init waits to be queued
+    answer_pending: boolean;
+    answer_ack: seq_t;
+    ack_pending: boolean;       -- a park acknowledge waits to be queued
     seq: seq_t;
     peer_seen: seq_t;
     peer_seen_valid: boolean;
     core_reset_flag: boolean;
     recv: count_t;
+    taken: array [taken_index_t] of entry_t;
+    taken_fill: taken_fill_t;
+    taken_launched: 0..1;       -- blocks of the head taken range already launched
     fwd: count_t;
     retired: count_t;
     ret: array [ret_index_t] of entry_t;
@@ -350,6 +361,7 @@ begin
     if k < e.count then
       if !core[d].abandoned then
         assert blocks[d][e.first + k].status = B_INFLIGHT |
+               blocks[d][e.first + k].status = B_LOST |
                blocks[d][e.first + k].status = B_KILLED
                "returned range already taken by the peer";
         blocks[d][e.first + k].status := B_RETURNED;
@@ -365,10 +377,9 @@ begin
   for k: 0..1 do
     if k < e.count then
       if !core[d].abandoned then
-        assert blocks[d][e.first + k].status != B_INFLIGHT &
-               blocks[d][e.first + k].status != B_HOME &
-               blocks[d][e.first + k].status != B_RETURNED
-               "retired range never taken by the peer";
+        assert blocks[d][e.first + k].status = B_DONE |
+               blocks[d][e.first + k].status = B_KILLED
+               "retired range never launched by the peer";
       end;
     end;
   end;
@@ -409,13 +420,6 @@ begin
   push_out(d, m);
 end;
 
-procedure start_sequence(d: die_t);
-begin
-  core[d].seq := (core[d].seq + 1) % SEQ_MOD;
-  send_init(d, false, 0);
-  core[d].waiting := true;
-  core[d].fresh := false;
-end;
 
 procedure rebase(d: die_t; m: msg_t);
 begin
@@ -480,6 +484,10 @@ end;
 procedure core_sees_seam_reset(d: die_t);
 begin
   core[d].link_view := false;
+  core[d].start_pending := false;
+  core[d].answer_pending := false;
+  undefine core[d].answer_ack;
+  core[d].ack_pending := false;
   core[d].epoch_valid := false;
   undefine core[d].epoch;
 end;
@@ -544,10 +552,15 @@ begin
     core[d].aligned := true;
     core[d].link_view := false;
     core[d].waiting := false;
+    core[d].start_pending := false;
+    core[d].answer_pending := false;
+    core[d].ack_pending := false;
     core[d].seq := 0;
     core[d].peer_seen_valid := false;
     core[d].core_reset_flag := false;
     core[d].recv := 0;
+    core[d].taken_fill := 0;
+    core[d].taken_launched := 0;
     core[d].fwd := 0;
     core[d].retired := 0;
     core[d].ret_fill := 0;
@@ -621,8 +634,7 @@ ruleset d: die_t do
   end;
 
   rule "power controller drops park"
-    core[d].park_pin & seam[d].on & (core[d].idle | core[d].woke | park_aborts[d] > 0) &
-    seam[d].out_fill < OUT_DEPTH
+    core[d].park_pin & seam[d].on & (core[d].idle | core[d].woke | park_aborts[d] > 0)
   ==>
   begin
     if !core[d].idle & !core[d].woke then
@@ -632,12 +644,10 @@ ruleset d: die_t do
     core[d].idle := false;
     core[d].woke := false;
     core[d].wake_hold := false;
-    -- the peer's parked state clears only on a re-base
+    -- the park exchange, and the peer's parked state, end only at a re-base
     if core[d].park_sent & core[d].link_view & !core[d].waiting & !core[d].fresh then
-      start_sequence(d);
+      core[d].start_pending := true;
     end;
-    core[d].park_sent := false;
-    core[d].ack_seen := false;
   end;
 
   rule "isolate and cut VDD_SEAM"
@@ -685,8 +695,8 @@ ruleset d: die_t do
             blocks[o][b].status := B_KILLED;
             blocks[o][b].killed := true;
           elsif o != d then
-            -- taken but never launched, so the peer may launch it again
-            blocks[o][b].status := B_KILLED;
+            -- taken but never launched or counted, so the peer must return it
+            blocks[o][b].status := B_LOST;
           end;
         end;
       end;
@@ -701,6 +711,9 @@ ruleset d: die_t do
     undefine core[d].peer_seen;
     core[d].core_reset_flag := true;
     core[d].recv := 0;
+    core[d].taken_fill := 0;
+    undefine core[d].taken;
+    core[d].taken_launched := 0;
     core[d].fwd := 0;
     core[d].retired := 0;
     core[d].ret_fill := 0;
@@ -713,7 +726,7 @@ ruleset d: die_t do
     core[d].ack_seen := false;
     core[d].peer_parked := false;
     core[d].idle := false;
-    core[d].wake_hold := false;
+    -- park_pin and wake_hold are kept
     -- the seam flushes both queues and its copy of the local feedback
     seam[d].out_fill := 0;
     undefine seam[d].out_q;
@@ -840,12 +853,47 @@ ruleset d: die_t do
 -- BALANCER
 
   rule "core sees the link up"
-    link & seam[d].on & !core[d].link_view & !core[d].idle & seam[d].out_fill < OUT_DEPTH
+    link & seam[d].on & !core[d].link_view & !core[d].idle
   ==>
   begin
     core[d].link_view := true;
     core[d].wake_hold := false;
-    start_sequence(d);
+    core[d].start_pending := true;
+  end;
+
+  -- a link init carries the received count, so it waits until every taken peer range is counted
+  rule "queue starting link init"
+    core[d].start_pending & seam[d].on & core[d].taken_fill = 0 & seam[d].out_fill < OUT_DEPTH
+  ==>
+  begin
+    core[d].start_pending := false;
+    core[d].seq := (core[d].seq + 1) % SEQ_MOD;
+    send_init(d, false, 0);
+    core[d].waiting := true;
+    core[d].fresh := false;
+  end;
+
+  rule "queue link init answer"
+    core[d].answer_pending & !core[d].start_pending & seam[d].on & core[d].taken_fill = 0 &
+    seam[d].out_fill < OUT_DEPTH
+  ==>
+  begin
+    core[d].answer_pending := false;
+    send_init(d, true, core[d].answer_ack);
+    undefine core[d].answer_ack;
+  end;
+
+  -- link inits go out ahead of a park acknowledge
+  rule "queue park acknowledge"
+    core[d].ack_pending & !core[d].start_pending & !core[d].answer_pending & seam[d].on &
+    seam[d].out_fill < OUT_DEPTH
+  ==>
+  var m: msg_t;
+  begin
+    core[d].ack_pending := false;
+    clear_msg(m);
+    m.kind := M_ACK;
+    push_out(d, m);
   end;
 
   rule "core sees the link down"
@@ -855,8 +903,15 @@ ruleset d: die_t do
     core[d].link_view := false;
   end;
 
+  -- An idle die takes no batch, and takes the other messages only while its link has stayed up.
+  -- A batch that is to be taken waits while a link init waits to be queued, and a park while the
+  -- acknowledge of the previous one does.
   rule "take incoming message"
-    seam[d].in_fill > 0 & !core[d].idle & seam[d].out_fill < OUT_DEPTH
+    seam[d].in_fill > 0 &
+    (!core[d].idle | (core[d].link_view & seam[d].in_q[0].kind != M_BATCH)) &
+    !(seam[d].in_q[0].kind = M_BATCH & !core[d].waiting & !core[d].fresh &
+      (core[d].start_pending | core[d].answer_pending | core[d].taken_fill = TAKEN_DEPTH)) &
+    !(seam[d].in_q[0].kind = M_PARK & !core[d].waiting & !core[d].fresh & core[d].ack_pending)
   ==>
   var m: msg_t; new: boolean; acked: boolean;
   begin
@@ -891,7 +946,9 @@ ruleset d: die_t do
             end;
           end;
         end;
-        core[d].recv := count_add(core[d].recv, m.count);
+        core[d].taken[core[d].taken_fill].first := m.first;
+        core[d].taken[core[d].taken_fill].count := m.count;
+        core[d].taken_fill := core[d].taken_fill + 1;
       end;
     elsif m.kind = M_INIT then
       new := m.core_reset | !core[d].peer_seen_valid | m.seq != core[d].peer_seen;
@@ -909,14 +966,13 @@ ruleset d: die_t do
       if new then
         core[d].peer_seen := m.seq;
         core[d].peer_seen_valid := true;
-        send_init(d, true, m.seq);
+        core[d].answer_pending := true;
+        core[d].answer_ack := m.seq;
       end;
     elsif m.kind = M_PARK then
       if !core[d].waiting then
         core[d].peer_parked := true;
-        clear_msg(m);
-        m.kind := M_ACK;
-        push_out(d, m);
+        core[d].ack_pending := true;
       end;
     elsif m.kind = M_ACK then
       if core[d].park_sent & !core[d].ack_seen then
@@ -931,7 +987,7 @@ ruleset d: die_t do
 
   -- the feedback snapshot crossing is taken as instantaneous; older snapshots are older messages
   rule "accept feedback"
-    !core[d].idle & seam[d].on & seam[d].mirror_valid & core[d].epoch_valid &
+    seam[d].on & seam[d].mirror_valid & core[d].epoch_valid &
     seam[d].mirror_epoch = core[d].epoch &
     (!core[d].fb_valid | core[d].fb_recv != seam[d].mirror_recv |
      core[d].fb_fit[0] != seam[d].mirror_fit[0] | core[d].fb_fit[1] != seam[d].mirror_fit[1])
@@ -946,7 +1002,8 @@ ruleset d: die_t do
   ruleset n: range_count_t do
     rule "forward a range"
       core[d].link_view & !core[d].waiting & !core[d].fresh & core[d].fb_valid &
-      !core[d].peer_parked & !core[d].park_pin & !core[d].idle &
+      !core[d].start_pending & !core[d].answer_pending & !core[d].ack_pending &
+      !core[d].peer_parked & !core[d].park_pin & !core[d].park_sent & !core[d].idle &
       core[d].ret_fill < RET_DEPTH & core[d].walk + n <= grid_blocks(d) &
       seam[d].out_fill < OUT_DEPTH &
       (!class_checked(d, 0) | retained_charge(d, 0) + n * charge(grid_class(d), 0) <= core[d].fb_fit[0]) &
@@ -989,22 +1046,59 @@ ruleset d: die_t do
     core[d].walk := core[d].walk + 1;
   end;
 
-  ruleset o: die_t; b: block_t do
-    rule "launch taken or returned block"
-      (o != d & blocks[o][b].status = B_PENDING & blocks[o][b].at = d) |
-      (o = d & !core[d].abandoned & blocks[o][b].status = B_RETURNED)
+  -- The incoming walker launches a peer range in order, and the range is counted with its last block.
+  -- The range launches whole unless a core reset can still cut it short.
+  rule "launch taken block"
+    core[d].taken_fill > 0
+  ==>
+  var b: block_t;
+  begin
+    if core_resets[d] = 0 then
+      core[d].taken_launched := core[d].taken[0].count - 1;
+    end;
+    for k: 0..1 do
+      if !core[peer(d)].abandoned & k <= core[d].taken_launched then
+        b := core[d].taken[0].first + k;
+        if blocks[peer(d)][b].status = B_PENDING then
+          assert blocks[peer(d)][b].at = d "taken block launched elsewhere";
+          assert blocks[peer(d)][b].launches < 1 | (blocks[peer(d)][b].killed & blocks[peer(d)][b].launches < 2)
+            "block launched twice";
+          blocks[peer(d)][b].status := B_DONE;
+          blocks[peer(d)][b].launches := blocks[peer(d)][b].launches + 1;
+        end;
+      end;
+    end;
+    if core[d].taken_launched + 1 = core[d].taken[0].count then
+      core[d].recv := count_add(core[d].recv, core[d].taken[0].count);
+      core[d].taken_launched := 0;
+      for i: taken_index_t do
+        if i + 1 < core[d].taken_fill then
+          core[d].taken[i] := core[d].taken[i + 1];
+        end;
+      end;
+      core[d].taken_fill := core[d].taken_fill - 1;
+      undefine core[d].taken[core[d].taken_fill];
+    else
+      core[d].taken_launched := core[d].taken_launched + 1;
+    end;
+  end;
+
+  ruleset b: block_t do
+    rule "launch returned block"
+      !core[d].abandoned & blocks[d][b].status = B_RETURNED
     ==>
     begin
-      assert blocks[o][b].launches < 1 | (blocks[o][b].killed & blocks[o][b].launches < 2)
+      assert blocks[d][b].launches < 1 | (blocks[d][b].killed & blocks[d][b].launches < 2)
         "block launched twice";
-      blocks[o][b].status := B_DONE;
-      blocks[o][b].at := d;
-      blocks[o][b].launches := blocks[o][b].launches + 1;
+      blocks[d][b].status := B_DONE;
+      blocks[d][b].at := d;
+      blocks[d][b].launches := blocks[d][b].launches + 1;
     end;
   end;
 
   rule "send park"
     core[d].park_pin & core[d].link_view & !core[d].waiting & !core[d].fresh &
+    !core[d].start_pending & !core[d].answer_pending & !core[d].ack_pending &
     !core[d].park_sent & !core[d].idle & seam[d].out_fill < OUT_DEPTH
   ==>
   var m: msg_t;
@@ -1018,6 +1112,7 @@ ruleset d: die_t do
   rule "raise pwr_seam_idle, link up"
     core[d].park_pin & !core[d].idle & core[d].link_view & seam[d].on &
     core[d].park_sent & core[d].ack_seen & !core[d].waiting &
+    !core[d].start_pending & !core[d].answer_pending & !core[d].ack_pending & core[d].taken_fill = 0 &
     seam[d].in_fill = 0 & rx[d].fill = 0 & seam[d].out_fill = 0 &
     seam[d].tx_credit = CREDITS & core[d].ret_fill = 0 &
     seam[d].sent_recv_valid & seam[d].sent_recv = core[d].recv
@@ -1028,6 +1123,7 @@ ruleset d: die_t do
 
   rule "raise pwr_seam_idle, link down"
     core[d].park_pin & !core[d].idle & !core[d].link_view & !seam[d].gate_open & !core[d].wake_hold &
+    !core[d].start_pending & !core[d].answer_pending & !core[d].ack_pending &
     seam[d].in_fill = 0 & rx[d].fill = 0 & seam[d].out_fill = 0
   ==>
   begin
