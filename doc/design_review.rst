@@ -190,7 +190,7 @@ Model counterexamples
 Every counterexample of the two Murphi models changed the design and became a testbench case.
 The seam note lists the message model's cases with their fixes and tests under its heading on counterexamples, and the tracker note lists the cases of the reserve-loop model.
 ``make model`` runs both models, the message model once for each of its ten scenarios.
-The seam note gives each run's result, including the open park acknowledge case of the message model.
+The seam note gives each run's result, including the open core reset case of the message model.
 
 All eleven testbench runs named in the tables above pass at the commit that added the second review's cases.
 The runs B1 and B3 name were made on run 13, the first design routed in detail, extracted and put through a full sign-off run (runs record of run 13).

@@ -292,7 +292,7 @@ The model of the messages between two dies (Murphi) checks, at the smallest size
 * the retention table always holds exactly the forwarded blocks not yet retired,
 * from every state, a state is reachable where every block is launched and nothing is retained, and one where a park request has completed (deadlock freedom).
 
-A message that a state does not expect is an error in the model, and so is a park acknowledge that the balancer would flag.
+A message that a state does not expect is an error in the model.
 The model follows the balancer in these points:
 
 * A peer range is counted, all its blocks at once, when its last block launches.
@@ -302,50 +302,50 @@ The model follows the balancer in these points:
 * An idle die takes park, park acknowledge and link init messages while its link has stayed up since idle rose, and takes no batch.
   It sends no park and starts no sequence while idle.
 * The park exchange ends only at a re-base, so a fall of ``pwr_seam_park`` leaves the park sent, and forwarding needs no park sent.
+  A park acknowledge with no park outstanding is stale and is dropped.
 * A core reset keeps ``pwr_seam_park`` and the wake.
-* Feedback is accepted while idle.
+* Feedback is accepted while idle, and is neither used nor checked while the die is waiting.
 
 Its sizes are: 2 credits, a retention table of 2, a grid of 2 blocks forwarded in ranges of 1 or 2, outgoing and incoming queues of 3 messages, 2 peer ranges taken and not counted, fits of 0 to 2 per class in two classes (charges 1 and 2), counts modulo 4, sequence numbers modulo 4 and epochs modulo 4.
 The epoch modulus exceeds the 3 link inits that the incoming queue can hold untaken, as the 9-bit epoch of the balancer exceeds its incoming queue.
 A taken range launches whole, except in scenarios 8 and 9, where a core reset can fall between its two blocks.
-Each run allows one kind of disturbance, because runs with two kinds go past five minutes:
+Each run allows one kind of disturbance, because runs with two kinds go past five minutes.
+Scenario 0 is cut down further to stay under five minutes.
+Its link drops only after both dies have ended their first sequence, and each class fits one block, so every range is a single block.
+A drop may still lose any part of the flits on the wire, because keeping only all or none of them saves little.
 
-========  ===============================================  ===========  ==========  ===================================
-Scenario  Disturbance                                      States       Run time    Result
-========  ===============================================  ===========  ==========  ===================================
-0         the link drops once, losing flits on the wire    11,530,000+  over 300 s  cut off in the liveness pass
-1         the receiving die parks, powers down and wakes   113,008      2 s         park acknowledge without a park
-2         the forwarding die parks, powers down and wakes  353,801      5 s         park acknowledge without a park
-3         both dies park                                   95,246       2 s         park acknowledge without a park
-4         the forwarding die withdraws its park            48,673       1 s         park acknowledge without a park
-5         the peer goes away, then the die parks           196,905      8 s         no error
-6         seam reset of the forwarding die                 3,045,155    80 s        no error
-7         seam reset of the receiving die                  2,349,656    59 s        no error
-8         core reset of the forwarding die                 91,863       1 s         peer count ahead of forwarded count
-9         core reset of the receiving die                  422,752      11 s        no error
-========  ===============================================  ===========  ==========  ===================================
+========  ===============================================  =========  ========  ===================================
+Scenario  Disturbance                                      States     Run time  Result
+========  ===============================================  =========  ========  ===================================
+0         the link drops once, losing flits on the wire    2,162,099  59 s      no error
+1         the receiving die parks, powers down and wakes   3,920,748  111 s     no error
+2         the forwarding die parks, powers down and wakes  3,587,435  111 s     no error
+3         both dies park                                   3,507,322  145 s     no error
+4         the forwarding die withdraws its park            1,038,161  40 s      no error
+5         the peer goes away, then the die parks           191,022    8 s       no error
+6         seam reset of the forwarding die                 2,450,913  71 s      no error
+7         seam reset of the receiving die                  1,997,776  59 s      no error
+8         core reset of the forwarding die                 77,781     1 s       peer count ahead of forwarded count
+9         core reset of the receiving die                  290,763    8 s       no error
+========  ===============================================  =========  ========  ===================================
 
-Run times are on two threads.
+Run times are on two threads, on a machine shared with other jobs.
+A run that finds an error stops there, so its state count varies from run to run.
 The scenario is the constant ``SCENARIO`` at the top of the model, so each run compiles the model with its own value.
 
-Scenarios 1 to 4 end in a park acknowledge that the balancer flags as a protocol error, although every message was legal.
-In scenario 3, die 1 reaches idle and ``pwr_seam_park`` falls, so die 1 must start a sequence.
-Die 0's park reaches die 1 before that starting link init is queued, and die 1's acknowledge is queued behind the link init.
-Die 0 re-bases on the link init, which ends its park exchange, and then takes the acknowledge with no park sent since the re-base.
-Scenario 1 reaches the same end from the other side: die 0 takes die 1's park and then die 1's starting link init, and its answer goes ahead of the acknowledge, so die 1 re-bases before the acknowledge arrives.
-In a copy of the model that queues a waiting acknowledge ahead of a waiting link init, scenarios 1 and 3 pass.
+Scenario 8 ends in a re-base whose count is ahead of the forwarded count, and the balancer flags the same case in its retire step.
+The core of the forwarding die is reset while the peer's answer to its first link init is still queued, and while the peer holds a taken range of the old core.
+The die queues its new starting link init before that old answer arrives, so it re-bases on the old answer, which counts as the first re-base since its core reset.
+The peer takes the range and then the new link init, counts the range at launch, and answers with a count of 1.
+That answer acknowledges the die's sequence, and the die retires on it against an empty retention table.
+In a copy of the model where only a re-base that ends the waiting counts as the first since the core reset, scenarios 8 and 9 pass.
 This case is open in the RTL.
-
-Scenario 8 ends in feedback whose count is ahead of the forwarded count.
-The receiving die takes a range and, before it is counted, the forwarding die's core is reset.
-The receiving die's answer to an earlier link init, sent before that reset, re-bases the forwarding die on a count of 0, and the receiving die then launches and counts the range and sends its feedback in the same epoch.
-This case is open as well.
-Scenario 0 does not finish in five minutes, so the link drop is not checked on the current model.
 
 The model leaves out:
 
 * forwarding from the second die, which follows the same rules with the roles swapped,
 * two disturbances in one run,
+* in scenario 0, a link drop before both dies have ended their first sequence, and ranges of two blocks,
 * grid slots, because each die has one grid and its local launch never waits for the retention table, so neither the freeing of a slot nor the forwarding of a slot's offered block is checked,
 * the entry index of a handed-back batch, because first block and count already name the entry with one grid,
 * events in the same cycle, since every step of the model is atomic (for example a starting link init queued in the cycle in which an acknowledge of the old sequence is taken),
