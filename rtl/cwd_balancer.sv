@@ -1191,7 +1191,11 @@ module cwd_balancer
         park_sent_q <= 1'b0;
         ack_seen_q <= 1'b0;
         peer_parked_q <= 1'b0;
-        aligned_q <= 1'b1;
+        // A link init taken while waiting may predate the peer's view of this die's sequence, so its count
+        // aligns the die only when it ends the waiting.
+        if (!waiting_q || rebase_acked_q) begin
+          aligned_q <= 1'b1;
+        end
         if (rebase_acked_q) begin
           waiting_q <= 1'b0;
           core_reset_flag_q <= 1'b0;
