@@ -18,7 +18,7 @@ Release 2.0 is in development: its RTL, bench, protocol model and documents have
 
 - Release 2.0's RTL passes the bench (12 runs, 17 items, each defect of release 1.1 among them) and the launch rate at 32 and 64 cores, and both protocol models pass (section Release 2.0).
 - Its release run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 80cff30 with an empty build folder (run 23), started at 03:36 on 2026-12-28 and had not reached sign-off when this commit landed (runs record of run 23).
-  A development run of the same RTL without the last four RTL commits (commit 4e40d92) reached the clock tree with -1.6 ps of setup and -5.5 ps of hold before repair, and 78,673 cells at synthesis.
+  A trial of commit 4e40d92, which lacks the last four RTL commits, had reached the clock tree with -1.6 ps of setup and -5.5 ps of hold before repair (runs record of run 23).
 - Release 2.0 is therefore **not signed off**, and the figures of release 1.1 below stand for the delivered block.
 
 Release 1.1 passes the sign-off command with 28 checks (29 in its release run, the record among them), and of the project's own figures only the tracker loop's distance bound misses, so `make signoff` ended with a non-zero exit on that check alone.
@@ -89,7 +89,7 @@ Results of release 2.0's RTL at commit 80cff30 (the figures of `signoff run sign
 - Bench: 12 of 12 runs pass (17 items); 1000 local launches per 1000 core cycles in the workload run, 481 forwarded, 0 blocks over the peer's capacity, 6 cycles from queue head to first launch.
 - Launch rate (`scripts/launch_rate.sh`): 1000 at 32 and at 64 cores.
 - The four-state reset check, the isolation simulation in its isolated and hold cases, and their three faults pass as they must.
-- Protocol models (`make model`): MODELRESULT.
+- Protocol models (`make model` at commit 80cff30, two threads beside other jobs): every run ends with no error found, the tracker model with 2.92M states in 178 s and the seam scenarios 0 to 9 with at most 3.92M states and 150 s (scenario 3); scenario 0 is cut down to stay within five minutes (seam note, protocol model).
 - Coverage: 98.2% of lines and 97.4% of branches. Mutants: 29 of 30 of the whole draw (96.7%) and 17 of 20 of the control draw (85%), against 85% and 70%; the survivors are release 1.1's three (23, 92 and 102) and 108, the core reset term of the new isolation-seen register, for which a bench case is being written. The bench's simulation took 6.3 s in all (`rtl_simulation_s`).
 
 ## Release 1.0
@@ -138,9 +138,9 @@ It was never released. Its targets run at commit 4f8f109, and release 2.0, a new
 | Mutants | 85% of the whole draw, 70% of the control draw | 29 of 30 (96.7%), and 17 of 20 (85%) | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | sign-off run |
 | Gate-level bench | every run on the synthesized and final netlist | not yet measured | 24 of 24 pass | 22 of 22 pass; on the final netlist the memory test passes on every macro and reports the first failing address of each planted stuck-at-1 bit (51, 71 and 90 for the three macro kinds) | sign-off run (gatesim) |
 | Logic checks | pass | not yet measured | size, equiv (against the patched synthesis), structure, crossings and rtl pass (rtl proves all but 88 of 10,800 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 10,789 registers' next states, which 64 random runs of 20,000 cycles find equal) | sign-off run |
-| Instances | about 50,000 (32 to 64 cores) | 78,673 cells at synthesis (development run 23 at commit 4e40d92) | 73,934 cells at synthesis; 80,424 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,951 cells at synthesis; 80,343 standard cells and 12 macros | `make design-figures FIGURES_STAGE=final` (for 1.1 in `make signoff-eco1`) |
+| Instances | about 50,000 (32 to 64 cores) | 78,848 cells at synthesis (19,245 um2 with the macros, run 23) | 73,934 cells at synthesis; 80,424 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,951 cells at synthesis; 80,343 standard cells and 12 macros | `make design-figures FIGURES_STAGE=final` (for 1.1 in `make signoff-eco1`) |
 | Utilization | 65% placed at most, no region above about 65% | not yet measured | 60.0% of the core in cells and macros; densest 10 um bin 72.6% at (311, 45) um in the seam region (missed), tracker bins at most 60.0% | the same | design figures |
-| Starting utilization | 53% | 56.6% (19,248 um2 over 34,020 um2) (missed) | 54.4% (18,503 um2 over 34,020 um2 of core) (missed) | the same | frozen netlist (specification, section on RTL freeze) |
+| Starting utilization | 53% | 56.6% (19,245 um2 over 34,020 um2, run 23) (missed) | 54.4% (18,503 um2 over 34,020 um2 of core) (missed) | the same | frozen netlist (specification, section on RTL freeze) |
 | Aspect ratio | about 6:1 | not yet measured | 4:1 die, 4.2:1 core (missed) | the same | frozen outline; design figures |
 | Die area | at most 41,000 um2 | 40,000 um2 (outline unchanged) | 40,000 um2 | 40,000 um2 | sign-off run (goals) |
 | SLVT share | at most 25% of cells | not yet measured | 20.7% (16,628 of 80,424) | 20.6% (16,580 of 80,343) | design figures |
@@ -156,7 +156,7 @@ It was never released. Its targets run at commit 4f8f109, and release 2.0, a new
 | IR drop, static (estimate) | at most 2.4% | not yet measured | VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% | the same | sign-off run |
 | Isolation on the final netlist | no unknown at an always-on flop with the seam off | not yet measured | isolated and hold cases pass: 7,616 flops and 46 clock gate latches free of X with 16,540 seam nets forced to X; the clamp and hold faults fail | 7,605 flops and 46 clock gate latches free of X; the planted fault fails | `make eco1-iso-sim-gate` and its faults (1.1), `make iso-sim-gate ISO_STAGE=final` (1.0) |
 | Hand-off models against flat timing | within 5 ps | not yet measured | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | the same (run 20's rebuild of release 1.0; run 17's database by hand gave the same) | `make handoff-eco1-compare` and `make handoff-compare` in run 20's clone |
-| Protocol models | pass in under 5 minutes each | MODELCELL | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | the same | `make model`, commit 1d243f8 |
+| Protocol models | pass in under 5 minutes each | every run passes; tracker 2.9M states in 178 s, seam scenarios at most 150 s (scenario 0 cut down) | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | the same | `make model`, commit 1d243f8 |
 
 `runs/signoff.csv` holds the figures of run 17's sign-off run for `payette_cwd` (release 1.0), of run 20's ECO sign-off run for `payette_cwd_eco1` (release 1.1) and of run 21's first sign-off run, a development run, for `payette_cwd_eco2`; release 2.0's sign-off run will renew the `payette_cwd` rows.
 
