@@ -2555,6 +2555,27 @@ module payette_cwd_tb #(
     pwr_seam_park = 1'b0;
     core_wait(100);
 
+    // Isolation raised with the park request, before idle, and lowered after a seam reset is no wake,
+    // so the die still reaches idle without a link.
+    @(negedge clk_core);
+    pwr_seam_park = 1'b1;
+    pwr_iso_en = 1'b1;
+    core_wait(4);
+    if (pwr_seam_idle) begin
+      fail("pwr_seam_idle rose before the isolation raised with the park request");
+    end
+    pulse_reset(1'b0, 1'b1, 1'b0, RESET_MIN_NS);
+    core_wait(8);
+    @(negedge clk_core);
+    pwr_iso_en = 1'b0;
+    wait_clamps_open(4);
+    wait_idle(3000);
+    #(60.0);
+    expect_reg(REG_STATUS, 32'h0000_1b00, 32'h0000_0a00, "STATUS after isolation that began before idle");
+    @(negedge clk_core);
+    pwr_seam_park = 1'b0;
+    core_wait(100);
+
     // park and wake without a peer
     traffic_on = 1'b1;
     core_wait(300);
