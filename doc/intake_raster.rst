@@ -86,7 +86,9 @@ With a take offered in every cycle, three grids in queue 0 and two in queue 6 le
 Grid slot life cycle
 --------------------
 
-A slot is free when it is empty, or when its walk has ended, its offered block has been taken and ``slot_hold`` is low.
+A slot is free when it is empty, or when its walk has ended, its offered block has been taken or withdrawn, and ``slot_hold`` is low.
+``slot_hold`` is high only while a forward plan or an emitted range of the slot is in flight in the balancer.
+Ranges of the grid that wait in the balancer's retention table carry their own descriptor, so they do not keep the slot.
 ``grid_take`` is ``grid_valid`` and any free slot, and the lowest free slot loads ``grid_desc`` at the end of that cycle.
 The slot's descriptor registers sit behind a clock gate that opens only on a load.
 In the next cycle the slot offers block (0, 0, 0), and its walk position holds block (1, 0, 0), (0, 1, 0) or (0, 0, 1), or nothing for a grid of one block.
@@ -102,6 +104,7 @@ Signal              Width  Value
 ``slot_active[g]``  1      the slot has a walk position, so blocks are left behind the offered block
 ``slot_class[g]``   2      ``shape_class`` of the grid, 0 for an empty slot
 ``slot_left[g]``    5      the blocks that one range may take from the walk position, at most 16
+``slot_stale[g]``   1      the walk has ended and the offered block has waited untaken for 8 cycles
 ==================  =====  ===========================================================================
 
 Walk and forward emission
@@ -123,6 +126,23 @@ When the balancer's plan names a slot with a walk position, the slot emits a ran
 
 A plan for a slot without a walk position gives no range, and ``fwd_valid`` stays low.
 
+Offer withdrawal
+----------------
+
+A slot whose walk has ended keeps its last block offered until the tracker takes it.
+If no local core fits that block, the slot would stay in use although the peer has room.
+Each slot therefore counts the cycles in which its offered block stays untaken after its walk has ended.
+After 8 such cycles the slot is stale, which the balancer sees one cycle later as ``slot_stale``.
+A block that fits a local core is taken sooner, because the five sources share one ticket a cycle and a ticket reaches its commit in three.
+The count restarts on a load, a take and a withdrawal, and while the slot has a walk position or no offer.
+
+The balancer may then plan the offered block as a one-block range, under the same capacity rule as any range.
+Such a plan arrives with ``fwd_plan_offer`` high, one cycle after the balancer has stopped the tracker from committing the block (see Balancer and seam domain, Forward sizing).
+If the slot is still stale, it emits ``fwd_range`` with the offered block as ``first`` and a count of 1, clears its offer and leaves its walk position as it is.
+It is free once the range has left the balancer's pipeline.
+If the tracker took the block in the cycle between, the count has restarted, the slot emits nothing and ``fwd_valid`` stays low.
+An assertion in the slot checks that a withdrawn block is never taken in the same cycle.
+
 The row bound keeps the arithmetic to one carry in x.
 A range takes at most the rest of the walk position's row and all but the last block of the next row, that is x_room + 1 + dim_x_m1 blocks, where x_room is dim_x_m1 less the walk position's x.
 In the last row of the grid the bound is the rest of that row.
@@ -137,7 +157,7 @@ Incoming walker
 ---------------
 
 Source 4 walks peer batches (``in_valid``, ``in_desc``, ``in_range``) and returned ranges (``ret_valid``, ``ret_range``).
-A returned range takes its descriptor from its own grid slot, which ``slot_hold`` keeps loaded until the range is taken, and it is launched with ``src_remote`` low.
+A returned range takes its descriptor and class from its retention entry (``ret_desc``, ``ret_class``), since the grid slot that forwarded it may hold another grid by then, and it is launched with ``src_remote`` low.
 A batch is launched with ``src_remote`` high.
 
 The walker holds two ranges, the one being walked and one behind it, each with its own descriptor copy behind a clock gate.

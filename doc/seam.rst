@@ -22,13 +22,28 @@ The planner has two stages:
 1. From the registered ``fb_fit`` and ``reserve`` it forms ``capacity[c]`` (floored at 0) and, for each class g, ``limit[g]``, the largest n that class g and every class with a range held can take, capped at 16.
    A class counts as held while ``held_ranges[c]``, the number of its ranges from plan until retirement, return or re-base, is not 0.
    It also registers whether ``capacity[g]`` exceeds ``local_fit[g]``.
-2. It picks the next grid slot in rotation that is active, has blocks left beyond its offered block, and whose class is both wanted and has a non-zero limit.
-   ``fwd_plan_count`` is the smaller of the limit and ``slot_left``, and the charge of the full plan enters ``reserve`` in the same edge.
+2. It picks the next grid slot in rotation whose class is both wanted and has a non-zero limit, and which either is active with blocks left beyond its offered block or is stale (``slot_stale``, below).
+   ``fwd_plan_count`` is 1 for a stale slot and otherwise the smaller of the limit and ``slot_left``, and the charge of the full plan enters ``reserve`` in the same edge.
 
 A plan is always followed by a cycle without one, so every plan sees the charge of the one before it in ``limit``.
 No plan is made in the two cycles after new feedback is accepted, so a plan is never sized on feedback older than the latest.
 When the rasterizer emits fewer blocks than planned, the difference is refunded one cycle later.
 With these two rules, forwarded work never exceeds the capacity that the latest feedback reports, whatever its age.
+
+A slot is stale when its walk has ended and its offered block has stayed untaken for 8 cycles, which means that the block fits no local core.
+A plan for a stale slot forwards that offered block alone, and it must not meet a launch of the same block.
+The tracker decides a cycle ahead whether an offer will still stand at its commit, so the plan goes out in these steps:
+
+=====  =============================================================================================================
+Cycle  Step
+=====  =============================================================================================================
+0      the plan is made (``fwd_plan_count`` 1) and its charge enters ``reserve``
+1      ``offer_hold[g]`` is high, so the tracker commits no take of slot g from cycle 2 on; a take that it decided in cycle 0 can still happen now
+2      ``offer_hold[g]`` is still high; ``fwd_plan_valid`` and ``fwd_plan_offer`` reach the rasterizer, and the slot emits its offered block as a one-block range if the block is still untaken, or emits nothing
+3      the range is staged and written to the retention table, or the charge of a range that was not emitted is refunded
+=====  =============================================================================================================
+
+``offer_hold`` comes from registers. No other plan is made until the withdrawal has been staged, and a re-base or a link init waits for it as for any plan in flight.
 
 Planning also stops while the link is not up and acknowledged, before the first feedback of the current sequence, while the peer is parked, while ``pwr_seam_park`` is high, while ``fwd_enable`` is low, while the retention table is full, while a control message waits to be queued, and while the outgoing crossing holds more than one flit.
 
@@ -44,6 +59,8 @@ The tag rides with the block through the tracker's launch buffer, and the tracke
 The balancer keeps ``uncounted``, the blocks of peer ranges taken at ``in_take`` and not yet reported, so that it knows when every batch taken is counted.
 
 Every range that goes out is written to the retention table, a 16-entry ring of grid slot, first block, count and class.
+Each entry also keeps the descriptor fields that a returned range needs: grid tag, ``dim_x_m1``, ``dim_y_m1``, the block shape and the kernel (87 bits, behind a clock gate per entry).
+They are written from the staged descriptor when the range is pushed, so a grid slot can load another grid while ranges of its earlier grid are retained.
 Feedback that arrives while a re-base runs is dropped without a check, because the counts are not settled until its last cycle.
 When accepted feedback reports a received count beyond the retired count, the head entries that it covers are retired one per cycle, and their charge leaves ``reserve``.
 The table is a prefix of what was sent, because the seam never lets a later batch out after an earlier one was lost (below).
@@ -55,12 +72,15 @@ A re-base runs on a link init that is new or that acknowledges the die's own seq
 
 1. It waits until no range is being planned or queued.
 2. Unless the link init has ``core_reset`` set, or the die has not re-based since its own core reset, it retires the entries that the link init's count covers.
-3. It hands every remaining entry back on ``ret_valid``, one per ``ret_take``.
+3. It hands every remaining entry back on ``ret_valid``, one per ``ret_take``, with the entry's descriptor fields on ``ret_desc`` and its class on ``ret_class``.
 4. In its last cycle it sets the forwarded and retired counts to the link init's count, clears ``reserve``, drops the accepted feedback and clears the park state of both sides.
 
-A grid slot is held (``slot_hold``) while the table has an entry for it or a plan or emitted range of it is in flight.
+A grid slot is held (``slot_hold``) only while a plan or an emitted range of it is in flight, so that it is not reloaded under the plan.
+Retained ranges do not hold their slot.
 
-When the seam hands back a batch that it discarded, the balancer scans the table for the entry with the same slot, first block and count.
+Every batch header carries the index of its retention entry in its ``entry`` field (bits 61:58), which the peer ignores.
+When the seam hands back a batch that it discarded, the balancer scans the table for the entry with that index and the same slot, first block and count.
+The index makes the match exact, because one slot can have retained ranges of two grids with the same first block and count.
 It returns that entry, takes its blocks off the forwarded count, and marks it empty.
 An empty entry leaves the table when it reaches the head.
 A handed-back batch that matches nothing was already returned by a re-base.

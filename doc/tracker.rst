@@ -84,11 +84,19 @@ Whether the ticket's source will still offer a block of the ticket's shape in th
 Every source drives ``src_more`` beside ``src_valid``, which is high when a take in this cycle leaves a block of the same shape offered in the next one.
 In the pick stage the flag is set as follows:
 
-- if the source is taken in this cycle, from its ``src_more``,
+- low while the source's ``src_hold`` is high,
+- otherwise, if the source is taken in this cycle, from its ``src_more``,
 - otherwise from its ``src_valid`` and a compare of its ``src_shape`` with the ticket's shape, because an offer that is not taken stays unchanged.
 
 An offer that first appears in the commit cycle is not seen, and its ticket is dropped.
 This happens when a slot loads a new grid of the same shape behind one that ended with a ticket in flight.
+
+An offer changes without a take only when the balancer withdraws a grid slot's offered block to forward it.
+``src_hold[k]`` gives notice of that: it is a registered input from the balancer (``offer_hold``, always low for source 4), high in the cycle before the withdrawal and in the cycle of it.
+A held source is never live in the pick stage, so no take of it is committed from the cycle after ``src_hold`` rises.
+A take already decided can still be committed in the first held cycle, and the rasterizer then finds the block gone and forwards nothing.
+A held source also leaves the waiting set, as a taken one does, and if it owns the set-aside core, the core is released at once (below).
+Every one of these terms reads flops only, so the commit path from the counters to ``take`` is unchanged.
 
 The registered copy misses the takes of the three commits that follow a ticket, so a ticket is only sure to find its block when its source has no other ticket in flight.
 The rotation therefore works on tiers, and takes the first tier that holds an eligible source:
@@ -130,6 +138,7 @@ When it reaches ``STARVE_CYCLES`` (64), the longest-waiting block gets a set-asi
 - Completions on the set-aside core refresh a flag that says whether the core now fits the waiting block.
 - When it fits, the block gets a priority ticket and is launched on the least-loaded core that fits it, which may be another core.
 - The launch releases the set-aside core, and any other waiting block is woken, since the released core may fit it.
+  A withdrawal of the owner's block (``src_hold``) releases it in the same way, so the core is never left blocked.
 
 Setting or releasing a set-aside core kills the two tickets behind the commit, because their masks were made with the old set-aside state.
 The timer stays saturated while blocks keep waiting, so the next waiting block gets its set-aside core as soon as the last one is released.
@@ -289,6 +298,7 @@ To keep the run under five minutes the model leaves these out, which the testben
 
 - ``launch_ready`` stalls and the launch buffer,
 - the registered copy of the offers and stale tickets (the sources never change shape),
+- the withdrawal of an offer under ``src_hold`` and the release of the set-aside core that goes with it,
 - completions for cores at or above ``NUM_CORES``, which only count an error,
 - the completion channels and the arbiter (a completion enters the read stage directly),
 - the error counter, the status outputs and the fit counts,

@@ -35,6 +35,7 @@ Rasterizer to tracker
 
 There are five sources: grid slots 0 to 3 and the incoming walker (source 4).
 A source that raises ``src_valid`` holds it and its data until ``src_take``, and presents its next block in the cycle after a take.
+The one exception is a grid slot's offered block that the balancer withdraws to forward it, which it announces on ``offer_hold`` one cycle ahead.
 ``src_take`` is driven in the commit cycle from tracker registers alone, because whether the ticket's source still offers the ticket's shape is decided one cycle earlier, from ``src_more`` when the source is taken in that cycle and from ``src_valid`` and ``src_shape`` otherwise.
 The rasterizer uses ``src_take`` only as a register enable.
 
@@ -63,16 +64,20 @@ Signal                  Dir    Meaning
 ``slot_active[g]``      R→B    registered, one cycle behind: grid slot g holds a grid with blocks not yet walked
 ``slot_class[g]``       R→B    registered: size class of grid g (``shape_class``), 0 for an empty slot
 ``slot_left[g]``        R→B    registered: blocks that one range from grid g's walk position may take (bound below), capped at 16
+``slot_stale[g]``       R→B    registered: grid g's walk has ended and its offered block has waited untaken for 8 cycles
 ``fwd_plan_valid``      B→R    registered: forward from ``fwd_plan_slot`` in this cycle
 ``fwd_plan_slot``       B→R    grid slot to forward from
 ``fwd_plan_count``      B→R    blocks to forward, 1 to 16
+``fwd_plan_offer``      B→R    registered: forward the slot's offered block alone (count 1) if the slot is still stale
 ``fwd_valid``           R→B    the range below was emitted this cycle (taken at once)
 ``fwd_range``           R→B    ``range_t``: grid slot, first block, count
 ``fwd_desc``            R→B    that grid's descriptor
 ``ret_valid``           B→R    a forwarded range returns to local launch
-``ret_range``           B→R    ``range_t`` of it
+``ret_range``           B→R    ``range_t`` of it (grid slot unused)
+``ret_desc``            B→R    its descriptor as kept in the retention table (grid tag, ``dim_x_m1``, ``dim_y_m1``, shape, kernel; other fields 0)
+``ret_class``           B→R    its size class
 ``ret_take``            R→B    the incoming walker took it
-``slot_hold[g]``        B→R    grid slot g still has ranges in the retention table or waiting to return; it may not be freed
+``slot_hold[g]``        B→R    a plan or an emitted range of grid slot g is in flight; the slot may not be freed
 ``in_valid``            B→R    an incoming batch from the peer, at the head of the incoming queue
 ``in_desc``             B→R    its descriptor
 ``in_range``            B→R    its first block and count (grid slot unused)
@@ -83,9 +88,9 @@ Signal                  Dir    Meaning
 The rasterizer emits the smallest of ``fwd_plan_count``, the blocks still left, and the rest of the walk position's x row plus all but the last block of the next row.
 The last bound binds only in grids with rows of 16 blocks or fewer, and it keeps the walk's advance within one cycle.
 ``fwd_range.count`` is the number that counts.
-A plan for a slot with no blocks behind its offered block emits nothing, and ``fwd_valid`` stays low.
+A plan for a slot with no blocks behind its offered block emits nothing, and ``fwd_valid`` stays low, unless it is a withdrawal plan (``fwd_plan_offer``) for a stale slot.
 A forwarded range is emitted in the same cycle as the grid's offered block, or alone while the offered block waits for room.
-A returned range is walked by the incoming walker with ``src_remote`` low and the grid slot's descriptor.
+A returned range is walked by the incoming walker with ``src_remote`` low and the descriptor from its retention entry.
 
 Tracker and balancer
 --------------------
@@ -95,6 +100,7 @@ Signal                 Dir    Meaning
 =====================  =====  ================================================================
 ``fit_count[c]``       T→B    registered: how many blocks of class c's largest shape fit the local cores now
 ``peer_launched``      T→B    the last block of a peer range of this many blocks left on ``launch_data`` in the last cycle, which counts the range as received
+``offer_hold[g]``      B→T    registered: grid slot g's offered block is being withdrawn; the tracker commits no new take of it (``src_hold[g]``)
 =====================  =====  ================================================================
 
 Class c covers blocks of at most 8·2^c warps, 32·2^c register blocks and 16·2^c shared-memory blocks.

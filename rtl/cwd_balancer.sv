@@ -8,6 +8,7 @@ module cwd_balancer
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // POWER CONTROL PINS
   input  logic                                  pwr_seam_park,
@@ -21,16 +22,21 @@ module cwd_balancer
   input  logic [NUM_GRIDS-1:0]                  slot_active,
   input  logic [NUM_GRIDS-1:0][1:0]             slot_class,
   input  logic [NUM_GRIDS-1:0][4:0]             slot_left,
+  input  logic [NUM_GRIDS-1:0]                  slot_stale,
   output logic                                  fwd_plan_valid,
   output logic [GRID_SLOT_W-1:0]                fwd_plan_slot,
   output logic [4:0]                            fwd_plan_count,
+  output logic                                  fwd_plan_offer,
   input  logic                                  fwd_valid,
   input  range_t                                fwd_range,
   input  desc_t                                 fwd_desc,
   output logic                                  ret_valid,
   output range_t                                ret_range,
+  output desc_t                                 ret_desc,
+  output logic [1:0]                            ret_class,
   input  logic                                  ret_take,
   output logic [NUM_GRIDS-1:0]                  slot_hold,
+  output logic [NUM_GRIDS-1:0]                  offer_hold,
   output logic                                  in_valid,
   output desc_t                                 in_desc,
   output range_t                                in_range,
@@ -312,17 +318,26 @@ module cwd_balancer
   );
 
   // RETENTION TABLE
+  // An entry keeps what a returned range needs of its descriptor, so that its grid slot can be reused meanwhile.
+  typedef struct packed {
+    logic [7:0]  grid_id;
+    logic [11:0] dim_x_m1;
+    logic [11:0] dim_y_m1;
+    shape_t      shape;
+    logic [31:0] kernel;
+  } grid_fields_t;
+
   logic                   ent_valid_q [RET_DEPTH];
   logic [GRID_SLOT_W-1:0] ent_slot_q [RET_DEPTH];
   block_t                 ent_first_q [RET_DEPTH];
   logic [4:0]             ent_count_q [RET_DEPTH];
   logic [1:0]             ent_class_q [RET_DEPTH];
+  grid_fields_t           ent_grid_q [RET_DEPTH];
   logic [IDX_W:0]         head_q;
   logic [IDX_W:0]         tail_q;
   logic [IDX_W:0]         table_used;
   logic                   table_empty;
   logic [IDX_W-1:0]       head_index;
-  logic [4:0]             slot_entries_q [NUM_GRIDS];
 
   assign table_used = tail_q - head_q;
   assign table_empty = (table_used == '0);
@@ -378,7 +393,9 @@ module cwd_balancer
   logic [RES_W-1:0]     reserve_q [NUM_CLASSES];
 
   // FORWARD PIPELINE
+  logic                   notice_q;           // a withdrawal plan waits a cycle for a take already decided
   logic                   plan_valid_q;
+  logic                   plan_offer_q;
   logic [GRID_SLOT_W-1:0] plan_slot_q;
   logic [4:0]             plan_count_q;
   logic [1:0]             plan_class_q;
@@ -390,7 +407,7 @@ module cwd_balancer
   logic                   desc_pending_q;
   logic                   pipeline_empty;
 
-  assign pipeline_empty = !plan_valid_q && !stage_valid_q && !desc_pending_q;
+  assign pipeline_empty = !notice_q && !plan_valid_q && !stage_valid_q && !desc_pending_q;
 
   logic next_engine_idle;
   logic rebase_finish;
@@ -519,7 +536,6 @@ module cwd_balancer
   logic                   release_valid;
   logic [4:0]             release_count;
   logic [1:0]             release_class;
-  logic [GRID_SLOT_W-1:0] release_slot;
   logic                   remove_valid;       // a discarded batch leaves the middle of the table
   logic                   ret_valid_q;
 
@@ -534,7 +550,6 @@ module cwd_balancer
     release_valid = 1'b0;
     release_count = ent_count_q[head_index];
     release_class = ent_class_q[head_index];
-    release_slot = ent_slot_q[head_index];
     remove_valid = 1'b0;
     if (retire_pop) begin
       release_valid = 1'b1;
@@ -545,14 +560,14 @@ module cwd_balancer
       remove_valid = 1'b1;
       release_count = ent_count_q[scan_index_q];
       release_class = ent_class_q[scan_index_q];
-      release_slot = ent_slot_q[scan_index_q];
     end
   end
 
-  // scan match for a discarded batch
+  // scan match for a discarded batch, whose header carries its entry
   logic scan_match;
 
   assign scan_match = ent_valid_q[scan_index_q] &&
+                      msg_q[61:58] == scan_index_q &&
                       ent_slot_q[scan_index_q] == msg_q[57:56] &&
                       ent_first_q[scan_index_q] == msg_q[55:24] &&
                       ent_count_q[scan_index_q] == msg_q[23:19];
@@ -649,6 +664,40 @@ module cwd_balancer
 
   assign ret_valid = ret_valid_q;
 
+  // RETURNED DESCRIPTOR
+  // Follows the entry that the engine would return next, and stands still while a return is offered.
+  logic [IDX_W-1:0] ret_index;
+  logic             ret_clk;
+  grid_fields_t     ret_grid_q;
+  logic [1:0]       ret_class_q;
+
+  assign ret_index = (engine_q == E_SCAN) ? scan_index_q : head_index;
+
+  cwd_clock_gate u_ret_gate (
+    .clk       (clk),
+    .enable    (!ret_valid_q && (engine_q == E_RETURN || engine_q == E_SCAN)),
+    .scan_en   (scan_en),
+    .gated_clk (ret_clk)
+  );
+
+  always_ff @(posedge ret_clk) begin
+    ret_grid_q <= ent_grid_q[ret_index];
+    ret_class_q <= ent_class_q[ret_index];
+  end
+
+  always_comb begin
+    ret_desc = '0;
+    ret_desc.grid_id = ret_grid_q.grid_id;
+    ret_desc.dim_x_m1 = ret_grid_q.dim_x_m1;
+    ret_desc.dim_y_m1 = ret_grid_q.dim_y_m1;
+    ret_desc.warps_m1 = ret_grid_q.shape.warps_m1;
+    ret_desc.regs = ret_grid_q.shape.regs;
+    ret_desc.smem = ret_grid_q.shape.smem;
+    ret_desc.kernel = ret_grid_q.kernel;
+  end
+
+  assign ret_class = ret_class_q;
+
   // Re-base settles the counts in the cycle that the engine goes back to idle.
   assign rebase_finish = (engine_q == E_RETURN) && (table_empty || next_engine_idle);
   assign scan_finish = (engine_q == E_SCAN && next_engine_idle) || (engine_q == E_GIVE && ret_valid_q && ret_take);
@@ -689,25 +738,32 @@ module cwd_balancer
     end
   end
 
-  // SLOT HOLD
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < NUM_GRIDS; slot++) begin
-        slot_entries_q[slot] <= '0;
-      end
-    end else begin
-      for (int slot = 0; slot < NUM_GRIDS; slot++) begin
-        slot_entries_q[slot] <= slot_entries_q[slot]
-                                + {4'd0, table_push && stage_range_q.grid_slot == slot[GRID_SLOT_W-1:0]}
-                                - {4'd0, release_valid && release_slot == slot[GRID_SLOT_W-1:0]};
-      end
+  for (genvar entry = 0; entry < RET_DEPTH; entry++) begin : gen_grid
+    logic         grid_clk;
+    grid_fields_t grid_q;
+
+    cwd_clock_gate u_grid_gate (
+      .clk       (clk),
+      .enable    (table_push && tail_q[IDX_W-1:0] == IDX_W'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (grid_clk)
+    );
+
+    always_ff @(posedge grid_clk) begin
+      grid_q.grid_id <= stage_desc_q.grid_id;
+      grid_q.dim_x_m1 <= stage_desc_q.dim_x_m1;
+      grid_q.dim_y_m1 <= stage_desc_q.dim_y_m1;
+      grid_q.shape <= {stage_desc_q.warps_m1, stage_desc_q.regs, stage_desc_q.smem};
+      grid_q.kernel <= stage_desc_q.kernel;
     end
+
+    assign ent_grid_q[entry] = grid_q;
   end
 
+  // SLOT HOLD
   always_comb begin
     for (int slot = 0; slot < NUM_GRIDS; slot++) begin
-      slot_hold[slot] = (slot_entries_q[slot] != 5'd0) ||
-                        (plan_valid_q && plan_slot_q == slot[GRID_SLOT_W-1:0]) ||
+      slot_hold[slot] = ((notice_q || plan_valid_q) && plan_slot_q == slot[GRID_SLOT_W-1:0]) ||
                         (stage_valid_q && stage_range_q.grid_slot == slot[GRID_SLOT_W-1:0]);
     end
   end
@@ -817,16 +873,18 @@ module cwd_balancer
   logic [GRID_SLOT_W-1:0] rotate_q;
   logic                   pick_valid;
   logic [GRID_SLOT_W-1:0] pick_slot;
+  logic                   pick_offer;
 
   assign forward_open = link_view_q && !waiting_q && !fresh_q && fb_valid_q && !peer_parked_q && !park_q && !park_sent_q &&
                         fwd_enable && !idle_q && engine_q == E_IDLE && !msg_start_rebase &&
                         !start_pending_q && !answer_pending_q && !ack_pending_q &&
-                        !plan_valid_q && !stage_valid_q && fb_settle_q == 2'd0 &&
+                        !notice_q && !plan_valid_q && !stage_valid_q && fb_settle_q == 2'd0 &&
                         !table_used[IDX_W] && out_used <= 3'd1 && seam_live;
 
+  // A stale slot has no walk position, so slot_active and slot_stale are never both set.
   always_comb begin
     for (int slot = 0; slot < NUM_GRIDS; slot++) begin
-      eligible[slot] = slot_active[slot] && slot_left[slot] != 5'd0 &&
+      eligible[slot] = ((slot_active[slot] && slot_left[slot] != 5'd0) || slot_stale[slot]) &&
                        wanted_q[slot_class[slot]] && limit_q[slot_class[slot]] != 5'd0;
     end
     pick_valid = 1'b0;
@@ -839,21 +897,40 @@ module cwd_balancer
         pick_slot = candidate;
       end
     end
+    pick_offer = slot_stale[pick_slot];
     plan_class = slot_class[pick_slot];
-    plan_count = (slot_left[pick_slot] < limit_q[plan_class]) ? slot_left[pick_slot] : limit_q[plan_class];
+    if (pick_offer) begin
+      plan_count = 5'd1;
+    end else if (slot_left[pick_slot] < limit_q[plan_class]) begin
+      plan_count = slot_left[pick_slot];
+    end else begin
+      plan_count = limit_q[plan_class];
+    end
   end
 
   assign plan_fire = forward_open && pick_valid;
 
+  // A plan for a stale slot's offered block first raises offer_hold, which stops new tracker commits of that
+  // block from the next cycle on. The plan reaches the rasterizer one cycle later, after the last commit that
+  // the tracker may already have decided, and the slot forwards the block only if it is still untaken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      notice_q <= 1'b0;
       plan_valid_q <= 1'b0;
+      plan_offer_q <= 1'b0;
+      offer_hold <= '0;
       plan_slot_q <= '0;
       plan_count_q <= '0;
       plan_class_q <= '0;
       rotate_q <= '0;
     end else begin
-      plan_valid_q <= plan_fire;
+      notice_q <= plan_fire && pick_offer;
+      plan_valid_q <= (plan_fire && !pick_offer) || notice_q;
+      plan_offer_q <= notice_q;
+      for (int slot = 0; slot < NUM_GRIDS; slot++) begin
+        offer_hold[slot] <= (plan_fire && pick_offer && pick_slot == slot[GRID_SLOT_W-1:0]) ||
+                            (notice_q && plan_slot_q == slot[GRID_SLOT_W-1:0]);
+      end
       if (plan_fire) begin
         plan_slot_q <= pick_slot;
         plan_count_q <= plan_count;
@@ -866,6 +943,7 @@ module cwd_balancer
   assign fwd_plan_valid = plan_valid_q;
   assign fwd_plan_slot = plan_slot_q;
   assign fwd_plan_count = plan_count_q;
+  assign fwd_plan_offer = plan_offer_q;
 
   // EMITTED RANGE
   // A range that was not planned, or is larger than its plan, is dropped and flagged.
@@ -940,6 +1018,7 @@ module cwd_balancer
     if (table_push) begin
       out_push = 1'b1;
       out_flit[127:125] = T_BATCH;
+      out_flit[61:58] = tail_q[IDX_W-1:0];
       out_flit[57:56] = stage_range_q.grid_slot;
       out_flit[55:24] = stage_range_q.first;
       out_flit[23:19] = stage_range_q.count;

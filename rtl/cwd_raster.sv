@@ -24,12 +24,14 @@ module cwd_raster (
   output logic [cwd_pkg::NUM_GRIDS-1:0]               slot_active,
   output logic [cwd_pkg::NUM_GRIDS-1:0][1:0]          slot_class,
   output logic [cwd_pkg::NUM_GRIDS-1:0][4:0]          slot_left,
+  output logic [cwd_pkg::NUM_GRIDS-1:0]               slot_stale,
   input  logic [cwd_pkg::NUM_GRIDS-1:0]               slot_hold,
 
   // FORWARD RANGES
   input  logic                                        fwd_plan_valid,
   input  logic [cwd_pkg::GRID_SLOT_W-1:0]             fwd_plan_slot,
   input  logic [4:0]                                  fwd_plan_count,
+  input  logic                                        fwd_plan_offer,
   output logic                                        fwd_valid,
   output cwd_pkg::range_t                             fwd_range,
   output cwd_pkg::desc_t                              fwd_desc,
@@ -37,6 +39,8 @@ module cwd_raster (
   // RETURNED RANGES
   input  logic                                        ret_valid,
   input  cwd_pkg::range_t                             ret_range,
+  input  cwd_pkg::desc_t                              ret_desc,
+  input  logic [1:0]                                  ret_class,
   output logic                                        ret_take,
 
   // PEER BATCHES
@@ -59,6 +63,8 @@ module cwd_raster (
   logic [GRIDS-1:0]                 offer_more;
   logic [GRIDS-1:0]                 walk_valid;
   logic [GRIDS-1:0]                 plan_here;
+  logic [GRIDS-1:0]                 withdraw_here;
+  logic [GRIDS-1:0]                 stale;
   cwd_pkg::block_t [GRIDS-1:0]      offer;
   cwd_pkg::block_t [GRIDS-1:0]      walk;
   logic [GRIDS-1:0][7:0]            grid_id;
@@ -71,7 +77,7 @@ module cwd_raster (
   logic [GRIDS-1:0][4:0]            slot_fwd_count;
   logic [GRIDS-1:0][4:0]            left;
   logic                             incoming_empty;
-  logic [cwd_pkg::GRID_SLOT_W-1:0]  ret_slot;
+  logic                             unused_ret;
 
   // GRID LOAD
   assign grid_take = grid_valid && slot_free != '0;
@@ -88,7 +94,8 @@ module cwd_raster (
 
   // GRID SLOTS
   for (genvar g = 0; g < GRIDS; g++) begin : gen_slot
-    assign plan_here[g] = fwd_plan_valid && fwd_plan_slot == g;
+    assign plan_here[g] = fwd_plan_valid && fwd_plan_slot == g && !fwd_plan_offer;
+    assign withdraw_here[g] = fwd_plan_valid && fwd_plan_slot == g && fwd_plan_offer;
 
     cwd_raster_slot u_slot (
       .clk            (clk),
@@ -115,7 +122,9 @@ module cwd_raster (
       .left           (left[g]),
       .plan_here      (plan_here[g]),
       .plan_count     (fwd_plan_count),
-      .fwd_count      (slot_fwd_count[g])
+      .fwd_count      (slot_fwd_count[g]),
+      .stale          (stale[g]),
+      .withdraw       (withdraw_here[g])
     );
 
     assign src_valid[g] = offer_valid[g];
@@ -135,9 +144,11 @@ module cwd_raster (
       slot_active <= '0;
       slot_class <= '0;
       slot_left <= '0;
+      slot_stale <= '0;
     end else begin
       for (int g = 0; g < GRIDS; g++) begin
         slot_active[g] <= walk_valid[g];
+        slot_stale[g] <= stale[g];
         slot_class[g] <= slot_used[g] ? size_class[g] : 2'd0;
         slot_left[g] <= left[g];
       end
@@ -145,8 +156,16 @@ module cwd_raster (
   end
 
   // FORWARD RANGE
-  assign fwd_valid = fwd_plan_valid && walk_valid[fwd_plan_slot];
-  assign fwd_range = {fwd_plan_slot, walk[fwd_plan_slot], slot_fwd_count[fwd_plan_slot]};
+  // A withdrawal plan forwards the offered block of a stale slot alone.
+  always_comb begin
+    if (fwd_plan_offer) begin
+      fwd_valid = fwd_plan_valid && stale[fwd_plan_slot];
+      fwd_range = {fwd_plan_slot, offer[fwd_plan_slot], 5'd1};
+    end else begin
+      fwd_valid = fwd_plan_valid && walk_valid[fwd_plan_slot];
+      fwd_range = {fwd_plan_slot, walk[fwd_plan_slot], slot_fwd_count[fwd_plan_slot]};
+    end
+  end
 
   always_comb begin
     fwd_desc = '0;
@@ -161,7 +180,8 @@ module cwd_raster (
   end
 
   // INCOMING WALKER
-  assign ret_slot = ret_range.grid_slot;
+  // A returned range brings its descriptor from the retention table, and its grid slot may hold another grid by now.
+  assign unused_ret = ^{ret_desc.queue_id, ret_desc.dim_z_m1, ret_desc.reserved};
 
   cwd_raster_incoming u_incoming (
     .clk            (clk),
@@ -174,12 +194,12 @@ module cwd_raster (
     .ret_valid      (ret_valid),
     .ret_range      (ret_range),
     .ret_take       (ret_take),
-    .ret_grid_id    (grid_id[ret_slot]),
-    .ret_dim_x_m1   (dim_x_m1[ret_slot]),
-    .ret_dim_y_m1   (dim_y_m1[ret_slot]),
-    .ret_shape      (shape[ret_slot]),
-    .ret_kernel     (kernel[ret_slot]),
-    .ret_class      (size_class[ret_slot]),
+    .ret_grid_id    (ret_desc.grid_id),
+    .ret_dim_x_m1   (ret_desc.dim_x_m1),
+    .ret_dim_y_m1   (ret_desc.dim_y_m1),
+    .ret_shape      ({ret_desc.warps_m1, ret_desc.regs, ret_desc.smem}),
+    .ret_kernel     (ret_desc.kernel),
+    .ret_class      (ret_class),
     .src_valid      (src_valid[cwd_pkg::INCOMING_SOURCE]),
     .src_shape      (src_shape[cwd_pkg::INCOMING_SOURCE]),
     .src_block      (src_block[cwd_pkg::INCOMING_SOURCE]),

@@ -14,7 +14,7 @@ module cwd_raster_incoming (
   input  logic                   ret_valid,
   input  cwd_pkg::range_t        ret_range,
   output logic                   ret_take,
-  input  logic [7:0]             ret_grid_id,     // descriptor of the range's own slot
+  input  logic [7:0]             ret_grid_id,     // descriptor kept with the retained range
   input  logic [11:0]            ret_dim_x_m1,
   input  logic [11:0]            ret_dim_y_m1,
   input  cwd_pkg::shape_t        ret_shape,

@@ -34,8 +34,15 @@ module cwd_raster_slot (
   // FORWARD
   input  logic            plan_here,
   input  logic [4:0]      plan_count,
-  output logic [4:0]      fwd_count
+  output logic [4:0]      fwd_count,
+
+  // WITHDRAWAL
+  output logic            stale,          // the walk has ended and the offered block stays untaken
+  input  logic            withdraw        // forward the offered block alone
 );
+
+  // A block that fits a local core is taken within a turn of the five sources plus the tracker's three stages.
+  localparam logic [3:0] STALE_CYCLES = 4'd8;
 
   logic            desc_clk;
   logic [11:0]     x_room;             // blocks after the walk position in its row
@@ -65,6 +72,8 @@ module cwd_raster_slot (
   cwd_pkg::block_t walk_kept;
   logic [11:0]     room_taken;
   logic [11:0]     room_kept;
+  logic [3:0]      untaken_q;
+  logic            withdrawn;
 
   // DESCRIPTOR
   assign unused_fields = ^{load_desc.queue_id, load_desc.reserved};
@@ -173,6 +182,7 @@ module cwd_raster_slot (
   assign more = serve ? !fwd_end : walk_valid;
   // A slot never holds a walk position without an offered block, so an empty offer means the walk has ended
   assign free = !used || (!offer_valid && !hold);
+  assign withdrawn = withdraw && stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,9 +202,22 @@ module cwd_raster_slot (
         walk_valid <= serve ? !fwd_end_next : walk_valid && !walk_last;
       end else if (serve) begin
         walk_valid <= !fwd_end;
+      end else if (withdrawn) begin
+        offer_valid <= 1'b0;
       end
     end
   end
+
+  // OFFER WITHDRAWAL
+  always_ff @(posedge clk) begin
+    if (!rst_n || load || take || withdrawn || !offer_valid || walk_valid) begin
+      untaken_q <= '0;
+    end else if (untaken_q != STALE_CYCLES) begin
+      untaken_q <= untaken_q + 4'd1;
+    end
+  end
+
+  assign stale = untaken_q == STALE_CYCLES;
 
   // WALK POSITION
   // x_room is kept beside walk.x so that the forward range does not wait for a subtraction.
@@ -227,6 +250,14 @@ module cwd_raster_slot (
     end else begin
       walk <= walk_kept;
       x_room <= room_kept;
+    end
+  end
+
+  // ASSERTIONS
+  // The balancer holds the tracker off a block from two cycles before its withdrawal.
+  always_ff @(posedge clk) begin
+    if (rst_n && withdrawn) begin
+      withdrawn_untaken: assert (!take && !serve && offer_valid && !walk_valid);
     end
   end
 

@@ -17,6 +17,7 @@ module cwd_tracker
   input  logic [NUM_SOURCES-1:0][31:0]        src_kernel,
   input  logic [NUM_SOURCES-1:0]              src_remote,
   input  logic [NUM_SOURCES-1:0]              src_more,       // another block of the same shape if taken now
+  input  logic [NUM_SOURCES-1:0]              src_hold,       // registered: the offer is being withdrawn
   output logic [NUM_SOURCES-1:0]              src_take,
   input  logic [4:0]                          in_end_count,   // blocks of the peer range that the incoming block ends
 
@@ -302,6 +303,7 @@ module cwd_tracker
   logic                                fail;
   logic                                aside_set;
   logic                                release_aside;
+  logic                                aside_withdrawn;
   logic                                aside_changed;
   logic                                out_space;
   counters_t                           winner_value;
@@ -500,9 +502,10 @@ module cwd_tracker
   // Whether the ticket's source will still offer a block of its shape at the commit is decided here, a
   // cycle early, so that take depends on flops only. An offer that is not taken stays as it is, and a
   // taken one is followed by a block of the same shape when src_more is high. An offer that appears
-  // in the commit cycle itself is not seen, and its ticket is dropped.
+  // in the commit cycle itself is not seen, and its ticket is dropped. A held offer may be withdrawn
+  // from the next cycle on, so it is never live.
   for (genvar source = 0; source < NUM_SOURCES; source++) begin : gen_live
-    assign offer_live[source] = fit_source_q == SOURCE_W'(source)
+    assign offer_live[source] = fit_source_q == SOURCE_W'(source) && !src_hold[source]
                                 && (src_take[source] ? src_more[source]
                                                      : src_valid[source] && (src_shape[source] == fit_shape_q));
   end
@@ -676,7 +679,9 @@ module cwd_tracker
   assign take = pick_valid_q && !pick_aside_q && live_q && found && out_space;
   assign fail = pick_valid_q && !pick_aside_q && live_q && !found;
   assign aside_set = pick_valid_q && pick_aside_q && waiting_q[pick_source_q] && !aside_valid_q && found;
-  assign release_aside = take && aside_valid_q && pick_owns_aside;
+  // A withdrawn block leaves for the peer, so its set-aside core is released as at its launch.
+  assign aside_withdrawn = aside_valid_q && (|(src_hold & aside_owner_onehot));
+  assign release_aside = (take && aside_valid_q && pick_owns_aside) || aside_withdrawn;
   assign aside_changed = aside_set || release_aside;
 
   for (genvar source = 0; source < NUM_SOURCES; source++) begin : gen_take
@@ -901,7 +906,7 @@ module cwd_tracker
           older_next[source][other] = 1'b0;
         end
       end
-      if (take_source[source]) begin
+      if (take_source[source] || src_hold[source]) begin
         waiting_next[source] = 1'b0;
         for (int other = 0; other < NUM_SOURCES; other++) begin
           older_next[other][source] = 1'b0;

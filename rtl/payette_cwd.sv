@@ -87,15 +87,19 @@ module payette_cwd #(
   logic [NUM_GRIDS-1:0]                    slot_active;
   logic [NUM_GRIDS-1:0][1:0]               slot_class;
   logic [NUM_GRIDS-1:0][4:0]               slot_left;
+  logic [NUM_GRIDS-1:0]                    slot_stale;
   logic [NUM_GRIDS-1:0]                    slot_hold;
   logic                                    fwd_plan_valid;
   logic [cwd_pkg::GRID_SLOT_W-1:0]         fwd_plan_slot;
   logic [4:0]                              fwd_plan_count;
+  logic                                    fwd_plan_offer;
   logic                                    fwd_valid;
   cwd_pkg::range_t                         fwd_range;
   cwd_pkg::desc_t                          fwd_desc;
   logic                                    ret_valid;
   cwd_pkg::range_t                         ret_range;
+  cwd_pkg::desc_t                          ret_desc;
+  logic [1:0]                              ret_class;
   logic                                    ret_take;
   logic                                    in_valid;
   logic                                    in_valid_open;
@@ -108,6 +112,7 @@ module payette_cwd #(
 
   // TRACKER AND BALANCER
   logic [NUM_CLASSES-1:0][FIT_W-1:0]       fit_count;
+  logic [NUM_GRIDS-1:0]                    offer_hold;
 
   // STATUS AND CONTROL
   logic        intake_empty;
@@ -239,15 +244,19 @@ module payette_cwd #(
     .slot_active    (slot_active),
     .slot_class     (slot_class),
     .slot_left      (slot_left),
+    .slot_stale     (slot_stale),
     .slot_hold      (slot_hold),
     .fwd_plan_valid (fwd_plan_valid),
     .fwd_plan_slot  (fwd_plan_slot),
     .fwd_plan_count (fwd_plan_count),
+    .fwd_plan_offer (fwd_plan_offer),
     .fwd_valid      (fwd_valid),
     .fwd_range      (fwd_range),
     .fwd_desc       (fwd_desc),
     .ret_valid      (ret_valid),
     .ret_range      (ret_range),
+    .ret_desc       (ret_desc),
+    .ret_class      (ret_class),
     .ret_take       (ret_take),
     .in_valid       (in_valid_open),
     .in_desc        (in_desc),
@@ -271,6 +280,7 @@ module payette_cwd #(
     .src_kernel      (src_kernel),
     .src_remote      (src_remote),
     .src_more        (src_more),
+    .src_hold        ({1'b0, offer_hold}),
     .src_take        (src_take),
     .in_end_count    (in_end_count),
     .fit_count       (fit_count),
@@ -295,6 +305,7 @@ module payette_cwd #(
   cwd_balancer u_balancer (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .pwr_seam_park      (pwr_seam_park),
     .pwr_iso_en         (pwr_iso_en),
     .rst_seam_n         (rst_seam_n),
@@ -304,16 +315,21 @@ module payette_cwd #(
     .slot_active        (slot_active),
     .slot_class         (slot_class),
     .slot_left          (slot_left),
+    .slot_stale         (slot_stale),
     .fwd_plan_valid     (fwd_plan_valid),
     .fwd_plan_slot      (fwd_plan_slot),
     .fwd_plan_count     (fwd_plan_count),
+    .fwd_plan_offer     (fwd_plan_offer),
     .fwd_valid          (fwd_valid),
     .fwd_range          (fwd_range),
     .fwd_desc           (fwd_desc),
     .ret_valid          (ret_valid),
     .ret_range          (ret_range),
+    .ret_desc           (ret_desc),
+    .ret_class          (ret_class),
     .ret_take           (ret_take),
     .slot_hold          (slot_hold),
+    .offer_hold         (offer_hold),
     .in_valid           (in_valid),
     .in_desc            (in_desc),
     .in_range           (in_range),

@@ -651,7 +651,7 @@ module cwd_tb_peer #(
     first.y = head[43:32];
     first.z = head[31:24];
     count = head[23:19];
-    if (head[63:58] != 0 || head[18:0] != 0 || head[123:120] != 0) begin
+    if (head[63:62] != 0 || head[18:0] != 0 || head[123:120] != 0) begin
       fail($sformatf("batch header %h has reserved bits set", head));
     end
     if (count == 0 || count > MAX_RANGE) begin

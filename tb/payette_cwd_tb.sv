@@ -695,11 +695,13 @@ module payette_cwd_tb #(
     expect_reg(REG_ID, 32'h0000_00FF, NUM_CORES, "NUM_CORES of the design against the testbench's");
   endtask
 
-  // Own grids done, cores idle, and the block idle as its status register says.
+  // Own grids done, the peer model's blocks for this die sent and launched, cores idle, and the block idle as its
+  // status register says. An own block that fits no local core can leave for the peer, so own grids may finish
+  // before the share that the peer model sends back.
   task automatic wait_quiet(input int unsigned limit_cycles);
     int unsigned waited;
     waited = 0;
-    while (waited < limit_cycles && (own_blocks_left() != 0 || !u_gpc.drained())) begin
+    while (waited < limit_cycles && (own_blocks_left() != 0 || peer_blocks_due() != 0 || !u_gpc.drained())) begin
       core_wait(16);
       waited += 16;
     end
@@ -714,6 +716,20 @@ module payette_cwd_tb #(
     core_wait(200);
     expect_reg(REG_STATUS, 32'h0000_000F, 32'h0000_000F, "STATUS idle bits once every block has completed");
   endtask
+
+  // Blocks that the peer model still owes this die, or has sent here and not yet seen launched
+  function automatic longint unsigned peer_blocks_due();
+    longint unsigned left;
+    left = u_peer.owed;
+    foreach (peer_grids[key]) begin
+      if (!peer_grids[key].abandoned) begin
+        for (longint unsigned index = 0; index < peer_grids[key].size; index++) begin
+          left += longint'(peer_grids[key].state[index] == BLOCK_SENT);
+        end
+      end
+    end
+    return left;
+  endfunction
 
   // With no credit returned the block sends until its credits run out, so it must have sent
   // exactly eight; with nothing sent by the peer, every credit of the peer comes back.

@@ -30,7 +30,8 @@ Batch fields (type 1):
 =========  ===============  ==============================================================
 Bits       Field            Meaning
 =========  ===============  ==============================================================
-63:58      reserved         0
+63:62      reserved         0
+61:58      ``entry``        the sender's retention entry, for tracing only
 57:56      ``grid_tag``     the sender's grid slot, for tracing only
 55:44      ``x``            first block of the range, x
 43:32      ``y``            first block of the range, y
