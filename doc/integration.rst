@@ -154,7 +154,7 @@ The clocks must run for at least that length while a reset is asserted, because 
    * - ``rst_core_n``
      - clk_core
      - 40 ns
-     - clears the queues, grid slots, tracker counters, launch table state, balancer counts and retention table, and flushes the core halves of every crossing. ``desc_ready``, ``cpl0_ready``, ``cpl1_ready`` and ``launch_valid`` are low.
+     - clears the queues, grid slots, tracker counters, launch table state, balancer counts, retention table and ``STATUS.LINK_ERROR``, and flushes the core halves of every crossing and both seam queues. ``desc_ready``, ``cpl0_ready``, ``cpl1_ready``, ``launch_valid`` and ``pwr_seam_idle`` are low.
    * - ``rst_seam_n``
      - clk_seam
      - 40 ns
@@ -193,7 +193,11 @@ To wake the seam it must:
 1. restore ``VDD_SEAM`` and start ``clk_seam``,
 2. hold ``rst_seam_n`` low for at least 40 ns with ``clk_seam`` running, then release it,
 3. lower ``pwr_iso_en`` only after that seam reset has ended (release 1.1 needs a short margin here for the clamps to open at once, interface note, section on power control),
-4. lower ``pwr_seam_park`` once the link is up again, which lets link init run.
+4. lower ``pwr_seam_park`` once ``STATUS.LINK_UP`` reads 1. Link init runs while ``pwr_seam_park`` is still high (interface note, die-to-die flits, section on wake).
+
+A core reset drops ``pwr_seam_idle``, also while the seam is isolated or cut (interface note, die-to-die flits, section on park).
+If that happens between steps 1 and 2 of the cut, the controller waits for ``pwr_seam_idle`` again before it raises ``pwr_iso_en``.
+Once the seam is isolated the drop needs no action, and ``pwr_seam_idle`` stays low until the wake has brought the link up and the park exchange has run again.
 
 Isolation must never be lowered without a seam reset that started while it was high.
 Isolation flushes only the always-on halves of the crossing FIFOs, so after any message has crossed, lowering it without that reset leaves the Gray pointers of the two halves out of step.

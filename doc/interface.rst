@@ -142,7 +142,7 @@ No other block is launched on a core that is set aside.
 Once that core fits the block, the block is committed within 3 cycles while ``launch_ready`` is high.
 Waiting blocks get set-aside cores one at a time, in the order in which they first failed to fit.
 
-With no contention, a descriptor at the head of its queue gives its first ``launch_valid`` at the pins at most 10 core cycles later.
+A descriptor that transfers at edge t into an empty queue, while a grid slot is free and no other work waits, gives its first ``launch_valid`` at the pins from edge t+6, so its first launch transfers at edge t+7 with ``launch_ready`` high.
 The block sustains one launch per core cycle while ``launch_ready`` is high and blocks fit.
 
 Completions
@@ -152,7 +152,7 @@ A completion on either channel returns the resources of the block in ``{core, sl
 Each channel has its own ``ready``, and both channels may complete in the same cycle.
 Completions are retired one per cycle, so with both channels busy each is served at half rate.
 A completion for a slot that is not in use, or for a core at or above ``NUM_CORES``, is taken, dropped and counted in the completion error counter, and changes no counter.
-A completion taken at the pins in cycle t is applied in cycle t+5 at the earliest.
+A completion taken at the pins in cycle t is applied in cycle t+5 at the earliest and in cycle t+9 at the latest.
 Each channel keeps its order, and the channels alternate when both wait.
 A completion is valid if its slot is in use in its apply cycle.
 A launch committed in the apply cycle of a completion on the same core is checked against the resources before the completion, and takes the lowest slot that was free before it.
@@ -167,7 +167,7 @@ The seam clamps close in the cycle after ``pwr_iso_en`` rises.
 While they are on, every seam output reads 0 in the always-on domain, so the balancer sees no remote capacity and no incoming work.
 The east-edge outputs and ``scan_out[7]`` are clamped too.
 ``FWD_COUNT`` is held at 0, the always-on halves of both crossing FIFOs are held flushed, and the seam memory test results are void.
-Wake-up is the reverse: supply up, ``clk_seam`` running, ``rst_seam_n`` released, ``pwr_iso_en`` low, link bring-up, and then ``pwr_seam_park`` low.
+Wake-up is the reverse: supply up, ``clk_seam`` running, ``rst_seam_n`` released, ``pwr_iso_en`` low, link bring-up and link init, and then ``pwr_seam_park`` low once ``STATUS.LINK_UP`` reads 1.
 ``pwr_iso_en`` must fall only after a seam reset that started while it was high.
 With the adapter's link up, it must also fall within 60 ``clk_seam`` cycles of the release of ``rst_seam_n``, because ``d2d_link_ready`` rises 64 cycles after the release and the peer's initial credits would otherwise arrive while the clamps are still on and be lost.
 Isolation flushes the always-on halves of both crossing FIFOs but not the seam halves, so lowering it without that reset leaves the Gray pointers of the two halves out of step once any message has crossed.
@@ -248,7 +248,7 @@ The minimum length of each reset is 40 ns, so that every other clock sees it thr
 ============  ==========  =================================================================================
 Reset         Min length  A reset of this domain alone
 ============  ==========  =================================================================================
-rst_core_n    40 ns       clears the queues, grid slots, tracker counters, launch table state, balancer counts and retention table; the core halves of every crossing are flushed; ``desc_ready``, ``cpl0_ready``, ``cpl1_ready`` and ``launch_valid`` are low
+rst_core_n    40 ns       clears the queues, grid slots, tracker counters, launch table state, balancer counts, retention table and ``STATUS.LINK_ERROR``; the core halves of every crossing and both seam queues are flushed; ``desc_ready``, ``cpl0_ready``, ``cpl1_ready``, ``launch_valid`` and ``pwr_seam_idle`` are low
 rst_seam_n    40 ns       clears the seam queues, credits and link state; the always-on halves of the seam crossings are flushed; forwarded ranges that the peer has not taken return to local launch after link init
 rst_cfg_n     40 ns       returns the registers to their reset values; ``cfg_ack`` is low; a memory test in progress runs to its end, and its results are lost
 ============  ==========  =================================================================================

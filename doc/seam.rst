@@ -67,11 +67,14 @@ The table is a prefix of what was sent, because the seam never lets a later batc
 A count that runs ahead of the forwarded count sets ``seam_error`` and is not used.
 A count that ends inside an entry retires the entries before it and sets ``seam_error`` once that entry is at the head, and the entry stays until a later count covers it.
 Only the feedback that the balancer reads from the mirror is checked, so a feedback header that the next one replaces before a status snapshot is not.
+A count inside an entry is found only when that entry reaches the head, so it also goes unreported if a later accepted count covers the entry first.
+While the die is waiting, feedback is neither accepted nor checked.
 
 A re-base runs on a link init that is new or that acknowledges the die's own sequence:
 
 1. It waits until no range is being planned or queued.
 2. Unless the link init has ``core_reset`` set, or the die has not re-based since its own core reset, it retires the entries that the link init's count covers.
+   A count that ends inside an entry or beyond the forwarded count sets ``seam_error``, and the re-base goes on.
 3. It hands every remaining entry back on ``ret_valid``, one per ``ret_take``, with the entry's descriptor fields on ``ret_desc`` and its class on ``ret_class``.
 4. In its last cycle it sets the forwarded and retired counts to the link init's count, clears ``reserve``, drops the accepted feedback and clears the park state of both sides.
 
@@ -103,6 +106,7 @@ Flag                 Set while
 ===================  =================================================================================
 
 A new sequence starts when ``link_view`` rises, and when ``pwr_seam_park`` falls after the die's park went out.
+``link_view`` rises only while the die is not idle, so a link that comes up during idle starts its sequence when idle falls.
 No batch is offered while a link init, starting or answer, waits to be queued, and the link init is queued once no range is in flight and ``uncounted`` is 0.
 Its received count therefore stays frozen from then on.
 No incoming message is taken in the cycle that queues a starting link init, so an acknowledge of the sequence it replaces is read against the new ``seq``.
@@ -150,7 +154,7 @@ While parking, the seam sends no unchanged periodic feedback, otherwise one cred
 Once idle, the balancer takes only park, park acknowledge and link init messages, and only while ``link_view`` is still set.
 It queues park acknowledges and link init answers, but no park, no starting link init and no range.
 A batch stays in the incoming path until idle falls.
-Idle falls when ``pwr_seam_park`` falls, or when ``seam_iso`` falls after it had risen during idle (a wake).
+Idle falls when ``pwr_seam_park`` falls, when ``seam_iso`` falls after it had risen during idle (a wake), or at a core reset, which clears ``idle_q``.
 In release 1.0 ``seam_iso`` follows ``pwr_iso_en`` one cycle late.
 In release 1.1 it stays high through the isolation hold, so the wake is seen only when the hold ends and idle stays high until then.
 After a wake the die may not park again without a link until the link has come up, so that link init can run while ``pwr_seam_park`` is still high.
@@ -205,7 +209,7 @@ In test mode the clamps follow the ``pwr_iso_en`` pin, so the hold has no effect
 Event             Effect
 ================  ================================================================================
 seam reset        seam queues, receive buffer, credits and mirror cleared, link down, retention kept, isolation hold ended once it qualifies
-core reset        counts and retention cleared, both seam queues flushed, seam error flags cleared, next link init has ``core_reset``
+core reset        counts and retention cleared, both seam queues flushed, seam error flags cleared, ``pwr_seam_idle`` low, next link init has ``core_reset``
 isolation         balancer sees no seam, forwarded status count cleared, retention kept, in the hold too
 ================  ================================================================================
 

@@ -41,6 +41,7 @@ Bits       Field            Meaning
 =========  ===============  ==============================================================
 
 The header of a batch is followed, in the next flit, by the grid's descriptor in the ``desc_t`` layout of the grid descriptor table above.
+Its ``queue_id`` and bits 29:0 are sent as 0 and ignored on receipt.
 The range starts at ``(x, y, z)`` and runs ``count`` blocks in walk order (x fastest, then y, then z) within the grid that the descriptor gives.
 The receiver launches every block of the range exactly once, with ``remote`` set.
 
@@ -147,7 +148,7 @@ When the link goes down, the seam keeps it down for at least 16 ``clk_seam`` cyc
 Flits that are on the wire when the link drops may be lost, and a receiver keeps any flit already in its buffer.
 A die can still send for up to four ``clk_seam`` cycles after its ``d2d_link_up`` falls, and the adapter may lose those flits too.
 A batch header whose descriptor flit has not arrived when the link drops is discarded.
-To keep the received batches a prefix of the sent ones, the seam **discards** every queued message from the moment the link drops, its seam domain leaves reset or its core domain is reset, until the core domain hands it a link init that starts a new sequence.
+To keep the received batches a prefix of the sent ones, the seam **discards** every queued message from the moment the link drops, its seam domain leaves reset or its core domain is reset (as the seam sees it, see Isolation and resets), until the core domain hands it a link init that starts a new sequence.
 That link init and everything after it are sent normally.
 Each discarded batch goes back to its own core domain, which returns the range to local launch.
 Since the die forwards nothing new until its sequence is acknowledged, every discarded batch is back before the first new range.
@@ -162,12 +163,14 @@ A die starts a new sequence (increments ``seq`` and sends a link init) when:
 * the link comes up, as seen by its core domain, including after every seam reset of either die and every wake,
 * its core domain leaves reset while the link is up.
 
+A link that comes up while ``pwr_seam_idle`` is high starts no sequence then.
+The die starts it when idle falls, that is when ``pwr_seam_park`` falls, at a wake or at a core reset.
+
 From sending such a link init until it receives a link init whose ``ack`` equals its ``seq`` (with ``ack_valid`` set), the die is **waiting**.
 While waiting it forwards nothing, it drops every incoming batch without counting or launching it, so the ``recv_count`` in its link init stays frozen, and it neither uses nor checks the peer's feedback, which may still predate its link init.
 The peer returns the dropped ranges to its own local launch.
 
-A die queues a link init, starting or answer, only once every batch that it has taken is counted, and it takes no batch while a link init waits to be queued.
-A link init can therefore wait until the last blocks of the batches taken before it have launched.
+A die queues a link init, starting or answer, only once every batch that it has taken is counted, no range of its own is being planned or queued and no re-base runs, and it takes no batch while a link init waits to be queued.
 Its count is final for every batch received before it, because a batch counted later would be returned by the peer and launched on both dies.
 
 A die that receives a link init takes it as **new** if ``core_reset`` is set, or if ``seq`` differs from the last peer ``seq`` that it took, or if it has taken none since its core domain was reset.
@@ -183,6 +186,10 @@ An answer has ``core_reset`` at 0, does not start a new sequence, and carries th
 A link init that is neither new nor acknowledges the receiver's waiting ``seq`` causes no re-base.
 A die whose core domain was reset ignores every incoming message until it has sent its own starting link init.
 
+A re-base hands the ranges that it returns to the die's incoming walker one at a time, each once the walker has room for it (it holds two), and the answer waits for its re-base.
+The waits of a link init, starting or answer, therefore end only as blocks launch on the die's own cores, and a link init has no bound in cycles.
+With every local core full, a starting link init waits for the completions that let the taken batches launch, and an answer also for those that let the returned ranges into the walker.
+
 Every link init taken by the core domain, re-basing or not, ends the use of feedback received before it, and only feedback received after it counts.
 Feedback that arrives behind a link init that the core domain has not yet taken is not used either, however many link inits wait.
 
@@ -194,14 +201,24 @@ This gives the following outcomes when two events meet:
 * A core reset sets ``core_reset``, so the peer retires nothing on that link init and returns every range that its last feedback did not cover.
   A batch that the reset die had taken but not wholly launched is among them, so the peer launches it in full.
   Blocks of it that had launched before the reset ran on cores that ``rst_core_n`` reset together with them, so only the launch on the peer can complete, and no block is lost.
+  The last feedback is the last one that the peer's core domain took, and retired ranges on, before it took the link init.
+  Feedback and link init reach the core domain by different crossings, so feedback that reached the peer's pins less than 32 ``clk_seam`` cycles before the link init may not have been taken.
+  Its ranges are then returned and launched again on the peer, which is safe for the same reason.
 * The link drops while a die is waiting: it stays waiting, and starts another sequence when the link comes back.
 * The link drops with batches queued or on the wire: the queued ones come back and return to local launch, the lost ones are returned by the next re-base, and those received are covered by the peer's count.
 * A batch that reaches a waiting die is dropped, whatever its age.
 
 The retention table holds every forwarded range until feedback or a link init covers it.
-A count that ends inside a retained range is a protocol error.
-The die checks the count of every link init that it re-bases on and of every feedback that its core domain reads from the mirror.
-A feedback header that a later one replaces in the mirror before the next status snapshot reaches the core domain is not checked.
+A count that ends inside a retained range, or beyond the forwarded count, is a protocol error and sets ``STATUS.LINK_ERROR``.
+Feedback whose count ends inside a range retires the ranges before that range, and the die keeps that range and its charge until a later count covers it or a re-base returns it.
+Feedback whose count lies beyond the forwarded count is not used.
+A re-base on a link init with such a count runs as any other: the die retires the ranges that the count covers whole, returns the rest to local launch, the range that the count ends in included, and takes the count as its forwarded count.
+The blocks of that range that the count covers may then be launched on both dies.
+
+The die checks the count of every link init on which it retires ranges, but not every feedback header.
+It checks only the feedback that its core domain takes from the mirror with a status snapshot, so a header that a later one replaces in the mirror before the next snapshot is never checked.
+A count inside a range is found when retirement, one range per ``clk_core`` cycle, reaches that range, so it also goes unreported if a later count that covers the range is taken first.
+No feedback is checked while the die is waiting or while a re-base runs.
 
 Park
 ~~~~
@@ -230,12 +247,16 @@ While the link is down, ``pwr_seam_idle`` needs no acknowledge, no returned cred
 The seam has discarded the outgoing queue, so the die waits until the discarded batches are back and the incoming queue has drained.
 Ranges that were sent before the link dropped stay in the retention table until the next link init settles them.
 
-``pwr_seam_idle`` stays high until ``pwr_seam_park`` falls, or until ``pwr_iso_en`` falls after having risen while it was high (a wake).
+``pwr_seam_idle`` stays high until ``pwr_seam_park`` falls, until ``pwr_iso_en`` falls after having risen while it was high (a wake), or until a core reset.
 While it is high and the link has stayed up since it rose, the die still takes park, park acknowledge and link init messages and handles them as usual.
 It acknowledges a park, so that a peer that parks later also reaches idle, and it re-bases on and answers a link init.
 It sends no park and starts no sequence while idle, and a batch waits in its incoming queue until idle falls.
 Its fit fields are 0, so the peer forwards nothing to it.
 After a link drop during idle, the die takes no message until idle falls.
+
+A core reset clears ``pwr_seam_idle`` at the first rising ``clk_core`` edge after ``rst_core_n`` falls, whatever ``pwr_seam_park`` and the clamps are doing.
+If ``pwr_seam_park`` stays high, it rises again once the conditions above hold anew: with the link up, after the new sequence has been acknowledged and a new park exchange has completed, and with the link down, as in a park without a link.
+Under isolation or in the isolation hold it stays low until the clamps open, and then rises only after the link has come up, because the core reset counts as isolation seen while idle (see Wake).
 
 Wake
 ~~~~
@@ -262,3 +283,6 @@ A seam reset alone clears the seam queues, the receive buffer, the credits and t
 Ranges that were queued or in flight stay in the retention table, and the next link init settles them.
 The reset lasts long enough for the core domain to see it, so the balancer stops at once and its later messages are discarded until its next starting link init.
 A core reset alone clears the balancer counts and retention table, flushes both seam queues and the core halves of the crossings, and starts a new sequence with ``core_reset`` set.
+The seam sees the core reset through a two-stage synchronizer, so a header may still leave at the first four rising ``clk_seam`` edges after ``rst_core_n`` falls.
+A batch header sent then is still followed by its descriptor in the next cycle, unless the seam is reset too.
+Nothing else leaves until the core domain hands the seam its starting link init.

@@ -10,7 +10,7 @@ After the transfer it may lower ``cfg_req`` or present the next request at once.
 The block samples a request at a rising edge where ``cfg_req`` is high and ``cfg_ack`` is low, and raises ``cfg_ack`` at that edge, so the transfer takes place at the next edge.
 The latency is therefore fixed at one cycle from the sampling edge to the transfer edge, and a requester that keeps ``cfg_req`` high completes one transfer every second cycle.
 ``cfg_rdata`` carries the read data while ``cfg_ack`` is high and is 0 in every other cycle and with the acknowledge of a write.
-A write takes effect at the transfer edge.
+A write takes effect at the edge that samples it, one cycle before the transfer edge.
 
 While ``rst_cfg_n`` is asserted and until its synchronizer releases, ``cfg_ack`` is low and no request is sampled.
 A request may be sampled at the first edge after the release.
@@ -78,11 +78,11 @@ Bit    Field                 1 means
 =====  ====================  ===============================================================
 0      ``CORE_IDLE``         bits 1, 2 and 3 are all 1
 1      ``INTAKE_EMPTY``      every descriptor queue and the intake register are empty
-2      ``RASTER_IDLE``       no grid slot in use and the incoming walker empty
+2      ``RASTER_IDLE``       no grid slot in use and the incoming walker empty (retained ranges keep no slot in use)
 3      ``TRACKER_IDLE``      no launch table entry in use and no launch in flight
 8      ``LINK_UP``           the link is up and link init has been exchanged
 9      ``SEAM_IDLE``         ``pwr_seam_idle`` is high
-10     ``SEAM_EMPTY``        the outgoing and incoming seam queues are empty as seen from ``clk_core``
+10     ``SEAM_EMPTY``        no flit in the receive buffer, the seam queues or their crossings, as seen from ``clk_core`` (any flit clears it, feedback included), or the seam isolated or in reset
 11     ``PARK_REQ``          ``pwr_seam_park`` is high
 12     ``ISOLATED``          the seam clamps are on (``pwr_iso_en`` high, or in release 1.1 the isolation hold)
 13     ``SEAM_RESET``        the seam domain is in reset, as seen from ``clk_core``
@@ -107,9 +107,10 @@ Register            Bits    Overflow   Counts
 ==================  ======  =========  =================================================
 
 The counters live in the core domain and are cleared by ``rst_core_n`` alone.
-``FWD_COUNT`` and ``RECV_COUNT`` are the balancer's running counts.
-``FWD_COUNT`` is re-based by link init and cleared while the seam clamps are on (``pwr_iso_en`` high, or in release 1.1 the isolation hold).
-``RECV_COUNT`` moves by whole batches, like the ``recv_count`` that the die sends to the peer (its low 16 bits), so a batch taken but not wholly launched is not in it.
+``FWD_COUNT`` is the balancer's forwarded count, less the blocks of batches that the seam discarded before they left.
+Every re-base on a link init sets it to that link init's ``recv_count``, with bits 31:16 at 0, and it reads 0 while the seam clamps are on (``pwr_iso_en`` high, or in release 1.1 the isolation hold).
+``RECV_COUNT`` counts every block of the peer's batches launched here since the last core reset, and neither link init nor isolation changes it.
+It moves by whole batches, like the ``recv_count`` that the die sends to the peer (its low 16 bits), so a batch taken but not wholly launched is not in it.
 
 Core-domain values
 ~~~~~~~~~~~~~~~~~~
@@ -119,8 +120,10 @@ All fields of one read come from the same ``clk_core`` cycle, and that cycle lie
 Two reads may come from different snapshots.
 
 While the core domain is in reset, ``STATUS.CORE_RESET`` reads 1, and ``STATUS`` bits 18, 17 and 15:0 and the five counters read 0.
-``CORE_RESET`` rises within 10 ns of ``rst_core_n`` falling.
+``CORE_RESET`` is set asynchronously, so every read sampled after ``rst_core_n`` falls shows it at 1.
+A read sampled at the first ``clk_cfg`` edge after the fall may still show the other fields of the last snapshot beside it.
 It falls, and snapshots resume, within 100 ns of ``rst_core_n`` rising.
+Between the fall of ``CORE_RESET`` and the first snapshot the other fields read 0.
 The same values read 0 for up to 100 ns after ``rst_cfg_n`` is released, until the first snapshot arrives.
 
 Memory test registers
@@ -175,7 +178,7 @@ A launch table bank has 128 words, so its ``FIRST_ADDR`` is below 128.
 Starting a memory test
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A start of the core engine is accepted only if all of these hold at the transfer edge:
+A start of the core engine is accepted only if all of these hold at the sampling edge:
 
 * ``CORE_BUSY`` is 0.
 * ``STATUS.CORE_RESET`` is 0.
@@ -187,6 +190,7 @@ A start of the seam engine is accepted only if, in addition to the last two cond
 * The seam clamps are off (``pwr_iso_en`` low, and in release 1.1 no isolation hold), ``STATUS.SEAM_IDLE`` is 1 and the seam domain is out of reset.
 
 Any other start is refused at once.
+With the link up, every flit that the peer sends passes the receive buffer and clears ``SEAM_EMPTY`` for a moment, feedback included, so a start on an idle block can be refused and must then be written again.
 A refused start sets the engine's REFUSED bit, leaves a run in progress untouched and changes nothing else.
 An accepted start clears that engine's REFUSED and DONE bits, its PASS bits and its ``BIST_FAIL`` registers, and sets BUSY.
 The two bits of one write are judged separately, so both engines can run at once.
@@ -198,7 +202,7 @@ Otherwise the run starts, and ``desc_ready`` stays low until it ends.
 Incoming batches from the peer wait in the seam queue during a core run.
 
 When a run ends, BUSY falls, DONE rises, and the PASS bits and ``BIST_FAIL`` registers of that engine take its results, all at one edge.
-A start written at the edge at which a result arrives is refused, and the result is recorded.
+A start sampled at the edge at which a result arrives is refused, and the result is recorded.
 
 Writes during a run behave as at any other time.
 ``CTRL`` is written as usual, and a start of the engine that runs is refused.
