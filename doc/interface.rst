@@ -171,11 +171,9 @@ Wake-up is the reverse: supply up, ``clk_seam`` running, ``rst_seam_n`` released
 ``pwr_iso_en`` must fall only after a seam reset that started while it was high.
 With the adapter's link up, it must also fall within 60 ``clk_seam`` cycles of the release of ``rst_seam_n``, because ``d2d_link_ready`` rises 64 cycles after the release and the peer's initial credits would otherwise arrive while the clamps are still on and be lost.
 Isolation flushes the always-on halves of both crossing FIFOs but not the seam halves, so lowering it without that reset leaves the Gray pointers of the two halves out of step once any message has crossed.
-In release 1.0 the clamps still open in the cycle after ``pwr_iso_en`` falls, and the block's behaviour is then undefined.
-Release 1.1 keeps the clamps on instead, as described below.
-``ID.REVISION`` tells the two releases apart.
+The block keeps the clamps on when that rule is broken, as described below.
 
-In release 1.1 the clamps open only once the block has recorded a qualifying seam reset while they were on, and has seen that reset released.
+The clamps open only once the block has recorded a qualifying seam reset while they were on, and has seen that reset released.
 If ``pwr_iso_en`` falls without one, the clamps stay on, and we call this the isolation hold.
 Everything listed above for isolation stays in force during the hold.
 ``STATUS.ISOLATED`` and ``STATUS.ISO_HELD`` read 1, and ``pwr_seam_idle`` does not fall with ``pwr_iso_en``, because the balancer sees a wake only when the clamps open.
@@ -192,50 +190,39 @@ A core reset and a seam reset overlap in this sense only if both are seen assert
 
 The synchronizer sets the timing of the wake:
 
-* The clamps open in the cycle after ``pwr_iso_en`` falls, as in 1.0, if it falls four ``clk_core`` cycles (5 ns) or more after ``rst_seam_n`` is released.
+* The clamps open in the cycle after ``pwr_iso_en`` falls if it falls four ``clk_core`` cycles (5 ns) or more after ``rst_seam_n`` is released.
   If it falls sooner, or while ``rst_seam_n`` is still low, the clamps open up to three cycles after the release instead, with ``ISO_HELD`` at 1 until then.
 * A supply cut under a held seam reset cannot end the hold, since the clamps wait for the release.
   ``VDD_SEAM`` must be up and ``clk_seam`` running before ``rst_seam_n`` is released, as in the wake sequence.
-  In release 1.0 the clamps opened as soon as ``pwr_iso_en`` fell, so lowering it with the supply cut opened them on an unpowered domain.
 
 ``STATUS`` comes from a snapshot up to 50 ns old, so a read whose transfer edge lies at least 55 ns after ``pwr_iso_en`` falls shows whether the hold has ended.
 ``STATUS.SEAM_RESET`` comes from the clamped seam level and reads 1 for the whole of isolation and the hold, so software cannot see from it that a seam reset has been applied.
-The rule that ``pwr_iso_en`` must fall only after a seam reset still binds the power controller in release 1.1, and the hold is the block's safe response to a controller that breaks it.
+The rule that ``pwr_iso_en`` must fall only after a seam reset binds the power controller, and the hold is the block's safe response to a controller that breaks it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 40 60
 
    * - Case
-     - Release 1.0
-     - Release 1.1
+     - Outcome
    * - park, isolation, seam reset of at least its minimum length, wake
      - clamps open in the cycle after ``pwr_iso_en`` falls
-     - the same
    * - ``pwr_iso_en`` lowered in mid-traffic with no seam reset since it rose
-     - undefined once a message has crossed
      - hold, so nothing is forwarded or taken from the seam until a qualifying seam reset ends it
    * - a seam reset shorter than its minimum (20 ns, say) during isolation or the hold
-     - undefined after ``pwr_iso_en`` falls
      - at 35 ns or shorter it does not qualify, so the hold continues, or begins when ``pwr_iso_en`` falls
    * - ``rst_core_n`` alone during the hold
-     - not applicable, the behaviour is already undefined
      - the hold continues, because the clamp register, the record and the synchronizer have no core reset
    * - ``rst_core_n`` and ``rst_seam_n`` seen asserted together at one ``clk_core`` edge
-     - each reset as alone
      - a qualifying seam reset, however short the seam reset is, and the hold ends at once
    * - ``pwr_iso_en`` raised again during the hold
-     - not applicable
      - ordinary isolation, so ``ISO_HELD`` falls and ``ISOLATED`` stays 1, and lowering ``pwr_iso_en`` again still needs a qualifying seam reset
    * - power-up with every reset asserted
-     - clamps follow ``pwr_iso_en`` one cycle late from the first ``clk_core`` edge
      - the overlap of the resets qualifies, so the clamps follow ``pwr_iso_en`` from the fourth ``clk_core`` edge
    * - power-up without a seam reset
-     - as above
      - the hold state is unknown until the first qualifying seam reset
    * - ``scan_mode`` high
-     - clamps follow the ``pwr_iso_en`` pin
-     - the same, while ``seam_iso`` and with it ``ISOLATED``, the count clear and the wake logic still follow the hold, whose registers are on no scan chain
+     - clamps follow the ``pwr_iso_en`` pin, while ``seam_iso`` and with it ``ISOLATED``, the count clear and the wake logic still follow the hold, whose registers are on no scan chain
 
 During a core reset in the hold, ``STATUS`` reads 0 in bits 18, 17 and 15:0 like every core-domain value, and ``ISO_HELD`` reads 1 again once snapshots resume.
 
@@ -254,7 +241,7 @@ rst_cfg_n     40 ns       returns the registers to their reset values; ``cfg_ack
 ============  ==========  =================================================================================
 
 All three resets must be asserted together at power-up.
-In release 1.1 a seam reset also ends the isolation hold once it qualifies, and a core reset alone never ends it (section on power control).
+A seam reset also ends the isolation hold once it qualifies, and a core reset alone never ends it (section on power control).
 
 ``rst_core_n`` must be asserted together with the reset of the GPCs that the block launches to, because the tracker's counters and launch table describe blocks that run on those cores.
 No port accepts a transfer while the logic behind it is in reset, and the first transfer after a reset ends may come in the first cycle that ``ready`` (or ``cfg_ack`` for the register port) allows it.

@@ -84,13 +84,13 @@ Bit    Field                 1 means
 9      ``SEAM_IDLE``         ``pwr_seam_idle`` is high
 10     ``SEAM_EMPTY``        no flit in the receive buffer, the seam queues or their crossings, as seen from ``clk_core`` (any flit clears it, feedback included), or the seam isolated or in reset
 11     ``PARK_REQ``          ``pwr_seam_park`` is high
-12     ``ISOLATED``          the seam clamps are on (``pwr_iso_en`` high, or in release 1.1 the isolation hold)
+12     ``ISOLATED``          the seam clamps are on (``pwr_iso_en`` high, or the isolation hold)
 13     ``SEAM_RESET``        the seam domain is in reset, as seen from ``clk_core``
 14     ``RETAIN_EMPTY``      the retention table holds no forwarded range
 15     ``PEER_PARKED``       the peer has parked, so nothing is forwarded to it
 16     ``CORE_RESET``        the core domain is in reset
 17     ``LINK_ERROR``        a protocol error was seen on the flit channels since the core domain left reset
-18     ``ISO_HELD``          the clamps are on only because of the isolation hold (release 1.1, always 0 in release 1.0)
+18     ``ISO_HELD``          the clamps are on only because of the isolation hold
 =====  ====================  ===============================================================
 
 Error and traffic counters
@@ -182,12 +182,12 @@ A start of the core engine is accepted only if all of these hold at the sampling
 
 * ``CORE_BUSY`` is 0.
 * ``STATUS.CORE_RESET`` is 0.
-* ``STATUS`` bits ``INTAKE_EMPTY``, ``RASTER_IDLE``, ``TRACKER_IDLE`` and ``SEAM_EMPTY`` are 1.
+* ``STATUS`` bits ``INTAKE_EMPTY``, ``RASTER_IDLE``, ``TRACKER_IDLE``, ``SEAM_EMPTY`` and ``RETAIN_EMPTY`` are 1, since a re-base can return a retained range to local launch.
 
 A start of the seam engine is accepted only if, in addition to the last two conditions:
 
 * ``SEAM_BUSY`` is 0.
-* The seam clamps are off (``pwr_iso_en`` low, and in release 1.1 no isolation hold), ``STATUS.SEAM_IDLE`` is 1 and the seam domain is out of reset.
+* The seam clamps are off (``pwr_iso_en`` low and no isolation hold), ``STATUS.SEAM_IDLE`` is 1 and the seam domain is out of reset.
 
 Any other start is refused at once.
 With the link up, every flit that the peer sends passes the receive buffer and clears ``SEAM_EMPTY`` for a moment, feedback included, so a start on an idle block can be refused and must then be written again.
@@ -227,7 +227,7 @@ Instance                             Scheme                Reason
 ``u_cfg.u_core.u_fwd_en_sync``       ``cwd_sync``, level   ``FWD_EN`` to the balancer
 ``u_cfg.u_core.u_start_sync``        ``cwd_sync``, toggle  core test start from ``clk_cfg``
 ``u_cfg.u_core.u_snap_ack_sync``     ``cwd_sync``, toggle  snapshot acknowledge, which frees the core-side hold register
-``u_cfg.u_snap_req_sync``            qualified transfer    ``STATUS`` and counters, held in ``u_cfg.u_core.snap_data_q`` (140 bits in release 1.0, and ``ISO_HELD`` as one more in 1.1)
+``u_cfg.u_snap_req_sync``            qualified transfer    ``STATUS`` and counters, held in ``u_cfg.u_core.snap_data_q`` (141 bits, ``ISO_HELD`` among them)
 ``u_cfg.u_core_done_sync``           qualified transfer    core test results and the late refusal, stable from the end of the run
 ``u_cfg.u_seam_done_sync``           qualified transfer    seam test results from ``u_seam`` through their clamps, stable from the end of the run
 ``u_cfg.u_iso_sync``                 ``cwd_sync``, level   isolation, which voids the seam results
