@@ -133,7 +133,8 @@ A slot whose walk has ended keeps its last block offered until the tracker takes
 If no local core fits that block, the slot would stay in use although the peer has room.
 Each slot therefore counts the cycles in which its offered block stays untaken after its walk has ended.
 After 8 such cycles the slot is stale, which the balancer sees one cycle later as ``slot_stale``.
-A block that fits a local core is taken sooner, because the five sources share one ticket a cycle and a ticket reaches its commit in three.
+A block that fits a local core is usually taken sooner, because the five sources share one ticket a cycle and a ticket reaches its commit in three.
+A stale block may still fit, for example when ``launch_ready`` has been low for 8 cycles or a ticket was killed, and the balancer then forwards it if the peer has the larger capacity, as for any range.
 The count restarts on a load, a take and a withdrawal, and while the slot has a walk position or no offer.
 
 The balancer may then plan the offered block as a one-block range, under the same capacity rule as any range.

@@ -137,7 +137,7 @@ The block takes the lowest free slot of its core.
 A block that fits no core waits, and its source keeps offering it while other sources go on.
 
 A block can be starved by a stream of smaller blocks that always take the room that completions free.
-Once blocks have waited 64 consecutive cycles with no core set aside, the longest-waiting block gets the least-loaded core set aside within 69 cycles, unless it is launched first.
+Once blocks have waited 64 consecutive cycles with no core set aside, the longest-waiting block gets the least-loaded core set aside within 69 cycles, unless it is launched or withdrawn to the peer first.
 No other block is launched on a core that is set aside.
 Once that core fits the block, the block is committed within 3 cycles while ``launch_ready`` is high.
 Waiting blocks get set-aside cores one at a time, in the order in which they first failed to fit.
