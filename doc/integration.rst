@@ -8,9 +8,10 @@ It has three asynchronous clocks, a reset for each, and two power domains at the
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its power meshes, with the supply pins on M9.
 
 Every port is registered at the pins, so no path runs from an input to an output.
-The release delivered is 1.1, built in run 20 (runs record of run 20) as a functional ECO on release 1.0, the design of run 17 (runs record of run 17), which run 20 rebuilt byte for byte.
+The release delivered is 1.1, built in run 20 (runs record of run 20) as a functional ECO on release 1.0, the design of run 17 (runs record of run 17).
 Figures name their run; where release 1.1 repeats a figure of run 17, both are given.
-Release 1.2, which adds spare cells and no function, has been built in a development run only (run 21), and its release run is still to come.
+Release 2.0, which mends defects that release 1.1 showed at its ports, is a new layout that is still being built (run 23).
+The behaviour that these notes describe at the ports is release 2.0's wherever it differs, and the views and figures are release 1.1's until release 2.0 is signed off.
 
 Pins and budgets
 ----------------
@@ -178,9 +179,8 @@ Seam power sequence
 The seam domain (instance ``u_seam``) is cut only after the block has brought it to rest and isolated it.
 Every seam output passes an AND clamp in the always-on domain, which forces it to 0 while isolation is on.
 The clamps take their enable from a register that samples ``pwr_iso_en`` at every rising ``clk_core`` edge, in reset too, so they close at the first edge after ``pwr_iso_en`` rises.
-In release 1.0 they open at the first edge after it falls.
-In release 1.1 they open only once the block has seen a qualifying seam reset since they closed (interface note, section on power control).
-The testbench checks every east-edge output and ``scan_out[7]`` at 0 once isolation has been on for two core cycles, and release 1.1's bench from the cycle after the clamps close.
+They open only once the block has seen a qualifying seam reset since they closed (interface note, section on power control).
+The testbench checks every east-edge output and ``scan_out[7]`` at 0 from the cycle after the clamps close.
 
 To cut ``VDD_SEAM`` the power controller must:
 
@@ -192,7 +192,7 @@ To wake the seam it must:
 
 1. restore ``VDD_SEAM`` and start ``clk_seam``,
 2. hold ``rst_seam_n`` low for at least 40 ns with ``clk_seam`` running, then release it,
-3. lower ``pwr_iso_en`` only after that seam reset has ended (release 1.1 needs a short margin here for the clamps to open at once, interface note, section on power control),
+3. lower ``pwr_iso_en`` only after that seam reset has ended, with a short margin for the clamps to open at once (interface note, section on power control),
 4. lower ``pwr_seam_park`` once ``STATUS.LINK_UP`` reads 1. Link init runs while ``pwr_seam_park`` is still high (interface note, die-to-die flits, section on wake).
 
 A core reset drops ``pwr_seam_idle``, also while the seam is isolated or cut (interface note, die-to-die flits, section on park).
@@ -201,14 +201,13 @@ Once the seam is isolated the drop needs no action, and ``pwr_seam_idle`` stays 
 
 Isolation must never be lowered without a seam reset that started while it was high.
 Isolation flushes only the always-on halves of the crossing FIFOs, so after any message has crossed, lowering it without that reset leaves the Gray pointers of the two halves out of step.
-Release 1.0 does not guard against this, and its behavior is then undefined.
-Release 1.1 keeps the clamps on in that case (the isolation hold) until a qualifying seam reset, so the seam stays out of use but the block stays defined.
-The rule stands for the power controller in both releases.
+The block keeps the clamps on in that case (the isolation hold) until a qualifying seam reset, so the seam stays out of use but the block stays defined.
+The rule stands for the power controller all the same.
 These hold as well:
 
 - All three resets are asserted together at power-up.
-  Release 1.1 takes that overlap as a qualifying seam reset, so the clamps then follow ``pwr_iso_en`` as in 1.0.
-- In release 1.1 ``clk_core`` runs at its 1.25 ns period through the seam reset, because the block counts the reset in ``clk_core`` cycles.
+  The block takes that overlap as a qualifying seam reset, so the clamps then follow ``pwr_iso_en``.
+- ``clk_core`` runs at its 1.25 ns period through the seam reset, because the block counts the reset in ``clk_core`` cycles.
 - ``pwr_iso_en`` falls only with ``VDD_SEAM`` up and ``clk_seam`` running.
   The isolation hold checks that a seam reset was seen, not that the supply is up.
 
@@ -286,9 +285,10 @@ Measurement window of the workload     3,200 core cycles   activity run of run 1
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1, the release delivered, into ``build/payette_cwd_eco1/handoff`` from the ECO's final database, and those of release 1.0 into ``build/payette_cwd/handoff``, one corner or mode in each session (``flow/handoff.tcl``).
+``make handoff`` writes the views of the final database into ``build/payette_cwd/handoff``, one corner or mode in each session (``flow/handoff.tcl``).
+Release 1.1's views, the release delivered, were written at commit 4f8f109, where the same target wrote them into ``build/payette_cwd_eco1/handoff`` from the ECO's final database.
 Each session stops when a view that it wrote is missing or empty.
-``make handoff`` also runs ``make handoff-views-fault`` for each release, in which the ``func`` constraints' session writes its view into a link to the null device in a scratch folder and must stop with that check's message, and the UPF check with its fault (below).
+``make handoff`` also runs ``make handoff-views-fault``, in which the ``func`` constraints' session writes its view into a link to the null device in a scratch folder and must stop with that check's message, and the UPF check with its fault (below).
 
 .. list-table::
    :header-rows: 1
@@ -365,12 +365,13 @@ The timing models need care at the top level:
 Spare cells
 -----------
 
-From release 1.2 the block carries 882 spare cells in 42 clusters, 21 in each, with 210 tie cells (floorplan note, spare cells).
+Release 1.2, built at commit 4f8f109 and never delivered, carried 882 spare cells in 42 clusters, 21 in each, with 210 tie cells (floorplan note, spare cells); release 2.0 carries none.
+The rest of this section describes those spares.
 Every standard cell lies within 30 um (Manhattan) of a cluster of its own domain that holds every spare kind.
 The spares are tied low, their outputs are open, and their flops are off the clock tree and the scan chains, so they take no part in the block's function, timing or test.
 They draw leakage only, which the sign-off power run includes.
 A fix after the base layers are made connects spares by changing metal and vias alone.
-``make handoff`` writes ``build/payette_cwd_eco2/handoff/payette_cwd_spares.csv``, the inventory that such a fix starts from, and ``flow/spare_map.py`` with ``flow/spare_map.tcl`` maps a patch onto them.
+At commit 4f8f109 ``make handoff`` wrote ``build/payette_cwd_eco2/handoff/payette_cwd_spares.csv``, the inventory that such a fix starts from, and ``flow/spare_map.py`` with ``flow/spare_map.tcl`` maps a patch onto them.
 A seam spare may drive an always-on cell only through a clamp, for which the isolation slice's cluster west of the slice holds AND2 spares.
 
 Boundary comparison
