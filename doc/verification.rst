@@ -161,7 +161,7 @@ Run                                What it does
 ``+test=registers``                identity and control, unmapped and read-only addresses, back-to-back requests, snapshots in traffic, ``FWD_EN`` off and on, reset and park views in ``STATUS``, first access after ``rst_cfg_n``, counters
 ``+test=bist``                     refused starts during traffic and with the seam not parked, a core and a seam pass, a core reset during a core run, a stuck bit in the seam queues, 'not run' and a refused start under isolation, stuck bits in the descriptor queues and the launch table, traffic afterwards
 ``+test=mixed +seed=7``            random shapes and sizes, peer grids of classes 1, 2 and 0 in turn, launch stalls, gaps on the completion channels, ``FWD_EN`` toggled, bad descriptors
-``+test=hold``                     release 1.1 only: ID revision 0x02; an ordinary park and wake; isolation lowered without a seam reset after blocks crossed both ways (no flit to the peer, nothing forwarded or taken in for 800 cycles); a core reset alone, isolation raised and lowered again, and seam resets of 20 and 36 ns during the hold; a 38.75 ns seam reset ending it, then link bring-up and traffic; a 300 ns seam reset held through its release; a 35 ns seam reset inside a core reset; a seam reset begun before isolation rose; a core reset alone while parked under isolation with the seam reset held, and again in the isolation hold, after each of which link init must run with ``pwr_seam_park`` still high
+``+test=hold``                     ID revision 0x03; an ordinary park and wake; isolation lowered without a seam reset after blocks crossed both ways (no flit to the peer, nothing forwarded or taken in for 800 cycles); a core reset alone, isolation raised and lowered again, and seam resets of 20 and 36 ns during the hold; a 38.75 ns seam reset ending it, then link bring-up and traffic; a 300 ns seam reset held through its release; a 35 ns seam reset inside a core reset; a seam reset begun before isolation rose; a core reset alone while parked under isolation with the seam reset held, and again in the isolation hold, after each of which link init must run with ``pwr_seam_park`` still high
 =================================  ==========================================================================================
 
 The workload is sized for the default of 32 cores, which hold 256 blocks of two warps.
@@ -209,7 +209,7 @@ L3       resets                         core reset alone in traffic with the GPC
 L4       resets                         seam reset alone in traffic and in each seam cycle around a batch; forwarding resumes and no block is lost or repeated
 L5       bist                           starts refused during traffic and with the seam not parked or isolated; passes on idle hardware; planted faults give their first failing address
 B2       workload                       the peak workload reaches 1000; ``scripts/launch_rate.sh`` repeats it at 32 and 64 cores
-B4       park, bist, absent             every east-edge output and ``scan_out[7]`` reads 0 whenever isolation has been on for two core cycles, in release 1.1 from the cycle after the clamps close (the four-state check is the isolation simulation's)
+B4       park, bist, absent             every east-edge output and ``scan_out[7]`` reads 0 whenever isolation has been on for two core cycles from the cycle after the clamps close (the four-state check is the isolation simulation's)
 C1       resets, park                   the peer's link init retires the ranges that it took before the rest return; no block runs twice
 C2       absent                         park completes with no peer and with the link lost; flushed batches return to local launch
 C3       workload, fit                  remote overcommit counted per class for every batch
@@ -221,31 +221,33 @@ C6       fit                            a 64-warp grid behind three streams of 8
 Results on the current RTL
 --------------------------
 
-Every run was built with Verilator 5.046 from ``design.json`` by the sign-off command (``--only lock,design,bench``) and run at the default 32 cores.
-All eleven runs pass, and together they take 4.2 s of simulation wall time.
+Every run was built with Verilator 5.046 from ``design.json`` by the sign-off command (``signoff run signoff/payette_cwd.toml --only design,bench,coverage,mutants`` at commit 80cff30) and run at the default 32 cores.
+All twelve runs pass (17 items), and together they take 6.3 s of simulation wall time.
 
 ==========  ======  ===================================================================================================
 Run         Status  Figures
 ==========  ======  ===================================================================================================
-workload    PASS    ``local_launch_permille`` 1000, ``remote_overcommit_blocks`` 0, ``forwarded_permille`` 484
+workload    PASS    ``local_launch_permille`` 1000, ``remote_overcommit_blocks`` 0, ``forwarded_permille`` 481
 latency     PASS    ``desc_to_launch_cycles`` 6
 queues      PASS
-fit         PASS    ``core_filling_permille`` 1000, ``ranked_fit_permille`` 1000, ``three_source_permille`` 1000, ``starved_block_wait_cycles`` 305; a freed core is taken within 7 to 17 cycles
+fit         PASS    ``core_filling_permille`` 1000, ``ranked_fit_permille`` 1000, ``three_source_permille`` 1000, ``starved_block_wait_cycles`` 300; a freed core is taken within 7 to 17 cycles
 resets      PASS
-park        PASS    ``resume_after_link_init_ns`` 77 to 119
+park        PASS    ``resume_after_link_init_ns`` 82
 absent      PASS
 credits     PASS
 registers   PASS
 bist        PASS
 mixed       PASS
+hold        PASS
 ==========  ======  ===================================================================================================
 
 Mutants and planted faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check of the sign-off command (``--only mutants``) catches 29 of 30 mutants over all modules (96.7%, one more proved equivalent and one set aside) and 18 of 20 in control logic (90%).
+The mutant check of the sign-off command (``--only mutants``) at commit 80cff30 catches 29 of 30 mutants over all modules (96.7%) and 17 of 20 in control logic (85%).
+Its survivors are the three below and mutant 108, the core reset term of the isolation-seen register read inverted; the absent run's case of isolation that began before idle fails with that mutation (``pwr_seam_idle did not rise within 3000 core cycles of the park request``) and passes without it.
 Each check added for a mutant was seen to fail once.
-We planted the fault by hand in a scratch copy of the RTL, behind a plusarg, built the bench against that copy with Verilator and ran all eleven runs with each fault on and off.
+We planted the fault by hand in a scratch copy of the RTL, behind a plusarg, built the bench against that copy with Verilator and ran all runs with each fault on and off.
 With every fault off all runs pass.
 
 =========================================================================  ==============  ==============================================================
@@ -270,7 +272,6 @@ Remaining weaknesses
 * The pick check accepts a pass over one core at a time as a set-aside and drops it only when a block lands on it.
   The two-core stream in the fit run therefore checks its cores one by one.
 * A class other than g is checked only while the peer can prove that it is in flight, so a block that holds a class in flight longer than that is not checked against it.
-* ``STATUS.LINK_ERROR`` is read by the bench, but no run sends a bad flit to set it.
 * Bits 18:0 of ``d2d_tx_flit`` are 0 in every flit that the interface note allows, so no run shows that their clamps act.
 * The four-state isolation check, scan shift and gate-level runs are outside this bench and were not run here.
 
@@ -287,12 +288,10 @@ While adding the isolation case we saw that a re-base cannot finish while the re
 With every local core full and completions held, the block took the peer's new link init but sent its answer only after completions resumed, and the peer stayed waiting until then.
 No stated rule bounds that time, so the credits run lets completions resume with the isolation, and the behaviour is listed here for the design review.
 
-Release 1.1's bench is release 1.0's with the patch in ``eco/`` and the ``hold`` run added.
-In every run it steps the reference model's isolation hold at each ``clk_core`` edge, checks every east-edge output and ``scan_out[7]`` at 0 from the cycle after the model's clamps close, and checks ``STATUS.ISOLATED`` and ``STATUS.ISO_HELD`` of every read against the model within the snapshot window.
-In 1.1 the isolation pulse of ``test=absent`` starts a hold, so the run checks that idle, ``ISOLATED`` and ``ISO_HELD`` stay high for 200 cycles and that a 40 ns seam reset ends it; a second one-cycle pulse just after a seam reset keeps 1.0's one-cycle wake case.
-In release 1.0's bench that pulse lowers ``pwr_iso_en`` without a seam reset, which the interface note forbids once any message has crossed; the run has no peer and no message has crossed then, so it tests the wake logic only, and no 1.0 run lowers the isolation without a seam reset after traffic.
+In every run the bench steps the reference model's isolation hold at each ``clk_core`` edge, checks every east-edge output and ``scan_out[7]`` at 0 from the cycle after the model's clamps close, and checks ``STATUS.ISOLATED`` and ``STATUS.ISO_HELD`` of every read against the model within the snapshot window.
+The isolation pulse of ``test=absent`` starts a hold, so the run checks that idle, ``ISOLATED`` and ``ISO_HELD`` stay high for 200 cycles and that a 40 ns seam reset ends it; a second one-cycle pulse just after a seam reset gives the one-cycle wake case.
 
-While writing the hold run we saw that nothing bounds how late ``pwr_iso_en`` may fall after the seam reset is released, in either release.
+While writing the hold run we saw that nothing bounded how late ``pwr_iso_en`` may fall after the seam reset is released; the interface note now bounds it at 60 ``clk_seam`` cycles with the link up.
 With ``pwr_iso_en`` lowered about 175 ns after the release and the adapter's link up, ``d2d_link_ready`` rose behind its clamp, the peer's eight initial credits arrived while the clamps were still on and were lost, and link init never finished.
 The interface note now bounds that time, and the hold run takes the adapter down for its late wake.
 
