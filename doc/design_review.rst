@@ -251,7 +251,7 @@ The seam message model, run on the changed protocol, gave the first two rows bef
      - With every grid gone but a range still retained, a core memory test start was accepted, and a re-base in the run could return the range to the launch table under test.
      - medium
      - A memory test start also needs ``STATUS.RETAIN_EMPTY``.
-     - none yet (listed in the verification note)
+     - ``bist`` (a core start with a range retained for a peer whose core is in reset)
    * - S5
      - A die that is idle with the link up sees the link retrain; it starts no sequence while idle, so the peer's new sequence waits until the idle die's ``pwr_seam_park`` falls, and the peer cannot reach idle meanwhile.
      - medium

@@ -157,9 +157,9 @@ Run                                What it does
 ``+test=resets +seed=3 ...``       from a random start state (``+verilator+rand+reset+2``), staggered release of the seam and a late peer; each reset alone and all together in traffic at 40 ns; a core reset in each of 8 core cycles of a ``FWD_EN`` transfer, a register port reset in each of 8 cycles of a status read, a seam reset in each of 4 seam cycles around a batch; an access in the first cycle after each reset; a feedback count one block inside a range, which must set ``LINK_ERROR``; a reserved header and a batch of 20 blocks, each followed by a core reset that must clear ``LINK_ERROR``; a peer block that the block takes but cannot launch before a core reset, which must still be launched once on either die
 ``+test=park``                     park and wake in traffic, both dies parking at once, the peer alone parking, powering down and waking; ``pwr_seam_park`` lowered 0 to 30 seam cycles after the park message with every local core full; four core resets of the peer at an idle die, which must leave ``LINK_ERROR`` at 0; the peer parking after the block is idle, after which both dies must be idle; ``pwr_seam_park`` lowered one seam cycle at a time around the arrival of the park acknowledge, which must leave ``LINK_ERROR`` at 0; ``pwr_seam_park`` raised on a quiet link 0 to 40 seam cycles after a feedback message, so that the park meets the 32-cycle feedback timer at every phase
 ``+test=absent``                   peer absent from power-up, park without a peer, a wake by an isolation pulse of one core cycle, park and wake without a peer, late bring-up, link lost with batches queued behind exhausted credits, park without the link, return of the peer
-``+test=credits``                  late adapter, an idle peer taking a long grid's ranges while its buffer drains slowly, feedback and peer batches between them; exactly eight flits leave when no credit returns; isolation in traffic with every local core full, batches queued and credits on their way back, then a seam reset under isolation; at an adapter delay of 40 seam cycles and with every local core full, a link drop of 26 seam cycles that loses a burst of three ranges and one of 13 seam cycles after the peer's answer to the new sequence; the peer forwarding one-warp blocks until the block has received 0x8400 in one sequence, with feedback at least every 98 seam cycles
+``+test=credits``                  late adapter, an idle peer taking a long grid's ranges while its buffer drains slowly, feedback and peer batches between them; exactly eight flits leave when no credit returns; isolation in traffic with every local core full, batches queued and credits on their way back, then a seam reset under isolation; at an adapter delay of 40 seam cycles and with every local core full, a link drop of 26 seam cycles that loses a burst of three ranges and one of 13 seam cycles after the peer's answer to the new sequence; at an adapter delay of 19 seam cycles, the same two drops with completions released as that answer arrives and the second drop 25 to 33 seam cycles after it, so that the block starts a sequence in the cycle in which it takes the answer, with no batch before the new sequence is acknowledged; the peer forwarding one-warp blocks until the block has received 0x8400 in one sequence, with feedback at least every 98 seam cycles
 ``+test=registers``                identity and control, unmapped and read-only addresses, back-to-back requests, snapshots in traffic, ``FWD_EN`` off and on, reset and park views in ``STATUS``, first access after ``rst_cfg_n``, counters
-``+test=bist``                     refused starts during traffic and with the seam not parked, a core and a seam pass, a core reset during a core run, a stuck bit in the seam queues, 'not run' and a refused start under isolation, stuck bits in the descriptor queues and the launch table, traffic afterwards
+``+test=bist``                     refused starts during traffic and with the seam not parked, a core and a seam pass, a core start refused while a range forwarded to a peer whose core is in reset is still retained and accepted once the peer's link init has returned it, a core reset during a core run, a stuck bit in the seam queues, 'not run' and a refused start under isolation, stuck bits in the descriptor queues and the launch table, traffic afterwards
 ``+test=mixed +seed=7``            random shapes and sizes, peer grids of classes 1, 2 and 0 in turn, launch stalls, gaps on the completion channels, ``FWD_EN`` toggled, bad descriptors
 ``+test=hold``                     release 1.1 only: ID revision 0x02; an ordinary park and wake; isolation lowered without a seam reset after blocks crossed both ways (no flit to the peer, nothing forwarded or taken in for 800 cycles); a core reset alone, isolation raised and lowered again, and seam resets of 20 and 36 ns during the hold; a 38.75 ns seam reset ending it, then link bring-up and traffic; a 300 ns seam reset held through its release; a 35 ns seam reset inside a core reset; a seam reset begun before isolation rose; a core reset alone while parked under isolation with the seam reset held, and again in the isolation hold, after each of which link init must run with ``pwr_seam_park`` still high
 =================================  ==========================================================================================

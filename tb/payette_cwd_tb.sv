@@ -2739,11 +2739,68 @@ module payette_cwd_tb #(
       wait_quiet(6000);
     end
     note($sformatf("%0d batches left the block before its sequence was acknowledged", u_peer.early_batches));
+    check_second_drop_at_answer();
     u_peer.adapter_on = 1'b0;
     core_wait(40);
     u_peer.set_link_delay(25);
     u_peer.adapter_on = 1'b1;
     wait_link_settled(4000);
+  endtask
+
+  // Completions are released as the peer's answer to the block's sequence arrives, and the second
+  // drop is swept over a few seam cycles after it. At one of them the block starts its next
+  // sequence in the cycle in which it takes that answer, which acknowledges only the replaced
+  // sequence. No batch may leave before the next sequence is acknowledged.
+  localparam int SECOND_DROP_FIRST = 25;
+  localparam int SECOND_DROP_LAST = 33;
+
+  task automatic check_second_drop_at_answer();
+    int unsigned     waited;
+    longint unsigned inits;
+    longint unsigned batches;
+
+    begin_case("second link drop as the answer arrives");
+    u_peer.adapter_on = 1'b0;
+    core_wait(40);
+    u_peer.set_link_delay(19);
+    u_peer.adapter_on = 1'b1;
+    wait_link_settled(4000);
+    for (int after = SECOND_DROP_FIRST; after <= SECOND_DROP_LAST; after++) begin
+      set_forwarding(1'b0);
+      u_gpc.hold_completions = 1'b1;
+      void'(send_grid(0, 32, 16, 1, 32, 0, 0));
+      core_wait(300);
+      batches = tx_batches;
+      fork
+        cfg_write_reg(REG_CTRL, 32'h1);
+      join_none
+      waited = 0;
+      while (tx_batches < batches + 3 && waited < 2000) begin
+        @(negedge clk_link);
+        waited++;
+      end
+      @(negedge clk_link);
+      inits = u_peer.link_inits_received;
+      u_peer.adapter_on = 1'b0;
+      #(26.0);
+      u_peer.adapter_on = 1'b1;
+      wait_dut_link_init(inits, 2000);
+
+      // answer arrival, then the second drop
+      waited = 0;
+      while ((u_peer.start_ack_arrival() == 0 || u_peer.seam_cycle < u_peer.start_ack_arrival()) && waited < 2000) begin
+        @(negedge clk_link);
+        waited++;
+      end
+      u_gpc.hold_completions = 1'b0;
+      repeat (after) @(negedge clk_link);
+      u_peer.adapter_on = 1'b0;
+      #(13.0);
+      u_peer.adapter_on = 1'b1;
+      core_wait(400);
+      wait_link_settled(4000);
+      wait_quiet(6000);
+    end
   endtask
 
   // The peer forwards one-warp blocks as fast as the feedback allows and the block forwards
@@ -3456,6 +3513,78 @@ module payette_cwd_tb #(
     cwd_fault_pkg::fault_bit[kind] = bit_index;
   endtask
 
+  // The peer's core is held in reset, so a range forwarded to it is never covered and stays in the
+  // retention table after every other part of the block has gone idle. A re-base could return it to
+  // the launch table under test, so a core start must be refused until the peer's link init does.
+  task automatic check_start_with_retained_range();
+    logic [31:0]     value;
+    logic [31:0]     status;
+    int unsigned     waited;
+    longint unsigned batches_before;
+    longint unsigned launches_before;
+    bit              ready_fell;
+
+    begin_case("core start with a retained range");
+    u_gpc.check_order = 1'b0;
+    u_gpc.hold_completions = 1'b1;
+    u_peer.return_share = 1'b0;
+    u_peer.core_reset_begin();
+    set_forwarding(1'b0);
+    wait_grid_launched(send_grid(0, NUM_CORES, 1, 1, 64, 0, 0), 300);
+    set_forwarding(1'b1);
+    batches_before = tx_batches;
+    void'(send_grid(1, 12, 1, 1, 1, 0, 0));
+    core_wait(300);
+    if (tx_batches == batches_before) begin
+      fail("core start with a retained range: no batch left a full die");
+    end
+    u_gpc.hold_completions = 1'b0;
+
+    // every idle bit up but RETAIN_EMPTY
+    waited = 0;
+    do begin
+      core_wait(50);
+      waited += 50;
+      read_status(value);
+    end while (value[3:0] != 4'hF && waited < 3000);
+    if (value[3:0] != 4'hF || !value[STATUS_SEAM_EMPTY] || value[STATUS_RETAIN_EMPTY]) begin
+      fail($sformatf("core start with a retained range: STATUS %h, expected the core idle and the seam queues empty with a range retained",
+                     value));
+    end
+
+    // refused at once, with nothing launched and the intake left open
+    launches_before = local_launches;
+    ready_fell = 1'b0;
+    cfg_write_reg(REG_BIST_CTRL, 32'h1);
+    expect_reg(REG_BIST_STATUS, 32'h5, 32'h4, "core start with a retained range");
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(negedge clk_core);
+      ready_fell |= !desc_ready;
+    end
+    expect_reg(REG_BIST_STATUS, 32'h7, 32'h6, "200 core cycles after a refused core start");
+    if (local_launches != launches_before || ready_fell) begin
+      fail($sformatf("a refused core start: %0d blocks launched and desc_ready low %b in the next 200 core cycles",
+                     local_launches - launches_before, ready_fell));
+    end
+    read_status(value);
+    if (value[STATUS_RETAIN_EMPTY]) begin
+      fail($sformatf("STATUS %h after a refused core start: the retained range should still be held", value));
+    end
+
+    // the peer's link init returns the range, and a start is accepted
+    u_peer.core_reset_end();
+    wait_link_settled(4000);
+    wait_quiet(4000);
+    read_status(value);
+    if (!value[STATUS_RETAIN_EMPTY]) begin
+      fail($sformatf("STATUS %h once the peer's core left reset: the retention table should be empty", value));
+    end
+    bist_run(0, 8000, status);
+    check_bist_results(0, 7, status);
+    u_peer.return_share = 1'b1;
+    u_gpc.check_order = 1'b1;
+  endtask
+
   task automatic run_bist();
     logic [31:0] status;
     int          grid_id;
@@ -3482,6 +3611,7 @@ module payette_cwd_tb #(
     grid_id = send_grid(2, 8, 8, 1, 4, 16, 8);
     wait_grid_launched(grid_id, 2000);
     wait_quiet(4000);
+    check_start_with_retained_range();
 
     // a core reset ends a core run at once, without DONE, and the intake opens as after any core reset
     cfg_write_reg(REG_BIST_CTRL, 32'h1);

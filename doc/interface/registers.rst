@@ -179,7 +179,7 @@ A start of the core engine is accepted only if all of these hold at the transfer
 
 * ``CORE_BUSY`` is 0.
 * ``STATUS.CORE_RESET`` is 0.
-* ``STATUS`` bits ``INTAKE_EMPTY``, ``RASTER_IDLE``, ``TRACKER_IDLE`` and ``SEAM_EMPTY`` are 1.
+* ``STATUS`` bits ``INTAKE_EMPTY``, ``RASTER_IDLE``, ``TRACKER_IDLE``, ``SEAM_EMPTY`` and ``RETAIN_EMPTY`` are 1.
 
 A start of the seam engine is accepted only if, in addition to the last two conditions:
 
