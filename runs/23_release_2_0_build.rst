@@ -1,0 +1,39 @@
+23 Release 2.0 from a clean clone
+=================================
+
+Run 23 is release 2.0's release run: ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in a clean clone of commit 80cff30 with an empty build folder, six threads for the flow's stages and twelve for the router and the sign-off run.
+Release 2.0's RTL mends the port-level defects of release 1.1 (README, section Release 2.0), so the layout is a new run from synthesis rather than an ECO on release 1.1's database.
+Commits after 80cff30 in this session change benches, documents and records only, so no stage input of the run changes.
+Helper jobs of the session (bench, mutant and model runs, then a CI dry run) ran beside the first stages, so the stage times are longer than those of run 22.
+
+A trial before it
+-----------------
+
+A trial of commit 4e40d92, which has the grid-slot and seam protocol mends but not the last four RTL commits (stale park acknowledge, feedback while waiting, alignment on a re-base while waiting, the memory test's ``RETAIN_EMPTY`` term, fits of 0 after the park message, ``ID.REVISION``), ran in a folder of its own from 03:06 and was stopped in its global route at 03:35 when those commits landed::
+
+    78673 1.92E+04 cells                           (synthesis)
+    clk_core: -37.2 ps at u_balancer.reserve_q[0][10] (placement, worst_paths.txt)
+    clk_core worst setup slack -1.6 ps, worst hold slack -5.5 ps   (clock tree)
+
+Its placed database gave the floorplan check's figures: placed utilization 60.9%, SLVT 20.7% of 79,900 cells, 370 clamps in the slice, 12,002 scan flops on their chains, and a starting utilization of 56.6%, outside the check's band of 50 to 56%.
+That miss stands under the ``starting-utilization`` key of ``signoff/pending``, which the floorplan check now prints with the key instead of failing on it.
+
+Stages
+------
+
+==================================  ===========  ===========================================================
+Stage                               Ended        Result
+==================================  ===========  ===========================================================
+synthesis, floorplan                03:40        78,848 cells, 19,245 um2 with the macros (73,934 and 18,503 in release 1.1)
+placement                           03:47        clk_core -10.6 ps, clk_seam +33.6 ps (placement estimates)
+clock tree                          04:00        clk_core -10.2 ps of setup and -36.7 ps of hold before the global-route repair
+global route and its repair         04:33        overflow 0; clk_core 0.0 ps of setup and +10.0 ps of hold, clk_seam +64.8 and +10.0, bounds +2.7 ps (32 min 40 s)
+detailed route                      DROUTE_END
+==================================  ===========  ===========================================================
+
+The global route stage took 32 minutes against run 22's 17, most of it in hold repair, which started from -37.9 ps and 2,584 ns of total negative slack, most of it on scan inputs in the ``shift`` mode (``u_intake.gen_head[6].head_q[23]/SI`` first).
+
+Not done in this session
+------------------------
+
+NOTDONE
