@@ -29,8 +29,8 @@ Open:
 
 - Release 2.0's layout and sign-off (run 23), and then its hand-off views and their comparison with flat timing.
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
-- Three findings of the review of release 2.0's change stand without a fix (design review, rows S5 and S6, and S4's test): a die that is idle when the link retrains starts its sequence only when its park falls, a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched, and the memory test's new start condition has no bench case yet.
-- Item 7 of the defects (an acknowledge of the previous sequence ended the waiting of a new one) is mended in the RTL, but no bench case has made it visible at the pins; the peer model checks that no batch leaves before the die's newest sequence can have been acknowledged (verification note).
+- Two findings of the review of release 2.0's change stand without a fix (design review, rows S5 and S6): a die that is idle when the link retrains starts its sequence only when its park falls, and a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
+- The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
 - The tracker loop's farthest data cell lies 107.4 um from its commit register on release 1.1's final database, against the 60 um of review row B1, with +8.2 ps of slack (row `loop-path-distance`), after three attempts (runs records of runs 16 and 18).
 - The densest 10 um bin is 72.6% at the west mouth of the seam SRAM gap on release 1.1, over the plan's 65% (row `densest-bin`), after three attempts.
 - The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.6% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
@@ -74,7 +74,7 @@ Each defect has a bench case that failed on release 1.1's RTL (commit 061cf95, r
 | 4 | `test=resets` | counted peer block at a core reset: block 0 of peer grid 31 was taken here and launched on neither die |
 | 5 | `test=park` | peer park after idle: the two dies were not idle together within 1500 core cycles of the peer's park |
 | 6 | `test=hold` | core reset under isolation (and in the isolation hold): 0 link inits from the block within 3000 core cycles of the wake with pwr_seam_park high |
-| 7 | `test=credits` | not reproduced at the pins; the case passes on release 1.1 too (listed in Open) |
+| 7 | `test=credits` | second link drop at the answer: batch before the acknowledge of a new sequence: grid 10 left the block 25 seam cycles before the acknowledge of its seq 2 reached it (also at 64 cores) |
 | 8 | `test=park` | park lowered behind the park message: a batch header left 34.0 ns after the park message, before a new link init |
 | 9 | `test=park` | peer core resets at an idle die: STATUS 00024b0f after link init 4 of the peer |
 | 10 | `test=resets` | core reset clears LINK_ERROR: STATUS 00024502 after a core reset and link init |
@@ -83,6 +83,7 @@ Each defect has a bench case that failed on release 1.1's RTL (commit 061cf95, r
 | fits after park | `test=park` | park at each phase of the feedback timer: a header reported room 4.0 ns after the park message |
 
 The failing lines were read in the bench's own runs on release 1.1's RTL, the last one on commit 9937ce6's RTL, which has the mends of defects 3 to 12 but not that one.
+The memory test's new start condition has its case in `test=bist`, which fails on a copy of the RTL without the `RETAIN_EMPTY` term (register 11 reads 00000041, expected 00000004: the start was accepted).
 
 Results of release 2.0's RTL at commit 80cff30 (the figures of `signoff run signoff/payette_cwd.toml --only design,bench,coverage,mutants -j 4`):
 
