@@ -35,7 +35,7 @@ Open:
 - The densest 10 um bin is 72.6% at the west mouth of the seam SRAM gap on release 1.1, over the plan's 65% (row `densest-bin`), after three attempts.
 - The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.6% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
 - The command counts each SRAM at its Liberty power plus the locked 2.5 mW (4.8 to 6.9 mW), where the specification takes 2.5 mW, so its IR load is heavier than the specification's; nothing fails on it.
-- Three mutants survived within the bars in release 1.1's draw (23 of the whole draw, 92 and 102 of the control draw); release 2.0's draw is given in its section.
+- Three mutants survive within the bars, the same in release 1.1's draw and release 2.0's (23 of the whole draw, 92 and 102 of the control draw).
 
 ## Release 2.0
 
@@ -85,13 +85,13 @@ Each defect has a bench case that failed on release 1.1's RTL (commit 061cf95, r
 The failing lines were read in the bench's own runs on release 1.1's RTL, the last one on commit 9937ce6's RTL, which has the mends of defects 3 to 12 but not that one.
 The memory test's new start condition has its case in `test=bist`, which fails on a copy of the RTL without the `RETAIN_EMPTY` term (register 11 reads 00000041, expected 00000004: the start was accepted).
 
-Results of release 2.0's RTL at commit 80cff30 (the figures of `signoff run signoff/payette_cwd.toml --only design,bench,coverage,mutants -j 4`):
+Results of release 2.0's RTL at commit 80cff30 with the bench of commit 19ba47b (`signoff run signoff/payette_cwd.toml --only lock,design,bench,coverage,mutants -j 3`, which passes):
 
 - Bench: 12 of 12 runs pass (17 items); 1000 local launches per 1000 core cycles in the workload run, 481 forwarded, 0 blocks over the peer's capacity, 6 cycles from queue head to first launch.
 - Launch rate (`scripts/launch_rate.sh`): 1000 at 32 and at 64 cores.
 - The four-state reset check, the isolation simulation in its isolated and hold cases, and their three faults pass as they must.
 - Protocol models (`make model` at commit 80cff30, two threads beside other jobs): every run ends with no error found, the tracker model with 2.92M states in 178 s and the seam scenarios 0 to 9 with at most 3.92M states and 150 s (scenario 3); scenario 0 is cut down to stay within five minutes (seam note, protocol model).
-- Coverage: 98.2% of lines and 97.4% of branches. Mutants: 29 of 30 of the whole draw (96.7%) and 17 of 20 of the control draw (85%), against 85% and 70%; the survivors are release 1.1's three (23, 92 and 102) and 108, the core reset term of the new isolation-seen register, for which a bench case is being written. The bench's simulation took 6.3 s in all (`rtl_simulation_s`).
+- Coverage: 98.3% of lines and 97.6% of branches. Mutants: 29 of 30 of the whole draw (96.7%) and 18 of 20 of the control draw (90%), against 85% and 70%; the survivors are release 1.1's three (23, 92 and 102, verification note). A fourth survivor of an earlier draw of this release, mutant 108 in the new isolation-seen register, is caught by a case of `test=absent`. The bench's simulation took 3.9 s in all (`rtl_simulation_s`).
 
 ## Release 1.0
 
@@ -134,9 +134,9 @@ It was never released. Its targets run at commit 4f8f109, and release 2.0, a new
 | Blocks forwarded in the workload run | about half | 481 per 1000 (RTL bench) | 484 per 1000 | 484 per 1000 | sign-off and release runs |
 | Queue head to first launch | at most 10 core cycles | 6 (RTL bench) | 6 | 6 | sign-off run (bench `test=latency`) |
 | Launch rate at 32 and 64 cores | 1000 at both | 1000 at 32 and at 64 cores (RTL) | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | `scripts/launch_rate.sh` in `make signoff` (the patched copy's for 1.1) |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass (17 items); 6.3 s of simulation | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 2.2 s | 11 of 11 pass; 4.2 s of simulation in all at commit b0faa20 | sign-off run |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.4% of branches | 97.6% of lines, 96.75% of branches | 97.6% of lines, 96.6% of branches | sign-off run |
-| Mutants | 85% of the whole draw, 70% of the control draw | 29 of 30 (96.7%), and 17 of 20 (85%) | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | sign-off run |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass (17 items); 3.9 s of simulation | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 2.2 s | 11 of 11 pass; 4.2 s of simulation in all at commit b0faa20 | sign-off run |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches | 97.6% of lines, 96.75% of branches | 97.6% of lines, 96.6% of branches | sign-off run |
+| Mutants | 85% of the whole draw, 70% of the control draw | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | sign-off run |
 | Gate-level bench | every run on the synthesized and final netlist | not yet measured | 24 of 24 pass | 22 of 22 pass; on the final netlist the memory test passes on every macro and reports the first failing address of each planted stuck-at-1 bit (51, 71 and 90 for the three macro kinds) | sign-off run (gatesim) |
 | Logic checks | pass | not yet measured | size, equiv (against the patched synthesis), structure, crossings and rtl pass (rtl proves all but 88 of 10,800 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 10,789 registers' next states, which 64 random runs of 20,000 cycles find equal) | sign-off run |
 | Instances | about 50,000 (32 to 64 cores) | 78,848 cells at synthesis (19,245 um2 with the macros, run 23) | 73,934 cells at synthesis; 80,424 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,951 cells at synthesis; 80,343 standard cells and 12 macros | `make design-figures FIGURES_STAGE=final` (for 1.1 in `make signoff-eco1`) |
