@@ -217,8 +217,9 @@ The ECO stage (``flow/eco.tcl``) extracts the routed database and repairs setup 
 Spare cells
 -----------
 
-From release 1.2 the block carries spare cells in its base layers, so that a fix found after the base layers are made can be done in metal and vias alone.
-The spares are added to release 1.1's final database by ``flow/payette_cwd/eco2.tcl``, from the plan in ``flow/payette_cwd/spares.json``.
+Release 1.2 put spare cells into release 1.1's base layers, so that a fix found after the base layers are made could be done in metal and vias alone.
+The spares were added to release 1.1's final database by ``flow/payette_cwd/eco2.tcl``, from the plan in ``flow/payette_cwd/spares.json``, at commit 4f8f109, whose Makefile builds them.
+Release 1.2 was never delivered, and release 2.0, a new layout, carries no spares; this section gives the plan as it was built.
 
 Kinds and counts
 ~~~~~~~~~~~~~~~~
