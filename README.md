@@ -184,7 +184,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | `picture` | the layout picture of a stage (`PICTURE_STAGE`, default `placed`), with the layers named in `PNG_LAYERS` |
 | `floorplan-picture` | `runs/floorplan.png` from the same stage: outline, macros, seam region, isolation slice and pins by interface |
 | `early` | `signoff run --early` on the placed database |
-| `check-floorplan`, `check-floorplan-fault` | the floorplan and scan targets check, and its planted faults |
+| `check-floorplan`, `check-floorplan-fault` | the floorplan and scan targets check, and its planted faults; a miss under a key of `signoff/pending` is printed with its key and does not fail the check |
 | `check-flow-faults` | the flow's stops on an unconstrained endpoint, an unmatched constraint, an illegal macro and an open supply pin |
 | `clock-report`, `design-figures` | skew, insertion delay and clock slew per clock, mode and corner; die, core, aspect ratio, utilization and SLVT share; each with a `-fault` twin |
 | `loop-path` | the tracker's launch loop into its commit registers: worst slack and the farthest cell from the endpoint register (design review, row B1), with a `-fault` twin |
