@@ -386,7 +386,8 @@ clean:
 	rm -rf $(BUILD) build/model build/xprop build/xprop_fault build/iso build/iso_fault build/iso_gate_* build/scan_* \
   build/scan_fault build/clock_fault build/figures_fault build/bumps_fault build/loop_fault
 
-# The floorplan check must fail on a database with planted faults, and name each of them.
+# The floorplan check must fail on a database with planted faults, and name each of them, and on the placed
+# database itself once no pending row excuses its misses.
 check-floorplan-fault: $(BUILD)/placed.odb
 	$(OPENROAD) tests/cases/floorplan_fault.tcl
 	! CHECK_DB=$(BUILD)/placed_fault.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_fault.log 2>&1
@@ -395,6 +396,10 @@ check-floorplan-fault: $(BUILD)/placed.odb
 	grep -Eq '^MISS +every clamp in the slice' $(BUILD)/floorplan_fault.log
 	grep -Eq '^MISS +clamp enable on pin B' $(BUILD)/floorplan_fault.log
 	grep -Eq '^MISS +every scan flop on one chain' $(BUILD)/floorplan_fault.log
+	: > $(BUILD)/floorplan_fault_pending
+	! CHECK_PENDING=$(BUILD)/floorplan_fault_pending CHECK_DB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/floorplan_fault_pending.log 2>&1
+	grep -E '^MISS|targets missed' $(BUILD)/floorplan_fault_pending.log
 
 # The flow's four stops, each shown once on a bad input: an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro and an open supply pin. Each run must fail with the flow's own message.

@@ -20,7 +20,7 @@ proc um {dbu} {
 
 # Rows of signoff/pending whose key has no colon are the project's own open targets
 set pending_keys {}
-set pending_file [open signoff/pending]
+set pending_file [open [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]]
 foreach line [split [read $pending_file] "\n"] {
   if {[regexp {^([^ :]+)  } $line -> key]} {
     lappend pending_keys $key
