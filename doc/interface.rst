@@ -94,7 +94,7 @@ A descriptor with ``regs`` above 256 or ``smem`` above 128 can never fit a core.
 It is accepted, dropped, and counted in the descriptor error counter.
 
 Blocks of a grid are walked with x fastest, then y, then z.
-Each block is launched exactly once, on this die or on the peer.
+Each block is launched exactly once, on this die or on the peer, except after a core reset: the blocks of a peer batch that the reset die had launched in part, or that the peer's last feedback before the link init did not cover, are launched again on the peer (flit section, link init).
 
 Descriptor intake
 -----------------

@@ -202,10 +202,10 @@ This gives the following outcomes when two events meet:
 * Only one die starts a sequence (its core reset): the other die re-bases and answers, and the answer both acknowledges and is new to the starter, which re-bases on it.
 * A core reset sets ``core_reset``, so the peer retires nothing on that link init and returns every range that its last feedback did not cover.
   A batch that the reset die had taken but not wholly launched is among them, so the peer launches it in full.
-  Blocks of it that had launched before the reset ran on cores that ``rst_core_n`` reset together with them, so only the launch on the peer can complete, and no block is lost.
+  Blocks of it that had launched before the reset therefore launch a second time: those still running were cut short with their cores by ``rst_core_n``, and those that had already completed run twice, so no block is lost but some may repeat.
   The last feedback is the last one that the peer's core domain took, and retired ranges on, before it took the link init.
   Feedback and link init reach the core domain by different crossings, so feedback that reached the peer's pins less than 32 ``clk_seam`` cycles before the link init may not have been taken.
-  Its ranges are then returned and launched again on the peer, which is safe for the same reason.
+  Its ranges are then returned and launched again on the peer, and their blocks that had completed on the reset die run twice.
 * The link drops while a die is waiting: it stays waiting, and starts another sequence when the link comes back.
 * The link drops with batches queued or on the wire: the queued ones come back and return to local launch, the lost ones are returned by the next re-base, and those received are covered by the peer's count.
 * A batch that reaches a waiting die is dropped, whatever its age.
