@@ -108,7 +108,7 @@ Register            Bits    Overflow   Counts
 
 The counters live in the core domain and are cleared by ``rst_core_n`` alone.
 ``FWD_COUNT`` is the balancer's forwarded count, less the blocks of batches that the seam discarded before they left.
-Every re-base on a link init sets it to that link init's ``recv_count``, with bits 31:16 at 0, and it reads 0 while the seam clamps are on (``pwr_iso_en`` high, or in release 1.1 the isolation hold).
+Every re-base on a link init sets it to that link init's ``recv_count``, with bits 31:16 at 0, and it reads 0 while the seam clamps are on (``pwr_iso_en`` high, or the isolation hold).
 ``RECV_COUNT`` counts every block of the peer's batches launched here since the last core reset, and neither link init nor isolation changes it.
 It moves by whole batches, like the ``recv_count`` that the die sends to the peer (its low 16 bits), so a batch taken but not wholly launched is not in it.
 
