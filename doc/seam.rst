@@ -155,8 +155,7 @@ Once idle, the balancer takes only park, park acknowledge and link init messages
 It queues park acknowledges and link init answers, but no park, no starting link init and no range.
 A batch stays in the incoming path until idle falls.
 Idle falls when ``pwr_seam_park`` falls, when ``seam_iso`` falls after it had risen during idle (a wake), or at a core reset, which clears ``idle_q``.
-In release 1.0 ``seam_iso`` follows ``pwr_iso_en`` one cycle late.
-In release 1.1 it stays high through the isolation hold, so the wake is seen only when the hold ends and idle stays high until then.
+``seam_iso`` follows ``pwr_iso_en`` one cycle late and stays high through the isolation hold, so the wake is seen only when the hold ends and idle stays high until then.
 After a wake the die may not park again without a link until the link has come up, so that link init can run while ``pwr_seam_park`` is still high.
 
 The park exchange (``park_sent``, ``ack_seen``) is cleared only by a re-base.
@@ -181,7 +180,7 @@ The register has no reset, so a core reset neither opens nor closes the clamps a
 In release 1.0 it follows its pin in every cycle.
 The always-on halves of all crossings are flushed while ``seam_iso`` is high or the seam domain is in reset, and the seam halves while the core domain is in reset.
 
-Release 1.1 adds the isolation hold, which keeps ``iso_q`` set after ``pwr_iso_en`` falls until a qualifying seam reset has been recorded (interface specification, section on power control).
+The isolation hold keeps ``iso_q`` set after ``pwr_iso_en`` falls until a qualifying seam reset has been recorded (interface specification, section on power control).
 The registers below do it, all in ``u_balancer`` on ``clk_core`` in the always-on domain.
 The core reset is the balancer's synchronized ``rst_n``.
 
