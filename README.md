@@ -168,7 +168,7 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults.
-A dry run of commit 2c563c5 from a clean clone with an empty HOME ended with exit 0 after 1,287 s (21.5 minutes) beside the detailed route of run 23, a little over the 20-minute aim (the dry run of commit b69c261 alone on the machine took 795 s).
+A dry run of commit 5a8465a from a clean clone with an empty HOME ended with exit 0 after 1,102 s (18.4 minutes) beside the detailed route of run 23 (commit 2c563c5, before the floorplan check's pending fault: 1,287 s).
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, the tracker loop report with its commit registers moved away, and the UPF check on the placed netlist with its fault.
 
 ## Make targets
