@@ -33,6 +33,19 @@ detailed route                      DROUTE_END
 
 The global route stage took 32 minutes against run 22's 17, most of it in hold repair, which started from -37.9 ps and 2,584 ns of total negative slack, most of it on scan inputs in the ``shift`` mode (``u_intake.gen_head[6].head_q[23]/SI`` first).
 
+The project's own figures on the global-routed database, run by hand beside the detailed route (``scripts/design_figures.tcl`` and ``scripts/loop_path.tcl`` with placement estimates)::
+
+    cells and macros over the core     63.5%
+    standard cells                     89141
+    PASS   SLVT share at most 25%: 16442 of 89141 standard cells, 18.4%
+    density of u_balancer              20677 cells, leads 66 bins, mean 54.7%, highest 80.6%
+    densest 10 um bin                  80.6% in the bin at (211, 35) um
+    PASS   loop slack not negative: worst 26.0 ps
+    MISS   loop within 60 um of its commit register: 148.6 um, u_tracker.g5152 on the path into u_tracker.core_q[999]$_DFF_P_
+
+The densest bin has moved from the seam SRAM gap (72.6% in release 1.1) into the balancer, whose retention table now holds 16 x 87 bits of descriptor fields.
+The floorplan gives the balancer no more room than before, so that region is the first suspect if the detailed route or timing closure struggles; both figures stand in ``signoff/pending`` under ``densest-bin`` and ``loop-path-distance``.
+
 Not done in this session
 ------------------------
 

@@ -61,6 +61,9 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
      8924c2e (development)                                                                                  210 tie cells
 22   clean clone, 710e93c         1.0 sign-off   +5.2 (every mode)  0.0       +1.5       0         0      80,343 cells
      1.1 ECO, 710e93c             ECO route      not timed                               0         0      80,423 cells
+23   clean clone, 80cff30         global route   0.0 (clk_core)     0.0       +10.0      0               78,848 cells at synthesis
+                                                 +64.8 (clk_seam)
+                                                 +2.7 (bounds)
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -80,6 +83,8 @@ Run 20 is ``make signoff`` of release 1.0 and 1.1 in a clean clone, with release
 Run 21 is release 1.2's spare ECO built by hand and then through ``make`` in a development folder that started from copies of run 20's release 1.0 and 1.1 folders (runs record of run 21); its timing is its sign-off run's, its overflow that of the incremental global route of the tie nets, and its DRC count the router's after the ECO's route. It is not the release run.
 
 Run 22 is release 1.2's release run, ``make signoff`` in a clean clone of commit 710e93c (runs record of run 22); its release 1.0 part repeats run 20 byte for byte up to the final database and passes sign-off with the same figures, and release 1.1's ECO reached its routed database, byte for byte run 20's, before the make was stopped for the session's work to land.
+
+Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit 80cff30 (runs record of run 23), the first layout of the mended RTL; its row gives the global route stage, the last that had ended when the session's work landed, and its detailed route was still running then.
 
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture`` (``scripts/layout_png.py --floorplan``) from run 17's final DEF in its clean clone.
 It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 363 clamps and the signal pins coloured by interface.
