@@ -86,6 +86,7 @@ Run 22 is release 1.2's release run, ``make signoff`` in a clean clone of commit
 
 Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit 80cff30 (runs record of run 23), the first layout of the mended RTL; its row gives the global route stage, the last that had ended when the session's work landed, and its detailed route was still running then.
 
+``23_grouted.png`` is drawn by ``scripts/layout_png.py`` from run 23's global-routed DEF (release 2.0), by hand beside its detailed route.
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture`` (``scripts/layout_png.py --floorplan``) from run 17's final DEF in its clean clone.
 It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 363 clamps and the signal pins coloured by interface.
 ``final.png`` is drawn by ``PNG_LAYERS="M5 M6 M7" make picture PICTURE_STAGE=final`` (``scripts/layout_png.py``) from run 17's final DEF in its clean clone.
