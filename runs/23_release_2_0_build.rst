@@ -28,7 +28,9 @@ synthesis, floorplan                03:40        78,848 cells, 19,245 um2 with t
 placement                           03:47        clk_core -10.6 ps, clk_seam +33.6 ps (placement estimates)
 clock tree                          04:00        clk_core -10.2 ps of setup and -36.7 ps of hold before the global-route repair
 global route and its repair         04:33        overflow 0; clk_core 0.0 ps of setup and +10.0 ps of hold, clk_seam +64.8 and +10.0, bounds +2.7 ps (32 min 40 s)
-detailed route                      DROUTE_END
+detailed route                      06:58        32,481, 6,871, 5,777, 837, 408, 264, 165, 159, 103, 90, 33, 33,
+                                                 5, 5, 2, 2, 2, 2, 2, 1 and 1 markers in the twenty passes that
+                                                 ``flow/droute.tcl`` allows, 2 h 25 min, peak 37.4 GB
 ==================================  ===========  ===========================================================
 
 The global route stage took 32 minutes against run 22's 17, most of it in hold repair, which started from -37.9 ps and 2,584 ns of total negative slack, most of it on scan inputs in the ``shift`` mode (``u_intake.gen_head[6].head_q[23]/SI`` first).
@@ -49,4 +51,18 @@ The floorplan gives the balancer no more room than before, so that region is the
 Not done in this session
 ------------------------
 
-NOTDONE
+The detailed route ended with one marker, a short on M2 at (360.95, 50.63) um in the seam region between nets ``_51584_`` and ``_51607_``::
+
+    violation type: Short
+    	srcs: net:_51584_ net:_51607_
+    	bbox = (360.9490, 50.6340) - (360.9950, 50.6520) on Layer M2
+
+The repair stage (``flow/eco.tcl`` and ``flow/eco_apply.tcl``) places and routes again the cells and nets at any router marker, as it cleared the last eight markers of run 17, and it had started when the session's work landed.
+Against run 22's release 1.0 the route took 18 minutes longer and converged more slowly from the fourth pass on (837 markers against 337), which fits the denser balancer.
+
+Not done in this session
+------------------------
+
+- The make was stopped in the first minutes of the repair stage, between ``routed.odb`` (06:58) and ``final.odb``, so that the session's work could land.
+  The rest of ``make signoff`` (the repair stage, the GDS, the sign-off run with ``--record``, the own scripts), then ``signoff run signoff/payette_cwd.toml --release``, ``make handoff``, ``make handoff-compare`` and ``make check-upf`` on the final netlist go on in the same clone, whose stages are files, so make starts again at the repair stage.
+- Nothing after the global route has been timed, so release 2.0's setup and hold at sign-off, its IR drop, power and clock figures are not known yet.

@@ -61,7 +61,7 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
      8924c2e (development)                                                                                  210 tie cells
 22   clean clone, 710e93c         1.0 sign-off   +5.2 (every mode)  0.0       +1.5       0         0      80,343 cells
      1.1 ECO, 710e93c             ECO route      not timed                               0         0      80,423 cells
-23   clean clone, 80cff30         global route   0.0 (clk_core)     0.0       +10.0      0               78,848 cells at synthesis
+23   clean clone, 80cff30         routing        0.0 (clk_core)     0.0       +10.0      0         1     78,848 cells at synthesis
                                                  +64.8 (clk_seam)
                                                  +2.7 (bounds)
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
@@ -84,7 +84,7 @@ Run 21 is release 1.2's spare ECO built by hand and then through ``make`` in a d
 
 Run 22 is release 1.2's release run, ``make signoff`` in a clean clone of commit 710e93c (runs record of run 22); its release 1.0 part repeats run 20 byte for byte up to the final database and passes sign-off with the same figures, and release 1.1's ECO reached its routed database, byte for byte run 20's, before the make was stopped for the session's work to land.
 
-Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit 80cff30 (runs record of run 23), the first layout of the mended RTL; its row gives the global route stage, the last that had ended when the session's work landed, and its detailed route was still running then.
+Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit 80cff30 (runs record of run 23), the first layout of the mended RTL; its timing and overflow are those of the global route stage, its DRC count the detailed router's after its twentieth pass, and the make was stopped in the repair stage that follows when the session's work landed.
 
 ``23_grouted.png`` is drawn by ``scripts/layout_png.py`` from run 23's global-routed DEF (release 2.0), by hand beside its detailed route.
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture`` (``scripts/layout_png.py --floorplan``) from run 17's final DEF in its clean clone.

@@ -17,7 +17,7 @@ The current release is 1.1, the design of run 20 (runs record of run 20), a func
 Release 2.0 is in development: its RTL, bench, protocol model and documents have landed, and its layout is being built.
 
 - Release 2.0's RTL passes the bench (12 runs, 17 items, each defect of release 1.1 among them) and the launch rate at 32 and 64 cores, and both protocol models pass (section Release 2.0).
-- Its release run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 80cff30 with an empty build folder (run 23), started at 03:36 on 2026-12-28 and had not reached sign-off when this commit landed (runs record of run 23).
+- Its release run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 80cff30 with an empty build folder (run 23), reached its routed database: global route with no overflow, 0.0 ps of setup and +10.0 ps of hold on `clk_core`, and a detailed route that ended with one marker for the repair stage. The make was stopped in that repair stage when this commit landed, so release 2.0 has no final database, sign-off run or hand-off views yet (runs record of run 23).
   A trial of commit 4e40d92, which lacks the last four RTL commits, had reached the clock tree with -1.6 ps of setup and -5.5 ps of hold before repair (runs record of run 23).
 - Release 2.0 is therefore **not signed off**, and the figures of release 1.1 below stand for the delivered block.
 
@@ -27,7 +27,7 @@ Figures that rest on the abstract SRAM models (power, IR drop, and timing to and
 
 Open:
 
-- Release 2.0's layout and sign-off (run 23), and then its hand-off views and their comparison with flat timing.
+- Release 2.0's repair stage, sign-off and own scripts (run 23 goes on from its routed database), and then its release run of the sign-off command, its hand-off views and their comparison with flat timing. On its global-routed database the densest 10 um bin is 80.6% in the balancer, whose retention table now holds the descriptor fields, and the loop's farthest cell lies 148.6 um from its commit register (placement estimates).
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
 - Two findings of the review of release 2.0's change stand without a fix (design review, rows S5 and S6): a die that is idle when the link retrains starts its sequence only when its park falls, and a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
