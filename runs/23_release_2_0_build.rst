@@ -58,11 +58,22 @@ The detailed route ended with one marker, a short on M2 at (360.95, 50.63) um in
     	bbox = (360.9490, 50.6340) - (360.9950, 50.6520) on Layer M2
 
 The repair stage (``flow/eco.tcl`` and ``flow/eco_apply.tcl``) places and routes again the cells and nets at any router marker, as it cleared the last eight markers of run 17, and it had started when the session's work landed.
+Its first step extracted the routed database and timed it before any repair::
+
+    clk_core worst setup slack -74.5 ps, worst hold slack -3.6 ps
+    clk_seam worst setup slack 52.2 ps, worst hold slack 6.7 ps
+    clk_cfg worst setup slack 355.4 ps, worst hold slack 9.1 ps
+    max_delay bounds worst slack 27.1 ps
+    Routed database on extracted parasitics: worst setup -74.5 ps, worst hold -3.6 ps, router markers 1
+
+The twenty worst ``clk_core`` endpoints are the tracker's commit registers (``u_tracker.core_q``, ``aside_fits_q``, ``lt1_index_q``), from -74.5 to -56.1 ps, where the global route had read 0.0 ps.
+The repair stage's threshold swaps and sizing are what closed the same loop before: run 13's routed database read -68.9 ps there and +1.3 ps after them (design review, row B1), and run 17 signed off at +5.2 ps.
+Whether they close release 2.0's loop is the first figure to read when the stage has run.
 Against run 22's release 1.0 the route took 18 minutes longer and converged more slowly from the fourth pass on (837 markers against 337), which fits the denser balancer.
 
 Not done in this session
 ------------------------
 
-- The make was stopped in the first minutes of the repair stage, between ``routed.odb`` (06:58) and ``final.odb``, so that the session's work could land.
+- The make was stopped at 07:04 in the repair stage's second script (``flow/eco_apply.tcl``), between ``routed.odb`` (06:58) and ``final.odb``, so that the session's work could land.
   The rest of ``make signoff`` (the repair stage, the GDS, the sign-off run with ``--record``, the own scripts), then ``signoff run signoff/payette_cwd.toml --release``, ``make handoff``, ``make handoff-compare`` and ``make check-upf`` on the final netlist go on in the same clone, whose stages are files, so make starts again at the repair stage.
-- Nothing after the global route has been timed, so release 2.0's setup and hold at sign-off, its IR drop, power and clock figures are not known yet.
+- The routed database was timed on extracted parasitics only before repair (above), so release 2.0's setup and hold at sign-off, its IR drop, power and clock figures are not known yet.

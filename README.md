@@ -17,7 +17,7 @@ The current release is 1.1, the design of run 20 (runs record of run 20), a func
 Release 2.0 is in development: its RTL, bench, protocol model and documents have landed, and its layout is being built.
 
 - Release 2.0's RTL passes the bench (12 runs, 17 items, each defect of release 1.1 among them) and the launch rate at 32 and 64 cores, and both protocol models pass (section Release 2.0).
-- Its release run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 80cff30 with an empty build folder (run 23), reached its routed database: global route with no overflow, 0.0 ps of setup and +10.0 ps of hold on `clk_core`, and a detailed route that ended with one marker for the repair stage. The make was stopped in that repair stage when this commit landed, so release 2.0 has no final database, sign-off run or hand-off views yet (runs record of run 23).
+- Its release run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 80cff30 with an empty build folder (run 23), reached its routed database: global route with no overflow, 0.0 ps of setup and +10.0 ps of hold on `clk_core`, and a detailed route that ended with one marker for the repair stage. Extracted before any repair, the routed database reads -74.5 ps of setup on the tracker's commit registers and -3.6 ps of hold, which the repair stage's threshold swaps have to close, as they closed -68.9 ps on run 13. The make was stopped in that repair stage when this commit landed, so release 2.0 has no final database, sign-off run or hand-off views yet (runs record of run 23).
   A trial of commit 4e40d92, which lacks the last four RTL commits, had reached the clock tree with -1.6 ps of setup and -5.5 ps of hold before repair (runs record of run 23).
 - Release 2.0 is therefore **not signed off**, and the figures of release 1.1 below stand for the delivered block.
 
