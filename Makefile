@@ -45,9 +45,26 @@ $(BUILD)/grouted.odb: $(BUILD)/cts.odb flow/route.tcl $(SDC) $(FLOW_LIB)
 $(BUILD)/routed.odb: $(BUILD)/grouted.odb flow/droute.tcl $(FLOW_LIB)
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/droute.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/final.odb: $(BUILD)/routed.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_lib.tcl flow/route_patches.py $(SDC) $(FLOW_LIB)
+$(BUILD)/eco_placed.odb: $(BUILD)/routed.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_lib.tcl $(SDC) $(FLOW_LIB)
+	rm -f $(BUILD)/eco_no_access.txt
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(BUILD)/eco_apply.log; test $${PIPESTATUS[0]} -eq 0
+
+# The ECO's route runs up to three times. An attempt that stops on DRT-1231 (a pin without an access point, see
+# flow/eco_route.tcl) adds the pin to eco_no_access.txt, and the next attempt routes that pin's net again; any other
+# failure, or a DRT-1231 line that cannot be read, stops the stage.
+$(BUILD)/final.odb: $(BUILD)/eco_placed.odb flow/eco_route.tcl flow/eco_lib.tcl flow/route_patches.py $(FLOW_LIB)
+	for attempt in 1 2 3; do \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route_$$attempt.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && exit 0; \
+	  grep -q 'DRT-1231' $(BUILD)/eco_route_$$attempt.log || exit 1; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point$$/\1/p' $(BUILD)/eco_route_$$attempt.log \
+	    > $(BUILD)/eco_no_access_new.txt; \
+	  test -s $(BUILD)/eco_no_access_new.txt || exit 1; \
+	  if [ -f $(BUILD)/eco_no_access.txt ] && grep -qxFf $(BUILD)/eco_no_access_new.txt $(BUILD)/eco_no_access.txt; then \
+	    echo "eco_route: DRT-1231 again on a pin already listed"; exit 1; fi; \
+	  cat $(BUILD)/eco_no_access_new.txt >> $(BUILD)/eco_no_access.txt; \
+	done; exit 1
 
 # GDS
 # KLayout merges the kit's cell layouts into the final DEF. The fakeram and fakeregfile macros have no layout, so

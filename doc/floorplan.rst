@@ -212,7 +212,9 @@ Signals route on M2 to M7 and clocks on M4 to M7, with M8 and M9 left to the pow
 Global routing uses a 0.25 layer adjustment, 0.45 on M2, and stops on any overflow once it has saved the database.
 Timing is repaired on global-route parasitics with a 10 ps hold margin, and the repaired cells get incremental guides.
 Detailed routing runs on twelve threads, writes its markers after every pass, and stops after twenty; decaps and fillers then take the gaps, each joining the domain of its region.
-The ECO stage (``flow/eco.tcl``) extracts the routed database and repairs setup by SLVT swaps along the failing paths, which keep every footprint and wire; a second step (``flow/eco_apply.tcl``) makes those swaps on the routed database as the router left it, since extraction drops the router's patches. Hold, slew and router markers left after routing are reported, not repaired (runs record of run 13).
+The repair stage runs in three sessions.
+``flow/eco.tcl`` extracts the routed database and times it; ``flow/eco_apply.tcl`` reads the routed database as the router left it (extraction drops the router's patches), repairs setup by SLVT swaps along the failing paths, which keep every footprint and wire, then slew, setup by sizing and hold, legalizes the changed cells and the cells beside any router marker in place, globally routes their nets again and saves ``eco_placed.odb``; ``flow/eco_route.tcl`` routes those nets in detail, keeps every other wire and saves ``final.odb``.
+The route can stop on DRT-1231, a pin without an access point, on a net that the repair did not touch (run 23); make then lists the pin and runs the route again with that pin's net unwired, up to three attempts.
 
 Spare cells
 -----------

@@ -104,17 +104,16 @@ if {[llength $changed] > 0 || [llength $marker_nets] > 0} {
   connect_supplies
   check_supplies
   check_placement -verbose
-  write_def $build_dir/eco_unrouted.def
-
-  set_thread_count 12
-  detailed_route -output_drc $build_dir/eco_route_drc.rpt -droute_end_iter 20 -drc_report_iter_step 1 -verbose 1
-  write_def $build_dir/eco_routed.def
-  exec python3 flow/route_patches.py $build_dir/eco_unrouted.def $build_dir/eco_routed.def \
-    $build_dir/eco_patches.txt >@ stdout
-  puts "Patches written back to kept nets: [restore_patches $build_dir/eco_patches.txt]"
-  puts "Router markers after the ECO route: [count_route_markers $build_dir/eco_route_drc.rpt]"
+  set route_needed 1
 } else {
   check_supplies
   check_placement -verbose
+  set route_needed 0
 }
-save_stage final
+
+# The detailed route of the changed nets runs in a session of its own (flow/eco_route.tcl), which reads this
+# database and this file.
+set file [open $build_dir/eco_route_needed w]
+puts $file $route_needed
+close $file
+save_stage eco_placed

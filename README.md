@@ -176,7 +176,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | Target | What it does |
 |---|---|
 | `synth`, `floorplan`, `place` | Yosys synthesis, floorplan with power grid and scan flops, global placement, scan stitching and repair |
-| `cts`, `route`, `droute`, `final`, `gds` | clock trees (far registers moved to nearer leaves) and repair, global route and repair, detailed route and fill, the ECO stage on the routed database (extraction, SLVT swaps, slew, setup and hold repair with the changed cells legalized in place, the cells and nets at any router marker placed and routed again, and only those nets routed by the incremental router), and the GDS from KLayout; each saves its database in `build/payette_cwd` |
+| `cts`, `route`, `droute`, `final`, `gds` | clock trees (far registers moved to nearer leaves) and repair, global route and repair, detailed route and fill, the ECO stage on the routed database (extraction, SLVT swaps, slew, setup and hold repair with the changed cells legalized in place, the cells and nets at any router marker placed and routed again, and only those nets routed by the incremental router in a session of its own, which runs again with the net unwired when the router stops on a pin without an access point), and the GDS from KLayout; each saves its database in `build/payette_cwd` |
 | `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database. Every step runs even after one fails, and the make fails at the end with the failed steps named (`build/signoff-base.failed`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `handoff` | the views for chip integration in `build/payette_cwd/handoff` (`handoff-views`): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF for the netlist's flat names, each corner and mode in a session of its own (`flow/handoff.tcl`); `handoff-views-fault`, in which the `func` constraints' view comes out empty and its session must stop on its own check; and `check-upf` with its fault |
 | `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, both without driving cells, within 5 ps at any port, with a `-fault` twin, and `handoff-lib-fault`, which must stop the output tables' writer on a missing figure |
