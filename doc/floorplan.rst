@@ -213,7 +213,7 @@ Global routing uses a 0.25 layer adjustment, 0.45 on M2, and stops on any overfl
 Timing is repaired on global-route parasitics with a 10 ps hold margin, and the repaired cells get incremental guides.
 Detailed routing runs on twelve threads, writes its markers after every pass, and stops after twenty; decaps and fillers then take the gaps, each joining the domain of its region.
 The repair stage runs in three sessions.
-``flow/eco.tcl`` extracts the routed database and times it; ``flow/eco_apply.tcl`` reads the routed database as the router left it (extraction drops the router's patches), repairs setup by SLVT swaps along the failing paths, which keep every footprint and wire, then slew, setup by sizing and hold, legalizes the changed cells and the cells beside any router marker in place, globally routes their nets again and saves ``eco_placed.odb``; ``flow/eco_route.tcl`` routes those nets in detail, keeps every other wire and saves ``final.odb``.
+``flow/eco.tcl`` extracts the routed database and times it; ``flow/eco_apply.tcl`` reads the routed database as the router left it (extraction drops the router's patches), repairs setup by SLVT swaps along the failing paths, which keep every footprint and wire, then slew, setup by sizing and hold, legalizes the changed cells and the cells beside any router marker in place, globally routes their nets again and saves ``eco_placed.odb``; ``flow/eco_route.tcl`` routes those nets in detail, keeps every other wire, writes back the patches (min-area rectangles) that the router dropped from kept nets without patching the same metal itself, and saves ``final.odb``.
 The route can stop on DRT-1231, a pin without an access point, on a net that the repair did not touch (run 23); make then lists the pin and runs the route again with that pin's net unwired, up to three attempts.
 
 Spare cells

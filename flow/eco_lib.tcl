@@ -40,7 +40,8 @@ proc legalize_in_place {changed} {
 }
 
 # The detailed router drops the patches (min-area rectangles) of nets that it leaves alone in an incremental run.
-# Each patch that a kept net had before the run, and whose wire is otherwise unchanged, is written back.
+# Each patch that a kept net had before the run, and whose wire is otherwise unchanged, is written back, unless the
+# router patched the same piece of metal itself (flow/route_patches.py lists only the others).
 proc restore_patches {file} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]

@@ -73,6 +73,49 @@ def route_geometry(route, net):
     return frozenset(merged | vias), patches
 
 
+def on_segment(segment, point):
+    """Whether a point lies on a merged wire segment (layer, direction, coordinate, low, high)."""
+    _, direction, coordinate, low, high = segment
+    x, y = point
+    if direction == "h":
+        return y == coordinate and low <= x <= high
+    return x == coordinate and low <= y <= high
+
+
+def segments_touch(first, second):
+    if first[1] == second[1]:
+        return first[2] == second[2] and first[3] <= second[4] and second[3] <= first[4]
+    horizontal, vertical = (first, second) if first[1] == "h" else (second, first)
+    return horizontal[3] <= vertical[2] <= horizontal[4] and vertical[3] <= horizontal[2] <= vertical[4]
+
+
+def repatched(geometry, patches, lost):
+    """Whether the router patched, on the lost patch's layer, the piece of metal that the lost patch sat on.
+
+    The piece is the lost patch's anchor and the net's wire segments on that layer joined to it, taken as centre
+    lines. The router can move a patch to the other end of a short piece, or keep the shorter of two overlapping
+    patches; writing the old one back then puts metal where the router has since routed another net (run 23's
+    repair route: two restored M4 patches made eight spacing and end-of-line markers against rerouted neighbours).
+    """
+    layer, x, y = lost[0], lost[1], lost[2]
+    segments = [item for item in geometry if len(item) == 5 and item[0] == layer]
+    piece = [segment for segment in segments if on_segment(segment, (x, y))]
+    grown = True
+    while grown:
+        grown = False
+        for segment in segments:
+            if segment not in piece and any(segments_touch(segment, member) for member in piece):
+                piece.append(segment)
+                grown = True
+    for patch in patches:
+        if patch[0] != layer:
+            continue
+        anchor = (patch[1], patch[2])
+        if anchor == (x, y) or any(on_segment(segment, anchor) for segment in piece):
+            return True
+    return False
+
+
 def read_nets(path):
     text = open(path).read()
     start = text.find("\nNETS ")
@@ -110,7 +153,10 @@ def main():
         elif old_geometry == geometry:
             counts["kept"] += 1
             for patch in sorted(old_patches - patches):
-                restore.append((name,) + patch)
+                if repatched(geometry, patches, patch):
+                    counts["patches the router replaced"] += 1
+                else:
+                    restore.append((name,) + patch)
         else:
             counts["kept wire changed by the router"] += 1
     with open(restore_path, "w") as handle:
