@@ -48,8 +48,8 @@ The project's own figures on the global-routed database, run by hand beside the 
 The densest bin has moved from the seam SRAM gap (72.6% in release 1.1) into the balancer, whose retention table now holds 16 x 87 bits of descriptor fields.
 The floorplan gives the balancer no more room than before, so that region is the first suspect if the detailed route or timing closure struggles; both figures stand in ``signoff/pending`` under ``densest-bin`` and ``loop-path-distance``.
 
-Not done in this session
-------------------------
+Repair stage
+------------
 
 The detailed route ended with one marker, a short on M2 at (360.95, 50.63) um in the seam region between nets ``_51584_`` and ``_51607_``::
 
@@ -57,8 +57,7 @@ The detailed route ended with one marker, a short on M2 at (360.95, 50.63) um in
     	srcs: net:_51584_ net:_51607_
     	bbox = (360.9490, 50.6340) - (360.9950, 50.6520) on Layer M2
 
-The repair stage (``flow/eco.tcl`` and ``flow/eco_apply.tcl``) places and routes again the cells and nets at any router marker, as it cleared the last eight markers of run 17, and it had started when the session's work landed.
-Its first step extracted the routed database and timed it before any repair::
+The repair stage's first script (``flow/eco.tcl``) extracted the routed database and timed it before any repair::
 
     clk_core worst setup slack -74.5 ps, worst hold slack -3.6 ps
     clk_seam worst setup slack 52.2 ps, worst hold slack 6.7 ps
@@ -67,13 +66,102 @@ Its first step extracted the routed database and timed it before any repair::
     Routed database on extracted parasitics: worst setup -74.5 ps, worst hold -3.6 ps, router markers 1
 
 The twenty worst ``clk_core`` endpoints are the tracker's commit registers (``u_tracker.core_q``, ``aside_fits_q``, ``lt1_index_q``), from -74.5 to -56.1 ps, where the global route had read 0.0 ps.
-The repair stage's threshold swaps and sizing are what closed the same loop before: run 13's routed database read -68.9 ps there and +1.3 ps after them (design review, row B1), and run 17 signed off at +5.2 ps.
-Whether they close release 2.0's loop is the first figure to read when the stage has run.
 Against run 22's release 1.0 the route took 18 minutes longer and converged more slowly from the fourth pass on (837 markers against 337), which fits the denser balancer.
 
-Not done in this session
-------------------------
+The make was stopped at 07:04 in the second script when the previous session's work landed, and started again in the same clone at 07:23, with the clone moved to commit 770e678 (records, the floorplan check's pending fault and ``signoff/pending`` only; no stage input).
+``flow/eco_apply.tcl`` (from ``eco_apply.log``)::
 
-- The make was stopped at 07:04 in the repair stage's second script (``flow/eco_apply.tcl``), between ``routed.odb`` (06:58) and ``final.odb``, so that the session's work could land.
-  The rest of ``make signoff`` (the repair stage, the GDS, the sign-off run with ``--record``, the own scripts), then ``signoff run signoff/payette_cwd.toml --release``, ``make handoff``, ``make handoff-compare`` and ``make check-upf`` on the final netlist go on in the same clone, whose stages are files, so make starts again at the repair stage.
-- The routed database was timed on extracted parasitics only before repair (above), so release 2.0's setup and hold at sign-off, its IR drop, power and clock figures are not known yet.
+    SLVT swap round 1: 418 cells, worst setup -55.0 ps
+    ...
+    SLVT swap round 9: 4 cells, worst setup 1.4 ps
+    Cells swapped to SLVT: 529
+    SLVT cells: 16971 of 88843, 0 returned to LVT
+    After repair on extracted and estimated parasitics: worst setup 4.0 ps, worst hold 5.1 ps
+    ECO cells: 13 added, 1 resized, 529 swapped in place
+    Router markers: 1, with 17 cells beside them and 2 signal nets
+
+The threshold swaps close the loop's -74.5 ps in nine rounds, as they closed run 13's -68.9 ps; sizing takes one cell, hold repair adds 11 buffers (-3.6 ps on ``u_raster.dim_y_m1[34]/SI`` first) and slew repair 2.
+
+The ECO's detailed route then stopped in its third pass, at 08:55 after 84 minutes, with ``[ERROR DRT-1231] Pin u_balancer.ent_grid_q\[337\]$_DFF_P_/D does not have access point``.
+Its passes had left 1,451 and 828 markers.
+The pin's net (``net6116``, from the buffer ``wire6116`` to the same bit of the sixteen entries' 87-bit descriptor field, ``ent_grid_q``) was not one that the repair touched: the incremental global route had rerouted 61 nets, all at the new buffers and the marker, the nearest changed cell (the slew buffer ``wire8617``) lies 55 um away, and the pin's neighbours are the same cells in the same sites as in ``routed.def``.
+The router's pin access, run alone on ``routed.odb`` (a scratch session by hand), reported no standard cell pin without an access point (``#stdCellPinNoAp = 0``) and gave this pin a preferred point, so the miss lies inside the router's passes, and no check ahead of the route finds it.
+Commit 42135dd split the stage: ``flow/eco_apply.tcl`` now saves ``eco_placed.odb``, ``flow/eco_route.tcl`` routes it in a session of its own, and the make recipe runs the route again, up to three attempts, with the net of each pin that stopped an attempt unwired so that the router routes it from its guides; a pin that stops two attempts, or any other error, stops the stage.
+The clone was moved to 42135dd and ``make build/payette_cwd/eco_placed.odb`` ran the first two scripts again (09:42 to 09:50, the same swaps, repair and figures as above).
+The pin of the stopped attempt was then written into ``eco_no_access.txt`` by the recipe's own ``sed`` line from the stopped attempt's log, so that the route started as the recipe's second attempt would (09:53); a clean build runs the first attempt and stops there before it.
+
+That attempt (``eco_route_1.log``) ran from 09:53 to 11:17 and ended with no marker: 1,455, 825, 713, 326, 284, 155, 90, 25, 21, 19, 17, 16, 12, 12 and 0 markers in fifteen passes, 1 h 12 min in the router, peak 38.2 GB.
+The comparison of the DEF before and after it read ``kept 88774, kept wire changed by the router 907, left unrouted 62, routed anew 86; patches to restore 8``, and the stage wrote the eight patches back and saved ``final.odb`` and ``final.gds`` at 11:17.
+
+First sign-off and the patches written back
+-------------------------------------------
+
+The sign-off run on that database (``signoff 1.6d``, ``--record``, twelve jobs, 11:17 to 11:39) passed 25 steps and failed two, both at one spot in the seam region::
+
+    FAIL  drc          3 of 4 items passed, 1135 s
+            fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (361.24, 49.12) in payette_cwd
+    FAIL  routing      4 of 7 items passed, 1294 s
+            fail rules/Lef58EolKeepOut/M4: 6 ... _40748_ and net6209 at 361.847 49.152 um ...
+            fail rules/Lef58SpacingEndOfLine/M4: 1 ... _42188_ and _45264_ at 361.240 49.116 um
+            fail rules/Metal_Spacing/M4: 1 ... _42188_ and _45264_ at 361.240 49.116 um
+    SIGNOFF FAIL payette_cwd (not signed off): 25 passed; failed: routing, drc
+
+Setup (+4.0 ps) and hold (+2.8 ps) passed in every mode and corner in that run.
+``net6209`` and ``_45264_`` are two of the eight kept nets whose patches the stage had written back.
+Read from ``eco_unrouted.def`` and ``eco_routed.def``, the router had not dropped those patches but changed them while it moved the neighbours ``_40748_`` and ``_42188_``: of ``net6209``'s two overlapping M4 patches at its via at (361.773, 49.164) um it kept the shorter, and ``_45264_``'s M4 patch on its 3 nm stub between a VIA34 and a VIA45 moved from the stub's west end to its east end.
+Writing the old patches back put metal where the router had since routed the neighbours.
+Two other kept nets (``_44262_``, ``_47145_`` on M4) had the same kind of moved patch without a neighbour near enough to fail, and a fifth (``u_seam.u_in_queue.gen_half[1].u_ram.rdata[15]``, M3) likewise.
+Commit 8a79310 writes a dropped patch back only where the router left no patch of that net on the same piece of metal (the patch's anchor and the net's wire centre lines on that layer joined to it); on this route's two DEF files it writes back 3 patches and leaves 5 that the router had replaced.
+
+The repair route again
+----------------------
+
+The clone was moved to commit 8a79310 and the same make started again at 15:44.
+``flow/eco_lib.tcl`` changed at that commit in a comment only, so its date in the clone was set back to keep ``eco_placed.odb`` and its two scripts; the route stage alone ran again, from the same ``eco_placed.odb`` and the same ``eco_no_access.txt``, with the CI dry run below beside it.
+The router repeated its passes marker for marker (1,455, 825, 713, 326, 284, 155, 90, 25, 21, 19, 17, 16, 12, 12 and 0; 1 h 26 min in the router, peak 38.7 GB), and the stage ended at 17:14 (5,416 s)::
+
+    Nets: kept 88774, kept wire changed by the router 907, left unrouted 62, patches the router replaced 5, routed anew 86; patches to restore 3
+    Patches written back to kept nets: 3
+    Router markers after the ECO route: 0
+
+Sign-off
+--------
+
+The sign-off run of the make (``signoff run signoff/payette_cwd.toml -j 12 --out build/signoff/payette_cwd --record``, 17:14 to 17:33)::
+
+    PASS  routing      5 of 5 items passed, 893 s
+    PASS  drc          3 of 3 items passed, 958 s
+            note: the deck ran on 80 of the die's 400 windows; --seed draws others
+    SIGNOFF PASS payette_cwd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ==========================================================================
+Item (report.json)                     Result
+=====================================  ==========================================================================
+setup, worst                           +3.97 ps at SS in ``func`` and ``seam_off``, ``u_tracker.ap_onehot_q[8]`` to ``u_tracker.core_q[1000]``
+hold, worst                            +2.84 ps at FF in every mode, ``scan_in[7]`` to ``u_seam.u_bist_seam.fail_addr[27]/SI``
+output setup and hold                  +27.1 ps (``d2d_tx_flit[51]``, SS) and +51.6 ps (``launch_data[95]``, FF)
+port register skew                     28.6 ps of 62.5 (``clk_core``), 13.2 ps of 50 (``clk_seam``), 7.4 ps of 250 (``clk_cfg``), SS
+clock slew at TT                       47.4 ps worst, 0 of 12,015 register clock pins over 60 ps
+routing                                0 of 89,827 signal nets open, 0 shorts, 0 rule violations
+IR drop, static                        VDD 1.95% (13.7 mV), VSS 1.15%, VDD_SEAM 1.50%, at most 2.4%
+power                                  86.77 mW at TT on ``test=workload``
+gate-level bench                       24 of 24 (12 runs on the synthesized and 12 on the final netlist)
+rtl                                    265 of 265 outputs and 12,258 of 12,346 registers' next states proved; 0 differences in 64 random runs of 20,000 cycles
+coverage, mutants                      98.3% of lines, 97.6% of branches; 29 of 30 and 18 of 20, survivors 23, 92 and 102
+=====================================  ==========================================================================
+
+The run renewed the ``payette_cwd`` rows of ``runs/signoff.csv``.
+
+The project's own scripts on the final database followed in the same make and ended with ``signoff-base failed: clock-report loop-path``:
+
+- Design figures: 89,154 standard cells and 12 macros, 63.5% of the core in cells and macros, SLVT 16,971 of 89,154 (19.0%); densest 10 um bin 80.6% at (211, 35) um in the balancer (``densest-bin`` in ``signoff/pending``).
+- Clock report: clock slew within its limits everywhere (130.1 ps at the ``clk_core`` root against 320 ps); skew at SS ``clk_core`` 82.5 ps (MISS against 60 ps), ``clk_seam`` 23.1 ps; at FF 55.2 and 22.3 ps.
+- Scan shift: 8 chains, 12,005 flops, on each clock alone and on all together.
+- Gate-level isolation simulation: the isolated and hold cases pass (9,137 flops and 63 clock gate latches free of X with 16,461 seam nets forced to X); its fault fails as it must.
+- Tracker loop: +4.0 ps of slack; the farthest cell, ``u_tracker.g6765``, lies 148.0 um from ``u_tracker.core_q[991]`` (MISS against 60 um, ``loop-path-distance``).
+- Launch rate: 1000 at 32 and at 64 cores.
+
+The skew miss is new in this release (releases 1.0 and 1.1 read 53.0 and 52.7 ps).
+A probe by hand on the first final database, whose clock tree is the same, listed every ``clk_core`` register clock pin's arrival at SS in ``func`` with the sign-off run's parasitics: the earliest, from 291.0 ps, are the intake heads' registers behind their eight clock gates (``u_intake.gen_head[n].head_q``), 595 of the 8,814 register pins arrive before 320 ps, and the latest, to 373.5 ps, are ungated registers of the rasterizer and the balancer (``u_raster.src_shape``, ``u_balancer.ent_grid_q``).
+Without the early heads the spread is 53 ps, as in the earlier releases.
+Balancing those gated subtrees needs a new clock tree and so a new run; the row ``clock-skew`` of ``signoff/pending`` holds the miss.
