@@ -8,10 +8,9 @@ It has three asynchronous clocks, a reset for each, and two power domains at the
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its power meshes, with the supply pins on M9.
 
 Every port is registered at the pins, so no path runs from an input to an output.
-The release delivered is 1.1, built in run 20 (runs record of run 20) as a functional ECO on release 1.0, the design of run 17 (runs record of run 17).
-Figures name their run; where release 1.1 repeats a figure of run 17, both are given.
-Release 2.0, which mends defects that release 1.1 showed at its ports, is a new layout that is still being built (run 23).
-The behaviour that these notes describe at the ports is release 2.0's wherever it differs, and the views and figures are release 1.1's until release 2.0 is signed off.
+The release delivered is 2.0, built in run 23 (runs record of run 23) as a new layout of the RTL that mends the defects that release 1.1 showed at its ports.
+Release 1.1 was a functional ECO (run 20) on release 1.0, the design of run 17; both are built at commit 4f8f109.
+Figures name their run; where a figure of release 1.1 or 1.0 is given beside release 2.0's, it says so.
 
 Pins and budgets
 ----------------
@@ -247,12 +246,12 @@ In a hierarchy the drops of the levels add, so whatever the package and the leve
 =============  ==================  ===============================================
 Rail           Static drop         From
 =============  ==================  ===============================================
-``VDD``        1.95% (13.7 mV)     sign-off runs of run 17 and of release 1.1 in run 20
-``VDD_SEAM``   1.42% (9.94 mV)     sign-off runs of run 17 and of release 1.1 in run 20
-``VSS``        1.22% (8.56 mV)     sign-off runs of run 17 and of release 1.1 in run 20
+``VDD``        1.95% (13.7 mV)     release 2.0's sign-off run in run 23
+``VDD_SEAM``   1.50% (10.5 mV)     release 2.0's sign-off run in run 23
+``VSS``        1.15% (8.04 mV)     release 2.0's sign-off run in run 23
 =============  ==================  ===============================================
 
-Run 17 is the first full run on the current grid; a trial of the same grid laid on run 15's routed design had read 1.95% on ``VDD``, 1.42% on ``VDD_SEAM`` and 1.25% on ``VSS`` (runs record of run 16).
+Release 1.1 (run 20) and release 1.0 (run 17) read 1.95% on ``VDD``, 1.42% on ``VDD_SEAM`` and 1.22% on ``VSS`` on the same grid.
 These figures, like the power below, rest on the abstract SRAM models and are estimates.
 
 Activity for power and IR
@@ -276,9 +275,9 @@ The command adds the locked 2.5 mW to the Liberty power of each SRAM, so in run 
 =====================================  ==================  ===================================
 Figure                                 Value               From
 =====================================  ==================  ===================================
-Total power, typical corner            86.44 mW            sign-off run of run 17
+Total power, typical corner            86.77 mW            release 2.0's sign-off run in run 23
+Of it, the twelve SRAM macros          68.2 mW             the same run; Liberty power and 12 x 2.5 mW
 Total power, typical corner            86.45 mW            release 1.1's sign-off run in run 20
-Of it, the twelve SRAM macros          68.4 mW             38.4 mW of Liberty and 12 x 2.5 mW
 Measurement window of the workload     3,200 core cycles   activity run of run 17's sign-off run
 =====================================  ==================  ===================================
 
@@ -286,7 +285,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final database into ``build/payette_cwd/handoff``, one corner or mode in each session (``flow/handoff.tcl``).
-Release 1.1's views, the release delivered, were written at commit 4f8f109, where the same target wrote them into ``build/payette_cwd_eco1/handoff`` from the ECO's final database.
+Release 2.0's views, the release delivered, were written so in run 23's clone from its final database; release 1.1's were written at commit 4f8f109, where the same target wrote them into ``build/payette_cwd_eco1/handoff`` from the ECO's final database.
 Each session stops when a view that it wrote is missing or empty.
 ``make handoff`` also runs ``make handoff-views-fault``, in which the ``func`` constraints' session writes its view into a link to the null device in a scratch folder and must stop with that check's message, and the UPF check with its fault (below).
 
@@ -301,7 +300,7 @@ Each session stops when a view that it wrote is missing or empty.
    * - Layout
      - ``payette_cwd.gds``
      - the final layout, merged with the kit's cell layouts by KLayout, with empty SRAM cells
-     - the sign-off run's drc and lvs, which read the same file. Result: both pass on run 17 and on release 1.1 in run 20
+     - the sign-off run's drc and lvs, which read the same file. Result: both pass on release 2.0 in run 23, as on run 17 and on release 1.1 in run 20
    * - Abstract
      - ``payette_cwd.lef``
      - outline, pins and obstructions, written in the typical session
@@ -309,7 +308,7 @@ Each session stops when a view that it wrote is missing or empty.
    * - Timing models
      - ``payette_cwd_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - one Liberty cell per corner in the ``func`` mode, with propagated clocks and extracted parasitics, its clock-to-output tables from flat timing of the outputs
-     - ``make handoff-eco1-compare`` (``make handoff-compare`` for release 1.0) at each corner. Result on release 1.1's final database in run 20: passes at SS, TT and FF, within 0.2 ps (below)
+     - ``make handoff-compare`` at each corner (``make handoff-eco1-compare`` for release 1.1). Result on release 2.0's final database in run 23: passes at SS, TT and FF, within 0.4 ps (below)
    * - Parasitics
      - ``payette_cwd_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the kit's one extraction rule set at every corner, so the three files hold the same values
@@ -325,7 +324,7 @@ Each session stops when a view that it wrote is missing or empty.
    * - Power intent
      - ``payette_cwd.upf``
      - ``upf/payette_cwd.upf`` written again in the typical session for the names of the netlist above (``flow/handoff_upf.tcl``)
-     - ``make check-upf`` reads it with the netlist in OpenROAD and fails on any domain element, supply, isolation signal or clamp that it cannot find, or on a ``u_seam.*`` cell outside ``PD_SEAM``. Result: not yet run on a final database (below)
+     - ``make check-upf`` reads it with the netlist in OpenROAD and fails on any domain element, supply, isolation signal or clamp that it cannot find, or on a ``u_seam.*`` cell outside ``PD_SEAM``. Result on release 2.0's final database in run 23: passes (below)
    * - Spare cells (release 1.2)
      - ``payette_cwd_spares.csv``
      - every spare and tie cell of release 1.2: name, kind, spare or tie, domain, cluster, lower-left corner in um and orientation, written from the final database by ``scripts/check_spares.tcl``
@@ -335,7 +334,8 @@ OpenROAD's ``read_upf`` stores a domain's elements without looking them up, and 
 ``scripts/check_upf.tcl`` therefore takes those commands itself and looks every name up in the netlist.
 ``make check-upf-fault`` gives it the UPF of the RTL, whose ``PD_SEAM`` is the instance ``u_seam``, and a copy of the stage's UPF with one seam cell renamed, and both must fail with the missing element named.
 ``UPF_STAGE`` selects the stage (default ``final``, the hand-off's pair). For another stage the netlist and the UPF are written from its database as the typical session writes them.
-On a placed database of the current sources, ``make check-upf UPF_STAGE=placed`` passes with 18,151 cells in ``PD_SEAM`` (16,288 of them named ``u_seam.*``, the rest end caps, taps and the buffers that placement added in the seam rows) and 363 clamps on ``iso_pass``, and ``make check-upf-fault UPF_STAGE=placed`` fails on both inputs as it must.
+On release 2.0's final database in run 23, ``make handoff`` ran ``make check-upf``, which passed with 41,338 instances in ``PD_SEAM`` (16,209 of them named ``u_seam.*``) and 370 clamps, and ``make check-upf-fault``, which failed on both inputs as it must.
+On a placed database built at commit 47bdff0, before release 2.0's last RTL commits, ``make check-upf UPF_STAGE=placed`` passed with 18,151 cells in ``PD_SEAM`` (16,288 of them named ``u_seam.*``, the rest end caps, taps and the buffers that placement added in the seam rows) and 363 clamps on ``iso_pass``, and ``make check-upf-fault UPF_STAGE=placed`` failed on both inputs as it must.
 
 Names with an escaped underscore (the SRAM clock buffers and their nets) lose the backslash before extraction, because the SPEF reader stops on them.
 The SPEF, the netlist and the UPF carry the plain names, and the GDS and the sign-off's own extraction carry the original ones.
@@ -386,6 +386,16 @@ It fails when a port group is missing from either side, when a port is timed on 
 
 ``make handoff-lib-fault`` drops the flat figures of ``d2d_tx_flit[113]`` from the typical model's output table, and ``flow/handoff_lib.py`` must stop on it rather than write a model.
 
+On release 2.0's final database in run 23, with the views of ``make handoff`` in its clone (``make handoff-compare``; ``handoff-compare-fault`` and ``handoff-lib-fault`` on the same views failed as they must):
+
+======  ===========================================  ======  ===============
+Corner  Largest difference                           Result  Ports over 5 ps
+======  ===========================================  ======  ===============
+SS      -0.3 ps (``d2d_tx_flit[31]`` clock-to-out)   pass    none
+TT      +0.4 ps (``d2d_tx_flit[115]`` clock-to-out)  pass    none
+FF      -0.2 ps (``d2d_tx_flit[69]`` clock-to-out)   pass    none
+======  ===========================================  ======  ===============
+
 On release 1.1's final database in run 20, with the views of ``make handoff`` at commit 3b16795 (``make handoff-eco1-compare``; ``handoff-compare-fault`` and ``handoff-lib-fault`` on the same views failed as they must):
 
 ======  ===========================================  ======  ===============
@@ -400,7 +410,7 @@ Release 1.0's views of the same run (``make handoff-compare``) read the same thr
 Release 1.2's views of the development run 21 (``make handoff-eco2-compare``) read -0.2 ps at SS (``d2d_tx_flit[110]``), -0.1 ps at TT (``cfg_rdata[13]``) and +0.1 ps at FF (``d2d_tx_flit[73]``), and both faults failed on them as they must.
 
 Every input setup and hold requirement matches flat timing to 0.1 ps at each corner.
-What remains at the outputs is the tables' linear interpolation between their points at 2.88 and 5.76 fF for the 3 fF of the ``func`` load: at ``d2d_tx_flit[110]`` at SS the flat delay from the output buffer's input to the pin is 95.26 ps at 3 fF, where the table's points give 95.02 ps.
+What remains at the outputs is the tables' linear interpolation between their points at 2.88 and 5.76 fF for the 3 fF of the ``func`` load: at ``d2d_tx_flit[110]`` at SS on release 1.1 the flat delay from the output buffer's input to the pin is 95.26 ps at 3 fF, where the table's points give 95.02 ps.
 Earlier models on run 17's final database read as follows:
 
 - with the clock-to-output tables as ``write_timing_model`` wrote them, from the output buffer's own Liberty table: -4.6, -5.4 and -5.9 ps at SS, TT and FF, at ``d2d_tx_flit[113]``, whose buffer (``output319``) drives 26 fF of wire to the pin. With no load at the pin that model matched flat timing exactly (262.1 ps at TT), but the 3 fF of the ``func`` load cost 10.4 ps in flat timing and 4.95 ps in its table;

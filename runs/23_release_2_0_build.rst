@@ -165,3 +165,22 @@ The skew miss is new in this release (releases 1.0 and 1.1 read 53.0 and 52.7 ps
 A probe by hand on the first final database, whose clock tree is the same, listed every ``clk_core`` register clock pin's arrival at SS in ``func`` with the sign-off run's parasitics: the earliest, from 291.0 ps, are the intake heads' registers behind their eight clock gates (``u_intake.gen_head[n].head_q``), 595 of the 8,814 register pins arrive before 320 ps, and the latest, to 373.5 ps, are ungated registers of the rasterizer and the balancer (``u_raster.src_shape``, ``u_balancer.ent_grid_q``).
 Without the early heads the spread is 53 ps, as in the earlier releases.
 Balancing those gated subtrees needs a new clock tree and so a new run; the row ``clock-skew`` of ``signoff/pending`` holds the miss.
+
+Release run and hand-off
+------------------------
+
+In the same clone after the make, with no stage input changed, three jobs ran side by side from 17:59:
+
+- ``signoff run signoff/payette_cwd.toml --release -j 8 --out build/signoff/release`` (17:59 to 18:28): ``SIGNOFF PASS payette_cwd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``, the record 24 of 24 against the rows that the make's sign-off run had written.
+- ``make handoff``: the views of the final database in ``build/payette_cwd/handoff``; ``handoff-views-fault`` stopped on its missing view as it must; ``make check-upf`` passed (41,338 instances in ``PD_SEAM``, 16,209 of them named ``u_seam.*``, 0 outside it, 370 clamps), and both inputs of its fault failed with the missing element named.
+- ``PNG_LAYERS="M5 M6 M7" make picture PICTURE_STAGE=final`` and ``make floorplan-picture PICTURE_STAGE=final``: ``runs/final.png`` and ``runs/floorplan.png``.
+
+Then ``make handoff-compare`` (largest differences -0.3 ps at SS at ``d2d_tx_flit[31]``, +0.4 ps at TT at ``d2d_tx_flit[115]``, -0.2 ps at FF at ``d2d_tx_flit[69]``, and each of the 530 input setup and hold requirements within 0.01 ps at each corner, read by hand from the comparison's per-port files ``flat_*.txt`` and ``*_model.txt``), and ``make handoff-compare-fault handoff-lib-fault``, which ended with exit 0, each fault having failed as it must.
+
+A CI dry run of commit 8a79310 (``.ci/run`` in a clean clone with an empty HOME) ran beside the repair route and ended with exit 0 after 1,125 s; each of its three jobs (``rtl_sims``, ``scan_sims``, ``signoff``) ended with exit 0.
+
+Not done in this run
+--------------------
+
+- The clock tree was not built again for the ``clk_core`` skew (``clock-skew``), and the floorplan was not changed for the balancer's densest bin or the loop distance; each needs a new run from placement or the clock tree stage.
+- The first attempt of the repair route, which a clean build runs, was seen to stop on DRT-1231 only before commit 42135dd; the recipe's retry was tested with a stand-in ``openroad`` and not on this design.

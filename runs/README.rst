@@ -61,9 +61,7 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
      8924c2e (development)                                                                                  210 tie cells
 22   clean clone, 710e93c         1.0 sign-off   +5.2 (every mode)  0.0       +1.5       0         0      80,343 cells
      1.1 ECO, 710e93c             ECO route      not timed                               0         0      80,423 cells
-23   clean clone, 80cff30         routing        0.0 (clk_core)     0.0       +10.0      0         1     78,848 cells at synthesis
-                                                 +64.8 (clk_seam)
-                                                 +2.7 (bounds)
+23   clean clone, 80cff30         2.0 sign-off   +4.0 (every mode)  0.0       +2.8       0         0      89,154 cells
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -84,14 +82,14 @@ Run 21 is release 1.2's spare ECO built by hand and then through ``make`` in a d
 
 Run 22 is release 1.2's release run, ``make signoff`` in a clean clone of commit 710e93c (runs record of run 22); its release 1.0 part repeats run 20 byte for byte up to the final database and passes sign-off with the same figures, and release 1.1's ECO reached its routed database, byte for byte run 20's, before the make was stopped for the session's work to land.
 
-Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit 80cff30 (runs record of run 23), the first layout of the mended RTL; its timing and overflow are those of the global route stage, its DRC count the detailed router's after its twentieth pass, and the make was stopped in the repair stage that follows when the session's work landed.
+Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit 80cff30, continued from its repair stage at commits 42135dd and 8a79310 (runs record of run 23), the first layout of the mended RTL; its timing is its sign-off run's worst over every mode at SS (setup) and FF (hold), its overflow that of the global route stage and of the repair stage's incremental one, and its DRC count the router's after the repair stage's route.
 
 ``23_grouted.png`` is drawn by ``scripts/layout_png.py`` from run 23's global-routed DEF (release 2.0), by hand beside its detailed route.
-``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture`` (``scripts/layout_png.py --floorplan``) from run 17's final DEF in its clean clone.
-It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 363 clamps and the signal pins coloured by interface.
-``final.png`` is drawn by ``PNG_LAYERS="M5 M6 M7" make picture PICTURE_STAGE=final`` (``scripts/layout_png.py``) from run 17's final DEF in its clean clone.
+``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture PICTURE_STAGE=final`` (``scripts/layout_png.py --floorplan``) from run 23's final DEF (release 2.0) in its clean clone.
+It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 370 clamps and the signal pins coloured by interface.
+``final.png`` is drawn by ``PNG_LAYERS="M5 M6 M7" make picture PICTURE_STAGE=final`` (``scripts/layout_png.py``) from run 23's final DEF in its clean clone.
 ``eco2_final.png`` is drawn by ``make eco2-picture`` from the final DEFs of release 1.1 and 1.2 in run 21's folder, with the spares and their tie cells marked.
 ``eco1_final.png`` is drawn by ``make eco1-picture`` (``scripts/layout_png.py --eco``) from the final DEFs of release 1.0 and 1.1 in run 20's clone, with the ECO's added, swapped and removed cells marked.
-``signoff.csv`` is written by ``signoff run ... --record``: its ``payette_cwd`` rows last by run 17's sign-off run (runs record of run 17; run 20's wrote the same figures), its ``payette_cwd_eco1`` rows by run 20's ECO sign-off run (``make signoff SIGNOFF_ARGS=--record``, runs record of run 20), its ``payette_cwd_eco2`` rows by run 21's first sign-off run (``make signoff-eco2-run SIGNOFF_ARGS=--record``, runs record of run 21).
+``signoff.csv`` is written by ``signoff run ... --record``: its ``payette_cwd`` rows last by run 23's sign-off run (release 2.0, ``make signoff SIGNOFF_ARGS=--record``, runs record of run 23), its ``payette_cwd_eco1`` rows by run 20's ECO sign-off run (``make signoff SIGNOFF_ARGS=--record``, runs record of run 20), its ``payette_cwd_eco2`` rows by run 21's first sign-off run (``make signoff-eco2-run SIGNOFF_ARGS=--record``, runs record of run 21).
 Run 17 is ``make signoff`` in a clean clone on the grid of commit e6fd34e with the routed ECO stage of commit 36579f1; its timing is the sign-off run's worst over every mode at SS (setup) and FF (hold), and its DRC count the router's after the ECO stage's route.
 Run 18 holds the three placement and global-route trials beside run 17; the row gives the loop fence trial's global route, and its record gives all three.

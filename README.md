@@ -5,35 +5,36 @@ Each die carries one.
 It takes grid descriptors from the command front end, walks their thread blocks, launches one block per core cycle on the least-loaded local core that fits it, and forwards batches of blocks to the peer die over a credit-based flit channel when the peer has more free capacity.
 The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one switched supply (VDD_SEAM) for the seam domain at its east end.
 The outline is fixed at 400 x 100 um (specification, section on RTL freeze).
-Release 2.0's RTL mends twelve defects that release 1.1 showed at its ports, and its layout is a new run from that RTL.
+Release 2.0, the current release, mends twelve defects that release 1.1 showed at its ports, and its layout is a new run from that RTL.
 
-![Floorplan of run 17: macros, seam region, isolation slice and pins by interface](runs/floorplan.png)
+![Floorplan of release 2.0 (run 23): macros, seam region, isolation slice and pins by interface](runs/floorplan.png)
 
-The picture is drawn by `make floorplan-picture` from the final database of run 17.
+The picture is drawn by `make floorplan-picture PICTURE_STAGE=final` from the final database of run 23.
 
 ## Status
 
-The current release is 1.1, the design of run 20 (runs record of run 20), a functional ECO on release 1.0.
-Release 2.0 is in development: its RTL, bench, protocol model and documents have landed, and its layout is being built.
+The current release is 2.0, the design of run 23 (runs record of run 23): a new layout of the RTL that mends the port-level defects of release 1.1 (section Release 2.0).
+It was built by `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone with an empty build folder, its stages up to the routed database from the scripts of commit 80cff30, the repair stage's first two scripts from those of commit 42135dd and its detailed route from those of commit 8a79310; no later commit changes a stage's input.
 
-- Release 2.0's RTL passes the bench (12 runs, 17 items, each defect of release 1.1 among them) and the launch rate at 32 and 64 cores, and both protocol models pass (section Release 2.0).
-- Its release run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 80cff30 with an empty build folder (run 23), reached its routed database: global route with no overflow, 0.0 ps of setup and +10.0 ps of hold on `clk_core`, and a detailed route that ended with one marker for the repair stage. Extracted before any repair, the routed database reads -74.5 ps of setup on the tracker's commit registers and -3.6 ps of hold, which the repair stage's threshold swaps have to close, as they closed -68.9 ps on run 13. The make was stopped in that repair stage when this commit landed, so release 2.0 has no final database, sign-off run or hand-off views yet (runs record of run 23).
-  A trial of commit 4e40d92, which lacks the last four RTL commits, had reached the clock tree with -1.6 ps of setup and -5.5 ps of hold before repair (runs record of run 23).
-- Release 2.0 is therefore **not signed off**, and the figures of release 1.1 below stand for the delivered block.
+- Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv`): **SIGNOFF PASS**, 27 checks; setup +3.97 ps (SS, func and seam_off), hold +2.84 ps (FF, every mode), no routing or DRC marker (the command's DRC deck ran on 80 of the die's 400 windows, as it draws them), IR drop 1.95% (VDD), power 86.77 mW at TT.
+- The release run, `signoff run signoff/payette_cwd.toml --release -j 8 --out build/signoff/release` in the same clone after the make (17:59 to 18:28, beside `make handoff`): **SIGNOFF PASS**, 28 checks passed (the record among them, 24 of 24 against `runs/signoff.csv`), lock, frozen, antenna, rebuilt, levels and faults not applicable.
+- Hand-off views: `make handoff` in the same clone wrote them and its faults stopped as they must, and `make check-upf` on the final netlist passed with 370 clamps; `make handoff-compare` reads -0.3 ps at SS (`d2d_tx_flit[31]`), +0.4 ps at TT (`d2d_tx_flit[115]`) and -0.2 ps at FF (`d2d_tx_flit[69]`) against flat timing, within the 5 ps tolerance (integration notes, hand-off views).
+- Of the project's own figures the tracker loop's distance bound (148.0 um against 60 um) and the `clk_core` skew (82.5 ps against the clock report's 60 ps) miss, so `make signoff` ended with a non-zero exit on those two checks alone (`signoff-base failed: clock-report loop-path`). Scan shift, the gate-level isolation simulation and its fault, the design figures and the launch rate pass.
 
-Release 1.1 passes the sign-off command with 28 checks (29 in its release run, the record among them), and of the project's own figures only the tracker loop's distance bound misses, so `make signoff` ended with a non-zero exit on that check alone.
-Four targets that the project measures itself stay open in `signoff/pending`: the loop bound and the densest bin after three attempts each, and the outline's two fixed at RTL freeze.
+Five targets that the project measures itself stay open in `signoff/pending`: the loop bound and the densest bin, the outline's two fixed at RTL freeze, and the clock skew.
 Figures that rest on the abstract SRAM models (power, IR drop, and timing to and from the twelve macros) are estimates, since the fakeram and fakeregfile macros have Liberty and LEF views only.
+Releases 1.0 and 1.1 stand below as they were delivered; their targets run at commit 4f8f109.
 
 Open:
 
-- Release 2.0's repair stage, sign-off and own scripts (run 23 goes on from its routed database), and then its release run of the sign-off command, its hand-off views and their comparison with flat timing. On its global-routed database the densest 10 um bin is 80.6% in the balancer, whose retention table now holds the descriptor fields, and the loop's farthest cell lies 148.6 um from its commit register (placement estimates).
+- The `clk_core` skew over all sinks is 82.5 ps at SS on release 2.0's final database (53.0 and 52.7 ps on releases 1.0 and 1.1): the registers behind the intake heads' eight clock gates arrive about 30 ps before the rest, whose spread is 53 ps. Setup and hold pass with it; balancing those subtrees needs a new clock tree and so a new run (row `clock-skew`).
+- The tracker loop's farthest data cell lies 148.0 um from its commit register on release 2.0's final database, against the 60 um of review row B1, with +4.0 ps of worst slack on the loop (row `loop-path-distance`; 107.4 um on release 1.1, after three attempts, runs records of runs 16 and 18).
+- The densest 10 um bin is 80.6% at (211, 35) um in the balancer on release 2.0, whose retention table now holds the descriptor fields, over the plan's 65% (row `densest-bin`; 72.6% in the seam SRAM gap on release 1.1, after three attempts). Release 2.0's floorplan was not changed for the larger balancer.
+- The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.6% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
+- A build from a clean folder runs the repair stage's detailed route twice: the router's first attempt stops on DRT-1231 (a pin without an access point) after about 84 minutes on a net that the repair did not touch, and the make recipe routes again with that net unwired (floorplan note, routing). Run 23's route ran as that second attempt; the first attempt's stop was seen in the same run, before the recipe existed.
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
 - Two findings of the review of release 2.0's change stand without a fix (design review, rows S5 and S6): a die that is idle when the link retrains starts its sequence only when its park falls, and a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
-- The tracker loop's farthest data cell lies 107.4 um from its commit register on release 1.1's final database, against the 60 um of review row B1, with +8.2 ps of slack (row `loop-path-distance`), after three attempts (runs records of runs 16 and 18).
-- The densest 10 um bin is 72.6% at the west mouth of the seam SRAM gap on release 1.1, over the plan's 65% (row `densest-bin`), after three attempts.
-- The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.6% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
 - The command counts each SRAM at its Liberty power plus the locked 2.5 mW (4.8 to 6.9 mW), where the specification takes 2.5 mW, so its IR load is heavier than the specification's; nothing fails on it.
 - Three mutants survive within the bars, the same in release 1.1's draw and release 2.0's (23 of the whole draw, 92 and 102 of the control draw).
 
@@ -127,39 +128,39 @@ It was never released. Its targets run at commit 4f8f109, and release 2.0, a new
 
 ## Targets and results
 
-| Target | Specification | Release 2.0 (RTL; layout in run 23) | Release 1.1 (run 20) | Release 1.0 (run 17) | Source |
+| Target | Specification | Release 2.0 (run 23) | Release 1.1 (run 20) | Release 1.0 (run 17) | Source |
 |---|---|---|---|---|---|
-| Local launch rate, workload run | 1000 per 1000 core cycles | 1000 (RTL bench) | 1000 | 1000 | sign-off and release runs (bench `test=workload`) |
-| Forwarded work over the peer's capacity | 0 blocks | 0 (RTL bench) | 0 | 0 | sign-off and release runs |
-| Blocks forwarded in the workload run | about half | 481 per 1000 (RTL bench) | 484 per 1000 | 484 per 1000 | sign-off and release runs |
-| Queue head to first launch | at most 10 core cycles | 6 (RTL bench) | 6 | 6 | sign-off run (bench `test=latency`) |
-| Launch rate at 32 and 64 cores | 1000 at both | 1000 at 32 and at 64 cores (RTL) | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | `scripts/launch_rate.sh` in `make signoff` (the patched copy's for 1.1) |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass (17 items); 3.9 s of simulation | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 2.2 s | 11 of 11 pass; 4.2 s of simulation in all at commit b0faa20 | sign-off run |
+| Local launch rate, workload run | 1000 per 1000 core cycles | 1000 | 1000 | 1000 | sign-off and release runs (bench `test=workload`) |
+| Forwarded work over the peer's capacity | 0 blocks | 0 | 0 | 0 | sign-off and release runs |
+| Blocks forwarded in the workload run | about half | 481 per 1000 | 484 per 1000 | 484 per 1000 | sign-off and release runs |
+| Queue head to first launch | at most 10 core cycles | 6 | 6 | 6 | sign-off run (bench `test=latency`) |
+| Launch rate at 32 and 64 cores | 1000 at both | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | `scripts/launch_rate.sh` in `make signoff` (the patched copy's for 1.1) |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 5.3 s | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 2.2 s | 11 of 11 pass; 4.2 s of simulation in all at commit b0faa20 | sign-off run |
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches | 97.6% of lines, 96.75% of branches | 97.6% of lines, 96.6% of branches | sign-off run |
 | Mutants | 85% of the whole draw, 70% of the control draw | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | sign-off run |
-| Gate-level bench | every run on the synthesized and final netlist | not yet measured | 24 of 24 pass | 22 of 22 pass; on the final netlist the memory test passes on every macro and reports the first failing address of each planted stuck-at-1 bit (51, 71 and 90 for the three macro kinds) | sign-off run (gatesim) |
-| Logic checks | pass | not yet measured | size, equiv (against the patched synthesis), structure, crossings and rtl pass (rtl proves all but 88 of 10,800 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 10,789 registers' next states, which 64 random runs of 20,000 cycles find equal) | sign-off run |
-| Instances | about 50,000 (32 to 64 cores) | 78,848 cells at synthesis (19,245 um2 with the macros, run 23) | 73,934 cells at synthesis; 80,424 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,951 cells at synthesis; 80,343 standard cells and 12 macros | `make design-figures FIGURES_STAGE=final` (for 1.1 in `make signoff-eco1`) |
-| Utilization | 65% placed at most, no region above about 65% | not yet measured | 60.0% of the core in cells and macros; densest 10 um bin 72.6% at (311, 45) um in the seam region (missed), tracker bins at most 60.0% | the same | design figures |
-| Starting utilization | 53% | 56.6% (19,245 um2 over 34,020 um2, run 23) (missed) | 54.4% (18,503 um2 over 34,020 um2 of core) (missed) | the same | frozen netlist (specification, section on RTL freeze) |
-| Aspect ratio | about 6:1 | not yet measured | 4:1 die, 4.2:1 core (missed) | the same | frozen outline; design figures |
-| Die area | at most 41,000 um2 | 40,000 um2 (outline unchanged) | 40,000 um2 | 40,000 um2 | sign-off run (goals) |
-| SLVT share | at most 25% of cells | not yet measured | 20.7% (16,628 of 80,424) | 20.6% (16,580 of 80,343) | design figures |
-| Setup, every clock, mode and corner | met at sign-off | not yet measured | +5.37 ps worst (SS, func and seam_off) | +5.23 ps worst (SS, func and seam_off) | sign-off run |
-| Hold | met at SS and FF | not yet measured | +1.20 ps worst (FF, every mode) | +1.48 ps worst (FF, func and seam_off) | sign-off run |
-| Global route overflow | none | not yet measured | 0 (the ECO's global route) | 0 | flow logs |
-| Detailed route violations | none | not yet measured | 0 after the ECO's route (seven passes) and the repair stage's (six) | 0 after twelve passes, and 0 after the ECO stage's route | flow logs; the sign-off's routing check finds no marker, open or short in either |
-| Clock skew, all sinks (own report) | under 60 ps | not yet measured | at SS clk_core 52.7 ps, clk_seam 32.0 ps | at SS clk_core 53.0 ps, clk_seam 32.0 ps | clock report on the final database with the sign-off run's parasitics |
-| Clock slew at TT, register pins | at most 60 ps (sign-off) | not yet measured | 37.3 ps worst, 0 of 10,469 pins over | 37.3 ps worst, 0 of 10,458 pins over | sign-off run |
-| Clock slew (own report) | Liberty and SDC limits | not yet measured | worst 140.1 ps against 320 ps (clk_core root input) | worst 140.0 ps against 320 ps | clock report |
-| Tracker loop (review row B1) | slack not negative, within 60 um of the commit register | not yet measured | +8.2 ps; 107.4 um (missed) | +8.8 ps; 107.4 um (missed) | `scripts/loop_path.tcl` in `make signoff` |
-| Power (estimate) | reported, SRAMs at the specification's 2.5 mW each | not yet measured | 86.45 mW at TT on the workload run | 86.44 mW | sign-off run; the command adds the locked 2.5 mW to each SRAM's Liberty power |
-| IR drop, static (estimate) | at most 2.4% | not yet measured | VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% | the same | sign-off run |
-| Isolation on the final netlist | no unknown at an always-on flop with the seam off | not yet measured | isolated and hold cases pass: 7,616 flops and 46 clock gate latches free of X with 16,540 seam nets forced to X; the clamp and hold faults fail | 7,605 flops and 46 clock gate latches free of X; the planted fault fails | `make eco1-iso-sim-gate` and its faults (1.1), `make iso-sim-gate ISO_STAGE=final` (1.0) |
-| Hand-off models against flat timing | within 5 ps | not yet measured | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | the same (run 20's rebuild of release 1.0; run 17's database by hand gave the same) | `make handoff-eco1-compare` and `make handoff-compare` in run 20's clone |
-| Protocol models | pass in under 5 minutes each | every run passes; tracker 2.9M states in 178 s, seam scenarios at most 150 s (scenario 0 cut down) | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | the same | `make model`, commit 1d243f8 |
+| Gate-level bench | every run on the synthesized and final netlist | 24 of 24 pass | 24 of 24 pass | 22 of 22 pass; on the final netlist the memory test passes on every macro and reports the first failing address of each planted stuck-at-1 bit (51, 71 and 90 for the three macro kinds) | sign-off run (gatesim) |
+| Logic checks | pass | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 12,346 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv (against the patched synthesis), structure, crossings and rtl pass (rtl proves all but 88 of 10,800 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 10,789 registers' next states, which 64 random runs of 20,000 cycles find equal) | sign-off run |
+| Instances | about 50,000 (32 to 64 cores) | 78,848 cells at synthesis; 89,154 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,934 cells at synthesis; 80,424 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,951 cells at synthesis; 80,343 standard cells and 12 macros | `make design-figures FIGURES_STAGE=final` (for 1.1 in `make signoff-eco1`) |
+| Utilization | 65% placed at most, no region above about 65% | 63.5% of the core in cells and macros; densest 10 um bin 80.6% at (211, 35) um in the balancer (missed) | 60.0% of the core in cells and macros; densest 10 um bin 72.6% at (311, 45) um in the seam region (missed), tracker bins at most 60.0% | the same | design figures |
+| Starting utilization | 53% | 56.6% (19,245 um2 over 34,020 um2) (missed) | 54.4% (18,503 um2 over 34,020 um2 of core) (missed) | the same | frozen netlist (specification, section on RTL freeze) |
+| Aspect ratio | about 6:1 | 4:1 die, 4.2:1 core (missed) | 4:1 die, 4.2:1 core (missed) | the same | frozen outline; design figures |
+| Die area | at most 41,000 um2 | 40,000 um2 | 40,000 um2 | 40,000 um2 | sign-off run (goals) |
+| SLVT share | at most 25% of cells | 19.0% (16,971 of 89,154) | 20.7% (16,628 of 80,424) | 20.6% (16,580 of 80,343) | design figures |
+| Setup, every clock, mode and corner | met at sign-off | +3.97 ps worst (SS, func and seam_off) | +5.37 ps worst (SS, func and seam_off) | +5.23 ps worst (SS, func and seam_off) | sign-off run |
+| Hold | met at SS and FF | +2.84 ps worst (FF, every mode) | +1.20 ps worst (FF, every mode) | +1.48 ps worst (FF, func and seam_off) | sign-off run |
+| Global route overflow | none | 0 (the global route stage and the repair stage's incremental one) | 0 (the ECO's global route) | 0 | flow logs |
+| Detailed route violations | none | 0 after the repair stage's route (fifteen passes) | 0 after the ECO's route (seven passes) and the repair stage's (six) | 0 after twelve passes, and 0 after the ECO stage's route | flow logs; the sign-off's routing check finds no marker, open or short in either |
+| Clock skew, all sinks (own report) | under 60 ps | at SS clk_core 82.5 ps (missed), clk_seam 23.1 ps | at SS clk_core 52.7 ps, clk_seam 32.0 ps | at SS clk_core 53.0 ps, clk_seam 32.0 ps | clock report on the final database with the sign-off run's parasitics |
+| Clock slew at TT, register pins | at most 60 ps (sign-off) | 47.4 ps worst, 0 of 12,015 pins over | 37.3 ps worst, 0 of 10,469 pins over | 37.3 ps worst, 0 of 10,458 pins over | sign-off run |
+| Clock slew (own report) | Liberty and SDC limits | worst 130.1 ps against 320 ps (clk_core root input) | worst 140.1 ps against 320 ps (clk_core root input) | worst 140.0 ps against 320 ps | clock report |
+| Tracker loop (review row B1) | slack not negative, within 60 um of the commit register | +4.0 ps; 148.0 um (missed) | +8.2 ps; 107.4 um (missed) | +8.8 ps; 107.4 um (missed) | `scripts/loop_path.tcl` in `make signoff` |
+| Power (estimate) | reported, SRAMs at the specification's 2.5 mW each | 86.77 mW at TT on the workload run | 86.45 mW at TT on the workload run | 86.44 mW | sign-off run; the command adds the locked 2.5 mW to each SRAM's Liberty power |
+| IR drop, static (estimate) | at most 2.4% | VDD 1.95%, VSS 1.15%, VDD_SEAM 1.50% | VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% | the same | sign-off run |
+| Isolation on the final netlist | no unknown at an always-on flop with the seam off | isolated and hold cases pass: 9,137 flops and 63 clock gate latches free of X with 16,461 seam nets forced to X; the fault fails | isolated and hold cases pass: 7,616 flops and 46 clock gate latches free of X with 16,540 seam nets forced to X; the clamp and hold faults fail | 7,605 flops and 46 clock gate latches free of X; the planted fault fails | `make iso-sim-gate` and its fault in `make signoff` (2.0), `make eco1-iso-sim-gate` and its faults (1.1), `make iso-sim-gate ISO_STAGE=final` (1.0) |
+| Hand-off models against flat timing | within 5 ps | -0.3 ps at SS, +0.4 ps at TT, -0.2 ps at FF | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | the same (run 20's rebuild of release 1.0; run 17's database by hand gave the same) | `make handoff-compare` in run 23's clone (2.0), `make handoff-eco1-compare` and `make handoff-compare` in run 20's clone |
+| Protocol models | pass in under 5 minutes each | every run passes at commit 80cff30; tracker 2.9M states in 178 s, seam scenarios at most 150 s (scenario 0 cut down) | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | the same | `make model`, commit 1d243f8 |
 
-`runs/signoff.csv` holds the figures of run 17's sign-off run for `payette_cwd` (release 1.0), of run 20's ECO sign-off run for `payette_cwd_eco1` (release 1.1) and of run 21's first sign-off run, a development run, for `payette_cwd_eco2`; release 2.0's sign-off run will renew the `payette_cwd` rows.
+`runs/signoff.csv` holds the figures of run 23's sign-off run for `payette_cwd` (release 2.0), of run 20's ECO sign-off run for `payette_cwd_eco1` (release 1.1) and of run 21's first sign-off run, a development run, for `payette_cwd_eco2`; the `payette_cwd_eco1` and `payette_cwd_eco2` configurations run at commit 4f8f109.
 
 ## Test command
 
@@ -168,7 +169,7 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults.
-A dry run of commit 5a8465a from a clean clone with an empty HOME ended with exit 0 after 1,102 s (18.4 minutes) beside the detailed route of run 23 (commit 2c563c5, before the floorplan check's pending fault: 1,287 s).
+A dry run of commit 8a79310 from a clean clone with an empty HOME ended with exit 0 after 1,125 s (18.8 minutes) beside the repair stage's detailed route of run 23.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, the tracker loop report with its commit registers moved away, and the UPF check on the placed netlist with its fault.
 
 ## Make targets
