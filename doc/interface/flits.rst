@@ -270,7 +270,7 @@ A core reset alone does not end this.
 A core reset while the clamps are on and ``pwr_seam_park`` is high counts as isolation seen while idle, so the opening of the clamps after it is a wake too.
 A core reset that overlaps a seam reset, as at power-up, clears a wake that has not yet reached the link.
 
-If its park message went out in the current sequence, the die starts a new sequence when ``pwr_seam_park`` falls, which clears the peer's parked state.
+If its park message went out since its last re-base, the die starts a new sequence when ``pwr_seam_park`` falls, which clears the peer's parked state.
 From the fall until that sequence is acknowledged and re-based on, the die forwards nothing, so no batch comes between its park message and its starting link init.
 Forwarding resumes with the next feedback.
 
