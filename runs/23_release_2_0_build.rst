@@ -164,6 +164,8 @@ The project's own scripts on the final database followed in the same make and en
 The skew miss is new in this release (releases 1.0 and 1.1 read 53.0 and 52.7 ps).
 A probe by hand on the first final database, whose clock tree is the same, listed every ``clk_core`` register clock pin's arrival at SS in ``func`` with the sign-off run's parasitics: the earliest, from 291.0 ps, are the intake heads' registers behind their eight clock gates (``u_intake.gen_head[n].head_q``), 595 of the 8,814 register pins arrive before 320 ps, and the latest, to 373.5 ps, are ungated registers of the rasterizer and the balancer (``u_raster.src_shape``, ``u_balancer.ent_grid_q``).
 Without the early heads the spread is 53 ps, as in the earlier releases.
+The clock report run by hand on the clock tree stage's database, with placement estimates, already reads 78.8 ps, and a trace of the clock paths there shows a head register two buffer levels below its gate where the rasterizer's and tracker's gated registers are three, and three delay buffers on the root's east branch that the west branch, which feeds the heads, lacks.
+A trial of the clock tree stage with the tree builder's ``-balance_levels`` option, from run 23's placed database in a scratch folder, gave a byte-identical ``cts.odb``.
 Balancing those gated subtrees needs a new clock tree and so a new run; the row ``clock-skew`` of ``signoff/pending`` holds the miss.
 
 Release run and hand-off
