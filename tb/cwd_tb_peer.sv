@@ -473,6 +473,15 @@ module cwd_tb_peer #(
     send_queue.push_back('{flit: flit, pair: pair, feedback: feedback, new_sequence: new_sequence});
   endfunction
 
+  function automatic bit starting_init_queued();
+    foreach (send_queue[entry]) begin
+      if (send_queue[entry].new_sequence) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void start_sequence();
     seq = seq + 4'd1;
     waiting = 1'b1;
@@ -1393,6 +1402,12 @@ module cwd_tb_peer #(
     end
     if (sending && flit_type(out_flit) == TYPE_PARK_ACK) begin
       park_ack_sent_time = $realtime;
+    end
+
+    // A park queued before a starting link init leaves ahead of it, so only a park that follows the
+    // init out while its answer is awaited breaks the rule.
+    if (sending && flit_type(out_flit) == TYPE_PARK && waiting && !starting_init_queued()) begin
+      fail("peer model: park sent while waiting for the answer to its own link init");
     end
     leaving.level = peer_seam_on;
 

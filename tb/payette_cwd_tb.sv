@@ -2147,7 +2147,7 @@ module payette_cwd_tb #(
   task automatic run_park();
     logic [31:0] value;
 
-    watchdog_ns = 80000.0;
+    watchdog_ns = 100000.0;
     u_gpc.run_min = 60;
     u_gpc.run_max = 110;
     u_peer.own_work = 1'b0;
@@ -2235,6 +2235,7 @@ module payette_cwd_tb #(
     check_peer_park_after_idle();
     core_reset_in_traffic(1'b1, 1'b0);
     check_link_error("after the peer parks at an idle die and a core and seam reset");
+    check_peer_park_after_link_return();
     check_ack_as_park_falls();
     check_park_feedback_phases();
 
@@ -2410,6 +2411,101 @@ module payette_cwd_tb #(
     if (value[STATUS_LINK_ERROR]) begin
       fail($sformatf("peer core resets at an idle die: STATUS %h once pwr_seam_park fell", value));
     end
+  endtask
+
+  // The adapter drops the link between two quiet dies, this die parks without it and is idle when the
+  // link returns, and the peer then starts a sequence and parks. The peer's link init must be answered
+  // and its park acknowledged while pwr_seam_park stays high here, and both dies must be idle with the
+  // link up. Each row gives the core cycles from the drop to the park request, from the park request
+  // to the link's return and from the return to the peer's park, and the adapter latency in seam cycles.
+  typedef struct packed {
+    logic [15:0] park_after_drop;
+    logic [15:0] link_after_park;
+    logic [15:0] peer_after_link;
+    logic [15:0] latency;
+  } link_return_round_t;
+
+  localparam link_return_round_t [0:3] LINK_RETURN_ROUNDS = '{
+    '{park_after_drop: 50, link_after_park: 50, peer_after_link: 200, latency: 2},
+    '{park_after_drop: 400, link_after_park: 400, peer_after_link: 1500, latency: 30},
+    '{park_after_drop: 260, link_after_park: 120, peer_after_link: 1100, latency: 11},
+    '{park_after_drop: 130, link_after_park: 270, peer_after_link: 700, latency: 25}
+  };
+
+  // From the peer's park, a link init exchange and a park exchange for each die take four round trips,
+  // at most 48 core cycles each at a latency of 30 seam cycles plus about 40 inside the block, and
+  // two feedback periods add 52 more, about 400 core cycles in all. The limit allows five times that.
+  localparam int LINK_RETURN_LIMIT = 2000;
+
+  function automatic bit link_return_settled();
+    return u_peer.peer_idle && u_peer.park_ack_seen && !u_peer.waiting && u_peer.link_up_seen && pwr_seam_idle && d2d_link_up;
+  endfunction
+
+  task automatic check_peer_park_after_link_return();
+    string           name;
+    int unsigned     waited;
+    int unsigned     errors_before;
+    longint unsigned flits_before;
+    logic [31:0]     value;
+
+    name = "peer park after the link returns to a die parked without it";
+    errors_before = error_count;
+    begin_case(name);
+    for (int round = 0; round < 4; round++) begin
+      link_return_round_t timing;
+      timing = LINK_RETURN_ROUNDS[round];
+
+      // drop, then park without the link
+      @(negedge clk_core);
+      u_peer.adapter_on = 1'b0;
+      core_wait(timing.park_after_drop);
+      pwr_seam_park = 1'b1;
+      waited = 0;
+      while (!pwr_seam_idle && waited < timing.link_after_park) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (!pwr_seam_idle) begin
+        fail($sformatf("%s: pwr_seam_idle did not rise within %0d core cycles of a park without the link (round %0d)",
+                       name, timing.link_after_park, round));
+      end
+      core_wait(timing.link_after_park - waited);
+
+      // link back, the peer's new sequence, then its park
+      u_peer.set_link_delay(timing.latency);
+      flits_before = u_peer.flits_received;
+      u_peer.adapter_on = 1'b1;
+      core_wait(timing.peer_after_link);
+      u_peer.peer_park = 1'b1;
+      waited = 0;
+      while (!link_return_settled() && waited < LINK_RETURN_LIMIT) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      read_status(value);
+      if (!link_return_settled()) begin
+        fail($sformatf("%s: the two dies were not idle together with the link up within %0d core cycles of the peer's park (round %0d: park %0d, link back %0d and peer park %0d core cycles after the previous step, latency %0d; %0d flits from the block since the link came back, peer waiting %0d, its park acknowledged %0d, pwr_seam_idle %0d, STATUS %h)",
+                       name, LINK_RETURN_LIMIT, round, timing.park_after_drop, timing.link_after_park,
+                       timing.peer_after_link, timing.latency, u_peer.flits_received - flits_before, u_peer.waiting,
+                       u_peer.park_ack_seen, pwr_seam_idle, value));
+      end else if (!value[STATUS_SEAM_IDLE] || !value[STATUS_PARK_REQ] || !value[STATUS_LINK_UP] || !value[STATUS_PEER_PARKED]
+                   || value[STATUS_LINK_ERROR]) begin
+        fail($sformatf("%s: STATUS %h with both dies idle (round %0d)", name, value, round));
+      end else begin
+        note($sformatf("round %0d: both dies idle %0d core cycles after the peer's park", round, waited));
+      end
+
+      // both parks withdrawn, and the next round starts from a settled link
+      u_peer.peer_park = 1'b0;
+      core_wait(4);
+      pwr_seam_park = 1'b0;
+      wait_link_settled(4000);
+      core_wait(100);
+      if (error_count != errors_before) begin
+        break;
+      end
+    end
+    check_link_error(name);
   endtask
 
   // Park request held, idle without the link, a seam memory test, then the request withdrawn.
