@@ -311,10 +311,11 @@ early: $(BUILD)/placed.odb
 
 # PROTOCOL MODELS
 # Each Murphi model becomes a C verifier, built with -mcx16 for its lock-free state set. The seam model runs once
-# for each of its ten scenarios, and ends in quiescent states that rumur would take for deadlock, so its own
-# liveness rules stand in for that check. A model that runs past five minutes fails.
-MODEL_THREADS := 2
-SEAM_SCENARIOS := 0 1 2 3 4 5 6 7 8 9
+# for each of its eleven scenarios, and ends in quiescent states that rumur would take for deadlock, so its own
+# liveness rules stand in for that check. A model that runs past five minutes fails, and scenarios 1 and 2 need
+# four threads to finish within that.
+MODEL_THREADS := 4
+SEAM_SCENARIOS := 0 1 2 3 4 5 6 7 8 9 10
 
 model: build/model/tracker_reserve.pass $(SEAM_SCENARIOS:%=build/model/seam_protocol_%.pass)
 

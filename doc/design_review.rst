@@ -189,7 +189,7 @@ Model counterexamples
 
 Every counterexample of the two Murphi models changed the design and became a testbench case.
 The seam note lists the message model's cases with their fixes and tests under its heading on counterexamples, and the tracker note lists the cases of the reserve-loop model.
-``make model`` runs both models, the message model once for each of its ten scenarios.
+``make model`` runs both models, the message model once for each of its eleven scenarios.
 The seam note gives each run's result; every scenario of both models ends with no error found.
 
 All eleven testbench runs named in the tables above pass at the commit that added the second review's cases.
@@ -253,10 +253,10 @@ The seam message model, run on the changed protocol, gave the first two rows bef
      - A memory test start also needs ``STATUS.RETAIN_EMPTY``.
      - ``bist`` (a core start with a range retained for a peer whose core is in reset)
    * - S5
-     - A die that is idle with the link up sees the link retrain; it starts no sequence while idle, so the peer's new sequence waits until the idle die's ``pwr_seam_park`` falls, and the peer cannot reach idle meanwhile.
+     - A die that is idle sees its link come back, after a link drop during idle or after a park without a link; it starts no sequence while idle, so the peer's new sequence waits until the idle die's ``pwr_seam_park`` falls, and the peer cannot reach idle meanwhile.
      - medium
-     - None; the start is deferred until idle falls (flit section, Park), which the integration notes tell the power controller.
-     - none
+     - An idle die starts a sequence when its link comes up, as at any other link up, and ``pwr_seam_idle`` stays high through it; it answers the peer's link init and acknowledges the peer's later park, so both dies reach idle with the link up (flit section, Park).
+     - ``make model`` (scenario 10); ``test=park`` (peer park after the link returns to a die parked without it)
    * - S6
      - A range of which some blocks have launched and completed on the receiver, and whose last block has not, is returned to the sender by the link init after the receiver's core reset, so its launched blocks run again.
      - medium

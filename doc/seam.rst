@@ -106,7 +106,7 @@ Flag                 Set while
 ===================  =================================================================================
 
 A new sequence starts when ``link_view`` rises, and when ``pwr_seam_park`` falls after the die's park went out.
-``link_view`` rises only while the die is not idle, so a link that comes up during idle starts its sequence when idle falls.
+``link_view`` rises also while the die is idle, so an idle die whose link comes back starts a sequence while ``pwr_seam_idle`` stays high.
 No batch is offered while a link init, starting or answer, waits to be queued, and the link init is queued once no range is in flight and ``uncounted`` is 0.
 Its received count therefore stays frozen from then on.
 No incoming message is taken in the cycle that queues a starting link init, so an acknowledge of the sequence it replaces is read against the new ``seq``.
@@ -151,8 +151,8 @@ final received count sent in feedback
 The second snapshot was sampled after every flit that the core side counted had left the crossings, so the seam's view and the core's agree.
 While parking, the seam sends no unchanged periodic feedback, otherwise one credit would nearly always be out.
 
-Once idle, the balancer takes only park, park acknowledge and link init messages, and only while ``link_view`` is still set.
-It queues park acknowledges and link init answers, but no park, no starting link init and no range.
+Once idle, the balancer takes only park, park acknowledge and link init messages, and only while ``link_view`` is set.
+It queues starting link inits, link init answers and park acknowledges, but no park and no range.
 A batch stays in the incoming path until idle falls.
 Idle falls when ``pwr_seam_park`` falls, when ``seam_iso`` falls after it had risen during idle (a wake), or at a core reset, which clears ``idle_q``.
 ``seam_iso`` follows ``pwr_iso_en`` one cycle late and stays high through the isolation hold, so the wake is seen only when the hold ends and idle stays high until then.
@@ -355,8 +355,8 @@ The model follows the balancer in these points:
   Ranges are launched in order by the incoming walker.
 * A starting link init, a link init answer and a park acknowledge each wait in the balancer until they are queued, in that order of priority.
   A link init is queued only when every taken peer range has been counted, and a batch at the head of the incoming queue is not taken while a link init waits.
-* An idle die takes park, park acknowledge and link init messages while its link has stayed up since idle rose, and takes no batch.
-  It sends no park and starts no sequence while idle.
+* An idle die takes park, park acknowledge and link init messages while it sees the link up, and takes no batch.
+  It starts a sequence when it sees the link come up, and sends no park while idle.
 * The park exchange ends only at a re-base, so a fall of ``pwr_seam_park`` leaves the park sent, and forwarding needs no park sent.
   A park acknowledge with no park outstanding is stale and is dropped.
 * A core reset keeps ``pwr_seam_park`` and the wake.
@@ -371,33 +371,48 @@ Scenario 0 is cut down further to stay under five minutes.
 Its link drops only after both dies have ended their first sequence, and each class fits one block, so every range is a single block.
 A drop may still lose any part of the flits on the wire, because keeping only all or none of them saves little.
 
-========  ===============================================  =========  ========  ===================================
-Scenario  Disturbance                                      States     Run time  Result
-========  ===============================================  =========  ========  ===================================
-0         the link drops once, losing flits on the wire    2,162,099  59 s      no error
-1         the receiving die parks, powers down and wakes   3,920,748  111 s     no error
-2         the forwarding die parks, powers down and wakes  3,587,435  111 s     no error
-3         both dies park                                   3,507,322  145 s     no error
-4         the forwarding die withdraws its park            1,038,161  40 s      no error
-5         the peer goes away, then the die parks           191,022    8 s       no error
-6         seam reset of the forwarding die                 2,450,913  71 s      no error
-7         seam reset of the receiving die                  1,997,776  59 s      no error
-8         core reset of the forwarding die                 234,522    4 s       no error
-9         core reset of the receiving die                  290,763    7 s       no error
-========  ===============================================  =========  ========  ===================================
+Scenario 10 joins one link drop to the park of both dies, and is cut down harder:
 
-Run times are on two threads, on a machine shared with other jobs.
+* the grid has one block, and each class fits one block,
+* the link drops, and the receiving die parks, only once every block has launched,
+* the forwarding die parks only once the receiving die is idle and the link is back up,
+* neither die withdraws its park.
+
+The receiving die thus reaches idle either with the link up, before the drop, or without a link, after it.
+The drop may still lose flits on the wire, so a park or its acknowledge can be lost and ranges can stay retained until the next link init.
+Because no park is withdrawn, the check that a park completes fails if the idle die does not take the forwarding die's link init and park.
+
+========  ===============================================  ==========  ========  ===================================
+Scenario  Disturbance                                      States      Run time  Result
+========  ===============================================  ==========  ========  ===================================
+0         the link drops once, losing flits on the wire    2,162,099   37 s      no error
+1         the receiving die parks, powers down and wakes   11,316,186  233 s     no error
+2         the forwarding die parks, powers down and wakes  11,033,738  222 s     no error
+3         both dies park                                   3,937,568   115 s     no error
+4         the forwarding die withdraws its park            1,062,606   29 s      no error
+5         the peer goes away, then the die parks           215,467     7 s       no error
+6         seam reset of the forwarding die                 2,450,913   41 s      no error
+7         seam reset of the receiving die                  1,997,776   37 s      no error
+8         core reset of the forwarding die                 234,522     2 s       no error
+9         core reset of the receiving die                  290,763     5 s       no error
+10        link drop, then both dies park and stay parked   6,119,749   174 s     no error
+========  ===============================================  ==========  ========  ===================================
+
+Every run is of the current model on four threads, on a machine shared with other jobs.
+Scenarios 6 to 9 have no park, so no die is ever idle in them.
+In scenarios 1 and 2 the parking die can park before the link first comes up, and it then runs link init while idle.
+With two threads these two runs take more than five minutes, so ``make model`` runs on four.
 A run that finds an error stops there, so its state count varies from run to run.
 The scenario is the constant ``SCENARIO`` at the top of the model, so each run compiles the model with its own value.
 
 A re-base on a link init taken while the die waits aligns the die only if it ends the waiting.
 Without that rule, scenario 8 ended in a re-base whose count was ahead of the forwarded count: the forwarding die's core was reset while the peer's answer to its first link init was still queued, the die re-based on that old answer as its first re-base since the reset, and then retired on the peer's answer to its new sequence against an empty retention table.
-Scenarios 8 and 9 were run again with the rule (the rows above), the others before it, since it changes only a die that re-bases while waiting after a core reset.
+Scenarios 6 and 7 (the rows above) were run before the rule, since it changes only a die that re-bases while waiting after a core reset.
 
 The model leaves out:
 
 * forwarding from the second die, which follows the same rules with the roles swapped,
-* two disturbances in one run,
+* two disturbances in one run, except the link drop and the parks of scenario 10,
 * in scenario 0, a link drop before both dies have ended their first sequence, and ranges of two blocks,
 * grid slots, because each die has one grid and its local launch never waits for the retention table, so neither the freeing of a slot nor the forwarding of a slot's offered block is checked,
 * the entry index of a handed-back batch, because first block and count already name the entry with one grid,
@@ -411,13 +426,14 @@ The model leaves out:
 * the feedback period and the age of the received count, and ``STATUS.LINK_ERROR`` with its clearing, since a flagged error ends a run,
 * block shapes beyond two classes, and counts beyond modulo 4,
 * ranges of more than one class from one die, so the capacity check never skips the class of a block in flight,
-* a second park request after a withdrawn or completed one, and a park on a link that dropped with a link init queued.
+* a second park request after a withdrawn or completed one, and a park on a link that dropped with a link init queued,
+* in scenario 10, a drop or a park in traffic, and a park of the forwarding die before the receiving die is idle.
 
 Counterexamples and their tests
 -------------------------------
 
 Each counterexample changed the protocol, and each is a testbench case.
-Cases 1 to 4 came from the model, cases 5 to 7 from a two-die simulation of the balancer and seam back to back with a 40-cycle round trip, and cases 8 to 14 from the top-level testbench.
+Cases 1 to 4 came from the model, cases 5 to 7 from a two-die simulation of the balancer and seam back to back with a 40-cycle round trip, cases 8 to 14 from the top-level testbench, and case 15 from stimulus at the block's ports, which scenario 10 of the model also finds.
 
 1. A seam reset lost a queued batch, and the balancer queued the next range before it saw the reset.
    That range was counted, so the peer's count retired the lost one.
@@ -466,6 +482,10 @@ Cases 1 to 4 came from the model, cases 5 to 7 from a two-die simulation of the 
 14. Feedback of the new epoch that arrived while a re-base was still returning ranges was checked against counts that were not yet settled, and set ``seam_error``.
     Fix: such feedback is dropped without a check.
     Test: core reset of the forwarding die with the link up, after which ``STATUS.LINK_ERROR`` must stay clear.
+15. A die that was idle when its link came back, after a link drop during idle or after a park without a link, started no sequence and took no message until its ``pwr_seam_park`` fell.
+    The peer's link init waited in its incoming queue, so the peer stayed waiting, sent no park and never reached idle.
+    Fix: an idle die starts a sequence when its link comes up, and ``pwr_seam_idle`` stays high through it.
+    Test: scenario 10 of the model, and the park run's case in which the die parks without a link and the peer parks after the link returns.
 
 A link drop while the receiving die stalls ``in_take`` with batches queued is a further case, because only the dropping of batches while waiting keeps those blocks from launching twice.
 Queue overflow in the model, found at first, was a bound of the model and not of the protocol, because the real queues hold 256 flits against at most 16 retained batches and a few control messages.

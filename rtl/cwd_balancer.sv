@@ -1061,7 +1061,10 @@ module cwd_balancer
   logic [1:0] idle_arrivals_q;
 
   assign park_fell = park_prev_q && !park_q;
-  assign start_now = (seam_live && link_sync && !link_view_q && !idle_q) ||
+
+  // A link that comes up during idle starts a sequence too, so that the die answers the peer and acknowledges
+  // its later park while pwr_seam_idle stays high.
+  assign start_now = (seam_live && link_sync && !link_view_q) ||
                      (park_fell && park_sent_q && link_view_q && !dropping);
 
   always_ff @(posedge clk) begin

@@ -162,11 +162,8 @@ Link init aligns the two counts of each direction: the sender's forwarded count 
 Each die keeps a link sequence number ``seq`` (4 bits), the last ``seq`` of the peer that it has taken, and a flag saying whether the peer has acknowledged its current ``seq``.
 A die starts a new sequence (increments ``seq`` and sends a link init) when:
 
-* the link comes up, as seen by its core domain, including after every seam reset of either die and every wake,
+* the link comes up, as seen by its core domain, including after every seam reset of either die and every wake, and also while ``pwr_seam_idle`` is high,
 * its core domain leaves reset while the link is up.
-
-A link that comes up while ``pwr_seam_idle`` is high starts no sequence then.
-The die starts it when idle falls, that is when ``pwr_seam_park`` falls, at a wake or at a core reset.
 
 From sending such a link init until it receives a link init whose ``ack`` equals its ``seq`` (with ``ack_valid`` set), the die is **waiting**.
 While waiting it forwards nothing, it drops every incoming batch without counting or launching it, so the ``recv_count`` in its link init stays frozen, and it neither uses nor checks the peer's feedback, which may still predate its link init.
@@ -250,11 +247,12 @@ The seam has discarded the outgoing queue, so the die waits until the discarded 
 Ranges that were sent before the link dropped stay in the retention table until the next link init settles them.
 
 ``pwr_seam_idle`` stays high until ``pwr_seam_park`` falls, until ``pwr_iso_en`` falls after having risen while it was high (a wake), or until a core reset.
-While it is high and the link has stayed up since it rose, the die still takes park, park acknowledge and link init messages and handles them as usual.
+While it is high and the link is up, the die still takes park, park acknowledge and link init messages and handles them as usual.
 It acknowledges a park, so that a peer that parks later also reaches idle, and it re-bases on and answers a link init.
-It sends no park and starts no sequence while idle, and a batch waits in its incoming queue until idle falls.
+When the link comes up while the die is idle, after a link drop during idle or after a park without a link, the die starts a new sequence as at any other link up, and ``pwr_seam_idle`` stays high through it.
+Its re-base settles the ranges that a park without a link left in the retention table, and the re-bases of both dies end the park exchanges and the parked states, so the later fall of ``pwr_seam_park`` starts no further sequence (see Wake).
+It sends no park while idle, and a batch waits in its incoming queue until idle falls.
 Its fit fields are 0, so the peer forwards nothing to it.
-After a link drop during idle, the die takes no message until idle falls.
 
 A core reset clears ``pwr_seam_idle`` at the first rising ``clk_core`` edge after ``rst_core_n`` falls, whatever ``pwr_seam_park`` and the clamps are doing.
 If ``pwr_seam_park`` stays high, it rises again once the conditions above hold anew: with the link up, after the new sequence has been acknowledged and a new park exchange has completed, and with the link down, as in a park without a link.

@@ -2,11 +2,11 @@
 const
   NUM_DIES: 2;
   SCENARIO: 0;            -- which disturbances may happen, see the startstate
-  NUM_BLOCKS: 2;          -- blocks in the grid of die 0
+  NUM_BLOCKS: 2;          -- blocks in the grid of die 0, one in scenario 10
   PEER_BLOCKS: 0;         -- blocks in the grid of die 1
   RET_DEPTH: 2;           -- retention table entries
   CREDITS: 2;             -- receive buffer entries
-  FIT: (SCENARIO = 0 ? 1 : 2);  -- fit of each class on an empty die, one block in scenario 0
+  FIT: (SCENARIO = 0 | SCENARIO = 10 ? 1 : 2);  -- fit of each class on an empty die, one block in scenarios 0 and 10
   COUNT_MOD: 4;
   SEQ_MOD: 4;
   OUT_DEPTH: 3;
@@ -167,7 +167,13 @@ end;
 
 function grid_blocks(d: die_t): walk_t;
 begin
-  if d = 0 then return NUM_BLOCKS; else return PEER_BLOCKS; end;
+  if d = 1 then
+    return PEER_BLOCKS;
+  elsif SCENARIO = 10 then
+    return 1;
+  else
+    return NUM_BLOCKS;
+  end;
 end;
 
 -- charge of one block of class g to class c
@@ -201,6 +207,19 @@ end;
 function count_add(a: count_t; b: 0..COUNT_MOD): count_t;
 begin
   return (a + b) % COUNT_MOD;
+end;
+
+-- every block of both grids has launched
+function grids_done(): boolean;
+begin
+  for d: die_t do
+    for b: block_t do
+      if blocks[d][b].status != B_DONE then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 -- blocks held by the retention table
@@ -546,6 +565,12 @@ begin
   case 9:
     -- core reset of the receiving die
     core_resets[1] := 1;
+  case 10:
+    -- the link drops once the grid is done, the receiving die parks, then the forwarding die parks once the
+    -- receiving die is idle and the link is back; neither withdraws its park
+    link_drops := 1;
+    parks[0] := 1;
+    parks[1] := 1;
   else
     error "unknown scenario";
   end;
@@ -608,10 +633,11 @@ begin
 end;
 
 -- The link drops only after both dies have ended their first sequence. With the fit of one block, this keeps
--- scenario 0 under five minutes.
+-- scenario 0 under five minutes. In scenario 10 it drops only once every block has launched.
 ruleset keep0: rx_fill_t; keep1: rx_fill_t do
   rule "adapter drops the link"
-    link & link_drops > 0 & !core[0].waiting & !core[1].waiting & keep0 <= rx[0].fill & keep1 <= rx[1].fill
+    link & link_drops > 0 & !core[0].waiting & !core[1].waiting & keep0 <= rx[0].fill & keep1 <= rx[1].fill &
+    (SCENARIO != 10 | grids_done())
   ==>
   begin
     link_drops := link_drops - 1;
@@ -630,7 +656,8 @@ end;
 ruleset d: die_t do
 
   rule "power controller raises park"
-    !core[d].park_pin & seam[d].on & parks[d] > 0
+    !core[d].park_pin & seam[d].on & parks[d] > 0 &
+    (SCENARIO != 10 | grids_done() & (d = 1 | core[1].idle & link & link_drops = 0))
   ==>
   begin
     parks[d] := parks[d] - 1;
@@ -639,7 +666,7 @@ ruleset d: die_t do
   end;
 
   rule "power controller drops park"
-    core[d].park_pin & seam[d].on & (core[d].idle | core[d].woke | park_aborts[d] > 0)
+    core[d].park_pin & seam[d].on & (core[d].idle | core[d].woke | park_aborts[d] > 0) & SCENARIO != 10
   ==>
   begin
     if !core[d].idle & !core[d].woke then
@@ -857,8 +884,9 @@ ruleset d: die_t do
 
 -- BALANCER
 
+  -- an idle die starts its sequence too, so that it answers the peer and acknowledges a later park
   rule "core sees the link up"
-    link & seam[d].on & !core[d].link_view & !core[d].idle
+    link & seam[d].on & !core[d].link_view
   ==>
   begin
     core[d].link_view := true;
@@ -908,7 +936,7 @@ ruleset d: die_t do
     core[d].link_view := false;
   end;
 
-  -- An idle die takes no batch, and takes the other messages only while its link has stayed up.
+  -- An idle die takes no batch, and takes the other messages only while it sees the link up.
   -- A batch that is to be taken waits while a link init waits to be queued, and a park while the
   -- acknowledge of the previous one does.
   rule "take incoming message"

@@ -33,7 +33,9 @@ Open:
 - The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.6% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
 - A build from a clean folder runs the repair stage's detailed route twice: the router's first attempt stops on DRT-1231 (a pin without an access point) after about 84 minutes on a net that the repair did not touch, and the make recipe routes again with that net unwired (floorplan note, routing). Run 23's route ran as that second attempt; the first attempt's stop was seen in the same run, before the recipe existed.
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
-- Two findings of the review of release 2.0's change stand without a fix (design review, rows S5 and S6): a die that is idle when the link retrains starts its sequence only when its park falls, and a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
+- The RTL in `rtl/` mends row S5 of the design review (an idle die whose link came back took no message, so a peer that parked after it never reached idle), with its bench case in `test=park` and scenario 10 of the seam model, but run 23's layout was built before it. Release 2.0 is therefore to be laid out again from the current RTL, which still reads `ID.REVISION` 0x03; until then the views and figures above are those of commit 80cff30's RTL.
+- Row S6 of the design review stands without a fix: a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
+- Scenarios 1 and 2 of the seam model took 259 and 244 s at four threads with the S5 mend, against the `make model` limit of 300 s, so the model's default is now four threads and the margin is thin.
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
 - The command counts each SRAM at its Liberty power plus the locked 2.5 mW (4.8 to 6.9 mW), where the specification takes 2.5 mW, so its IR load is heavier than the specification's; nothing fails on it.
 - Three mutants survive within the bars, the same in release 1.1's draw and release 2.0's (23 of the whole draw, 92 and 102 of the control draw).
@@ -59,6 +61,7 @@ Its RTL is release 1.1's (release 1.0's sources with the patches of `eco/` appli
 | 12. A park acknowledge that arrived as park fell set LINK_ERROR | A park acknowledge with no park outstanding is dropped as stale and is never an error |
 
 The review of the change and the seam message model led to four more changes (design review, rows S1 to S8): a waiting die neither uses nor checks feedback, a re-base taken while waiting counts as the first since a core reset only if it ends the waiting, a memory test start also needs `STATUS.RETAIN_EMPTY`, and every header after a park message carries fits of 0 until the snapshot shows park low (a defect that a bench case of this release found).
+After run 23, row S5 was mended too: an idle die whose link comes back, after a link drop during idle or after a park without a link, starts a sequence as at any other link up and stays idle through it, so it answers the peer's link init and acknowledges the peer's later park (flit section, Park). That mend is not in run 23's layout (section Status).
 The hand-off UPF is now written for the flat netlist, whose seam cells are leaf instances named `u_seam.*`, and `make check-upf` reads it with the netlist (section Open above).
 
 The layout is a new run from the mended RTL rather than a functional ECO: the change touches the balancer, the rasterizer, the tracker, the seam and the register block, about 4,700 cells at synthesis, and release 1.1's database would first have to be rebuilt.
@@ -91,7 +94,7 @@ Results of release 2.0's RTL at commit 80cff30 with the bench of commit 19ba47b 
 - Bench: 12 of 12 runs pass (17 items); 1000 local launches per 1000 core cycles in the workload run, 481 forwarded, 0 blocks over the peer's capacity, 6 cycles from queue head to first launch.
 - Launch rate (`scripts/launch_rate.sh`): 1000 at 32 and at 64 cores.
 - The four-state reset check, the isolation simulation in its isolated and hold cases, and their three faults pass as they must.
-- Protocol models (`make model` at commit 80cff30, two threads beside other jobs): every run ends with no error found, the tracker model with 2.92M states in 178 s and the seam scenarios 0 to 9 with at most 3.92M states and 150 s (scenario 3); scenario 0 is cut down to stay within five minutes (seam note, protocol model).
+- Protocol models (`make model` at commit 80cff30, two threads beside other jobs): every run ends with no error found, the tracker model with 2.92M states in 178 s and the seam scenarios 0 to 9 with at most 3.92M states and 150 s (scenario 3); scenario 0 is cut down to stay within five minutes (seam note, protocol model). With the S5 mend the seam scenarios 0 to 10 end with no error found at four threads, the longest scenario 1 with 11.3M states in 259 s (seam note, protocol model); the tracker model was not run again, since the mend does not touch it.
 - Coverage: 98.3% of lines and 97.6% of branches. Mutants: 29 of 30 of the whole draw (96.7%) and 18 of 20 of the control draw (90%), against 85% and 70%; the survivors are release 1.1's three (23, 92 and 102, verification note). A fourth survivor of an earlier draw of this release, mutant 108 in the new isolation-seen register, is caught by a case of `test=absent`. The bench's simulation took 3.9 s in all (`rtl_simulation_s`).
 
 ## Release 1.0
@@ -192,7 +195,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | `bump-sources` | writes `signoff/bumps.toml`, the bump feed points of the IR run, from the floorplan's grid (with a `-fault` twin) |
 | `xprop-sim`, `iso-sim`, `scan-sim` | the four-state reset check, the isolation simulation and the scan shift simulation (`SCAN_STAGE`), each with a `-fault` twin, and `iso-sim-hold-fault`, in which the isolation register loses its hold and the hold case must see the seam's X |
 | `iso-sim-gate` | the isolation simulation on the flat netlist of a stage (`ISO_STAGE`, default `final`), with every net of a `u_seam` cell forced to X, and its `-fault` twin |
-| `model` | both Murphi models, the seam model in all ten scenarios (outside CI) |
+| `model` | both Murphi models, the seam model in all eleven scenarios (outside CI) |
 
 `build/` holds every result and is not committed.
 
