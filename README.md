@@ -33,7 +33,7 @@ Open:
 - The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.6% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
 - A build from a clean folder runs the repair stage's detailed route twice: the router's first attempt stops on DRT-1231 (a pin without an access point) after about 84 minutes on a net that the repair did not touch, and the make recipe routes again with that net unwired (floorplan note, routing). Run 23's route ran as that second attempt; the first attempt's stop was seen in the same run, before the recipe existed.
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
-- The RTL in `rtl/` mends row S5 of the design review (an idle die whose link came back took no message, so a peer that parked after it never reached idle), with its bench case in `test=park` and scenario 10 of the seam model, but run 23's layout was built before it. Release 2.0 is therefore to be laid out again from the current RTL, which still reads `ID.REVISION` 0x03; until then the views and figures above are those of commit 80cff30's RTL.
+- The RTL in `rtl/` mends row S5 of the design review (an idle die whose link came back took no message, so a peer that parked after it never reached idle), with its bench case in `test=park` and scenario 10 of the seam model (bench 12 of 12, mutants 29 of 30 and 18 of 20, launch rate 1000 at 32 and 64 cores on that RTL), but run 23's layout was built before it. Release 2.0 is therefore to be laid out again from the current RTL, which still reads `ID.REVISION` 0x03; until then the views and figures above are those of commit 80cff30's RTL.
 - Row S6 of the design review stands without a fix: a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
 - Scenarios 1 and 2 of the seam model took 259 and 244 s at four threads with the S5 mend, against the `make model` limit of 300 s, so the model's default is now four threads and the margin is thin.
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
@@ -172,7 +172,7 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults.
-A dry run of commit 979d971 from a clean clone with an empty HOME ended with exit 0 after 904 s (15.1 minutes) beside two bench runs, and one of commit 8a79310 after 1,125 s beside the repair stage's detailed route of run 23.
+A dry run of commit 9b887aa from a clean clone with an empty HOME ended with exit 0 after 978 s (16.3 minutes) beside a launch rate run, and one of commit 8a79310 after 1,125 s beside the repair stage's detailed route of run 23.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, the tracker loop report with its commit registers moved away, and the UPF check on the placed netlist with its fault.
 
 ## Make targets
