@@ -13,7 +13,8 @@ export TMPDIR := /tmp
 .PHONY: handoff-views handoff-views-fault check-upf check-upf-fault synth floorplan place cts route droute final gds signoff-base signoff-base-run \
   iso-sim-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
-  clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault
+  clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault \
+  bench-64 bench-64-fault
 
 # FLOW
 synth: $(BUILD)/synth.v
@@ -399,6 +400,25 @@ scan-sim-fault: $(BUILD)/placed.odb
 	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(BUILD)/placed.v > build/scan_fault/placed.v
 	! cmp -s $(BUILD)/placed.v build/scan_fault/placed.v
 	! scripts/scan_sim.sh build/scan_fault/placed.v build/scan_fault/run
+
+# BENCH AT 64 CORES
+# Every run of the sign-off bench, built with the design and its models at 64 cores, one log each in build/tb/bench_64
+bench-64:
+	scripts/bench_sizes.sh
+
+# The faulted balancer keeps an idle die from starting a sequence when its link returns (design review, row S5), so
+# the park run must find the two dies not idle together with the link up.
+BENCH_FAULT := build/tb/bench_64_fault
+
+bench-64-fault:
+	mkdir -p $(BENCH_FAULT)
+	sed 's/(seam_live && link_sync && !link_view_q)/(seam_live \&\& link_sync \&\& !link_view_q \&\& !idle_q)/' rtl/cwd_balancer.sv \
+	  > $(BENCH_FAULT)/cwd_balancer.sv
+	! cmp -s rtl/cwd_balancer.sv $(BENCH_FAULT)/cwd_balancer.sv
+	! BENCH_TESTS=park BENCH_SIZES_BUILD=$(BENCH_FAULT)/run scripts/bench_sizes.sh $(BENCH_FAULT)/cwd_balancer.sv \
+	  > $(BENCH_FAULT)/report.log 2>&1
+	cat $(BENCH_FAULT)/report.log
+	grep -Eq '^park +FAIL .*not idle together with the link up' $(BENCH_FAULT)/report.log
 
 clean:
 	rm -rf $(BUILD) build/model build/xprop build/xprop_fault build/iso build/iso_fault build/iso_gate_* build/scan_* \

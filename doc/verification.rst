@@ -55,7 +55,7 @@ The peer follows the flit rules of the interface note as a second die would:
 * an 8-entry receive buffer with initial credits granted on the rise of its link, one credit returned per freed entry;
 * link sequence numbers, waiting, re-base and answers to link init, with the retention of its own forwarded ranges;
 * feedback on change (at least 8 seam cycles apart) and every 32 seam cycles, from as many cores as the block has (``NUM_CORES``, or 64 where a run says so) less the charge of pending blocks;
-* park, park acknowledge behind the last batch, idle with and without the link, and a new sequence when its park falls, with no park sent while it waits for the answer to its own link init;
+* park, park acknowledge behind the last batch, idle with and without the link, and a new sequence when its park falls after its park message went out, with no park sent while it waits for the answer to its own link init;
 * a core reset of its own, during which its seam returns credits and sends nothing, and after which it starts a sequence with ``core_reset`` set and its count at 0.
 
 A core reset of the peer loses the blocks on its cores.
@@ -155,7 +155,7 @@ Run                                What it does
 ``+test=queues``                   every core full and all four grid slots blocked, then 44 descriptors in scrambled queue order and one queue filled past its depth; priority order at release
 ``+test=fit``                      one-warp blocks on idle cores, core-filling blocks in a burst and sustained, a block that fits only a more loaded core, two idle cores taking four 32-warp blocks in turn (cores 30, 31, 30, 31), the one free core freed by a completion in each of 17 cycles around a grid's arrival, a 40-warp grid in grid slot 1 forwarded from a full die, two own grids beside peer ranges of alternating shapes at one launch per cycle, a grid that fits nowhere beside three that fit, a 64-warp block behind a stream of 8-warp blocks, a full die forwarding to an empty peer; eight grids of one-warp blocks queued on a full die that completes nothing, which must all go to the peer but for one block per grid slot; four grids forwarding to a peer whose core domain is held in reset, after which eight new grids must launch within 800 cycles; exact and impossible resources, random shapes
 ``+test=resets +seed=3 ...``       from a random start state (``+verilator+rand+reset+2``), staggered release of the seam and a late peer; each reset alone and all together in traffic at 40 ns; a core reset in each of 8 core cycles of a ``FWD_EN`` transfer, a register port reset in each of 8 cycles of a status read, a seam reset in each of 4 seam cycles around a batch; an access in the first cycle after each reset; a feedback count one block inside a range, which must set ``LINK_ERROR``; a reserved header and a batch of 20 blocks, each followed by a core reset that must clear ``LINK_ERROR``; a peer block that the block takes but cannot launch before a core reset, which must still be launched once on either die
-``+test=park``                     park and wake in traffic, both dies parking at once, the peer alone parking, powering down and waking; ``pwr_seam_park`` lowered 0 to 30 seam cycles after the park message with every local core full; four core resets of the peer at an idle die, which must leave ``LINK_ERROR`` at 0; the peer parking after the block is idle, after which both dies must be idle; the adapter dropping the link between two quiet dies, the block parking without it 50 to 400 core cycles later, the link returning 50 to 400 core cycles after that and the peer, having started a sequence, parking 200 to 1,500 core cycles later, in four rounds at adapter latencies of 2, 30, 11 and 25 seam cycles, after which the peer's link init must be answered, its park acknowledged and both dies idle with the link up within 2,000 core cycles of the peer's park while ``pwr_seam_park`` stays high; ``pwr_seam_park`` lowered one seam cycle at a time around the arrival of the park acknowledge, which must leave ``LINK_ERROR`` at 0; ``pwr_seam_park`` raised on a quiet link 0 to 40 seam cycles after a feedback message, so that the park meets the 32-cycle feedback timer at every phase
+``+test=park``                     park and wake in traffic, both dies parking at once, the peer alone parking, powering down and waking; the peer raising its park as the link returns and lowering it while it waits for the answer to its own link init, after which it must have started no second sequence and forwarding must resume; ``pwr_seam_park`` lowered 0 to 30 seam cycles after the park message with every local core full; four core resets of the peer at an idle die, which must leave ``LINK_ERROR`` at 0; the peer parking after the block is idle, after which both dies must be idle; the adapter dropping the link between two quiet dies, the block parking without it 50 to 400 core cycles later, the link returning 50 to 400 core cycles after that and the peer, having started a sequence, parking 200 to 1,500 core cycles later, in four rounds at adapter latencies of 2, 30, 11 and 25 seam cycles, after which the peer's link init must be answered, its park acknowledged and both dies idle with the link up within 2,000 core cycles of the peer's park while ``pwr_seam_park`` stays high; ``pwr_seam_park`` lowered one seam cycle at a time around the arrival of the park acknowledge, which must leave ``LINK_ERROR`` at 0; ``pwr_seam_park`` raised on a quiet link 0 to 40 seam cycles after a feedback message, so that the park meets the 32-cycle feedback timer at every phase
 ``+test=absent``                   peer absent from power-up, park without a peer, a wake by an isolation pulse of one core cycle, isolation raised with the park request before idle and lowered after a seam reset (no wake, so idle without the link follows), park and wake without a peer, late bring-up, link lost with batches queued behind exhausted credits, park without the link, return of the peer
 ``+test=credits``                  late adapter, an idle peer taking a long grid's ranges while its buffer drains slowly, feedback and peer batches between them; exactly eight flits leave when no credit returns; isolation in traffic with every local core full, batches queued and credits on their way back, then a seam reset under isolation; at an adapter delay of 40 seam cycles and with every local core full, a link drop of 26 seam cycles that loses a burst of three ranges and one of 13 seam cycles after the peer's answer to the new sequence; at an adapter delay of 19 seam cycles, the same two drops with completions released as that answer arrives and the second drop 25 to 33 seam cycles after it, so that the block starts a sequence in the cycle in which it takes the answer, with no batch before the new sequence is acknowledged; the peer forwarding one-warp blocks until the block has received 0x8400 in one sequence, with feedback at least every 98 seam cycles
 ``+test=registers``                identity and control, unmapped and read-only addresses, back-to-back requests, snapshots in traffic, ``FWD_EN`` off and on, reset and park views in ``STATUS``, first access after ``rst_cfg_n``, counters
@@ -167,7 +167,7 @@ Run                                What it does
 The workload is sized for the default of 32 cores, which hold 256 blocks of two warps.
 Own blocks run 140 to 180 core cycles, so one launch per cycle keeps about 160 of them busy and completions arrive at one per cycle on the two channels together.
 The peer's blocks run 80 cycles, which keeps its cores emptier than ours, so the block forwards and the peer returns one block for every block taken.
-``scripts/launch_rate.sh`` runs the same workload at 32 and 64 cores.
+``scripts/launch_rate.sh`` runs the same workload at 32 and 64 cores, and ``make bench-64`` runs every run at 64 cores.
 
 Figures printed by the runs:
 
@@ -208,7 +208,7 @@ L2       park                           park requested with batches in flight bo
 L3       resets                         core reset alone in traffic with the GPC model reset too; stale completions after it are counted and change nothing
 L4       resets                         seam reset alone in traffic and in each seam cycle around a batch; forwarding resumes and no block is lost or repeated
 L5       bist                           starts refused during traffic and with the seam not parked or isolated; passes on idle hardware; planted faults give their first failing address
-B2       workload                       the peak workload reaches 1000; ``scripts/launch_rate.sh`` repeats it at 32 and 64 cores
+B2       workload                       the peak workload reaches 1000; ``scripts/launch_rate.sh`` repeats it at 32 and 64 cores, ``make bench-64`` every run at 64
 B4       park, bist, absent             every east-edge output and ``scan_out[7]`` reads 0 whenever isolation has been on for two core cycles from the cycle after the clamps close (the four-state check is the isolation simulation's)
 C1       resets, park                   the peer's link init retires the ranges that it took before the rest return; no block runs twice
 C2       absent                         park completes with no peer and with the link lost; flushed batches return to local launch
@@ -221,30 +221,32 @@ C6       fit                            a 64-warp grid behind three streams of 8
 Results on the current RTL
 --------------------------
 
-Every run was built with Verilator 5.046 from ``design.json`` by the sign-off command (``signoff run signoff/payette_cwd.toml --only lock,design,bench,coverage,mutants`` on the RTL with the idle link mend, design review row S5) and run at the default 32 cores.
-All twelve runs pass (17 items), and together they take 5.9 s of simulation wall time.
+Every run was built with Verilator 5.046 from ``design.json`` by the sign-off command (``signoff run signoff/payette_cwd.toml --only bench``) and run at the default 32 cores.
+All twelve runs pass (17 items), and together they take 6.7 s of simulation wall time.
+``make bench-64`` builds the same runs with the design at 64 cores, and all twelve pass there as well.
+It takes 112 s of wall time at three threads, 57 s for the build and 55 s for the runs.
 
-==========  ======  ===================================================================================================
-Run         Status  Figures
-==========  ======  ===================================================================================================
-workload    PASS    ``local_launch_permille`` 1000, ``remote_overcommit_blocks`` 0, ``forwarded_permille`` 481
-latency     PASS    ``desc_to_launch_cycles`` 6
-queues      PASS
-fit         PASS    ``core_filling_permille`` 1000, ``ranked_fit_permille`` 1000, ``three_source_permille`` 1000, ``starved_block_wait_cycles`` 300; a freed core is taken within 7 to 17 cycles
-resets      PASS
-park        PASS    ``resume_after_link_init_ns`` 82
-absent      PASS
-credits     PASS
-registers   PASS
-bist        PASS
-mixed       PASS
-hold        PASS
-==========  ======  ===================================================================================================
+==========  ========  ===================  =============================================================================================
+Run         32 cores  64 cores (run time)  Figures at 32 cores, and at 64 where they differ
+==========  ========  ===================  =============================================================================================
+workload    PASS      PASS (3 s)           ``local_launch_permille`` 1000, ``remote_overcommit_blocks`` 0, ``forwarded_permille`` 481 (480 at 64)
+latency     PASS      PASS (1 s)           ``desc_to_launch_cycles`` 6
+queues      PASS      PASS (1 s)
+fit         PASS      PASS (6 s)           ``core_filling_permille`` 1000, ``ranked_fit_permille`` 1000, ``three_source_permille`` 1000, ``starved_block_wait_cycles`` 300 (110 at 64); a freed core is taken within 7 to 17 cycles
+resets      PASS      PASS (7 s)
+park        PASS      PASS (10 s)          ``resume_after_link_init_ns`` 91, 93, 84 and 82 (91, 93, 77 and 116 at 64)
+absent      PASS      PASS (3 s)
+credits     PASS      PASS (11 s)
+registers   PASS      PASS (1 s)
+bist        PASS      PASS (5 s)
+mixed       PASS      PASS (3 s)
+hold        PASS      PASS (4 s)
+==========  ========  ===================  =============================================================================================
 
 Mutants and planted faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check of the sign-off command (``--only mutants``) catches 29 of 30 mutants over all modules (96.7%) and 18 of 20 in control logic (90%), with the same RTL and bench, as with release 2.0's RTL at commit 80cff30; the survivors are the same three.
+The mutant check of the sign-off command (``--only mutants``) catches 29 of 30 mutants over all modules (96.7%) and 18 of 20 in control logic (90%), with the RTL that carries the idle link mend (design review row S5) and the bench with the park run's case of a peer park lowered while the peer waits, as with release 2.0's RTL at commit 80cff30; the survivors are the same three. The same run reads 98.3% of lines and 97.6% of branches covered.
 An earlier draw of the same RTL left mutant 108 alive, the core reset term of the isolation-seen register read inverted; the absent run's case of isolation that began before idle fails with that mutation (``pwr_seam_idle did not rise within 3000 core cycles of the park request``) and passes without it.
 Each check added for a mutant was seen to fail once.
 We planted the fault by hand in a scratch copy of the RTL, behind a plusarg, built the bench against that copy with Verilator and ran all runs with each fault on and off.
@@ -263,6 +265,10 @@ class 2 bound of the size class stuck true in grid slot 1                  fit  
 reservation history of two cycles back never live                          fit             32-warp block 2 went to core 31, expected core 30
 end of an incoming range not seen by the ticket rotation                   fit             788 launches in 800 cycles with three sources offering
 =========================================================================  ==============  ==============================================================
+
+``make bench-64-fault`` puts the idle term back into the link-up start of a sequence in a copy of the balancer (design review row S5) and runs the park run at 64 cores, which must fail.
+It fails with ``the two dies were not idle together with the link up within 2000 core cycles of the peer's park (round 0 ...; 0 flits from the block since the link came back, peer waiting 1, its park acknowledged 0, pwr_seam_idle 1, STATUS 00004a0f)``.
+A peer model that starts a sequence at every fall of its park fails the park run at 32 cores with ``the peer started 2 sequences after the link returned, expected 1``.
 
 Remaining weaknesses
 ~~~~~~~~~~~~~~~~~~~~
@@ -306,3 +312,9 @@ A single run can be repeated from its command file beside the log, and ``+trace`
 ``+grant_delay=N`` makes the peer wait N seam cycles after its link comes up before it grants its initial credits.
 The runs use 0, the earliest that the interface note allows, and a larger value only helps to look past a failure at link bring-up.
 ``scripts/launch_rate.sh`` builds the bench at 32 and 64 cores from a copy that passes ``NUM_CORES`` to the design, runs the workload at each size and fails unless both reach 1000.
+
+``make bench-64`` (``scripts/bench_sizes.sh``) builds the bench at 64 cores from the same copy and runs every run of ``design.json`` with its plusargs, one log each in ``build/tb/bench_64``.
+It fails unless every run ends with ``BENCH PASS`` and exits cleanly, so a failed build, a run without a verdict and a run past 80 s (four times the bench's time-out) fail as well.
+The build compiles at -O0, because the bench's run process becomes one C++ function that takes about 18 minutes at Verilator's -Os and under a minute at -O0.
+Each run then takes up to 11 s, against under 2 s in the sign-off command's build.
+``BENCH_CORES`` sets another size, ``BENCH_TESTS`` picks runs by test name, ``BENCH_OPT`` sets another optimization level, and a file given as an argument stands in for the design or bench file of the same name.

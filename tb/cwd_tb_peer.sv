@@ -1292,7 +1292,8 @@ module cwd_tb_peer #(
     if (peer_park && !link_up && !peer_idle) begin
       flush_queued_batches();
     end
-    if (!peer_park && peer_park_was && link_up && !core_in_reset) begin
+    // Only a park that went out leaves a parked state at the block, which a new sequence must clear.
+    if (!peer_park && peer_park_was && park_sent && link_up && !core_in_reset) begin
       start_sequence();
     end
     if (peer_park && link_up && !waiting && !park_sent && !core_in_reset) begin

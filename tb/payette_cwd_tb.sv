@@ -2223,6 +2223,8 @@ module payette_cwd_tb #(
     traffic_on = 1'b1;
     wait_resumed(3000);
 
+    check_peer_park_while_waiting();
+
     // LINK_ERROR holds until a core reset, so a core and seam reset follows each case that may set
     // it, and the next case starts from a clean status.
     check_park_lowered_behind_message();
@@ -2251,6 +2253,47 @@ module payette_cwd_tb #(
     while (u_peer.link_inits_received == seen && waited < limit_cycles) begin
       @(negedge clk_core);
       waited++;
+    end
+  endtask
+
+  // The peer raises its park just after the link returns and lowers it while it still waits for the
+  // answer to its link init, so no park of the peer went out and its fall starts no sequence.
+  task automatic check_peer_park_while_waiting();
+    string           name;
+    longint unsigned inits_before;
+    int unsigned     waited;
+
+    name = "peer park raised and lowered while the peer waits";
+    begin_case(name);
+    @(negedge clk_core);
+    u_peer.adapter_on = 1'b0;
+    core_wait(100);
+    inits_before = u_peer.link_inits_sent;
+    u_peer.adapter_on = 1'b1;
+    waited = 0;
+    while (u_peer.link_inits_sent == inits_before && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    u_peer.peer_park = 1'b1;
+    core_wait(10);
+    if (u_peer.link_inits_sent != inits_before + 1 || !u_peer.waiting || u_peer.park_sent) begin
+      fail($sformatf("%s: the peer was not waiting without a park when its park fell (link inits %0d, waiting %0d, park sent %0d)",
+                     name, u_peer.link_inits_sent - inits_before, u_peer.waiting, u_peer.park_sent));
+    end
+    u_peer.peer_park = 1'b0;
+    wait_link_settled(2000);
+    waited = 0;
+    while (u_peer.first_batch_after_init == 0 && waited < 3000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (u_peer.first_batch_after_init == 0) begin
+      fail($sformatf("%s: no batch reached the peer within 3000 core cycles of the link init exchange", name));
+    end
+    if (u_peer.link_inits_sent != inits_before + 1) begin
+      fail($sformatf("%s: the peer started %0d sequences after the link returned, expected 1", name,
+                     u_peer.link_inits_sent - inits_before));
     end
   endtask
 
