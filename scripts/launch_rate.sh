@@ -19,9 +19,10 @@ cells=("$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101
        "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 
 status=0
+# At -O0 the bench's run process compiles in about a minute instead of about 18 at Verilator's -Os.
 for cores in 32 64; do
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "${JOBS:-3}" \
-    --top-module payette_cwd_tb -GNUM_CORES="$cores" -Mdir "$build/obj_$cores" \
+    -MAKEFLAGS "OPT_FAST=-O0" --top-module payette_cwd_tb -GNUM_CORES="$cores" -Mdir "$build/obj_$cores" \
     "${cells[@]}" "${rtl[@]}" "${bench[@]}" "${macros[@]}" "$build/payette_cwd_tb.sv" > "$build/build_$cores.log" 2>&1
 
   "$build/obj_$cores/Vpayette_cwd_tb" +test=workload +period_ns=1.25 > "$build/run_$cores.log" 2>&1 || true
