@@ -62,6 +62,9 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 22   clean clone, 710e93c         1.0 sign-off   +5.2 (every mode)  0.0       +1.5       0         0      80,343 cells
      1.1 ECO, 710e93c             ECO route      not timed                               0         0      80,423 cells
 23   clean clone, 80cff30         2.0 sign-off   +4.0 (every mode)  0.0       +2.8       0         0      89,154 cells
+24   clean clone, 6e57667         global route   +0.1 (clk_core)    0.0       +10.0      0               89,149 cells
+                                                 +23.3 (clk_seam)
+                                                 +2.2 (bounds)
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -83,6 +86,8 @@ Run 21 is release 1.2's spare ECO built by hand and then through ``make`` in a d
 Run 22 is release 1.2's release run, ``make signoff`` in a clean clone of commit 710e93c (runs record of run 22); its release 1.0 part repeats run 20 byte for byte up to the final database and passes sign-off with the same figures, and release 1.1's ECO reached its routed database, byte for byte run 20's, before the make was stopped for the session's work to land.
 
 Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit 80cff30, continued from its repair stage at commits 42135dd and 8a79310 (runs record of run 23), the first layout of the mended RTL; its timing is its sign-off run's worst over every mode at SS (setup) and FF (hold), its overflow that of the global route stage and of the repair stage's incremental one, and its DRC count the router's after the repair stage's route.
+
+Run 24 is release 2.0 laid out again from the RTL with the idle link mend (design review row S5), ``make signoff`` in a clean clone of commit 6e57667 (runs record of run 24); it has reached its global route, whose timing and overflow the row gives, and its detailed route goes on.
 
 ``23_grouted.png`` is drawn by ``scripts/layout_png.py`` from run 23's global-routed DEF (release 2.0), by hand beside its detailed route.
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture PICTURE_STAGE=final`` (``scripts/layout_png.py --floorplan``) from run 23's final DEF (release 2.0) in its clean clone.

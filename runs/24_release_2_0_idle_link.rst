@@ -1,0 +1,35 @@
+24 Release 2.0 with the idle link mend
+======================================
+
+Run 24 lays out release 2.0 again, from the RTL that carries the idle link mend (design review row S5): an idle die whose link comes back now starts a sequence as at any other link up, so it answers the peer's link init and acknowledges the peer's later park.
+Run 23's layout predates that mend, and the mend changes the balancer's netlist, so the layout is a new run from synthesis.
+It is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in a clean clone of commit 6e57667 with an empty build folder, six threads for the flow's stages and twelve for the router and the sign-off run.
+The stages up to placement ran first as ``make place`` in the same clone, so that the clock tree could be looked at before the rest.
+Commits after 6e57667 change benches, scripts of the sign-off recipe, documents and records only, so no stage input of the run changes.
+
+Stages
+------
+
+==================================  ===========  ===========================================================
+Stage                               Ended        Result
+==================================  ===========  ===========================================================
+synthesis                           21:12        78,726 cells, 19,237 um2 with the macros (78,848 in run 23)
+floorplan, placement                21:18        clk_core -17.1 ps, clk_seam +21.4 ps, bounds +2.2 ps (placement estimates)
+clock tree                          21:34        clk_core -0.6 ps of setup and -5.9 ps of hold before the global-route repair, 4,143 hold buffers
+global route and its repair         22:05        overflow 0; clk_core +0.1 ps of setup and +10.0 ps of hold, clk_seam +23.3 and +10.1, bounds +2.2 ps (31 min 41 s)
+==================================  ===========  ===========================================================
+
+The clock tree's arrivals at the ``clk_core`` register clock pins, read by hand at SS in ``func`` with placement estimates on ``cts.odb``, span 346.5 to 400.2 ps (53.7 ps), where run 23's clock tree read 78.8 ps on its own.
+The tree builder again hung the clock gates at different depths (the intake heads' gates four to six buffers below the clock pin, the rasterizer's slot gates three to six), and the estimates of that stage differed from the extracted arrivals by 10 to 55 ps per subtree on run 23, so only the sign-off figure can show whether the skew bound is met.
+
+The project's own figures on the global-routed database, run by hand beside the detailed route (``make design-figures loop-path FIGURES_STAGE=grouted``, placement estimates)::
+
+    cells and macros over the core     63.5%
+    standard cells                     89149
+    PASS   SLVT share at most 25%: 15973 of 89149 standard cells, 17.9%
+    density of u_balancer              20555 cells, leads 64 bins, mean 55.1%, highest 79.5%
+    densest 10 um bin                  79.5% in the bin at (201, 45) um
+    PASS   loop slack not negative: worst 30.8 ps
+    MISS   loop within 60 um of its commit register: 148.9 um, u_tracker.g5152 on the path into u_tracker.core_q[784]$_DFF_P_
+
+The floorplan is run 23's, so the densest bin stays in the balancer and the loop distance stays at about 149 um (``densest-bin`` and ``loop-path-distance`` in ``signoff/pending``).
