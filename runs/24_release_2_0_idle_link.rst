@@ -17,6 +17,9 @@ synthesis                           21:12        78,726 cells, 19,237 um2 with t
 floorplan, placement                21:18        clk_core -17.1 ps, clk_seam +21.4 ps, bounds +2.2 ps (placement estimates)
 clock tree                          21:34        clk_core -0.6 ps of setup and -5.9 ps of hold before the global-route repair, 4,143 hold buffers
 global route and its repair         22:05        overflow 0; clk_core +0.1 ps of setup and +10.0 ps of hold, clk_seam +23.3 and +10.1, bounds +2.2 ps (31 min 41 s)
+detailed route                      00:00        32,390, 6,866, 5,524, 868, 456, 173, 103, 31, 24, 13, 2, 2 and 0 markers
+                                                 in thirteen passes, 1 h 54 min, peak 36.4 GB
+repair stage, first two scripts     00:06        see below
 ==================================  ===========  ===========================================================
 
 The clock tree's arrivals at the ``clk_core`` register clock pins, read by hand at SS in ``func`` with placement estimates on ``cts.odb``, span 346.5 to 400.2 ps (53.7 ps), where run 23's clock tree read 78.8 ps on its own.
@@ -33,3 +36,29 @@ The project's own figures on the global-routed database, run by hand beside the 
     MISS   loop within 60 um of its commit register: 148.9 um, u_tracker.g5152 on the path into u_tracker.core_q[784]$_DFF_P_
 
 The floorplan is run 23's, so the densest bin stays in the balancer and the loop distance stays at about 149 um (``densest-bin`` and ``loop-path-distance`` in ``signoff/pending``).
+
+The detailed route converged in thirteen passes where run 23's needed twenty and left one marker, so the repair stage starts from a clean route.
+
+Repair stage
+------------
+
+``flow/eco.tcl`` extracted the routed database and timed it before any repair::
+
+    clk_core worst setup slack -67.4 ps, worst hold slack -8.3 ps
+    clk_seam worst setup slack 10.2 ps, worst hold slack 4.2 ps
+    clk_cfg worst setup slack 362.6 ps, worst hold slack 6.5 ps
+    Routed database on extracted parasitics: worst setup -67.4 ps, worst hold -8.3 ps, router markers 0
+
+The twenty worst ``clk_core`` endpoints are again the tracker's commit registers (``u_tracker.core_q``, ``cand_value``), from -67.4 to -52.1 ps, where the global route had read +0.1 ps.
+``flow/eco_apply.tcl`` closed them with threshold swaps, as in runs 13 and 23::
+
+    SLVT swap round 1: 519 cells, worst setup -39.0 ps
+    ...
+    SLVT swap round 10: 3 cells, worst setup -0.6 ps
+    Cells swapped to SLVT: 602
+    SLVT cells: 16572 of 88861, 0 returned to LVT
+    After repair on extracted and estimated parasitics: worst setup 3.7 ps, worst hold 5.1 ps
+    ECO cells: 23 added, 4 resized, 602 swapped in place
+    Router markers: 0, with 0 cells beside them and 0 signal nets
+
+The repair stage's detailed route (``flow/eco_route.tcl``, first attempt) started at 00:07.
