@@ -61,4 +61,9 @@ The twenty worst ``clk_core`` endpoints are again the tracker's commit registers
     ECO cells: 23 added, 4 resized, 602 swapped in place
     Router markers: 0, with 0 cells beside them and 0 signal nets
 
-The repair stage's detailed route (``flow/eco_route.tcl``, first attempt) started at 00:07.
+The repair stage's detailed route (``flow/eco_route.tcl``) started at 00:07 and its first attempt stopped in the third pass at 00:49, after 605 and 329 markers, with ``[ERROR DRT-1231] Pin u_intake.gen_head\[4\].head_q\[43\]$_DFF_P_/D does not have access point``.
+Run 23's first attempt had stopped the same way on another pin (``u_balancer.ent_grid_q[337]``), so the stop is not bound to one net.
+The make recipe wrote the pin into ``eco_no_access.txt`` and started the second attempt at 00:49, with that pin's net unwired, which is the first time the retry runs on its own in a clean build.
+
+A CI dry run of commit 788572a (``.ci/run`` in a clean clone with an empty HOME) ran beside that route from 00:31 and ended with exit 0 after 1,048 s; its three jobs (``rtl_sims`` with the bench at 64 cores and its fault, ``scan_sims``, ``signoff``) ended with exit 0.
+The machine's free memory fell to 1.1 GB at 00:42 with both running, so a CI dry run beside the router is near the limit of the machine.

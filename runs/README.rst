@@ -87,7 +87,7 @@ Run 22 is release 1.2's release run, ``make signoff`` in a clean clone of commit
 
 Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit 80cff30, continued from its repair stage at commits 42135dd and 8a79310 (runs record of run 23), the first layout of the mended RTL; its timing is its sign-off run's worst over every mode at SS (setup) and FF (hold), its overflow that of the global route stage and of the repair stage's incremental one, and its DRC count the router's after the repair stage's route.
 
-Run 24 is release 2.0 laid out again from the RTL with the idle link mend (design review row S5), ``make signoff`` in a clean clone of commit 6e57667 (runs record of run 24); it has reached its global route, whose timing and overflow the row gives, and its detailed route goes on.
+Run 24 is release 2.0 laid out again from the RTL with the idle link mend (design review row S5), ``make signoff`` in a clean clone of commit 6e57667 (runs record of run 24); its row gives the global route's timing and overflow; the detailed route ended with 0 markers and the repair stage's route goes on.
 
 ``23_grouted.png`` is drawn by ``scripts/layout_png.py`` from run 23's global-routed DEF (release 2.0), by hand beside its detailed route.
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture PICTURE_STAGE=final`` (``scripts/layout_png.py --floorplan``) from run 23's final DEF (release 2.0) in its clean clone.

@@ -33,7 +33,7 @@ Open:
 - The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.6% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
 - A build from a clean folder runs the repair stage's detailed route twice: the router's first attempt stops on DRT-1231 (a pin without an access point) after about 84 minutes on a net that the repair did not touch, and the make recipe routes again with that net unwired (floorplan note, routing). Run 23's route ran as that second attempt; the first attempt's stop was seen in the same run, before the recipe existed.
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
-- The RTL in `rtl/` mends row S5 of the design review (an idle die whose link came back took no message, so a peer that parked after it never reached idle), with its bench case in `test=park` and scenario 10 of the seam model (bench 12 of 12, mutants 29 of 30 and 18 of 20, launch rate 1000 at 32 and 64 cores on that RTL), but run 23's layout was built before it. Release 2.0 is therefore to be laid out again from the current RTL, which still reads `ID.REVISION` 0x03; until then the views and figures above are those of commit 80cff30's RTL.
+- The RTL in `rtl/` mends row S5 of the design review (an idle die whose link came back took no message, so a peer that parked after it never reached idle), with its bench case in `test=park` and scenario 10 of the seam model (bench 12 of 12 at 32 and at 64 cores, mutants 29 of 30 and 18 of 20, launch rate 1000 at 32 and 64 cores on that RTL), but run 23's layout was built before it. Release 2.0 is being laid out again from the current RTL, which still reads `ID.REVISION` 0x03, as run 24 (`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 6e57667; no later commit changes a stage input). It has passed its global route (overflow 0), its detailed route (0 markers) and the repair stage's first two scripts (+3.7 ps of setup and +5.1 ps of hold on extracted and estimated parasitics), and its repair route runs as the recipe's second attempt after the first stopped on DRT-1231 (runs record of run 24). Until it is signed off, the views and figures above are those of commit 80cff30's RTL.
 - Row S6 of the design review stands without a fix: a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
 - Scenarios 1 and 2 of the seam model took 259 and 244 s at four threads with the S5 mend, against the `make model` limit of 300 s, so the model's default is now four threads and the margin is thin.
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
@@ -61,7 +61,7 @@ Its RTL is release 1.1's (release 1.0's sources with the patches of `eco/` appli
 | 12. A park acknowledge that arrived as park fell set LINK_ERROR | A park acknowledge with no park outstanding is dropped as stale and is never an error |
 
 The review of the change and the seam message model led to four more changes (design review, rows S1 to S8): a waiting die neither uses nor checks feedback, a re-base taken while waiting counts as the first since a core reset only if it ends the waiting, a memory test start also needs `STATUS.RETAIN_EMPTY`, and every header after a park message carries fits of 0 until the snapshot shows park low (a defect that a bench case of this release found).
-After run 23, row S5 was mended too: an idle die whose link comes back, after a link drop during idle or after a park without a link, starts a sequence as at any other link up and stays idle through it, so it answers the peer's link init and acknowledges the peer's later park (flit section, Park). That mend is not in run 23's layout (section Status).
+After run 23, row S5 was mended too: an idle die whose link comes back, after a link drop during idle or after a park without a link, starts a sequence as at any other link up and stays idle through it, so it answers the peer's link init and acknowledges the peer's later park (flit section, Park). That mend is not in run 23's layout, and run 24 lays the block out again with it (section Status).
 The hand-off UPF is now written for the flat netlist, whose seam cells are leaf instances named `u_seam.*`, and `make check-upf` reads it with the netlist (section Open above).
 
 The layout is a new run from the mended RTL rather than a functional ECO: the change touches the balancer, the rasterizer, the tracker, the seam and the register block, about 4,700 cells at synthesis, and release 1.1's database would first have to be rebuilt.
@@ -93,6 +93,7 @@ Results of release 2.0's RTL at commit 80cff30 with the bench of commit 19ba47b 
 
 - Bench: 12 of 12 runs pass (17 items); 1000 local launches per 1000 core cycles in the workload run, 481 forwarded, 0 blocks over the peer's capacity, 6 cycles from queue head to first launch.
 - Launch rate (`scripts/launch_rate.sh`): 1000 at 32 and at 64 cores.
+- Bench at 64 cores (`make bench-64`, with the S5 mend and the bench of commit 46b94a0): 12 of 12 runs pass; `make bench-64-fault` puts the idle term back into the link-up start of a sequence and its park run fails with STATUS 00004a0f, as it must.
 - The four-state reset check, the isolation simulation in its isolated and hold cases, and their three faults pass as they must.
 - Protocol models (`make model` at commit 80cff30, two threads beside other jobs): every run ends with no error found, the tracker model with 2.92M states in 178 s and the seam scenarios 0 to 9 with at most 3.92M states and 150 s (scenario 3); scenario 0 is cut down to stay within five minutes (seam note, protocol model). With the S5 mend the seam scenarios 0 to 10 end with no error found at four threads, the longest scenario 1 with 11.3M states in 259 s (seam note, protocol model); the tracker model was not run again, since the mend does not touch it.
 - Coverage: 98.3% of lines and 97.6% of branches. Mutants: 29 of 30 of the whole draw (96.7%) and 18 of 20 of the control draw (90%), against 85% and 70%; the survivors are release 1.1's three (23, 92 and 102, verification note). A fourth survivor of an earlier draw of this release, mutant 108 in the new isolation-seen register, is caught by a case of `test=absent`. The bench's simulation took 3.9 s in all (`rtl_simulation_s`).
@@ -171,8 +172,8 @@ CI runs `.ci/run`, whose test command is:
 
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
-It runs beside the flow through global placement (`make place`), as do the four-state reset check and the isolation simulation with their planted faults.
-A dry run of commit 9b887aa from a clean clone with an empty HOME ended with exit 0 after 978 s (16.3 minutes) beside a launch rate run, and one of commit 8a79310 after 1,125 s beside the repair stage's detailed route of run 23.
+It runs beside the flow through global placement (`make place`), as do the four-state reset check, the isolation simulation and the bench at 64 cores with their planted faults.
+A dry run of commit 788572a from a clean clone with an empty HOME ended with exit 0 after 1,048 s (17.5 minutes) beside the repair stage's detailed route of run 24, and one of commit 8a79310 after 1,125 s beside that of run 23.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, the tracker loop report with its commit registers moved away, and the UPF check on the placed netlist with its fault.
 
 ## Make targets
@@ -195,6 +196,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | `bump-sources` | writes `signoff/bumps.toml`, the bump feed points of the IR run, from the floorplan's grid (with a `-fault` twin) |
 | `xprop-sim`, `iso-sim`, `scan-sim` | the four-state reset check, the isolation simulation and the scan shift simulation (`SCAN_STAGE`), each with a `-fault` twin, and `iso-sim-hold-fault`, in which the isolation register loses its hold and the hold case must see the seam's X |
 | `iso-sim-gate` | the isolation simulation on the flat netlist of a stage (`ISO_STAGE`, default `final`), with every net of a `u_seam` cell forced to X, and its `-fault` twin |
+| `bench-64` | every run of the sign-off bench with the design at 64 cores (`scripts/bench_sizes.sh`), and `bench-64-fault`, in which the balancer's idle link mend is taken out and the park run must fail |
 | `model` | both Murphi models, the seam model in all eleven scenarios (outside CI) |
 
 `build/` holds every result and is not committed.
