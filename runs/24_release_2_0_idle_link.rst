@@ -67,3 +67,43 @@ The make recipe wrote the pin into ``eco_no_access.txt`` and started the second 
 
 A CI dry run of commit 788572a (``.ci/run`` in a clean clone with an empty HOME) ran beside that route from 00:31 and ended with exit 0 after 1,048 s; its three jobs (``rtl_sims`` with the bench at 64 cores and its fault, ``scan_sims``, ``signoff``) ended with exit 0.
 The machine's free memory fell to 1.1 GB at 00:42 with both running, so a CI dry run beside the router is near the limit of the machine.
+
+The second attempt (``eco_route_2.log``) ran from 00:49 to 01:50 and ended with no marker: 605, 329, 319, 41, 1, 1 and 0 markers in seven passes, 57 minutes in the router, peak 38.1 GB::
+
+    Nets: kept 89223, kept wire changed by the router 523, left unrouted 60, patches the router replaced 2, routed anew 56; patches to restore 1
+    Patches written back to kept nets: 1
+    Router markers after the ECO route: 0
+
+The stage saved ``final.odb`` at 01:49 and ``final.gds`` at 01:50, and the make's sign-off run followed.
+
+Sign-off
+--------
+
+The sign-off run of the make (``signoff run signoff/payette_cwd.toml -j 12 --out build/signoff/payette_cwd --record``, 01:50 to 02:08) failed on setup alone::
+
+    FAIL  slack        61 of 63 items passed, 314 s
+            fail setup/func/SS: -0.009362 ns (at least 0), u_tracker.ap_onehot_q[15]$_SDFFCE_PN0P_/QN to u_tracker.core_q[136]$_DFF_P_/D; 10 of 25250 endpoints miss, by 0.0739 ns in all
+            fail setup/seam_off/SS: -0.009362 ns (at least 0), u_tracker.ap_onehot_q[15]$_SDFFCE_PN0P_/QN to u_tracker.core_q[136]$_DFF_P_/D; 10 of 25237 endpoints miss, by 0.0739 ns in all
+    SIGNOFF FAIL payette_cwd (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ==========================================================================
+Item (report.json)                     Result
+=====================================  ==========================================================================
+setup, worst                           -9.4 ps at SS in ``func`` and ``seam_off`` (10 endpoints, 73.9 ps in all), ``u_tracker.ap_onehot_q[15]`` to ``u_tracker.core_q[136]``; TT +135.5 ps, FF +207.4 ps, ``shift`` +848.4 ps
+hold, worst                            +3.3 ps at FF in every mode
+routing, DRC                           0 router markers, DRC pass (80 of 400 windows)
+IR drop, static                        VDD 1.96% (13.7 mV)
+power                                  86.75 mW at TT on ``test=workload``
+clock                                  slew 39.3 ps worst at TT, ``clk_core`` skew 71.9 ps as the command reads it
+gate-level bench, rtl, equiv           24 of 24; pass; pass
+coverage, mutants                      98.3% and 97.6%; 29 of 30 and 18 of 20
+=====================================  ==========================================================================
+
+The ten endpoints are the tracker's commit registers (``u_tracker.core_q``), the loop that the repair stage had closed at +3.7 ps on its own extraction and estimates; the sign-off extraction reads the same path 13 ps slower.
+The failing path runs from ``ap_onehot_q[15]`` through four buffers of the one-hot fan-out (``u_tracker.g3385``, a ``BUFx2`` on ten loads with 150 ps of slew, then ``g3472``, ``g3670`` and ``g3898``) into the commit logic, and its capture clock comes through the gate of tracker core 3.
+The run's ``--record`` renewed the ``payette_cwd`` rows of ``runs/signoff.csv`` in the clone; those rows are not committed, since the run failed, and the committed rows remain run 23's.
+
+Next step
+---------
+
+The misses are small and lie on one loop, so they call for a timing ECO on the final database rather than a new layout: threshold swaps and sizing on the ten paths, in place where the footprint allows, with a margin over the repair stage's own figure that covers the 13 ps by which the sign-off extraction differs on this loop, as a scripted stage after ``final.odb``, then the sign-off run again.

@@ -62,9 +62,7 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 22   clean clone, 710e93c         1.0 sign-off   +5.2 (every mode)  0.0       +1.5       0         0      80,343 cells
      1.1 ECO, 710e93c             ECO route      not timed                               0         0      80,423 cells
 23   clean clone, 80cff30         2.0 sign-off   +4.0 (every mode)  0.0       +2.8       0         0      89,154 cells
-24   clean clone, 6e57667         global route   +0.1 (clk_core)    0.0       +10.0      0               89,149 cells
-                                                 +23.3 (clk_seam)
-                                                 +2.2 (bounds)
+24   clean clone, 6e57667         sign-off FAIL  -9.4 (SS, func)    -0.07     +3.3       0         0      89,172 cells
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -87,7 +85,7 @@ Run 22 is release 1.2's release run, ``make signoff`` in a clean clone of commit
 
 Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit 80cff30, continued from its repair stage at commits 42135dd and 8a79310 (runs record of run 23), the first layout of the mended RTL; its timing is its sign-off run's worst over every mode at SS (setup) and FF (hold), its overflow that of the global route stage and of the repair stage's incremental one, and its DRC count the router's after the repair stage's route.
 
-Run 24 is release 2.0 laid out again from the RTL with the idle link mend (design review row S5), ``make signoff`` in a clean clone of commit 6e57667 (runs record of run 24); its row gives the global route's timing and overflow; the detailed route ended with 0 markers and the repair stage's route goes on.
+Run 24 is release 2.0 laid out again from the RTL with the idle link mend (design review row S5), ``make signoff`` in a clean clone of commit 6e57667 (runs record of run 24); its timing is its sign-off run's, which failed on setup at SS on ten of the tracker's commit registers, its overflow that of the global route stage and its DRC count the router's after the repair stage's route.
 
 ``23_grouted.png`` is drawn by ``scripts/layout_png.py`` from run 23's global-routed DEF (release 2.0), by hand beside its detailed route.
 ``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture PICTURE_STAGE=final`` (``scripts/layout_png.py --floorplan``) from run 23's final DEF (release 2.0) in its clean clone.

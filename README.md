@@ -15,6 +15,7 @@ The picture is drawn by `make floorplan-picture PICTURE_STAGE=final` from the fi
 
 The current release is 2.0, the design of run 23 (runs record of run 23): a new layout of the RTL that mends the port-level defects of release 1.1 (section Release 2.0).
 It was built by `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone with an empty build folder, its stages up to the routed database from the scripts of commit 80cff30, the repair stage's first two scripts from those of commit 42135dd and its detailed route from those of commit 8a79310; no later commit changes a stage's input.
+Run 23's layout predates the mend of design review row S5 in `rtl/`; run 24 lays out the current RTL and has not passed sign-off yet (setup -9.4 ps at SS, see Open below), so the views and figures in this list remain run 23's.
 
 - Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv`): **SIGNOFF PASS**, 27 checks; setup +3.97 ps (SS, func and seam_off), hold +2.84 ps (FF, every mode), no routing or DRC marker (the command's DRC deck ran on 80 of the die's 400 windows, as it draws them), IR drop 1.95% (VDD), power 86.77 mW at TT.
 - The release run, `signoff run signoff/payette_cwd.toml --release -j 8 --out build/signoff/release` in the same clone after the make (17:59 to 18:28, beside `make handoff`): **SIGNOFF PASS**, 28 checks passed (the record among them, 24 of 24 against `runs/signoff.csv`), lock, frozen, antenna, rebuilt, levels and faults not applicable.
@@ -33,7 +34,7 @@ Open:
 - The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.6% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
 - A build from a clean folder runs the repair stage's detailed route twice: the router's first attempt stops on DRT-1231 (a pin without an access point) after about 84 minutes on a net that the repair did not touch, and the make recipe routes again with that net unwired (floorplan note, routing). Run 23's route ran as that second attempt; the first attempt's stop was seen in the same run, before the recipe existed.
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
-- The RTL in `rtl/` mends row S5 of the design review (an idle die whose link came back took no message, so a peer that parked after it never reached idle), with its bench case in `test=park` and scenario 10 of the seam model (bench 12 of 12 at 32 and at 64 cores, mutants 29 of 30 and 18 of 20, launch rate 1000 at 32 and 64 cores on that RTL), but run 23's layout was built before it. Release 2.0 is being laid out again from the current RTL, which still reads `ID.REVISION` 0x03, as run 24 (`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 6e57667; no later commit changes a stage input). It has passed its global route (overflow 0), its detailed route (0 markers) and the repair stage's first two scripts (+3.7 ps of setup and +5.1 ps of hold on extracted and estimated parasitics), and its repair route runs as the recipe's second attempt after the first stopped on DRT-1231 (runs record of run 24). Until it is signed off, the views and figures above are those of commit 80cff30's RTL.
+- The RTL in `rtl/` mends row S5 of the design review (an idle die whose link came back took no message, so a peer that parked after it never reached idle), with its bench case in `test=park` and scenario 10 of the seam model (bench 12 of 12 at 32 and at 64 cores, mutants 29 of 30 and 18 of 20, launch rate 1000 at 32 and 64 cores on that RTL), but run 23's layout was built before it. Release 2.0 is being laid out again from the current RTL, which still reads `ID.REVISION` 0x03, as run 24 (`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 6e57667; no later commit changes a stage input). It reached its final database (global route overflow 0, 0 router markers, the repair route as the recipe's second attempt after the first stopped on DRT-1231), but its sign-off run ended **SIGNOFF FAIL** on setup alone: -9.4 ps at SS in `func` and `seam_off` on ten of the tracker's commit registers (73.9 ps in all), which the repair stage had closed at +3.7 ps on its own parasitics; hold +3.3 ps, routing, DRC, IR (1.96%), power (86.75 mW) and the other 26 checks pass (runs record of run 24). A timing ECO on that final database comes next. Until it is signed off, the views and figures above are those of commit 80cff30's RTL.
 - Row S6 of the design review stands without a fix: a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
 - Scenarios 1 and 2 of the seam model took 259 and 244 s at four threads with the S5 mend, against the `make model` limit of 300 s, so the model's default is now four threads and the margin is thin.
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
