@@ -103,6 +103,15 @@ The ten endpoints are the tracker's commit registers (``u_tracker.core_q``), the
 The failing path runs from ``ap_onehot_q[15]`` through four buffers of the one-hot fan-out (``u_tracker.g3385``, a ``BUFx2`` on ten loads with 150 ps of slew, then ``g3472``, ``g3670`` and ``g3898``) into the commit logic, and its capture clock comes through the gate of tracker core 3.
 The run's ``--record`` renewed the ``payette_cwd`` rows of ``runs/signoff.csv`` in the clone; those rows are not committed, since the run failed, and the committed rows remain run 23's.
 
+The project's own scripts on the final database followed in the same make, which ended at 02:41 with ``signoff-base failed: signoff-run clock-report loop-path``:
+
+- Design figures: 89,172 standard cells and 12 macros, SLVT 16,572 (18.6%); densest 10 um bin 79.5% at (201, 45) um in the balancer.
+- Clock report: slew within its limits everywhere (136.9 ps at the ``clk_core`` root against 320 ps); skew at SS ``clk_core`` 76.9 ps (318.1 to 394.9 ps, MISS against 60 ps), ``clk_seam`` 22.0 ps; at FF 51.1 ps for ``clk_core``.
+- Scan shift: 8 chains, 12,005 flops, on each clock alone and on all together.
+- Gate-level isolation simulation: the isolated and hold cases pass; its fault fails as it must (29,367 flop checks with X).
+- Tracker loop: -9.4 ps of slack (MISS, the sign-off run's setup miss), farthest cell ``u_tracker.g6769`` 75.8 um from ``u_tracker.core_q[127]`` (MISS against 60 um; 148.0 um on run 23).
+- Launch rate: 1000 at 32 and at 64 cores, in 2 minutes at -O0.
+
 Next step
 ---------
 
