@@ -14,7 +14,7 @@ export TMPDIR := /tmp
   iso-sim-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault \
-  bench-64 bench-64-fault
+  bench-64 bench-64-fault eco-vt-fault
 
 # FLOW
 synth: $(BUILD)/synth.v
@@ -54,7 +54,7 @@ $(BUILD)/eco_placed.odb: $(BUILD)/routed.odb flow/eco.tcl flow/eco_apply.tcl flo
 # The ECO's route runs up to three times. An attempt that stops on DRT-1231 (a pin without an access point, see
 # flow/eco_route.tcl) adds the pin to eco_no_access.txt, and the next attempt routes that pin's net again; any other
 # failure, or a DRT-1231 line that cannot be read, stops the stage.
-$(BUILD)/final.odb: $(BUILD)/eco_placed.odb flow/eco_route.tcl flow/eco_lib.tcl flow/route_patches.py $(FLOW_LIB)
+$(BUILD)/eco_routed.odb: $(BUILD)/eco_placed.odb flow/eco_route.tcl flow/eco_lib.tcl flow/route_patches.py $(FLOW_LIB)
 	for attempt in 1 2 3; do \
 	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route_$$attempt.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && exit 0; \
@@ -66,6 +66,21 @@ $(BUILD)/final.odb: $(BUILD)/eco_placed.odb flow/eco_route.tcl flow/eco_lib.tcl 
 	    echo "eco_route: DRT-1231 again on a pin already listed"; exit 1; fi; \
 	  cat $(BUILD)/eco_no_access_new.txt >> $(BUILD)/eco_no_access.txt; \
 	done; exit 1
+
+# Threshold swaps on the routed ECO: flow/eco_vt.tcl extracts it and lists the swaps, flow/eco_vt_apply.tcl makes
+# them on the database as routed and saves the final database.
+$(BUILD)/final.odb: $(BUILD)/eco_routed.odb flow/eco_vt.tcl flow/eco_vt_apply.tcl $(SDC) $(FLOW_LIB)
+	$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/eco_vt.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/eco_vt_apply.tcl 2>&1 | tee $(BUILD)/eco_vt_apply.log; test $${PIPESTATUS[0]} -eq 0
+
+# The swap stage's setup target is raised to 50 ps, past what threshold swaps give on the worst paths, so the
+# stage must stop without a swap list for the final database.
+eco-vt-fault: $(BUILD)/eco_routed.odb
+	mkdir -p build/eco_vt_fault
+	ln -sf $(abspath $(BUILD)/eco_routed.odb) build/eco_vt_fault/eco_routed.odb
+	! BUILD_DIR=build/eco_vt_fault ECO_VT_TARGET_PS=50 $(OPENROAD) flow/eco_vt.tcl > build/eco_vt_fault/report.log 2>&1
+	grep -E 'threshold swaps: setup -?[0-9.]+ ps is below the target of 50.0 ps' build/eco_vt_fault/report.log
+	test ! -e build/eco_vt_fault/eco_vt_swaps.txt
 
 # GDS
 # KLayout merges the kit's cell layouts into the final DEF. The fakeram and fakeregfile macros have no layout, so

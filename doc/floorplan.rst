@@ -212,8 +212,12 @@ Signals route on M2 to M7 and clocks on M4 to M7, with M8 and M9 left to the pow
 Global routing uses a 0.25 layer adjustment, 0.45 on M2, and stops on any overflow once it has saved the database.
 Timing is repaired on global-route parasitics with a 10 ps hold margin, and the repaired cells get incremental guides.
 Detailed routing runs on twelve threads, writes its markers after every pass, and stops after twenty; decaps and fillers then take the gaps, each joining the domain of its region.
-The repair stage runs in three sessions.
-``flow/eco.tcl`` extracts the routed database and times it; ``flow/eco_apply.tcl`` reads the routed database as the router left it (extraction drops the router's patches), repairs setup by SLVT swaps along the failing paths, which keep every footprint and wire, then slew, setup by sizing and hold, legalizes the changed cells and the cells beside any router marker in place, globally routes their nets again and saves ``eco_placed.odb``; ``flow/eco_route.tcl`` routes those nets in detail, keeps every other wire, writes back the patches (min-area rectangles) that the router dropped from kept nets without patching the same metal itself, and saves ``final.odb``.
+The repair stage runs in three sessions, and a threshold-swap stage in two more.
+``flow/eco.tcl`` extracts the routed database and times it; ``flow/eco_apply.tcl`` reads the routed database as the router left it (extraction drops the router's patches), repairs setup by SLVT swaps along the failing paths, which keep every footprint and wire, then slew, setup by sizing and hold, legalizes the changed cells and the cells beside any router marker in place, globally routes their nets again and saves ``eco_placed.odb``; ``flow/eco_route.tcl`` routes those nets in detail, keeps every other wire, writes back the patches (min-area rectangles) that the router dropped from kept nets without patching the same metal itself, and saves ``eco_routed.odb``.
+The repair times its new wires on estimates, and run 24's routed repair read -9.4 ps setup on extraction where the repair had read +3.7 ps.
+``flow/eco_vt.tcl`` therefore extracts ``eco_routed.odb``, swaps the LVT and RVT cells of the worst path into each endpoint under +5 ps to their SLVT twins, and stops if setup stays under +5 ps, hold falls below the smaller of its earlier figure and +2 ps, or SLVT passes its 25% share; ``flow/eco_vt_apply.tcl`` makes the listed swaps on the database as routed and saves ``final.odb``.
+No wire changes in these two sessions, so the extraction holds for the final database.
+``make eco-vt-fault`` raises the target to 50 ps, and the stage must stop.
 The route can stop on DRT-1231, a pin without an access point, on a net that the repair did not touch (run 23); make then lists the pin and runs the route again with that pin's net unwired, up to three attempts.
 
 Spare cells

@@ -48,10 +48,10 @@ if {$needed} {
 
   set_thread_count 12
   detailed_route -output_drc $build_dir/eco_route_drc.rpt -droute_end_iter 20 -drc_report_iter_step 1 -verbose 1
-  write_def $build_dir/eco_routed.def
-  exec python3 flow/route_patches.py $build_dir/eco_unrouted.def $build_dir/eco_routed.def \
+  write_def $build_dir/eco_router.def
+  exec python3 flow/route_patches.py $build_dir/eco_unrouted.def $build_dir/eco_router.def \
     $build_dir/eco_patches.txt >@ stdout
   puts "Patches written back to kept nets: [restore_patches $build_dir/eco_patches.txt]"
   puts "Router markers after the ECO route: [count_route_markers $build_dir/eco_route_drc.rpt]"
 }
-save_stage final
+save_stage eco_routed
