@@ -6,6 +6,7 @@ Run 23's layout predates that mend, and the mend changes the balancer's netlist,
 It is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in a clean clone of commit 6e57667 with an empty build folder, six threads for the flow's stages and twelve for the router and the sign-off run.
 The stages up to placement ran first as ``make place`` in the same clone, so that the clock tree could be looked at before the rest.
 Commits after 6e57667 change benches, scripts of the sign-off recipe, documents and records only, so no stage input of the run changes.
+Its first sign-off run failed on setup by 9.4 ps; commit 1ba3a0f then added a threshold-swap stage after the repair route, which ran in the same folder, and the second sign-off run and the release run passed, so run 24 is release 2.0's release run.
 
 Stages
 ------
@@ -76,8 +77,8 @@ The second attempt (``eco_route_2.log``) ran from 00:49 to 01:50 and ended with 
 
 The stage saved ``final.odb`` at 01:49 and ``final.gds`` at 01:50, and the make's sign-off run followed.
 
-Sign-off
---------
+First sign-off
+--------------
 
 The sign-off run of the make (``signoff run signoff/payette_cwd.toml -j 12 --out build/signoff/payette_cwd --record``, 01:50 to 02:08) failed on setup alone::
 
@@ -112,7 +113,71 @@ The project's own scripts on the final database followed in the same make, which
 - Tracker loop: -9.4 ps of slack (MISS, the sign-off run's setup miss), farthest cell ``u_tracker.g6769`` 75.8 um from ``u_tracker.core_q[127]`` (MISS against 60 um; 148.0 um on run 23).
 - Launch rate: 1000 at 32 and at 64 cores, in 2 minutes at -O0.
 
-Next step
----------
+Threshold swaps
+---------------
 
-The misses are small and lie on one loop, so they call for a timing ECO on the final database rather than a new layout: threshold swaps and sizing on the ten paths, in place where the footprint allows, with a margin over the repair stage's own figure that covers the 13 ps by which the sign-off extraction differs on this loop, as a scripted stage after ``final.odb``, then the sign-off run again.
+The misses lay on one loop, so they called for a timing ECO on the final database rather than a new layout.
+The flow's own extraction of that database, run by hand with the repair stage's rules (``extract_parasitics`` with the kit's RC rules, the flow's constraints), read -9.4 ps of setup and +3.3 ps of hold, the sign-off run's figures to 0.1 ps, on the same path.
+The 13 ps therefore lay between the repair stage's estimates of its changed wires and those wires as routed, not between the two extractions.
+
+Commit 1ba3a0f adds a stage after the repair route (floorplan note, routing): ``flow/eco_route.tcl`` now saves ``eco_routed.odb``, ``flow/eco_vt.tcl`` extracts it and swaps the LVT and RVT cells of the worst path into each endpoint under +5 ps to their SLVT twins, and ``flow/eco_vt_apply.tcl`` makes the listed swaps on the database as routed and saves ``final.odb``.
+In the run's folder, ``final.odb``, ``final.v`` and ``final.def`` of the repair route were renamed ``eco_routed.*`` (and the router's own DEF ``eco_router.def``) and ``eco_routed.odb`` was touched, since the only change to ``flow/eco_route.tcl`` is those two names; ``make final gds`` then ran the new stage alone (03:41 to 03:46)::
+
+    Routed ECO on extracted parasitics: worst setup -9.4 ps, worst hold 3.3 ps
+    SLVT swap round 1: 21 cells, worst setup 5.3 ps, worst hold 3.3 ps
+    After 21 SLVT swaps: worst setup 5.3 ps, worst hold 3.3 ps, SLVT 16593 of 88861 cells (18.7%)
+    SLVT swaps applied: 21
+    Final database on the routed ECO's extraction: worst setup 5.3 ps, worst hold 3.3 ps
+
+The 21 cells (``eco_vt_swaps.txt``) are all in the tracker: the eight LVT and RVT cells and the launching register of the failing path, six cells and the launching register of the path from ``u_tracker.payload[0]`` into the clock gate of tracker core 19 (+4.3 ps before the swaps), and five cells of other paths under +5 ps.
+The final DEF differs from the routed ECO's in those 21 component lines alone, so no wire changed.
+The first trial of the stage, on a copy, swapped only the first nine, since ``find_timing_paths`` takes its slack bound in the library's unit (ps) and the trial passed it in seconds; the stage stopped then on its own check (setup +4.3 ps under the target), and the committed stage converts the bound.
+``flow/eco_vt.tcl`` with its target raised to 50 ps (the fault case of ``make eco-vt-fault``, run by hand on a copy of the routed ECO) swapped 1,643 cells in ten rounds, reached +24.4 ps, stopped with ``threshold swaps: setup 24.4 ps is below the target of 50.0 ps`` and wrote no swap list.
+
+Second sign-off
+---------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in the same folder ran the sign-off command from 03:48 and passed::
+
+    PASS  slack        63 of 63 items passed, 410 s
+    SIGNOFF PASS payette_cwd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ==========================================================================
+Item (report.json)                     Result
+=====================================  ==========================================================================
+setup, worst                           +5.3 ps at SS in ``func`` and ``seam_off``; TT +135.5 ps, FF +207.4 ps, ``shift`` +848.4 ps
+hold, worst                            +3.3 ps at FF in every mode
+routing, DRC                           0 router markers, DRC pass
+IR drop, static                        VDD 1.96% (13.7 mV)
+power                                  86.75 mW at TT on ``test=workload``
+clock                                  slew 39.3 ps worst, ``clk_core`` skew 71.9 ps as the command reads it
+gate-level bench, rtl, equiv           24 of 24; pass; pass
+coverage, mutants                      98.3% and 97.6%; 29 of 30 and 18 of 20
+=====================================  ==========================================================================
+
+The run's ``--record`` renewed the ``payette_cwd`` rows of ``runs/signoff.csv``, committed in 5307c85.
+The project's own scripts on the final database followed in the same make, which ended at 04:44 with ``signoff-base failed: clock-report loop-path``, the two known misses:
+
+- Design figures: 89,172 standard cells and 12 macros, SLVT 16,593 (18.6%); densest 10 um bin 79.5% at (201, 45) um in the balancer.
+- Clock report: slew within its limits everywhere (136.9 ps at the ``clk_core`` root against 320 ps); skew at SS ``clk_core`` 76.9 ps (318.1 to 394.9 ps, MISS against 60 ps), ``clk_seam`` 22.0 ps; at FF 51.1 ps for ``clk_core``, the figures before the swaps, which touch no clock cell.
+- Scan shift: 8 chains, 12,005 flops, on each clock alone and on all together.
+- Gate-level isolation simulation: the isolated and hold cases pass with 9,137 flops and 63 clock gate latches free of X and 16,461 seam nets forced to X; its fault fails as it must.
+- Tracker loop: +5.3 ps of slack (PASS); the farthest element of the 20 worst paths is the table bank ``u_tracker.u_table.gen_bank[2].u_bank.u_mem``, 141.1 um from ``u_tracker.core_q[460]`` on a read path from the bank (MISS against 60 um). Before the swaps the worst paths started at ``ap_onehot_q`` and the farthest cell lay 75.8 um away; the swaps made those paths faster, so the bank's read paths now lead the list.
+- Launch rate: PASS.
+
+``signoff run signoff/payette_cwd.toml --only lock`` in the main checkout, whose specification limits sit beside it, passed (2 of 2 items); the runs in the clone read the lock as not applicable, since the clone has no limits beside it.
+
+Release run and hand-off
+------------------------
+
+After the make, with commit 5307c85's ``runs/signoff.csv`` in the clone, ``signoff run signoff/payette_cwd.toml --release -j 8 --out build/signoff/release`` ran from 04:36 to 05:07 and passed::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS payette_cwd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` ran beside it (04:49 to 05:11) and wrote the views; the ``func`` constraints' fault stopped with its check's message, ``make check-upf`` passed with 41,243 instances in ``PD_SEAM`` (16,209 named ``u_seam.*``) and 370 clamps, and ``make check-upf-fault`` failed on both inputs as it must.
+The hand-off sessions' own figures without port drivers read setup +7.1, +144.1 and +215.6 ps and hold +13.6, -0.4 and -8.1 ps at SS, TT and FF; the FF hold miss, read by hand with the same constraints and SPEF, is ``desc_data[110]`` into ``u_intake.buffer_entry[80]``, the input hold case that the integration notes name, where sign-off, with the driving cells, reads +3.3 ps.
+``make handoff-compare`` then read -0.1 ps at SS (``launch_data[59]``), -0.2 ps at TT (``d2d_tx_flit[10]``) and +0.1 ps at FF (``d2d_tx_flit[84]``), within the 5 ps tolerance, and ``make handoff-compare-fault handoff-lib-fault`` failed on both faults as it must (a +4,581.5 ps miss on ``launch_valid``; ``no flat rise figure`` for ``d2d_tx_flit[113]``).
+``make eco-vt-fault`` ran in the clone on the routed ECO (05:16 to 05:19): 1,643 swaps in ten rounds, +24.4 ps, ``threshold swaps: setup 24.4 ps is below the target of 50.0 ps``, no swap list, so the make target passed.
+
+``PNG_LAYERS="M5 M6 M7" make picture PICTURE_STAGE=final`` and ``make floorplan-picture PICTURE_STAGE=final`` drew ``runs/final.png`` and ``runs/floorplan.png`` from the final DEF.

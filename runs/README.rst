@@ -63,6 +63,7 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
      1.1 ECO, 710e93c             ECO route      not timed                               0         0      80,423 cells
 23   clean clone, 80cff30         2.0 sign-off   +4.0 (every mode)  0.0       +2.8       0         0      89,154 cells
 24   clean clone, 6e57667         sign-off FAIL  -9.4 (SS, func)    -0.07     +3.3       0         0      89,172 cells
+     threshold swaps, 1ba3a0f     2.0 sign-off   +5.3 (every mode)  0.0       +3.3       0         0      89,172 cells, 21 swapped
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -85,12 +86,12 @@ Run 22 is release 1.2's release run, ``make signoff`` in a clean clone of commit
 
 Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit 80cff30, continued from its repair stage at commits 42135dd and 8a79310 (runs record of run 23), the first layout of the mended RTL; its timing is its sign-off run's worst over every mode at SS (setup) and FF (hold), its overflow that of the global route stage and of the repair stage's incremental one, and its DRC count the router's after the repair stage's route.
 
-Run 24 is release 2.0 laid out again from the RTL with the idle link mend (design review row S5), ``make signoff`` in a clean clone of commit 6e57667 (runs record of run 24); its timing is its sign-off run's, which failed on setup at SS on ten of the tracker's commit registers, its overflow that of the global route stage and its DRC count the router's after the repair stage's route.
+Run 24 is release 2.0's release run, laid out again from the RTL with the idle link mend (design review row S5), ``make signoff`` in a clean clone of commit 6e57667 (runs record of run 24); the first row's timing is its first sign-off run's, which failed on setup at SS on ten of the tracker's commit registers, and the second row's is the sign-off run after the threshold-swap stage of commit 1ba3a0f, which ran in the same folder on the routed database; the overflow is that of the global route stage and the DRC count the router's after the repair stage's route.
 
 ``23_grouted.png`` is drawn by ``scripts/layout_png.py`` from run 23's global-routed DEF (release 2.0), by hand beside its detailed route.
-``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture PICTURE_STAGE=final`` (``scripts/layout_png.py --floorplan``) from run 23's final DEF (release 2.0) in its clean clone.
+``floorplan.png``, the README's picture, is drawn by ``make floorplan-picture PICTURE_STAGE=final`` (``scripts/layout_png.py --floorplan``) from run 24's final DEF (release 2.0) in its clean clone.
 It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 370 clamps and the signal pins coloured by interface.
-``final.png`` is drawn by ``PNG_LAYERS="M5 M6 M7" make picture PICTURE_STAGE=final`` (``scripts/layout_png.py``) from run 23's final DEF in its clean clone.
+``final.png`` is drawn by ``PNG_LAYERS="M5 M6 M7" make picture PICTURE_STAGE=final`` (``scripts/layout_png.py``) from run 24's final DEF in its clean clone.
 ``eco2_final.png`` is drawn by ``make eco2-picture`` from the final DEFs of release 1.1 and 1.2 in run 21's folder, with the spares and their tie cells marked.
 ``eco1_final.png`` is drawn by ``make eco1-picture`` (``scripts/layout_png.py --eco``) from the final DEFs of release 1.0 and 1.1 in run 20's clone, with the ECO's added, swapped and removed cells marked.
 ``signoff.csv`` is written by ``signoff run ... --record``: its ``payette_cwd`` rows last by run 23's sign-off run (release 2.0, ``make signoff SIGNOFF_ARGS=--record``, runs record of run 23), its ``payette_cwd_eco1`` rows by run 20's ECO sign-off run (``make signoff SIGNOFF_ARGS=--record``, runs record of run 20), its ``payette_cwd_eco2`` rows by run 21's first sign-off run (``make signoff-eco2-run SIGNOFF_ARGS=--record``, runs record of run 21).

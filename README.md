@@ -7,20 +7,19 @@ The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one sw
 The outline is fixed at 400 x 100 um (specification, section on RTL freeze).
 Release 2.0, the current release, mends twelve defects that release 1.1 showed at its ports, and its layout is a new run from that RTL.
 
-![Floorplan of release 2.0 (run 23): macros, seam region, isolation slice and pins by interface](runs/floorplan.png)
+![Floorplan of release 2.0 (run 24): macros, seam region, isolation slice and pins by interface](runs/floorplan.png)
 
-The picture is drawn by `make floorplan-picture PICTURE_STAGE=final` from the final database of run 23.
+The picture is drawn by `make floorplan-picture PICTURE_STAGE=final` from the final database of run 24.
 
 ## Status
 
-The current release is 2.0, the design of run 23 (runs record of run 23): a new layout of the RTL that mends the port-level defects of release 1.1 (section Release 2.0).
-It was built by `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone with an empty build folder, its stages up to the routed database from the scripts of commit 80cff30, the repair stage's first two scripts from those of commit 42135dd and its detailed route from those of commit 8a79310; no later commit changes a stage's input.
-Run 23's layout predates the mend of design review row S5 in `rtl/`; run 24 lays out the current RTL and has not passed sign-off yet (setup -9.4 ps at SS, see Open below), so the views and figures in this list remain run 23's.
+The current release is 2.0, the design of run 24 (runs record of run 24): a new layout of the RTL that mends the port-level defects of release 1.1 and row S5 of the design review (section Release 2.0).
+It was built by `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 6e57667 with an empty build folder. Its first sign-off run failed on setup (-9.4 ps at SS on ten of the tracker's commit registers), so commit 1ba3a0f added a threshold-swap stage after the repair route (21 cells to SLVT, no wire changed), which ran in the same folder on the routed database, and `make signoff` ran again; no later commit changes a stage's input.
 
-- Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv`): **SIGNOFF PASS**, 27 checks; setup +3.97 ps (SS, func and seam_off), hold +2.84 ps (FF, every mode), no routing or DRC marker (the command's DRC deck ran on 80 of the die's 400 windows, as it draws them), IR drop 1.95% (VDD), power 86.77 mW at TT.
-- The release run, `signoff run signoff/payette_cwd.toml --release -j 8 --out build/signoff/release` in the same clone after the make (17:59 to 18:28, beside `make handoff`): **SIGNOFF PASS**, 28 checks passed (the record among them, 24 of 24 against `runs/signoff.csv`), lock, frozen, antenna, rebuilt, levels and faults not applicable.
-- Hand-off views: `make handoff` in the same clone wrote them and its faults stopped as they must, and `make check-upf` on the final netlist passed with 370 clamps; `make handoff-compare` reads -0.3 ps at SS (`d2d_tx_flit[31]`), +0.4 ps at TT (`d2d_tx_flit[115]`) and -0.2 ps at FF (`d2d_tx_flit[69]`) against flat timing, within the 5 ps tolerance (integration notes, hand-off views).
-- Of the project's own figures the tracker loop's distance bound (148.0 um against 60 um) and the `clk_core` skew (82.5 ps against the clock report's 60 ps) miss, so `make signoff` ended with a non-zero exit on those two checks alone (`signoff-base failed: clock-report loop-path`). Scan shift, the gate-level isolation simulation and its fault, the design figures and the launch rate pass.
+- Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv`): **SIGNOFF PASS**, 27 checks; setup +5.30 ps (SS, func and seam_off), hold +3.26 ps (FF, every mode), no routing or DRC marker (the command's DRC deck ran on 80 of the die's 400 windows, as it draws them), IR drop 1.96% (VDD), power 86.75 mW at TT.
+- The release run, `signoff run signoff/payette_cwd.toml --release -j 8 --out build/signoff/release` in the same clone after the make (04:36 to 05:07, beside `make handoff`): **SIGNOFF PASS**, 28 checks passed (the record among them, 24 of 24 against `runs/signoff.csv`), lock, frozen, antenna, rebuilt, levels and faults not applicable; the lock read as not applicable in the clone, and `signoff run signoff/payette_cwd.toml --only lock` in the main checkout passed.
+- Hand-off views: `make handoff` in the same clone wrote them and its faults stopped as they must, and `make check-upf` on the final netlist passed with 41,243 instances in `PD_SEAM` and 370 clamps; `make handoff-compare` reads -0.1 ps at SS (`launch_data[59]`), -0.2 ps at TT (`d2d_tx_flit[10]`) and +0.1 ps at FF (`d2d_tx_flit[84]`) against flat timing, within the 5 ps tolerance (integration notes, hand-off views), and `handoff-compare-fault` and `handoff-lib-fault` failed as they must.
+- Of the project's own figures the tracker loop's distance bound (141.1 um against 60 um) and the `clk_core` skew (76.9 ps against the clock report's 60 ps) miss, so `make signoff` ended with a non-zero exit on those two checks alone (`signoff-base failed: clock-report loop-path`). Scan shift, the gate-level isolation simulation and its fault, the design figures and the launch rate pass.
 
 Five targets that the project measures itself stay open in `signoff/pending`: the loop bound and the densest bin, the outline's two fixed at RTL freeze, and the clock skew.
 Figures that rest on the abstract SRAM models (power, IR drop, and timing to and from the twelve macros) are estimates, since the fakeram and fakeregfile macros have Liberty and LEF views only.
@@ -28,13 +27,13 @@ Releases 1.0 and 1.1 stand below as they were delivered; their targets run at co
 
 Open:
 
-- The `clk_core` skew over all sinks is 82.5 ps at SS on release 2.0's final database (53.0 and 52.7 ps on releases 1.0 and 1.1): the registers behind the intake heads' eight clock gates arrive about 30 ps before the rest, whose spread is 53 ps. Setup and hold pass with it; balancing those subtrees needs a new clock tree and so a new run (row `clock-skew`).
-- The tracker loop's farthest data cell lies 148.0 um from its commit register on release 2.0's final database, against the 60 um of review row B1, with +4.0 ps of worst slack on the loop (row `loop-path-distance`; 107.4 um on release 1.1, after three attempts, runs records of runs 16 and 18).
-- The densest 10 um bin is 80.6% at (211, 35) um in the balancer on release 2.0, whose retention table now holds the descriptor fields, over the plan's 65% (row `densest-bin`; 72.6% in the seam SRAM gap on release 1.1, after three attempts). Release 2.0's floorplan was not changed for the larger balancer.
-- The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.6% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
-- A build from a clean folder runs the repair stage's detailed route twice: the router's first attempt stops on DRT-1231 (a pin without an access point) after about 84 minutes on a net that the repair did not touch, and the make recipe routes again with that net unwired (floorplan note, routing). Run 23's route ran as that second attempt; the first attempt's stop was seen in the same run, before the recipe existed.
+- The `clk_core` skew over all sinks is 76.9 ps at SS on release 2.0's final database (82.5 ps on run 23, 53.0 and 52.7 ps on releases 1.0 and 1.1): a probe on run 23's databases found that the tree builder takes the 63 clock gates as a tree of their own and hangs them three to eight buffers below the clock pin, so gated subtrees arrive early or late against the ungated registers. Setup and hold pass with it; balancing those subtrees needs a new clock tree and so a new run (row `clock-skew`).
+- The tracker loop's farthest element lies 141.1 um from its commit register on release 2.0's final database (a table bank, on a read path), against the 60 um of review row B1, with +5.3 ps of worst slack on the loop (row `loop-path-distance`; 148.0 um on run 23, 107.4 um on release 1.1, after three attempts, runs records of runs 16 and 18).
+- The densest 10 um bin is 79.5% at (201, 45) um in the balancer on release 2.0, whose retention table now holds the descriptor fields, over the plan's 65% (row `densest-bin`; 72.6% in the seam SRAM gap on release 1.1, after three attempts). Release 2.0's floorplan was not changed for the larger balancer.
+- The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.5% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
+- A build from a clean folder runs the repair stage's detailed route twice: the router's first attempt stops on DRT-1231 (a pin without an access point) on a net that the repair did not touch, after 84 minutes in run 23 and 42 minutes in run 24, each time on another pin, and the make recipe routes again with that net unwired (floorplan note, routing). Run 24's second attempt was the recipe's own and ended with no marker.
+- The repair stage times the nets that it changes on placement estimates, and run 24's routed repair read 13 ps worse on extraction than the repair had; the threshold-swap stage after the route closes that gap on the extraction itself, with a margin of 5 ps that is a choice, not a measured figure. The stage ran on run 24's routed database after the first sign-off, with the routed files renamed to the stage's new input names; no build from a clean folder has yet run it in sequence.
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
-- The RTL in `rtl/` mends row S5 of the design review (an idle die whose link came back took no message, so a peer that parked after it never reached idle), with its bench case in `test=park` and scenario 10 of the seam model (bench 12 of 12 at 32 and at 64 cores, mutants 29 of 30 and 18 of 20, launch rate 1000 at 32 and 64 cores on that RTL), but run 23's layout was built before it. Release 2.0 is being laid out again from the current RTL, which still reads `ID.REVISION` 0x03, as run 24 (`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 6e57667; no later commit changes a stage input). It reached its final database (global route overflow 0, 0 router markers, the repair route as the recipe's second attempt after the first stopped on DRT-1231), but its sign-off run ended **SIGNOFF FAIL** on setup alone: -9.4 ps at SS in `func` and `seam_off` on ten of the tracker's commit registers (73.9 ps in all), which the repair stage had closed at +3.7 ps on its own parasitics; hold +3.3 ps, routing, DRC, IR (1.96%), power (86.75 mW) and the other 26 checks pass (runs record of run 24). A timing ECO on that final database comes next. Until it is signed off, the views and figures above are those of commit 80cff30's RTL.
 - Row S6 of the design review stands without a fix: a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
 - Scenarios 1 and 2 of the seam model took 259 and 244 s at four threads with the S5 mend, against the `make model` limit of 300 s, so the model's default is now four threads and the margin is thin.
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
@@ -62,7 +61,7 @@ Its RTL is release 1.1's (release 1.0's sources with the patches of `eco/` appli
 | 12. A park acknowledge that arrived as park fell set LINK_ERROR | A park acknowledge with no park outstanding is dropped as stale and is never an error |
 
 The review of the change and the seam message model led to four more changes (design review, rows S1 to S8): a waiting die neither uses nor checks feedback, a re-base taken while waiting counts as the first since a core reset only if it ends the waiting, a memory test start also needs `STATUS.RETAIN_EMPTY`, and every header after a park message carries fits of 0 until the snapshot shows park low (a defect that a bench case of this release found).
-After run 23, row S5 was mended too: an idle die whose link comes back, after a link drop during idle or after a park without a link, starts a sequence as at any other link up and stays idle through it, so it answers the peer's link init and acknowledges the peer's later park (flit section, Park). That mend is not in run 23's layout, and run 24 lays the block out again with it (section Status).
+After run 23, row S5 was mended too: an idle die whose link comes back, after a link drop during idle or after a park without a link, starts a sequence as at any other link up and stays idle through it, so it answers the peer's link init and acknowledges the peer's later park (flit section, Park). Run 24's layout, the release, carries it (section Status).
 The hand-off UPF is now written for the flat netlist, whose seam cells are leaf instances named `u_seam.*`, and `make check-upf` reads it with the netlist (section Open above).
 
 The layout is a new run from the mended RTL rather than a functional ECO: the change touches the balancer, the rasterizer, the tracker, the seam and the register block, about 4,700 cells at synthesis, and release 1.1's database would first have to be rebuilt.
@@ -133,39 +132,39 @@ It was never released. Its targets run at commit 4f8f109, and release 2.0, a new
 
 ## Targets and results
 
-| Target | Specification | Release 2.0 (run 23) | Release 1.1 (run 20) | Release 1.0 (run 17) | Source |
+| Target | Specification | Release 2.0 (run 24) | Release 1.1 (run 20) | Release 1.0 (run 17) | Source |
 |---|---|---|---|---|---|
 | Local launch rate, workload run | 1000 per 1000 core cycles | 1000 | 1000 | 1000 | sign-off and release runs (bench `test=workload`) |
 | Forwarded work over the peer's capacity | 0 blocks | 0 | 0 | 0 | sign-off and release runs |
 | Blocks forwarded in the workload run | about half | 481 per 1000 | 484 per 1000 | 484 per 1000 | sign-off and release runs |
 | Queue head to first launch | at most 10 core cycles | 6 | 6 | 6 | sign-off run (bench `test=latency`) |
 | Launch rate at 32 and 64 cores | 1000 at both | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | `scripts/launch_rate.sh` in `make signoff` (the patched copy's for 1.1) |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 5.3 s | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 2.2 s | 11 of 11 pass; 4.2 s of simulation in all at commit b0faa20 | sign-off run |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 6.7 s | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 2.2 s | 11 of 11 pass; 4.2 s of simulation in all at commit b0faa20 | sign-off run |
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches | 97.6% of lines, 96.75% of branches | 97.6% of lines, 96.6% of branches | sign-off run |
 | Mutants | 85% of the whole draw, 70% of the control draw | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | sign-off run |
 | Gate-level bench | every run on the synthesized and final netlist | 24 of 24 pass | 24 of 24 pass | 22 of 22 pass; on the final netlist the memory test passes on every macro and reports the first failing address of each planted stuck-at-1 bit (51, 71 and 90 for the three macro kinds) | sign-off run (gatesim) |
 | Logic checks | pass | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 12,346 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv (against the patched synthesis), structure, crossings and rtl pass (rtl proves all but 88 of 10,800 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 10,789 registers' next states, which 64 random runs of 20,000 cycles find equal) | sign-off run |
-| Instances | about 50,000 (32 to 64 cores) | 78,848 cells at synthesis; 89,154 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,934 cells at synthesis; 80,424 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,951 cells at synthesis; 80,343 standard cells and 12 macros | `make design-figures FIGURES_STAGE=final` (for 1.1 in `make signoff-eco1`) |
-| Utilization | 65% placed at most, no region above about 65% | 63.5% of the core in cells and macros; densest 10 um bin 80.6% at (211, 35) um in the balancer (missed) | 60.0% of the core in cells and macros; densest 10 um bin 72.6% at (311, 45) um in the seam region (missed), tracker bins at most 60.0% | the same | design figures |
-| Starting utilization | 53% | 56.6% (19,245 um2 over 34,020 um2) (missed) | 54.4% (18,503 um2 over 34,020 um2 of core) (missed) | the same | frozen netlist (specification, section on RTL freeze) |
+| Instances | about 50,000 (32 to 64 cores) | 78,726 cells at synthesis; 89,172 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,934 cells at synthesis; 80,424 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,951 cells at synthesis; 80,343 standard cells and 12 macros | `make design-figures FIGURES_STAGE=final` (for 1.1 in `make signoff-eco1`) |
+| Utilization | 65% placed at most, no region above about 65% | 63.5% of the core in cells and macros; densest 10 um bin 79.5% at (201, 45) um in the balancer (missed) | 60.0% of the core in cells and macros; densest 10 um bin 72.6% at (311, 45) um in the seam region (missed), tracker bins at most 60.0% | the same | design figures |
+| Starting utilization | 53% | 56.5% (19,237 um2 over 34,020 um2) (missed) | 54.4% (18,503 um2 over 34,020 um2 of core) (missed) | the same | frozen netlist (specification, section on RTL freeze) |
 | Aspect ratio | about 6:1 | 4:1 die, 4.2:1 core (missed) | 4:1 die, 4.2:1 core (missed) | the same | frozen outline; design figures |
 | Die area | at most 41,000 um2 | 40,000 um2 | 40,000 um2 | 40,000 um2 | sign-off run (goals) |
-| SLVT share | at most 25% of cells | 19.0% (16,971 of 89,154) | 20.7% (16,628 of 80,424) | 20.6% (16,580 of 80,343) | design figures |
-| Setup, every clock, mode and corner | met at sign-off | +3.97 ps worst (SS, func and seam_off) | +5.37 ps worst (SS, func and seam_off) | +5.23 ps worst (SS, func and seam_off) | sign-off run |
-| Hold | met at SS and FF | +2.84 ps worst (FF, every mode) | +1.20 ps worst (FF, every mode) | +1.48 ps worst (FF, func and seam_off) | sign-off run |
+| SLVT share | at most 25% of cells | 18.6% (16,593 of 89,172) | 20.7% (16,628 of 80,424) | 20.6% (16,580 of 80,343) | design figures |
+| Setup, every clock, mode and corner | met at sign-off | +5.30 ps worst (SS, func and seam_off), after 21 threshold swaps on the routed database; -9.4 ps before them | +5.37 ps worst (SS, func and seam_off) | +5.23 ps worst (SS, func and seam_off) | sign-off run |
+| Hold | met at SS and FF | +3.26 ps worst (FF, every mode) | +1.20 ps worst (FF, every mode) | +1.48 ps worst (FF, func and seam_off) | sign-off run |
 | Global route overflow | none | 0 (the global route stage and the repair stage's incremental one) | 0 (the ECO's global route) | 0 | flow logs |
-| Detailed route violations | none | 0 after the repair stage's route (fifteen passes) | 0 after the ECO's route (seven passes) and the repair stage's (six) | 0 after twelve passes, and 0 after the ECO stage's route | flow logs; the sign-off's routing check finds no marker, open or short in either |
-| Clock skew, all sinks (own report) | under 60 ps | at SS clk_core 82.5 ps (missed), clk_seam 23.1 ps | at SS clk_core 52.7 ps, clk_seam 32.0 ps | at SS clk_core 53.0 ps, clk_seam 32.0 ps | clock report on the final database with the sign-off run's parasitics |
-| Clock slew at TT, register pins | at most 60 ps (sign-off) | 47.4 ps worst, 0 of 12,015 pins over | 37.3 ps worst, 0 of 10,469 pins over | 37.3 ps worst, 0 of 10,458 pins over | sign-off run |
-| Clock slew (own report) | Liberty and SDC limits | worst 130.1 ps against 320 ps (clk_core root input) | worst 140.1 ps against 320 ps (clk_core root input) | worst 140.0 ps against 320 ps | clock report |
-| Tracker loop (review row B1) | slack not negative, within 60 um of the commit register | +4.0 ps; 148.0 um (missed) | +8.2 ps; 107.4 um (missed) | +8.8 ps; 107.4 um (missed) | `scripts/loop_path.tcl` in `make signoff` |
-| Power (estimate) | reported, SRAMs at the specification's 2.5 mW each | 86.77 mW at TT on the workload run | 86.45 mW at TT on the workload run | 86.44 mW | sign-off run; the command adds the locked 2.5 mW to each SRAM's Liberty power |
-| IR drop, static (estimate) | at most 2.4% | VDD 1.95%, VSS 1.15%, VDD_SEAM 1.50% | VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% | the same | sign-off run |
+| Detailed route violations | none | 0 after thirteen passes, and 0 after the repair stage's route (seven passes, its second attempt) | 0 after the ECO's route (seven passes) and the repair stage's (six) | 0 after twelve passes, and 0 after the ECO stage's route | flow logs; the sign-off's routing check finds no marker, open or short in either |
+| Clock skew, all sinks (own report) | under 60 ps | at SS clk_core 76.9 ps (missed), clk_seam 22.0 ps | at SS clk_core 52.7 ps, clk_seam 32.0 ps | at SS clk_core 53.0 ps, clk_seam 32.0 ps | clock report on the final database with the sign-off run's parasitics |
+| Clock slew at TT, register pins | at most 60 ps (sign-off) | 39.3 ps worst, 0 of 12,015 pins over | 37.3 ps worst, 0 of 10,469 pins over | 37.3 ps worst, 0 of 10,458 pins over | sign-off run |
+| Clock slew (own report) | Liberty and SDC limits | worst 136.9 ps against 320 ps (clk_core root input) | worst 140.1 ps against 320 ps (clk_core root input) | worst 140.0 ps against 320 ps | clock report |
+| Tracker loop (review row B1) | slack not negative, within 60 um of the commit register | +5.3 ps; 141.1 um (missed) | +8.2 ps; 107.4 um (missed) | +8.8 ps; 107.4 um (missed) | `scripts/loop_path.tcl` in `make signoff` |
+| Power (estimate) | reported, SRAMs at the specification's 2.5 mW each | 86.75 mW at TT on the workload run | 86.45 mW at TT on the workload run | 86.44 mW | sign-off run; the command adds the locked 2.5 mW to each SRAM's Liberty power |
+| IR drop, static (estimate) | at most 2.4% | VDD 1.96%, VSS 1.10%, VDD_SEAM 1.42% | VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% | the same | sign-off run |
 | Isolation on the final netlist | no unknown at an always-on flop with the seam off | isolated and hold cases pass: 9,137 flops and 63 clock gate latches free of X with 16,461 seam nets forced to X; the fault fails | isolated and hold cases pass: 7,616 flops and 46 clock gate latches free of X with 16,540 seam nets forced to X; the clamp and hold faults fail | 7,605 flops and 46 clock gate latches free of X; the planted fault fails | `make iso-sim-gate` and its fault in `make signoff` (2.0), `make eco1-iso-sim-gate` and its faults (1.1), `make iso-sim-gate ISO_STAGE=final` (1.0) |
-| Hand-off models against flat timing | within 5 ps | -0.3 ps at SS, +0.4 ps at TT, -0.2 ps at FF | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | the same (run 20's rebuild of release 1.0; run 17's database by hand gave the same) | `make handoff-compare` in run 23's clone (2.0), `make handoff-eco1-compare` and `make handoff-compare` in run 20's clone |
-| Protocol models | pass in under 5 minutes each | every run passes at commit 80cff30; tracker 2.9M states in 178 s, seam scenarios at most 150 s (scenario 0 cut down) | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | the same | `make model`, commit 1d243f8 |
+| Hand-off models against flat timing | within 5 ps | -0.1 ps at SS, -0.2 ps at TT, +0.1 ps at FF | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | the same (run 20's rebuild of release 1.0; run 17's database by hand gave the same) | `make handoff-compare` in run 24's clone (2.0), `make handoff-eco1-compare` and `make handoff-compare` in run 20's clone |
+| Protocol models | pass in under 5 minutes each | with the S5 mend, seam scenarios 0 to 10 pass at four threads, the longest 259 s (scenario 1, commit 9b887aa); the tracker model at commit 80cff30, 2.9M states in 178 s | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | the same | `make model`, commit 1d243f8 |
 
-`runs/signoff.csv` holds the figures of run 23's sign-off run for `payette_cwd` (release 2.0), of run 20's ECO sign-off run for `payette_cwd_eco1` (release 1.1) and of run 21's first sign-off run, a development run, for `payette_cwd_eco2`; the `payette_cwd_eco1` and `payette_cwd_eco2` configurations run at commit 4f8f109.
+`runs/signoff.csv` holds the figures of run 24's second sign-off run for `payette_cwd` (release 2.0), of run 20's ECO sign-off run for `payette_cwd_eco1` (release 1.1) and of run 21's first sign-off run, a development run, for `payette_cwd_eco2`; the `payette_cwd_eco1` and `payette_cwd_eco2` configurations run at commit 4f8f109.
 
 ## Test command
 
@@ -182,7 +181,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | Target | What it does |
 |---|---|
 | `synth`, `floorplan`, `place` | Yosys synthesis, floorplan with power grid and scan flops, global placement, scan stitching and repair |
-| `cts`, `route`, `droute`, `final`, `gds` | clock trees (far registers moved to nearer leaves) and repair, global route and repair, detailed route and fill, the ECO stage on the routed database (extraction, SLVT swaps, slew, setup and hold repair with the changed cells legalized in place, the cells and nets at any router marker placed and routed again, and only those nets routed by the incremental router in a session of its own, which runs again with the net unwired when the router stops on a pin without an access point), and the GDS from KLayout; each saves its database in `build/payette_cwd` |
+| `cts`, `route`, `droute`, `final`, `gds` | clock trees (far registers moved to nearer leaves) and repair, global route and repair, detailed route and fill, the ECO stage on the routed database (extraction, SLVT swaps, slew, setup and hold repair with the changed cells legalized in place, the cells and nets at any router marker placed and routed again, and only those nets routed by the incremental router in a session of its own, which runs again with the net unwired when the router stops on a pin without an access point), the threshold-swap stage on the routed ECO (its extraction, SLVT swaps along the paths under +5 ps, made on the database as routed), and the GDS from KLayout; each saves its database in `build/payette_cwd`. `eco-vt-fault` runs the swap stage with a 50 ps target, and it must stop |
 | `signoff` | everything above from a clean checkout, then the whole `signoff run` and the project's own figures on the final database. Every step runs even after one fails, and the make fails at the end with the failed steps named (`build/signoff-base.failed`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `handoff` | the views for chip integration in `build/payette_cwd/handoff` (`handoff-views`): the GDS, the abstract LEF, the netlist, a Liberty timing model and the SPEF at SS, TT and FF, one SDC file for each mode and the UPF for the netlist's flat names, each corner and mode in a session of its own (`flow/handoff.tcl`); `handoff-views-fault`, in which the `func` constraints' view comes out empty and its session must stop on its own check; and `check-upf` with its fault |
 | `handoff-compare` | each corner's Liberty model read back into OpenSTA against the flat timing of the same ports on the final database, both without driving cells, within 5 ps at any port, with a `-fault` twin, and `handoff-lib-fault`, which must stop the output tables' writer on a missing figure |
