@@ -218,7 +218,7 @@ The repair times its new wires on estimates, and run 24's routed repair read -9.
 ``flow/eco_vt.tcl`` therefore extracts ``eco_routed.odb``, swaps the LVT and RVT cells of the worst path into each endpoint under +5 ps to their SLVT twins, and stops if setup stays under +5 ps, hold falls below the smaller of its earlier figure and +2 ps, or SLVT passes its 25% share; ``flow/eco_vt_apply.tcl`` makes the listed swaps on the database as routed and saves ``final.odb``.
 No wire changes in these two sessions, so the extraction holds for the final database.
 ``make eco-vt-fault`` raises the target to 50 ps, and the stage must stop.
-The route can stop on DRT-1231, a pin without an access point, on a net that the repair did not touch (run 23); make then lists the pin and runs the route again with that pin's net unwired, up to three attempts.
+The route can stop on DRT-1231, a pin without an access point, on a net that the repair did not touch (runs 23 and 24, each on another pin); make then lists the pin and runs the route again with that pin's net unwired, up to three attempts.
 
 Spare cells
 -----------

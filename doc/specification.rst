@@ -151,7 +151,7 @@ The aspect ratio misses the requested 6:1 and stays listed.
 The findings that came after the freeze without an RTL change are a rule in the interface note (isolation falls only after a seam reset) and the re-base that waits for room in the incoming walker (verification note, section on remaining weaknesses).
 Release 1.0 is this frozen design.
 Release 1.1 changes one behaviour as an ECO on it, the isolation hold, which keeps the block defined when that rule is broken.
-Release 2.0 changes the RTL after the freeze to mend defects found at the ports, and is laid out anew in the same outline; its netlist comes to 78,848 cells and 19,245 um² with the macros, a start of 56.6% (runs record of run 23).
+Release 2.0 changes the RTL after the freeze to mend defects found at the ports, and is laid out anew in the same outline; its netlist, with the mend of design review row S5, comes to 78,726 cells and 19,237 um² with the macros, a start of 56.5% (runs record of run 24; 78,848 cells and 56.6% in run 23, before that mend).
 
 Power grid
 ----------
