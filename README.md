@@ -173,7 +173,7 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check, the isolation simulation and the bench at 64 cores with their planted faults.
-A dry run of commit 788572a from a clean clone with an empty HOME ended with exit 0 after 1,048 s (17.5 minutes) beside the repair stage's detailed route of run 24, and one of commit 8a79310 after 1,125 s beside that of run 23.
+A dry run of commit f6de71d from a clean clone with an empty HOME ended with exit 0 after 1,017 s (17 minutes) on an otherwise idle machine, and one of commit 788572a after 1,048 s beside the repair stage's detailed route of run 24.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, the tracker loop report with its commit registers moved away, and the UPF check on the placed netlist with its fault.
 
 ## Make targets
