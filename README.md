@@ -32,7 +32,7 @@ Open:
 - The densest 10 um bin is 79.5% at (201, 45) um in the balancer on release 2.0, whose retention table now holds the descriptor fields, over the plan's 65% (row `densest-bin`; 72.6% in the seam SRAM gap on release 1.1, after three attempts). Release 2.0's floorplan was not changed for the larger balancer.
 - The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.5% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
 - A build from a clean folder runs the repair stage's detailed route twice: the router's first attempt stops on DRT-1231 (a pin without an access point) on a net that the repair did not touch, after 84 minutes in run 23 and 42 minutes in run 24, each time on another pin, and the make recipe routes again with that net unwired (floorplan note, routing). Run 24's second attempt was the recipe's own and ended with no marker.
-- The repair stage times the nets that it changes on placement estimates, and run 24's routed repair read 13 ps worse on extraction than the repair had; the threshold-swap stage after the route closes that gap on the extraction itself, with a margin of 5 ps that is a choice, not a measured figure. The stage ran on run 24's routed database after the first sign-off, with the routed files renamed to the stage's new input names; no build from a clean folder has yet run it in sequence.
+- The repair stage times the nets that it changes on placement estimates, and run 24's routed repair read 13 ps worse on extraction than the repair had; the threshold-swap stage after the route closes that gap on the extraction itself, with a margin of 5 ps that is a choice, not a measured figure. The stage ran on run 24's routed database after the first sign-off, with the routed files renamed to the stage's new input names; no build from a clean folder has yet run it in sequence. Of the stage's own check, the setup part has been seen to fail (`make eco-vt-fault`); the hold and SLVT-share parts have not.
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
 - Row S6 of the design review stands without a fix: a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
 - Scenarios 1 and 2 of the seam model took 259 and 244 s at four threads with the S5 mend, against the `make model` limit of 300 s, so the model's default is now four threads and the margin is thin.
