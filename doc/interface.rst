@@ -142,7 +142,7 @@ No other block is launched on a core that is set aside.
 Once that core fits the block, the block is committed within 3 cycles while ``launch_ready`` is high.
 Waiting blocks get set-aside cores one at a time, in the order in which they first failed to fit.
 
-A descriptor that transfers at edge t into an empty queue, while a grid slot is free and no other work waits, gives its first ``launch_valid`` at the pins from edge t+6, so its first launch transfers at edge t+7 with ``launch_ready`` high.
+A descriptor that transfers at edge t into an empty queue, while a grid slot is free and no other work waits, gives its first ``launch_valid`` at the pins from edge t+5, so its first launch transfers at edge t+6 with ``launch_ready`` high.
 The block sustains one launch per core cycle while ``launch_ready`` is high and blocks fit.
 
 Completions

@@ -77,6 +77,7 @@ Sources and tickets
 
 Tickets go to the five sources in rotation, starting after the last source served.
 The ticket is chosen from the registered copy of the offers, because the wires from the rasterizer are long.
+A grid slot that loads a grid enters the copy with its first offer, not a cycle later: the rasterizer drives ``src_load`` and ``src_load_shape`` in the cycle of the load, and the copy takes them in place of the slot's ``src_valid`` and ``src_shape``.
 A ticket from a stale copy (the grid has ended, or a new grid of another shape has begun) is dropped at the commit.
 A source with one grid can still be served every cycle, because its ticket for the next block is issued before the take.
 
@@ -106,11 +107,19 @@ The rotation therefore works on tiers, and takes the first tier that holds an el
 #. every eligible source.
 
 A source taken in the last cycle counts as having no ticket in flight if its ``src_more`` was high with the take.
-If it was low, the grid has ended and the source is left out, so that no ticket dies at the commit for it.
-The tracker registers ``src_more`` for this, so the rotation is formed from flops only.
+Two kinds of source are left out of the rotation, so that no ticket dies at the commit for them:
 
-With four or more sources offering, every ticket is sure to find its block.
-With three, the end of one grid costs no launch cycle.
+- a source taken in the last cycle with ``src_more`` low, whose grid has ended,
+- the source of a live ticket in the commit stage whose offered block is its last, since the commit takes that block in this cycle.
+
+Both are known from flops, so the rotation is formed from flops only.
+An offer that was not taken in the last cycle is still offered, with the ``src_more`` registered then.
+The block behind a take in the last cycle has the ``src_more_after`` registered with the take, which each source drives as the ``src_more`` that a take in this cycle leaves behind.
+A forward plan in the commit cycle that ends a slot's walk is not seen, so a ticket can then still die.
+
+A slot whose last block is taken in cycle n is left out in cycles n and n+1 and is free in cycle n+1.
+If a grid waits, the slot loads it then and offers its first block to the rotation in cycle n+2, and that block can be taken in cycle n+4.
+With four grid slots offering, a launch is committed in every cycle while more grids wait, also when the four grids end in four consecutive cycles.
 With one or two sources offering, tickets must be issued ahead of the takes, and a grid that ends then loses one cycle for each ticket still in flight behind its last block.
 The incoming walker raises ``src_more`` at the end of a range only when the next range is already stored and has the same shape.
 A range that arrives in the cycle of the last take, or one of another shape, drops every ticket still in flight for that source.

@@ -39,19 +39,22 @@ The one exception is a grid slot's offered block that the balancer withdraws to 
 ``src_take`` is driven in the commit cycle from tracker registers alone, because whether the ticket's source still offers the ticket's shape is decided one cycle earlier, from ``src_more`` when the source is taken in that cycle and from ``src_valid`` and ``src_shape`` otherwise.
 The rasterizer uses ``src_take`` only as a register enable.
 
-===================  =====  ==================================================================
-Signal               Dir    Meaning
-===================  =====  ==================================================================
-``src_valid[k]``     R→T    source k offers one block
-``src_shape[k]``     R→T    the block's resources (``shape_t``), the same for every block of a grid
-``src_block[k]``     R→T    block position (``block_t``)
-``src_more[k]``      R→T    a take in this cycle leaves a block of the same shape offered in the next cycle
-``src_grid_id[k]``   R→T    grid tag
-``src_kernel[k]``    R→T    kernel handle
-``src_remote[k]``    R→T    block of a peer grid (only source 4 sets it)
-``src_take[k]``      T→R    one-hot: source k's block was committed this cycle
-``in_end_count``     R→T    the block offered by source 4 is the last of a peer range of this many blocks (0 for any other block)
-===================  =====  ==================================================================
+=====================  =====  =====================================================================================================
+Signal                 Dir    Meaning
+=====================  =====  =====================================================================================================
+``src_valid[k]``       R→T    source k offers one block
+``src_shape[k]``       R→T    the block's resources (``shape_t``), the same for every block of a grid
+``src_block[k]``       R→T    block position (``block_t``)
+``src_more[k]``        R→T    a take in this cycle leaves a block of the same shape offered in the next cycle
+``src_more_after[k]``  R→T    a take in this cycle leaves a block offered whose own ``src_more`` is high
+``src_load[k]``        R→T    grid slot k loads a grid in this cycle and offers its first block in the next (low for source 4)
+``src_load_shape``     R→T    the loading grid's resources (``grid_desc``)
+``src_grid_id[k]``     R→T    grid tag
+``src_kernel[k]``      R→T    kernel handle
+``src_remote[k]``      R→T    block of a peer grid (only source 4 sets it)
+``src_take[k]``        T→R    one-hot: source k's block was committed this cycle
+``in_end_count``       R→T    the block offered by source 4 is the last of a peer range of this many blocks (0 for any other block)
+=====================  =====  =====================================================================================================
 
 Rasterizer and balancer
 -----------------------

@@ -17,6 +17,9 @@ module cwd_raster (
   output logic [cwd_pkg::NUM_SOURCES-1:0][31:0]       src_kernel,
   output logic [cwd_pkg::NUM_SOURCES-1:0]             src_remote,
   output logic [cwd_pkg::NUM_SOURCES-1:0]             src_more,
+  output logic [cwd_pkg::NUM_SOURCES-1:0]             src_more_after,
+  output logic [cwd_pkg::NUM_SOURCES-1:0]             src_load,       // the slot loads a grid now
+  output cwd_pkg::shape_t                             src_load_shape,
   input  logic [cwd_pkg::NUM_SOURCES-1:0]             src_take,
   output logic [4:0]                                  in_end_count,
 
@@ -61,6 +64,7 @@ module cwd_raster (
   logic [GRIDS-1:0]                 slot_used;
   logic [GRIDS-1:0]                 offer_valid;
   logic [GRIDS-1:0]                 offer_more;
+  logic [GRIDS-1:0]                 offer_more_after;
   logic [GRIDS-1:0]                 walk_valid;
   logic [GRIDS-1:0]                 plan_here;
   logic [GRIDS-1:0]                 withdraw_here;
@@ -107,6 +111,7 @@ module cwd_raster (
       .offer_valid    (offer_valid[g]),
       .offer          (offer[g]),
       .more           (offer_more[g]),
+      .more_after     (offer_more_after[g]),
       .take           (src_take[g]),
       .used           (slot_used[g]),
       .grid_id        (grid_id[g]),
@@ -134,7 +139,14 @@ module cwd_raster (
     assign src_kernel[g] = kernel[g];
     assign src_remote[g] = 1'b0;
     assign src_more[g] = offer_more[g];
+    assign src_more_after[g] = offer_more_after[g];
+    assign src_load[g] = slot_load[g];
   end
+
+  // LOOKAHEAD FOR THE TRACKER
+  // The tracker copies the offers at the end of each cycle, and a loading slot offers its first block in the next.
+  assign src_load[cwd_pkg::INCOMING_SOURCE] = 1'b0;
+  assign src_load_shape = {grid_desc.warps_m1, grid_desc.regs, grid_desc.smem};
 
   // SLOT STATUS
   // Registered, so one cycle behind the walk. A plan sized from it may exceed what is left, and the
@@ -207,6 +219,7 @@ module cwd_raster (
     .src_kernel     (src_kernel[cwd_pkg::INCOMING_SOURCE]),
     .src_remote     (src_remote[cwd_pkg::INCOMING_SOURCE]),
     .src_more       (src_more[cwd_pkg::INCOMING_SOURCE]),
+    .src_more_after (src_more_after[cwd_pkg::INCOMING_SOURCE]),
     .src_take       (src_take[cwd_pkg::INCOMING_SOURCE]),
     .src_end_count  (in_end_count),
     .pending_charge (pending_charge),

@@ -29,6 +29,7 @@ module cwd_raster_incoming (
   output logic [31:0]            src_kernel,
   output logic                   src_remote,
   output logic                   src_more,        // a take now leaves a block of the same shape offered
+  output logic                   src_more_after,  // a take now leaves a block offered that has more behind it
   input  logic                   src_take,
   output logic [4:0]             src_end_count,   // blocks of the peer range that the offered block ends, or 0
 
@@ -223,6 +224,8 @@ module cwd_raster_incoming (
 
   // A range arriving in this cycle is left out, to keep the seam inputs off the path to the tracker
   assign src_more = !last || (fill == 2'd2 && waiting.shape == current.shape);
+  assign src_more_after = last ? (fill == 2'd2 && waiting.count != 5'd1)
+                                : (remaining != 5'd2 || (fill == 2'd2 && waiting.shape == current.shape));
   assign empty = fill == 2'd0;
 
   // Fields that the walker takes from elsewhere, or that it never needs

@@ -13,6 +13,7 @@ module cwd_raster_slot (
   output logic            offer_valid,
   output cwd_pkg::block_t offer,
   output logic            more,           // a take now leaves another block offered
+  output logic            more_after,     // a take now leaves a block offered that has more behind it
   input  logic            take,
 
   // GRID
@@ -180,6 +181,7 @@ module cwd_raster_slot (
   // WALK CONTROL
   assign serve = plan_here && walk_valid;
   assign more = serve ? !fwd_end : walk_valid;
+  assign more_after = serve ? !fwd_end_next : walk_valid && !walk_last;
   // A slot never holds a walk position without an offered block, so an empty offer means the walk has ended
   assign free = !used || (!offer_valid && !hold);
   assign withdrawn = withdraw && stale;
@@ -199,7 +201,7 @@ module cwd_raster_slot (
       end
       if (take) begin
         offer_valid <= more;
-        walk_valid <= serve ? !fwd_end_next : walk_valid && !walk_last;
+        walk_valid <= more_after;
       end else if (serve) begin
         walk_valid <= !fwd_end;
       end else if (withdrawn) begin

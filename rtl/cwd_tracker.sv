@@ -17,6 +17,9 @@ module cwd_tracker
   input  logic [NUM_SOURCES-1:0][31:0]        src_kernel,
   input  logic [NUM_SOURCES-1:0]              src_remote,
   input  logic [NUM_SOURCES-1:0]              src_more,       // another block of the same shape if taken now
+  input  logic [NUM_SOURCES-1:0]              src_more_after, // a take now leaves a block offered with more behind it
+  input  logic [NUM_SOURCES-1:0]              src_load,       // a grid loads now, and its first block is offered next
+  input  shape_t                              src_load_shape,
   input  logic [NUM_SOURCES-1:0]              src_hold,       // registered: the offer is being withdrawn
   output logic [NUM_SOURCES-1:0]              src_take,
   input  logic [4:0]                          in_end_count,   // blocks of the peer range that the incoming block ends
@@ -219,11 +222,13 @@ module cwd_tracker
   logic [NUM_SOURCES-1:0]              eligible;
   logic [NUM_SOURCES-1:0]              taken_q;         // sources taken last cycle
   logic [NUM_SOURCES-1:0]              more_q;          // src_more as it stood last cycle
+  logic [NUM_SOURCES-1:0]              more_after_q;    // src_more_after as it stood last cycle
+  logic [NUM_SOURCES-1:0]              more_now;
+  logic [NUM_SOURCES-1:0]              closing;
+  logic [NUM_SOURCES-1:0]              left_out;
   logic [NUM_SOURCES-1:0]              in_fit_q;        // sources with a ticket in the fit stage
   logic [NUM_SOURCES-1:0]              in_pick_q;       // sources with a ticket in the pick stage
   logic [NUM_SOURCES-1:0]              ended;
-  logic [NUM_SOURCES-1:0]              kept_grant;
-  logic [NUM_SOURCES-1:0]              ended_grant;
   logic [NUM_SOURCES-1:0]              rotate_grant;
   logic                                ticket_valid;
   logic                                ticket_aside;
@@ -391,26 +396,31 @@ module cwd_tracker
   // FIT STAGE
   // One source a cycle gets a ticket, and every core is checked against its block. Tickets are chosen
   // from a registered copy of the offers, so that the long wires from the rasterizer end in flops; a
-  // ticket made from a stale copy is dropped at the commit stage, which checks the live offer.
+  // ticket made from a stale copy is dropped at the commit stage, which checks the live offer. A grid
+  // that loads into a slot enters the copy with its first offer, not a cycle after it.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_valid_q <= '0;
       taken_q <= '0;
       more_q <= '0;
+      more_after_q <= '0;
       in_fit_q <= '0;
       in_pick_q <= '0;
     end else begin
-      offer_valid_q <= src_valid;
+      offer_valid_q <= src_valid | src_load;
       taken_q <= take_source;
       more_q <= src_more;
+      more_after_q <= src_more_after;
       in_fit_q <= (ticket_valid && !ticket_aside && !aside_changed) ? ticket_onehot : '0;
       in_pick_q <= aside_changed ? '0 : in_fit_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    offer_shape_q <= src_shape;
+    for (int source = 0; source < NUM_SOURCES; source++) begin
+      offer_shape_q[source] <= src_load[source] ? src_load_shape : src_shape[source];
+    end
   end
 
   for (genvar source = 0; source < NUM_SOURCES; source++) begin : gen_head
@@ -427,12 +437,16 @@ module cwd_tracker
   assign eligible = offer_valid_q & (~waiting_q | retry_q);
 
   // A ticket is sure to find its block only if its source has no other ticket in flight, because the
-  // registered offers miss the takes of the next three commits. A source taken last cycle whose src_more
-  // was low has ended, so it gets no ticket that would die at the commit.
+  // registered offers miss the takes of the next three commits. A source whose last block was taken last
+  // cycle, or is being taken by this cycle's commit, gets no ticket, since that ticket would die at its
+  // commit. The last block is known from flops: an offer kept from last cycle keeps its src_more, and the
+  // block behind a take has the src_more_after of that take. A forward plan in this cycle that ends the
+  // walk is not seen.
   assign ended = taken_q & ~more_q;
-  assign kept_grant = rotate(eligible, in_fit_q, in_pick_q, rotate_after_q);
-  assign ended_grant = rotate(eligible & ~taken_q, in_fit_q, in_pick_q, rotate_after_q);
-  assign rotate_grant = (ended != '0) ? ended_grant : kept_grant;
+  assign more_now = (taken_q & more_after_q) | (~taken_q & more_q);
+  assign closing = (pick_valid_q && live_q) ? in_pick_q & ~more_now : '0;
+  assign left_out = ended | closing;
+  assign rotate_grant = rotate(eligible & ~left_out, in_fit_q, in_pick_q, rotate_after_q);
 
   for (genvar source = 0; source < NUM_SOURCES; source++) begin : gen_owner
     assign aside_owner_onehot[source] = aside_owner_q == SOURCE_W'(source);

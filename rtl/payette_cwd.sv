@@ -81,6 +81,9 @@ module payette_cwd #(
   logic [NUM_SOURCES-1:0][31:0]            src_kernel;
   logic [NUM_SOURCES-1:0]                  src_remote;
   logic [NUM_SOURCES-1:0]                  src_more;
+  logic [NUM_SOURCES-1:0]                  src_more_after;
+  logic [NUM_SOURCES-1:0]                  src_load;
+  cwd_pkg::shape_t                         src_load_shape;
   logic [NUM_SOURCES-1:0]                  src_take;
 
   // RASTERIZER AND BALANCER
@@ -239,6 +242,9 @@ module payette_cwd #(
     .src_kernel     (src_kernel),
     .src_remote     (src_remote),
     .src_more       (src_more),
+    .src_more_after (src_more_after),
+    .src_load       (src_load),
+    .src_load_shape (src_load_shape),
     .src_take       (src_take),
     .in_end_count   (in_end_count),
     .slot_active    (slot_active),
@@ -280,6 +286,9 @@ module payette_cwd #(
     .src_kernel      (src_kernel),
     .src_remote      (src_remote),
     .src_more        (src_more),
+    .src_more_after  (src_more_after),
+    .src_load        (src_load),
+    .src_load_shape  (src_load_shape),
     .src_hold        ({1'b0, offer_hold}),
     .src_take        (src_take),
     .in_end_count    (in_end_count),
