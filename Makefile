@@ -14,7 +14,7 @@ export TMPDIR := /tmp
   iso-sim-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault \
-  bench-64 bench-64-fault eco-vt-fault
+  bench-64 bench-64-fault workload-sweep eco-vt-fault
 
 # FLOW
 synth: $(BUILD)/synth.v
@@ -434,6 +434,12 @@ bench-64-fault:
 	  > $(BENCH_FAULT)/report.log 2>&1
 	cat $(BENCH_FAULT)/report.log
 	grep -Eq '^park +FAIL .*not idle together with the link up' $(BENCH_FAULT)/report.log
+
+# WORKLOAD SEED SWEEP
+# The workload run at 32 and 64 cores over a fixed list of seeds, and the grid_ends run at each size, outside CI.
+# One line per run in build/tb/workload_sweep
+workload-sweep:
+	scripts/workload_sweep.sh
 
 clean:
 	rm -rf $(BUILD) build/model build/xprop build/xprop_fault build/iso build/iso_fault build/iso_gate_* build/scan_* \

@@ -4,6 +4,7 @@ Payette-CWD verification
 The top-level testbench ``payette_cwd_tb`` drives every port of ``payette_cwd`` from models of its neighbours and checks what comes out against a reference model.
 It is written from the specification, the interface note and the design review, and it never looks inside ``dut``.
 Twelve runs, each chosen by a plusarg, cover normal traffic first and then the limits, resets, power modes, the register port and the memory test.
+The sign-off command takes at most twelve runs, so a thirteenth, ``+test=grid_ends``, runs only in the workload sweep (below).
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Testbench
@@ -40,6 +41,7 @@ GPC model
 
 ``launch_ready`` is high except in stall episodes, which the mixed run turns on.
 Each launched block runs for a number of core cycles drawn from the run's range, and its completion then goes to channel 0 or 1 at random.
+The grid-end cases send the completions to the two channels in turn instead.
 Each channel holds its completion until it is taken, and both channels present whenever they have work, so completions arrive at full rate.
 Stale completions (a slot not in use, or a core at or above ``NUM_CORES``) are injected after a core reset and on an idle block, and the completion error counter must count them.
 
@@ -151,7 +153,7 @@ Runs
 Run                                What it does
 =================================  ==========================================================================================
 ``+test=workload``                 peak workload: own grids kept topped up, the peer returning the same share, completions at full rate on both channels; measures the steady-state window of 3,200 core cycles
-``+test=latency``                  one descriptor into each queue of an idle block, one behind a dropped descriptor, one beside a running grid; sixteen grids of 128 small blocks with completions 100 cycles after launch, a peer of 64 empty cores and an adapter of 20 seam cycles each way, with no stretch of more than 16 cycles without a launch while a grid waits to load
+``+test=latency``                  one descriptor into each queue of an idle block, one behind a dropped descriptor, one beside a running grid; sixteen grids of 128 small blocks with completions 100 cycles after launch, a peer of 64 empty cores and an adapter of 20 seam cycles each way, with no stretch of more than 16 cycles without a launch while a grid waits to load; the grid-end cases (below)
 ``+test=queues``                   every core full and all four grid slots blocked, then 44 descriptors in scrambled queue order and one queue filled past its depth; priority order at release
 ``+test=fit``                      one-warp blocks on idle cores, core-filling blocks in a burst and sustained, a block that fits only a more loaded core, two idle cores taking four 32-warp blocks in turn (cores 30, 31, 30, 31), the one free core freed by a completion in each of 17 cycles around a grid's arrival, a 40-warp grid in grid slot 1 forwarded from a full die, two own grids beside peer ranges of alternating shapes at one launch per cycle, a grid that fits nowhere beside three that fit, a 64-warp block behind a stream of 8-warp blocks, a full die forwarding to an empty peer; eight grids of one-warp blocks queued on a full die that completes nothing, which must all go to the peer but for one block per grid slot; four grids forwarding to a peer whose core domain is held in reset, after which eight new grids must launch within 800 cycles; exact and impossible resources, random shapes
 ``+test=resets +seed=3 ...``       from a random start state (``+verilator+rand+reset+2``), staggered release of the seam and a late peer; each reset alone and all together in traffic at 40 ns; a core reset in each of 8 core cycles of a ``FWD_EN`` transfer, a register port reset in each of 8 cycles of a status read, a seam reset in each of 4 seam cycles around a batch; an access in the first cycle after each reset; a feedback count one block inside a range, which must set ``LINK_ERROR``; a reserved header and a batch of 20 blocks, each followed by a core reset that must clear ``LINK_ERROR``; a peer block that the block takes but cannot launch before a core reset, which must still be launched once on either die
@@ -162,12 +164,41 @@ Run                                What it does
 ``+test=bist``                     refused starts during traffic and with the seam not parked, a core and a seam pass, a core start refused while a range forwarded to a peer whose core is in reset is still retained and accepted once the peer's link init has returned it, a core reset during a core run, a stuck bit in the seam queues, 'not run' and a refused start under isolation, stuck bits in the descriptor queues and the launch table, traffic afterwards
 ``+test=mixed +seed=7``            random shapes and sizes, peer grids of classes 1, 2 and 0 in turn, launch stalls, gaps on the completion channels, ``FWD_EN`` toggled, bad descriptors
 ``+test=hold``                     ID revision 0x03; an ordinary park and wake; isolation lowered without a seam reset after blocks crossed both ways (no flit to the peer, nothing forwarded or taken in for 800 cycles); a core reset alone, isolation raised and lowered again, and seam resets of 20 and 36 ns during the hold; a 38.75 ns seam reset ending it, then link bring-up and traffic; a 300 ns seam reset held through its release; a 35 ns seam reset inside a core reset; a seam reset begun before isolation rose; a core reset alone while parked under isolation with the seam reset held, and again in the isolation hold, after each of which link init must run with ``pwr_seam_park`` still high
+``+test=grid_ends``                outside the sign-off bench: the grid-end cases after reset and link bring-up, then 24 grids of each size from 8 to 96 blocks in steps of 8, once all in queue 0 and once spread over the eight queues
 =================================  ==========================================================================================
 
 The workload is sized for the default of 32 cores, which hold 256 blocks of two warps.
 Own blocks run 140 to 180 core cycles, so one launch per cycle keeps about 160 of them busy and completions arrive at one per cycle on the two channels together.
 The peer's blocks run 80 cycles, which keeps its cores emptier than ours, so the block forwards and the peer returns one block for every block taken.
 ``scripts/launch_rate.sh`` runs the same workload at 32 and 64 cores, and ``make bench-64`` runs every run at 64 cores.
+
+Grid ends
+~~~~~~~~~
+
+The interface note asks for one launch per core cycle while ``launch_ready`` is high and blocks fit.
+The grid-end cases hold the block to that rule where the grids in the four slots end and the slots load their next grids.
+We take the peer's cores away while its link is down, so its feedback reports no room in any class and nothing is forwarded, because forwarded ranges and the incoming walker would hide an empty cycle.
+Every block has 2 warps, 16 register blocks and 8 shared-memory blocks, so all of them fit, and each completes 60 core cycles after its launch, on the two completion channels in turn.
+
+Each case sends 24 grids of N x 1 x 1 blocks back to back to an idle block and logs the launch pins in every core cycle.
+From the first launch of the case until its last grid launches its first block, every cycle in which ``launch_ready`` is high must transfer a launch.
+Cycles with ``launch_ready`` low are not judged, since the rule holds only while it is high.
+Each empty cycle is an error that gives its core cycle, its edge time and the grid and x of the two launches on either side.
+
+=========================================  ==================================================================================================
+Case                                       What else it checks
+=========================================  ==================================================================================================
+grids of 16 blocks                         nothing else
+grids of 80 blocks                         the four slots end their grids in four consecutive cycles at least once, with the next cycle judged
+grids of 16 blocks behind a grid of 3      the short grid staggers the slots, so exactly three end in consecutive cycles at least once, and never four
+grids of 16 blocks with launch stalls      ``launch_ready`` falls for one cycle with a chance of 8% per cycle, and at least once in the judged span
+=========================================  ==================================================================================================
+
+The grids of 80 blocks and the staggered grids fail if their pattern does not occur, so that a change in the grid slots' timing cannot leave them testing nothing.
+From an idle block the four grids load one cycle apart and walk in lockstep, so the grids of 80 blocks end together in every burst.
+We moved the burst by 0 to 7 core cycles against the seam and register clocks and saw the same launches each time, so the cases do not sweep the start phase.
+All cases also check that no block was forwarded, and the scoreboard, the pick check and the oversubscription check of the other runs apply as usual.
+In the ``grid_ends`` run the complete grids give back their tags after each burst, since its 24 bursts would use more than 255.
 
 Figures printed by the runs:
 
@@ -221,32 +252,51 @@ C6       fit                            a 64-warp grid behind three streams of 8
 Results on the current RTL
 --------------------------
 
-Every run was built with Verilator 5.046 from ``design.json`` by the sign-off command (``signoff run signoff/payette_cwd.toml --only bench``) and run at the default 32 cores.
-All twelve runs pass (17 items), and together they take 6.7 s of simulation wall time.
+Every run was built with Verilator 5.046 from ``design.json`` by the sign-off command (``signoff run signoff/payette_cwd.toml --only design,bench``) and run at the default 32 cores, on the RTL of commit f4e5827.
+All twelve runs pass (17 items), and together they take 4.9 s of simulation wall time, of which the latency run with its grid-end cases takes 0.17 s.
 ``make bench-64`` builds the same runs with the design at 64 cores, and all twelve pass there as well.
-It takes 112 s of wall time at three threads, 57 s for the build and 55 s for the runs.
+It takes 101 s of wall time at four threads (``JOBS=4``), about 53 s for the build and 47 s for the runs.
 
 ==========  ========  ===================  =============================================================================================
 Run         32 cores  64 cores (run time)  Figures at 32 cores, and at 64 where they differ
 ==========  ========  ===================  =============================================================================================
-workload    PASS      PASS (3 s)           ``local_launch_permille`` 1000, ``remote_overcommit_blocks`` 0, ``forwarded_permille`` 481 (480 at 64)
-latency     PASS      PASS (1 s)           ``desc_to_launch_cycles`` 6
+workload    PASS      PASS (2 s)           ``local_launch_permille`` 1000, ``remote_overcommit_blocks`` 0, ``forwarded_permille`` 481
+latency     PASS      PASS (2 s)           ``desc_to_launch_cycles`` 5; no empty cycle in the grid-end cases
 queues      PASS      PASS (1 s)
-fit         PASS      PASS (6 s)           ``core_filling_permille`` 1000, ``ranked_fit_permille`` 1000, ``three_source_permille`` 1000, ``starved_block_wait_cycles`` 300 (110 at 64); a freed core is taken within 7 to 17 cycles
-resets      PASS      PASS (7 s)
-park        PASS      PASS (10 s)          ``resume_after_link_init_ns`` 91, 93, 84 and 82 (91, 93, 77 and 116 at 64)
+fit         PASS      PASS (4 s)           ``core_filling_permille`` 1000, ``ranked_fit_permille`` 1000, ``three_source_permille`` 1000, ``starved_block_wait_cycles`` 295 (109 at 64); a 64-warp block launches at most 16 cycles after its only core is freed
+resets      PASS      PASS (6 s)
+park        PASS      PASS (10 s)          ``resume_after_link_init_ns`` 91, 93, 86 and 78 (91, 93, 84 and 119 at 64)
 absent      PASS      PASS (3 s)
-credits     PASS      PASS (11 s)
+credits     PASS      PASS (10 s)
 registers   PASS      PASS (1 s)
-bist        PASS      PASS (5 s)
-mixed       PASS      PASS (3 s)
-hold        PASS      PASS (4 s)
+bist        PASS      PASS (4 s)
+mixed       PASS      PASS (2 s)
+hold        PASS      PASS (3 s)
 ==========  ========  ===================  =============================================================================================
+
+On the RTL before commit f4e5827 (release 2.0's) the latency run fails at both sizes with one empty cycle in each of its first three grid-end cases, and the other eleven runs pass.
+At 32 cores the sign-off command reports::
+
+    grids of 16 blocks: no launch at the edge of core cycle 5052 (6315.000 ns, 64 cycles after the first launch) with launch_ready high and 20 grids not started; launches before it: grid 31 x 15 in 5050, grid 32 x 15 in 5051; after it: grid 33 x 0 in 5053, grid 33 x 1 in 5054
+    grids of 80 blocks: no launch at the edge of core cycle 5976 (7470.000 ns, 320 cycles after the first launch) with launch_ready high and 20 grids not started; launches before it: grid 55 x 79 in 5974, grid 56 x 79 in 5975; after it: grid 57 x 0 in 5977, grid 57 x 1 in 5978
+    grids of 16 blocks behind a grid of 3: no launch at the edge of core cycle 7924 (9905.000 ns, 64 cycles after the first launch) with launch_ready high and 20 grids not started; launches before it: grid 80 x 15 in 7922, grid 81 x 12 in 7923; after it: grid 82 x 0 in 7925, grid 81 x 13 in 7926
+
+At 64 cores the same three lines come 200 cycles later (cycles 5252, 6176 and 8124), with the same grids and x.
+The ``grid_ends`` run fails on that RTL with 40 errors at both sizes: one empty cycle in each burst in queue 0, two in each burst spread over the queues, and one in its stall case.
+With f4e5827 every case passes and still shows its pattern.
+
+We saw each check of the grid-end cases fail on a copy of the bench built against f4e5827:
+
+* judged in cycles with ``launch_ready`` low, the stall case reports 27 empty cycles;
+* with a 3-block grid ahead of the grids of 80 blocks, the four slots never end together and the case fails, and without the short grid the staggered case finds four slots ending together and fails;
+* with the peer's cores left in place, 1,004 blocks are forwarded, no cycle is empty and neither pattern occurs, and the case fails on all three counts.
 
 Mutants and planted faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check of the sign-off command (``--only mutants``) catches 29 of 30 mutants over all modules (96.7%) and 18 of 20 in control logic (90%), with the RTL that carries the idle link mend (design review row S5) and the bench with the park run's case of a peer park lowered while the peer waits, as with release 2.0's RTL at commit 80cff30; the survivors are the same three. The same run reads 98.3% of lines and 97.6% of branches covered.
+The mutant check of the sign-off command (``signoff run signoff/payette_cwd.toml --only lock,design,bench,coverage,mutants -j 3``) catches 29 of 30 mutants over all modules (96.7%) and 18 of 20 in control logic (90%) on the RTL of commit f4e5827 with the bench that holds the grid-end cases, as with release 2.0's RTL.
+The survivors are the same three mutations, and the third is now numbered 103, since the tracker's source grew.
+The same run reads 98.3% of lines and 97.7% of branches covered.
 An earlier draw of the same RTL left mutant 108 alive, the core reset term of the isolation-seen register read inverted; the absent run's case of isolation that began before idle fails with that mutation (``pwr_seam_idle did not rise within 3000 core cycles of the park request``) and passes without it.
 Each check added for a mutant was seen to fail once.
 We planted the fault by hand in a scratch copy of the RTL, behind a plusarg, built the bench against that copy with Verilator and ran all runs with each fault on and off.
@@ -280,6 +330,11 @@ Remaining weaknesses
 * A class other than g is checked only while the peer can prove that it is in flight, so a block that holds a class in flight longer than that is not checked against it.
 * Bits 18:0 of ``d2d_tx_flit`` are 0 in every flit that the interface note allows, so no run shows that their clamps act.
 * The four-state isolation check, scan shift and gate-level runs are outside this bench and were not run here.
+* The grid-end cases start from an idle block, where the four slots load one cycle apart and walk in lockstep.
+  Other alignments of the slots come only from the 3-block lead grid, the grids spread over the queues and the random stalls.
+* The judged span of a grid-end case ends when the last grid launches its first block, so the cycles in which the last four grids drain are not judged.
+* The rate is judged cycle by cycle only with the peer reporting no room. With forwarding on, only the workload's window figure covers it.
+* The workload run reads 1000 with every seed that we tried on the RTL before f4e5827 (1 to 120 at 32 and at 64 cores), although that RTL loses a cycle where grids end, so the workload sweep finds the fault only through its ``grid_ends`` runs.
 
 Three mutants of the last run survive, and we found no test from the ports for them:
 
@@ -318,3 +373,11 @@ It fails unless every run ends with ``BENCH PASS`` and exits cleanly, so a faile
 The build compiles at -O0, because the bench's run process becomes one C++ function that takes about 18 minutes at Verilator's -Os and under a minute at -O0.
 Each run then takes up to 11 s, against under 2 s in the sign-off command's build.
 ``BENCH_CORES`` sets another size, ``BENCH_TESTS`` picks runs by test name, ``BENCH_OPT`` sets another optimization level, and a file given as an argument stands in for the design or bench file of the same name.
+
+``make workload-sweep`` (``scripts/workload_sweep.sh``) builds the bench at 32 and 64 cores as ``scripts/launch_rate.sh`` does, and runs the workload with seeds 1 to 24 and the ``grid_ends`` run at each size, four runs at a time.
+It prints one line per run, with the workload's ``local_launch_permille``.
+It fails if a run has no verdict, fails, exits uncleanly, runs past 80 s, or prints no ``local_launch_permille`` or one below 1000.
+It is not part of CI.
+On the RTL of f4e5827 all 50 runs pass in 157 s at four threads.
+On the earlier RTL every workload run reads 1000 and both ``grid_ends`` runs fail.
+On the earlier RTL, a copy of the GPC model that stalls ``launch_ready`` for one cycle with a chance of 1 in 1000 per cycle makes the workload read 999 at both sizes, and the sweep fails on those lines.

@@ -26,7 +26,7 @@ module cwd_tb_gpc #(
 
   int unsigned run_min;                 // core cycles a block runs
   int unsigned run_max;
-  int          channel_mode;            // 0 random, 1 core parity, 2 channel 0 only, 3 channel 1 only
+  int          channel_mode;            // 0 random, 1 core parity, 2 channel 0 only, 3 channel 1 only, 4 in turn
   int unsigned stall_permille;          // chance per cycle that a launch stall episode starts
   int unsigned stall_length;
   int unsigned cpl_gap_permille;        // chance per cycle that a channel holds back
@@ -35,6 +35,7 @@ module cwd_tb_gpc #(
   bit          check_order;             // local blocks of a grid leave in walk order
   bit          gpc_reset;               // the GPCs are reset with rst_core_n
   bit          trace;
+  bit          log_cycles;              // keep one entry per core cycle for a run's own checks
 
   // STATE
   typedef struct {
@@ -75,6 +76,8 @@ module cwd_tb_gpc #(
   logic [8:0]      cpl_slot[2];
   logic            held_launch_valid;
   logic [95:0]     held_launch_data;
+  int              channel_turn;
+  cycle_entry_t    cycle_log[$];
 
   initial begin
     cores = new(NUM_CORES);
@@ -89,6 +92,7 @@ module cwd_tb_gpc #(
     check_order = 1'b0;
     gpc_reset = 1'b0;
     trace = $test$plusargs("trace");
+    log_cycles = 1'b0;
     cycle = 0;
     stall_left = 0;
     last_stall_cycle = 0;
@@ -116,6 +120,7 @@ module cwd_tb_gpc #(
     cpl_slot[1] = '0;
     held_launch_valid = 1'b0;
     held_launch_data = '0;
+    channel_turn = 1;
     launch_ready = 1'b0;
     cpl0_valid = 1'b0;
     cpl0_slot = '0;
@@ -298,6 +303,10 @@ module cwd_tb_gpc #(
       1: return index[SLOT_W];
       2: return 0;
       3: return 1;
+      4: begin
+        channel_turn = 1 - channel_turn;
+        return channel_turn;
+      end
       default: return $urandom_range(1);
     endcase
   endfunction
@@ -427,6 +436,11 @@ module cwd_tb_gpc #(
       if (window_open) begin
         window_launches++;
       end
+    end
+
+    if (log_cycles) begin
+      cycle_log.push_back('{cycle: cycle, ready: launch_ready, transfer: checking && launch_valid && launch_ready,
+                            launch: launch_t'(launch_data)});
     end
 
     held_launch_valid = checking && launch_valid && !launch_ready;

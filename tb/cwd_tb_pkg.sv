@@ -76,6 +76,14 @@ package cwd_tb_pkg;
     return 32'hC0DE_0000 | (int'(remote) << 12) | grid_id;
   endfunction
 
+  // LAUNCH PINS, ONE CORE CYCLE
+  typedef struct {
+    longint unsigned cycle;
+    bit              ready;
+    bit              transfer;
+    launch_t         launch;
+  } cycle_entry_t;
+
   // LAUNCH AND CAPACITY STATISTICS
   longint unsigned local_launches;
   longint unsigned remote_launches;

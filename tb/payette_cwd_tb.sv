@@ -881,6 +881,7 @@ module payette_cwd_tb #(
       "bist": run_bist();
       "mixed": run_mixed();
       "hold": run_hold();
+      "grid_ends": run_grid_ends();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
@@ -1066,7 +1067,7 @@ module payette_cwd_tb #(
     int grid_id;
     int latency;
 
-    watchdog_ns = 16000.0;
+    watchdog_ns = 26000.0;
     u_gpc.run_min = 20;
     u_gpc.run_max = 40;
     u_peer.return_share = 1'b0;
@@ -1099,6 +1100,7 @@ module payette_cwd_tb #(
     note($sformatf("second grid beside a running one: %0d core cycles", latency_cycles(grid_id)));
 
     check_rate_at_round_trip();
+    check_grid_ends_in_traffic();
     wait_quiet(3000);
     check_idle_feedback();
     check_counters();
@@ -3835,6 +3837,233 @@ module payette_cwd_tb #(
     check_idle_feedback();
     check_counters();
   endtask
+
+  // GRID ENDS
+  // Every block fits and completes 60 core cycles after its launch, on the two channels in turn, and
+  // the peer reports no room, so a launch is due in every cycle while grids wait to start.
+  localparam int ENDS_GRIDS = 24;
+
+  typedef struct {
+    int unsigned judged;
+    int unsigned empty;
+    int unsigned stalled;
+    int unsigned three_ends;         // exactly three grids ending in consecutive cycles, the next cycle judged
+    int unsigned four_ends;
+  } ends_result_t;
+
+  task automatic run_grid_ends();
+    watchdog_ns = 150000.0;
+    u_gpc.run_min = 60;
+    u_gpc.run_max = 60;
+    u_gpc.channel_mode = 4;
+    u_peer.cores.num_cores = 0;
+    start_up(1'b1);
+    wait_link_settled(2000);
+    check_grid_ends();
+    check_grid_sizes();
+    wait_quiet(4000);
+    check_idle_feedback();
+    check_counters();
+  endtask
+
+  // The sign-off bench holds twelve runs, so the latency run takes these cases too. The peer's cores
+  // are taken away while its link is down, so that its feedback reports no room.
+  task automatic check_grid_ends_in_traffic();
+    int unsigned waited;
+
+    wait_quiet(2000);
+    waited = 0;
+    while ((u_peer.pending.size() != 0 || u_peer.jobs.size() != 0) && waited < 4000) begin
+      core_wait(16);
+      waited += 16;
+    end
+    u_peer.adapter_on = 1'b0;
+    core_wait(40);
+    u_peer.cores.num_cores = 0;
+    u_peer.adapter_on = 1'b1;
+    wait_link_settled(4000);
+    u_gpc.run_min = 60;
+    u_gpc.run_max = 60;
+    u_gpc.channel_mode = 4;
+
+    check_grid_ends();
+
+    wait_quiet(4000);
+    u_peer.adapter_on = 1'b0;
+    core_wait(40);
+    u_peer.cores.num_cores = NUM_CORES;
+    u_peer.adapter_on = 1'b1;
+    wait_link_settled(4000);
+    u_gpc.run_min = 20;
+    u_gpc.run_max = 40;
+    u_gpc.channel_mode = 0;
+  endtask
+
+  task automatic check_grid_ends();
+    ends_result_t    result;
+    longint unsigned forwarded_before;
+
+    forwarded_before = forwarded_blocks;
+    begin_case("grids of 16 blocks");
+    grid_burst("grids of 16 blocks", 16, 0, 1'b0, result);
+
+    begin_case("grids of 80 blocks");
+    grid_burst("grids of 80 blocks", 80, 0, 1'b0, result);
+    if (result.four_ends == 0) begin
+      fail("grids of 80 blocks: the four grid slots never ended in four consecutive cycles while grids waited");
+    end
+
+    // A short grid ahead of the others staggers the slots, so that three of them end in consecutive
+    // cycles while the fourth still has blocks.
+    begin_case("grids of 16 blocks behind a grid of 3");
+    grid_burst("grids of 16 blocks behind a grid of 3", 16, 3, 1'b0, result);
+    if (result.three_ends == 0 || result.four_ends != 0) begin
+      fail($sformatf("grids of 16 blocks behind a grid of 3: three grid slots ended in consecutive cycles %0d times and four %0d times, expected three alone",
+                     result.three_ends, result.four_ends));
+    end
+
+    // One-cycle stalls, whose cycles are not judged
+    begin_case("grids of 16 blocks with launch stalls");
+    u_gpc.stall_permille = 80;
+    u_gpc.stall_length = 1;
+    grid_burst("grids of 16 blocks with launch stalls", 16, 0, 1'b0, result);
+    u_gpc.stall_permille = 0;
+    if (result.stalled == 0) begin
+      fail("grids of 16 blocks with launch stalls: launch_ready never fell");
+    end
+
+    if (forwarded_blocks != forwarded_before) begin
+      fail($sformatf("%0d blocks forwarded although the peer reports no room", forwarded_blocks - forwarded_before));
+    end
+  endtask
+
+  // Grids of one size from 8 to 96 blocks, in queue 0 and spread over the queues
+  task automatic check_grid_sizes();
+    ends_result_t result;
+    string        place;
+    string        name;
+
+    for (int size = 8; size <= 96; size += 8) begin
+      for (int spread = 0; spread < 2; spread++) begin
+        place = "in queue 0";
+        if (spread == 1) begin
+          place = "over the queues";
+        end
+        name = $sformatf("grids of %0d blocks %s", size, place);
+        begin_case(name);
+        wait_quiet(4000);
+        retire_grid_tags();
+        grid_burst(name, size, 0, spread == 1, result);
+      end
+    end
+  endtask
+
+  // Tags run out after ten bursts, so complete grids give theirs back once the block is quiet.
+  function automatic void retire_grid_tags();
+    check_grids_complete();
+    own_grids.delete();
+    next_grid_id = 1;
+  endfunction
+
+  // The grids go back to back to an idle block, with a lead grid of another size first if one is
+  // given. Every core cycle from the first launch until the last grid launches its first block is judged.
+  task automatic grid_burst(input string name, input int unsigned size, input int unsigned lead, input bit spread,
+                            output ends_result_t result);
+    int grids[$];
+
+    wait_quiet(4000);
+    u_gpc.cycle_log.delete();
+    u_gpc.log_cycles = 1'b1;
+    if (lead > 0) begin
+      grids.push_back(send_grid(0, lead, 1, 1, 2, 16, 8));
+    end
+    for (int index = 0; index < ENDS_GRIDS; index++) begin
+      grids.push_back(send_grid(spread ? index % NUM_QUEUES : 0, size, 1, 1, 2, 16, 8));
+    end
+    foreach (grids[index]) begin
+      wait_grid_launched(grids[index], 4 * ENDS_GRIDS * size);
+    end
+    u_gpc.log_cycles = 1'b0;
+    judge_grid_ends(name, grids, size, result);
+  endtask
+
+  function automatic string launches_near(int entry, int step);
+    string items[$];
+    string text;
+    for (int other = entry + step; other >= 0 && other < u_gpc.cycle_log.size() && items.size() < 2; other += step) begin
+      if (u_gpc.cycle_log[other].transfer) begin
+        text = $sformatf("grid %0d x %0d in %0d", u_gpc.cycle_log[other].launch.grid_id, u_gpc.cycle_log[other].launch.x,
+                         u_gpc.cycle_log[other].cycle);
+        if (step < 0) begin
+          items.push_front(text);
+        end else begin
+          items.push_back(text);
+        end
+      end
+    end
+    if (items.size() == 0) begin
+      return "none";
+    end
+    text = items[0];
+    for (int index = 1; index < items.size(); index++) begin
+      text = {text, ", ", items[index]};
+    end
+    return text;
+  endfunction
+
+  function automatic void judge_grid_ends(string name, int grids[$], int unsigned size, output ends_result_t result);
+    int unsigned launched[int];
+    bit          judged[$];
+    int          ends[$];
+    int          unstarted;
+    int          first;
+
+    result = '{default: 0};
+    foreach (grids[index]) begin
+      launched[grids[index]] = 0;
+    end
+    unstarted = grids.size();
+    first = -1;
+    foreach (u_gpc.cycle_log[entry]) begin
+      cycle_entry_t item;
+      item = u_gpc.cycle_log[entry];
+      if (first < 0 && item.transfer) begin
+        first = entry;
+      end
+      judged.push_back(first >= 0 && unstarted >= 1 && item.ready);
+      result.judged += int'(judged[entry]);
+      result.stalled += int'(first >= 0 && unstarted >= 1 && !item.ready);
+      if (judged[entry] && !item.transfer) begin
+        result.empty++;
+        fail($sformatf("%s: no launch at the edge of core cycle %0d (%0.3f ns, %0d cycles after the first launch) with launch_ready high and %0d grids not started; launches before it: %s; after it: %s",
+                       name, item.cycle, item.cycle * core_period, entry - first, unstarted, launches_near(entry, -1),
+                       launches_near(entry, 1)));
+      end
+      if (item.transfer && !item.launch.remote && launched.exists(item.launch.grid_id)) begin
+        unstarted -= int'(launched[item.launch.grid_id] == 0);
+        launched[item.launch.grid_id]++;
+        if (launched[item.launch.grid_id] == size) begin
+          ends.push_back(entry);
+        end
+      end
+    end
+
+    // runs of grid ends in consecutive cycles, followed by a judged cycle
+    for (int index = 0; index < ends.size(); ) begin
+      int length;
+      length = 1;
+      while (index + length < ends.size() && ends[index + length] == ends[index] + length) begin
+        length++;
+      end
+      if (ends[index] + length < judged.size() && judged[ends[index] + length]) begin
+        result.three_ends += int'(length == 3);
+        result.four_ends += int'(length == 4);
+      end
+      index += length;
+    end
+    note($sformatf("%s: %0d core cycles judged, %0d without a launch, %0d with launch_ready low; three grids ended in consecutive cycles %0d times, four %0d times",
+                   name, result.judged, result.empty, result.stalled, result.three_ends, result.four_ends));
+  endfunction
 
   // MIXED TRAFFIC
   task automatic run_mixed();

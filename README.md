@@ -197,6 +197,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | `xprop-sim`, `iso-sim`, `scan-sim` | the four-state reset check, the isolation simulation and the scan shift simulation (`SCAN_STAGE`), each with a `-fault` twin, and `iso-sim-hold-fault`, in which the isolation register loses its hold and the hold case must see the seam's X |
 | `iso-sim-gate` | the isolation simulation on the flat netlist of a stage (`ISO_STAGE`, default `final`), with every net of a `u_seam` cell forced to X, and its `-fault` twin |
 | `bench-64` | every run of the sign-off bench with the design at 64 cores (`scripts/bench_sizes.sh`), and `bench-64-fault`, in which the balancer's idle link mend is taken out and the park run must fail |
+| `workload-sweep` | the workload run with seeds 1 to 24 and the `grid_ends` run, at 32 and at 64 cores, one line per run (`scripts/workload_sweep.sh`, outside CI) |
 | `model` | both Murphi models, the seam model in all eleven scenarios (outside CI) |
 
 `build/` holds every result and is not committed.
