@@ -17,9 +17,14 @@ puts "Port buffers by domain: [assign_domains [added_instances $before]]"
 connect_supplies
 
 # GLOBAL PLACEMENT
-# Placement is driven by wire length. A timing-driven round spends over ten minutes in virtual repair at this size,
-# and the pipeline leaves most paths well inside the period, so timing is repaired after placement instead.
-global_placement -density [placement_density 0.08]
+# Placement is driven by wire length and routability. A timing-driven round spends over ten minutes in virtual
+# repair at this size, and the pipeline leaves most paths well inside the period, so timing is repaired after
+# placement instead. Wire length alone packed the seam logic into bands at the seam SRAMs' ends (10 um bins up to
+# 95% on run 25's first placement) and left 81,000 gcell overflows for global route, so the placer inflates cells
+# where its own global route, with the route stage's layer adjustments, finds congestion.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.45
+global_placement -density [placement_density 0.08] -routability_driven
 
 # SCAN CHAINS
 # Stitched by location once the flops have places, each from a buffer of its own scan input. Only then is every register input driven, so the constraint
