@@ -1,0 +1,55 @@
+25 Release 2.1 with the grid-end mend
+=====================================
+
+Run 25 lays out the RTL of commit f4e5827, which mends the lost launch cycle at grid ends (tracker note, sources and tickets).
+Release 2.0's layout (run 24) predates the mend, and the mend changes the tracker's rotation, three raster ports and the tracker's registered copy of the offers, so the layout is a new run from synthesis.
+It started as ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in a clean clone of f4e5827 with an empty build folder, six threads for the flow's stages and twelve for the router and the sign-off run.
+Commit ab42149 (bench only) was pulled into that clone during the clock tree, since no stage reads the bench.
+
+First placement
+---------------
+
+The first placement packed the seam logic into bands at the ends of the seam SRAMs.
+Cell area in 10 um bins of the seam region, on ``placed.odb``, read 70 to 95% in the rows from 10 to 30 um and from 70 to 90 um, and 3 to 38% in the rows between them.
+The seam paths then ran across the SRAM gap through slow drivers::
+
+    clk_core worst setup slack -32.3 ps, worst hold slack 13.3 ps
+    clk_seam worst setup slack -400.0 ps, worst hold slack 17.7 ps
+    max_delay bounds worst slack -181.9 ps
+
+The clock tree's repair brought these to -11.8 ps (``clk_seam``) and -2.4 ps (bounds), but the first global route found 81,469 gcell overflows, 80,516 of them in the seam region (``global_route -congestion_iterations 0`` on ``cts.odb``, run by hand), and its extra iterations were still running 60 minutes in (iteration 32 of 50), where run 24's whole stage took 32 minutes.
+``runs/25_first_cts.png`` shows that clock-tree database: the seam rows hold cells in the corners beside the SRAMs and few in the middle.
+We stopped the make at 03:05.
+
+The global placement is driven by wire length, and the seam SRAMs' pins and the flit pins pull the seam logic to those bands.
+Run 24 had the same floorplan and seam RTL and placed without the bands, so the outcome rests on small changes of the netlist.
+Commit fb4eef9 makes the global placement routability-driven (``-routability_driven``, with the route stage's layer adjustments), so that the placer inflates cells where its own global route finds congestion.
+A trial in a clone of ab42149 with that change, started from run 25's floorplan database (the same synthesis and floorplan inputs), gave:
+
+==================================  ====================  ===========================
+Placement stage                     First placement        Routability-driven
+==================================  ====================  ===========================
+seam bins of 10 um                  3 to 95%              42 to 72%
+``clk_core`` setup                  -32.3 ps              -31.4 ps
+``clk_seam`` setup                  -400.0 ps             +29.8 ps
+bounds                              -181.9 ps             +1.2 ps
+placement stage time                409 s                 306 s
+first global route, overflows       81,469                0 after 5 extra iterations
+==================================  ====================  ===========================
+
+The flow commands of that trial are those of fb4eef9 (only the comment differs), so the trial's folder carries on as run 25: its clone was moved to fb4eef9, the stage outputs were touched in stage order, and ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` went on from the detailed route.
+
+Stages
+------
+
+==================================  ===========  ===========================================================
+Stage                               Ended        Result
+==================================  ===========  ===========================================================
+synthesis                           01:25        78,219 cells, 19,159 um2 with the macros (78,726 in run 24)
+floorplan, placement                03:02        clk_core -31.4 ps, clk_seam +29.8 ps, bounds +1.2 ps (placement estimates)
+clock tree                          03:24        clk_core -3.8 ps of setup and +0.2 ps of hold, clk_seam -4.2 ps, bounds +0.1 ps, 3,594 hold buffers
+global route and its repair         03:52        overflow 0; clk_core +0.1 ps of setup and +10.0 ps of hold, clk_seam +31.9 and +10.0, bounds +3.8 ps (27 min 33 s), 1,725 hold buffers
+==================================  ===========  ===========================================================
+
+``runs/25_grouted.png`` is the global-routed database.
+The detailed route started at 03:53.
