@@ -152,6 +152,7 @@ The findings that came after the freeze without an RTL change are a rule in the 
 Release 1.0 is this frozen design.
 Release 1.1 changes one behaviour as an ECO on it, the isolation hold, which keeps the block defined when that rule is broken.
 Release 2.0 changes the RTL after the freeze to mend defects found at the ports, and is laid out anew in the same outline; its netlist, with the mend of design review row S5, comes to 78,726 cells and 19,237 um² with the macros, a start of 56.5% (runs record of run 24; 78,848 cells and 56.6% in run 23, before that mend).
+With the grid-end mend of release 2.1 it comes to 78,219 cells and 19,159 um², a start of 56.3% (runs record of run 25).
 
 Power grid
 ----------
