@@ -49,7 +49,46 @@ synthesis                           01:25        78,219 cells, 19,159 um2 with t
 floorplan, placement                03:02        clk_core -31.4 ps, clk_seam +29.8 ps, bounds +1.2 ps (placement estimates)
 clock tree                          03:24        clk_core -3.8 ps of setup and +0.2 ps of hold, clk_seam -4.2 ps, bounds +0.1 ps, 3,594 hold buffers
 global route and its repair         03:52        overflow 0; clk_core +0.1 ps of setup and +10.0 ps of hold, clk_seam +31.9 and +10.0, bounds +3.8 ps (27 min 33 s), 1,725 hold buffers
+detailed route                      05:11        28,944, 4,861, 3,599, 223, 72, 33, 24, 24 and 0 markers in nine passes, 80 min, peak 35.2 GB
+repair stage, first two scripts     05:18        see below
 ==================================  ===========  ===========================================================
 
 ``runs/25_grouted.png`` is the global-routed database.
-The detailed route started at 03:53.
+The detailed route converged in nine passes, where run 24's needed thirteen.
+
+Repair stage
+------------
+
+``flow/eco.tcl`` extracted the routed database and timed it before any repair::
+
+    clk_core worst setup slack -44.0 ps, worst hold slack -2.4 ps
+    clk_seam worst setup slack 21.4 ps, worst hold slack 4.5 ps
+    clk_cfg worst setup slack 387.7 ps, worst hold slack 8.4 ps
+    Routed database on extracted parasitics: worst setup -44.0 ps, worst hold -2.4 ps, router markers 0
+
+``flow/eco_apply.tcl`` closed them with threshold swaps::
+
+    SLVT swap round 1: 458 cells, worst setup -11.2 ps
+    SLVT swap round 2: 33 cells, worst setup -6.2 ps
+    SLVT swap round 3: 19 cells, worst setup 0.6 ps
+    After repair on extracted and estimated parasitics: worst setup 3.0 ps, worst hold 5.1 ps
+    ECO cells: 16 added, 3 resized, 519 swapped in place
+    Router markers: 0, with 0 cells beside them and 0 signal nets
+
+The repair stage's detailed route (``flow/eco_route.tcl``) ran from 05:19 to 06:04 and its first attempt ended with no marker (576, 280, 279, 13 and 0 markers in five passes, peak 38.7 GB), so the recipe's retry was not needed in this run::
+
+    Nets: kept 87629, kept wire changed by the router 323, left unrouted 60, routed anew 72; patches to restore 0
+    Router markers after the ECO route: 0
+
+Threshold swaps
+---------------
+
+The threshold-swap stage (``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``, commit 1ba3a0f) ran in sequence after the repair route for the first time in a build from a clean folder (06:04 to 06:09)::
+
+    Routed ECO on extracted parasitics: worst setup 3.3 ps, worst hold 4.8 ps
+    SLVT swap round 1: 81 cells, worst setup 4.8 ps, worst hold 4.8 ps
+    SLVT swap round 2: 6 cells, worst setup 5.1 ps, worst hold 4.8 ps
+    After 87 SLVT swaps: worst setup 5.1 ps, worst hold 4.8 ps, SLVT 15759 of 87098 cells (18.1%)
+    max_delay bounds worst slack 20.3 ps
+
+``final.odb`` was saved at 06:09 and ``final.gds`` at 06:10, and the make's sign-off run followed.

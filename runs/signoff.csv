@@ -1,26 +1,26 @@
 name,figure,value
 payette_cwd,bench_core_filling_permille,1000
-payette_cwd,bench_desc_to_launch_cycles,6
+payette_cwd,bench_desc_to_launch_cycles,5
 payette_cwd,bench_forwarded_permille,481
 payette_cwd,bench_local_launch_permille,1000
 payette_cwd,bench_ranked_fit_permille,1000
 payette_cwd,bench_remote_overcommit_blocks,0
-payette_cwd,bench_resume_after_link_init_ns,82
-payette_cwd,bench_starved_block_wait_cycles,300
+payette_cwd,bench_resume_after_link_init_ns,78
+payette_cwd,bench_starved_block_wait_cycles,295
 payette_cwd,bench_three_source_permille,1000
-payette_cwd,cell_area_um2,11900.3
+payette_cwd,cell_area_um2,11720.6
 payette_cwd,core_area_um2,34020
 payette_cwd,die_area_um2,40000
-payette_cwd,excepted_endpoints,16400
+payette_cwd,excepted_endpoints,16410
 payette_cwd,exceptions,20
-payette_cwd,hold_slack_ns,0.003264
+payette_cwd,hold_slack_ns,0.004808
 payette_cwd,max_delays_ns,17.25
 payette_cwd,period_ns,1.25
-payette_cwd,power_mw,86.7549
-payette_cwd,setup_slack_ns,0.005303
-payette_cwd,synth_cells,78714
-payette_cwd,timed_endpoints,76450
-payette_cwd,wire_length_um,702266
+payette_cwd,power_mw,86.5527
+payette_cwd,setup_slack_ns,0.005147
+payette_cwd,synth_cells,78207
+payette_cwd,timed_endpoints,76480
+payette_cwd,wire_length_um,705148
 payette_cwd_eco1,bench_core_filling_permille,1000
 payette_cwd_eco1,bench_desc_to_launch_cycles,6
 payette_cwd_eco1,bench_forwarded_permille,484

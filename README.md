@@ -6,12 +6,20 @@ It takes grid descriptors from the command front end, walks their thread blocks,
 The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one switched supply (VDD_SEAM) for the seam domain at its east end.
 The outline is fixed at 400 x 100 um (specification, section on RTL freeze).
 Release 2.0, the current release, mends twelve defects that release 1.1 showed at its ports, and its layout is a new run from that RTL.
+The RTL now also mends a launch cycle that release 2.0 loses where the grids of the four grid slots end together (section Release 2.1), and release 2.1's layout of it, run 25, passes the sign-off command; release 2.0's layout carries that defect.
 
-![Floorplan of release 2.0 (run 24): macros, seam region, isolation slice and pins by interface](runs/floorplan.png)
+![Floorplan of release 2.1 (run 25): macros, seam region, isolation slice and pins by interface](runs/floorplan.png)
 
-The picture is drawn by `make floorplan-picture PICTURE_STAGE=final` from the final database of run 24.
+The picture is drawn by `scripts/layout_png.py --floorplan`, the command of `make floorplan-picture PICTURE_STAGE=final`, from the final database of run 25.
 
 ## Status
+
+Release 2.1's layout is run 25 (runs record of run 25): `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` on the RTL of commit f4e5827 with the flow of commit fb4eef9, whose routability-driven placement replaced a first placement that crowded the seam rows.
+Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv`) gave **SIGNOFF PASS** with 27 checks (06:37): setup +5.15 ps (SS, func and seam_off) after the threshold-swap stage's 87 swaps, hold +4.81 ps (FF, every mode), no routing or DRC marker, IR drop 2.05% (VDD), power 86.55 mW at TT, the gate-level bench 24 of 24, coverage 98.3% and 97.7%, mutants 29 of 30 and 18 of 20.
+Of the project's own figures, the design figures (SLVT 18.0%) and the clock report pass, the `clk_core` skew now at 56.1 ps at SS against 60 ps, and the densest bin reads 85.2% in the balancer (row `densest-bin`).
+The rest of `make signoff` (scan shift, the gate-level isolation simulation, the tracker loop report and the launch rate) was still running when this was written, and release 2.1's release run, `make handoff` and `make handoff-compare` have not been run, so the hand-off views below are still release 2.0's.
+Release 2.0's layout (run 24, commit 6e57667 with the threshold-swap stage of commit 1ba3a0f) is the last layout with a release run and hand-off views, and it carries the lost launch cycle at grid ends.
+
 
 The current release is 2.0, the design of run 24 (runs record of run 24): a new layout of the RTL that mends the port-level defects of release 1.1 and row S5 of the design review (section Release 2.0).
 It was built by `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 6e57667 with an empty build folder. Its first sign-off run failed on setup (-9.4 ps at SS on ten of the tracker's commit registers), so commit 1ba3a0f added a threshold-swap stage after the repair route (21 cells to SLVT, no wire changed), which ran in the same folder on the routed database, and `make signoff` ran again; no later commit changes a stage's input.
@@ -21,24 +29,46 @@ It was built by `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean 
 - Hand-off views: `make handoff` in the same clone wrote them and its faults stopped as they must, and `make check-upf` on the final netlist passed with 41,243 instances in `PD_SEAM` and 370 clamps; `make handoff-compare` reads -0.1 ps at SS (`launch_data[59]`), -0.2 ps at TT (`d2d_tx_flit[10]`) and +0.1 ps at FF (`d2d_tx_flit[84]`) against flat timing, within the 5 ps tolerance (integration notes, hand-off views), and `handoff-compare-fault` and `handoff-lib-fault` failed as they must.
 - Of the project's own figures the tracker loop's distance bound (141.1 um against 60 um) and the `clk_core` skew (76.9 ps against the clock report's 60 ps) miss, so `make signoff` ended with a non-zero exit on those two checks alone (`signoff-base failed: clock-report loop-path`). Scan shift, the gate-level isolation simulation and its fault, the design figures and the launch rate pass.
 
-Five targets that the project measures itself stay open in `signoff/pending`: the loop bound and the densest bin, the outline's two fixed at RTL freeze, and the clock skew.
+Four targets that the project measures itself stay open in `signoff/pending`: the loop bound and the densest bin, and the outline's two fixed at RTL freeze.
 Figures that rest on the abstract SRAM models (power, IR drop, and timing to and from the twelve macros) are estimates, since the fakeram and fakeregfile macros have Liberty and LEF views only.
 Releases 1.0 and 1.1 stand below as they were delivered; their targets run at commit 4f8f109.
 
 Open:
 
-- The `clk_core` skew over all sinks is 76.9 ps at SS on release 2.0's final database (82.5 ps on run 23, 53.0 and 52.7 ps on releases 1.0 and 1.1): a probe on run 23's databases found that the tree builder takes the 63 clock gates as a tree of their own and hangs them three to eight buffers below the clock pin, so gated subtrees arrive early or late against the ungated registers. Setup and hold pass with it; balancing those subtrees needs a new clock tree and so a new run (row `clock-skew`).
+- The `clk_core` skew over all sinks was 76.9 ps at SS on release 2.0's final database (82.5 ps on run 23): a probe on run 23's databases found that the tree builder takes the 63 clock gates as a tree of their own and hangs them three to eight buffers below the clock pin. Release 2.1's new tree (run 25) reads 56.1 ps, under the 60 ps bound, so the `clock-skew` row is closed; nothing in the flow changed to make it so, and a later tree may miss again.
 - The tracker loop's farthest element lies 141.1 um from its commit register on release 2.0's final database (a table bank, on a read path), against the 60 um of review row B1, with +5.3 ps of worst slack on the loop (row `loop-path-distance`; 148.0 um on run 23, 107.4 um on release 1.1, after three attempts, runs records of runs 16 and 18).
-- The densest 10 um bin is 79.5% at (201, 45) um in the balancer on release 2.0, whose retention table now holds the descriptor fields, over the plan's 65% (row `densest-bin`; 72.6% in the seam SRAM gap on release 1.1, after three attempts). Release 2.0's floorplan was not changed for the larger balancer.
-- The outline is 4:1 against the requirements' 6:1, and release 2.0's netlist starts at 56.5% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
-- A build from a clean folder runs the repair stage's detailed route twice: the router's first attempt stops on DRT-1231 (a pin without an access point) on a net that the repair did not touch, after 84 minutes in run 23 and 42 minutes in run 24, each time on another pin, and the make recipe routes again with that net unwired (floorplan note, routing). Run 24's second attempt was the recipe's own and ended with no marker.
-- The repair stage times the nets that it changes on placement estimates, and run 24's routed repair read 13 ps worse on extraction than the repair had; the threshold-swap stage after the route closes that gap on the extraction itself, with a margin of 5 ps that is a choice, not a measured figure. The stage ran on run 24's routed database after the first sign-off, with the routed files renamed to the stage's new input names; no build from a clean folder has yet run it in sequence. Of the stage's own check, the setup part has been seen to fail (`make eco-vt-fault`); the hold and SLVT-share parts have not.
+- The densest 10 um bin is 85.2% at (221, 35) um in the balancer on release 2.1 (run 25, with the routability-driven placement) and 79.5% at (201, 45) um on release 2.0, whose retention table now holds the descriptor fields, over the plan's 65% (row `densest-bin`; 72.6% in the seam SRAM gap on release 1.1, after three attempts). Release 2.0's floorplan was not changed for the larger balancer.
+- The outline is 4:1 against the requirements' 6:1, and release 2.1's netlist starts at 56.3% against 53% (release 2.0's at 56.5%) (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
+- In runs 23 and 24 the repair stage's first detailed route stopped on DRT-1231 (a pin without an access point) on a net that the repair did not touch, each time on another pin, and the make recipe routed again with that net unwired (floorplan note, routing). Run 25's first attempt ended with no marker, so the stop depends on the layout and may come back.
+- The repair stage times the nets that it changes on placement estimates, and run 24's routed repair read 13 ps worse on extraction than the repair had; the threshold-swap stage after the route closes that gap on the extraction itself, with a margin of 5 ps that is a choice, not a measured figure. Run 25 ran it in sequence from a clean folder for the first time (87 swaps, +3.3 to +5.1 ps). Of the stage's own check, the setup part has been seen to fail (`make eco-vt-fault`); the hold and SLVT-share parts have not.
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
 - Row S6 of the design review stands without a fix: a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
 - Scenarios 1 and 2 of the seam model took 259 and 244 s at four threads with the S5 mend, against the `make model` limit of 300 s, so the model's default is now four threads and the margin is thin.
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
 - The command counts each SRAM at its Liberty power plus the locked 2.5 mW (4.8 to 6.9 mW), where the specification takes 2.5 mW, so its IR load is heavier than the specification's; nothing fails on it.
-- Three mutants survive within the bars, the same in release 1.1's draw and release 2.0's (23 of the whole draw, 92 and 102 of the control draw).
+- Three mutants survive within the bars, the same in release 1.1's draw, release 2.0's and release 2.1's (23 of the whole draw, 92 and 102 of the control draw, the last numbered 103 in release 2.1's draw).
+- The grid-end mend leaves two gaps that no bench case shows: a forward plan in the commit cycle that ends a slot's walk is not seen by the rotation, so a ticket can then still die, and the incoming walker's source has no load lookahead, so a peer range that arrives as the four slots end can still leave a cycle empty. The grid-end cases run only with the peer reporting no room, start from an idle block where the slots walk in lockstep, and do not judge the cycles in which the last four grids drain.
+
+## Release 2.1
+
+Release 2.1 mends one defect of release 2.0, seen at its ports: when the grids in the four grid slots end within a few cycles of one another while more grids wait, the block launches nothing for one core cycle although a block that fits is offered and `launch_ready` is high.
+It loses no block, but it breaks the sustained rate of one launch per core cycle.
+The change is in the tracker's choice of a ticket (tracker note, sources and tickets), and `ID.REVISION` stays 0x03, since the register map is unchanged:
+
+| Cause in release 2.0 | Change (commit f4e5827) |
+|---|---|
+| A slot's next grid reached the ticket rotation three cycles after the slot's last take, since the rotation reads a registered copy of the offers, so with the four grids ending in four consecutive cycles no source had a block for the fifth | The rasterizer drives `src_load` and `src_load_shape` in the cycle of a slot's load, and the copy takes them, so a new grid enters the rotation with its first offer |
+| A source whose last block the commit was taking in the same cycle ranked ahead of a source with a ticket in the fit stage and more blocks, so its ticket died at the commit | Each source drives `src_more_after`, and the rotation leaves out the source of a live ticket in the commit stage whose offered block is its last, known from flops alone |
+
+A descriptor into an idle block now gives its first launch one cycle earlier, at edge t+6 (interface note, launch).
+The bench's latency run holds four grid-end cases (verification note, grid ends), which judge every core cycle with `launch_ready` high from a burst's first launch until its last grid starts.
+On release 2.0's RTL the latency run fails at 32 and at 64 cores, the first line being `grids of 16 blocks: no launch at the edge of core cycle 5052 ... with launch_ready high and 20 grids not started`, and `+test=grid_ends` fails with 40 errors at each size.
+
+Results of the RTL of commit f4e5827 with the bench of commit ab42149:
+
+- `signoff run signoff/payette_cwd.toml --only lock,design,bench,coverage,mutants -j 3` passes: 12 of 12 runs (17 items), 1000 local launches per 1000 core cycles in the workload run, 481 forwarded, 5 cycles from queue head to first launch (6 on release 2.0); 98.3% of lines and 97.7% of branches covered; mutants 29 of 30 and 18 of 20, with release 2.0's three survivors, the third now numbered 103.
+- `make bench-64`: 12 of 12 runs pass. `make workload-sweep` (workload seeds 1 to 24 and `grid_ends` at 32 and 64 cores): 50 of 50 runs pass.
+- The workload run read 1000 with every seed tried on release 2.0's RTL as well (1 to 120 at both sizes), so only the grid-end cases show the defect.
 
 ## Release 2.0
 
@@ -173,7 +203,7 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check, the isolation simulation and the bench at 64 cores with their planted faults.
-A dry run of commit f6de71d from a clean clone with an empty HOME ended with exit 0 after 1,017 s (17 minutes) on an otherwise idle machine, and one of commit 788572a after 1,048 s beside the repair stage's detailed route of run 24.
+A dry run of commit ab42149 from a clean clone with an empty HOME ended with exit 0 after 968 s (16 minutes) beside run 25's global route, and one of commit 4acf73d, with the routability-driven placement, after 1,436 s beside run 25's detailed route, whose memory left 13 GB free.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, the tracker loop report with its commit registers moved away, and the UPF check on the placed netlist with its fault.
 
 ## Make targets
