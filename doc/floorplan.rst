@@ -108,7 +108,8 @@ The two completion channels stand at the two ends of the always-on south edge, 2
 Placement and repair
 --------------------
 
-Global placement is driven by wire length, at the density of the always-on rows plus 0.08.
+Global placement runs at the density of the always-on rows plus 0.08 and is routability-driven (commit fb4eef9): the placer inflates cells where its own global route, with the route stage's layer adjustments, finds congestion.
+Driven by wire length alone, it packed release 2.1's seam logic into bands at the ends of the seam SRAMs, with 10 um bins from 3 to 95% and a first global route of 81,469 overflows (runs record of run 25); routability-driven, the same bins read 42 to 72% and the global route ended with none.
 Three steps keep the isolation structure intact through repair.
 
 - The isolation enable reaches all 363 clamps down the 90 um slice.
@@ -218,7 +219,7 @@ The repair times its new wires on estimates, and run 24's routed repair read -9.
 ``flow/eco_vt.tcl`` therefore extracts ``eco_routed.odb``, swaps the LVT and RVT cells of the worst path into each endpoint under +5 ps to their SLVT twins, and stops if setup stays under +5 ps, hold falls below the smaller of its earlier figure and +2 ps, or SLVT passes its 25% share; ``flow/eco_vt_apply.tcl`` makes the listed swaps on the database as routed and saves ``final.odb``.
 No wire changes in these two sessions, so the extraction holds for the final database.
 ``make eco-vt-fault`` raises the target to 50 ps, and the stage must stop.
-The route can stop on DRT-1231, a pin without an access point, on a net that the repair did not touch (runs 23 and 24, each on another pin); make then lists the pin and runs the route again with that pin's net unwired, up to three attempts.
+The route can stop on DRT-1231, a pin without an access point, on a net that the repair did not touch (runs 23 and 24, each on another pin; runs 25 and 26 did not hit it); make then lists the pin and runs the route again with that pin's net unwired, up to three attempts.
 
 Spare cells
 -----------

@@ -8,9 +8,10 @@ It has three asynchronous clocks, a reset for each, and two power domains at the
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its power meshes, with the supply pins on M9.
 
 Every port is registered at the pins, so no path runs from an input to an output.
-The release delivered is 2.0, built in run 24 (runs record of run 24) as a new layout of the RTL that mends the defects that release 1.1 showed at its ports and row S5 of the design review; run 23 laid out the same release before that mend.
+The release delivered is 2.1, built in run 26 (runs record of run 26) as a new layout of the RTL that mends a launch cycle lost where the grids of the four grid slots end together; run 25 laid out the same inputs with the same figures, but made no views.
+Release 2.0, built in run 24 (runs record of run 24), mended the defects that release 1.1 showed at its ports and row S5 of the design review; run 23 laid out that release before the S5 mend.
 Release 1.1 was a functional ECO (run 20) on release 1.0, the design of run 17; both are built at commit 4f8f109.
-Figures name their run; where a figure of release 1.1 or 1.0 is given beside release 2.0's, it says so.
+Figures name their run; where a figure of an earlier release is given beside release 2.1's, it says so.
 
 Pins and budgets
 ----------------
@@ -246,12 +247,12 @@ In a hierarchy the drops of the levels add, so whatever the package and the leve
 =============  ==================  ===============================================
 Rail           Static drop         From
 =============  ==================  ===============================================
-``VDD``        1.96% (13.7 mV)     release 2.0's sign-off run in run 24
-``VDD_SEAM``   1.42% (9.92 mV)     release 2.0's sign-off run in run 24
-``VSS``        1.10% (7.7 mV)      release 2.0's sign-off run in run 24
+``VDD``        2.05% (14.3 mV)     release 2.1's sign-off run in run 26
+``VDD_SEAM``   1.49% (10.4 mV)     release 2.1's sign-off run in run 26
+``VSS``        1.22% (8.56 mV)     release 2.1's sign-off run in run 26
 =============  ==================  ===============================================
 
-Run 23 read 1.95%, 1.50% and 1.15%, and release 1.1 (run 20) and release 1.0 (run 17) 1.95% on ``VDD``, 1.42% on ``VDD_SEAM`` and 1.22% on ``VSS``, on the same grid.
+Release 2.0 (run 24) read 1.96%, 1.42% and 1.10%, run 23 1.95%, 1.50% and 1.15%, and release 1.1 (run 20) and release 1.0 (run 17) 1.95% on ``VDD``, 1.42% on ``VDD_SEAM`` and 1.22% on ``VSS``, on the same grid.
 These figures, like the power below, rest on the abstract SRAM models and are estimates.
 
 Activity for power and IR
@@ -275,8 +276,9 @@ The command adds the locked 2.5 mW to the Liberty power of each SRAM, so in run 
 =====================================  ==================  ===================================
 Figure                                 Value               From
 =====================================  ==================  ===================================
-Total power, typical corner            86.75 mW            release 2.0's sign-off run in run 24
+Total power, typical corner            86.55 mW            release 2.1's sign-off run in run 26
 Of it, the twelve SRAM macros          68.2 mW             the same run; Liberty power and 12 x 2.5 mW
+Total power, typical corner            86.75 mW            release 2.0's sign-off run in run 24
 Total power, typical corner            86.45 mW            release 1.1's sign-off run in run 20
 Measurement window of the workload     3,200 core cycles   activity run of run 17's sign-off run
 =====================================  ==================  ===================================
@@ -285,7 +287,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final database into ``build/payette_cwd/handoff``, one corner or mode in each session (``flow/handoff.tcl``).
-Release 2.0's views, the release delivered, were written so in run 24's clone from its final database; release 1.1's were written at commit 4f8f109, where the same target wrote them into ``build/payette_cwd_eco1/handoff`` from the ECO's final database.
+Release 2.1's views, the release delivered, were written so in run 26's clone from its final database, and release 2.0's in run 24's; release 1.1's were written at commit 4f8f109, where the same target wrote them into ``build/payette_cwd_eco1/handoff`` from the ECO's final database.
 Each session stops when a view that it wrote is missing or empty.
 ``make handoff`` also runs ``make handoff-views-fault``, in which the ``func`` constraints' session writes its view into a link to the null device in a scratch folder and must stop with that check's message, and the UPF check with its fault (below).
 
@@ -300,7 +302,7 @@ Each session stops when a view that it wrote is missing or empty.
    * - Layout
      - ``payette_cwd.gds``
      - the final layout, merged with the kit's cell layouts by KLayout, with empty SRAM cells
-     - the sign-off run's drc and lvs, which read the same file. Result: both pass on release 2.0 in run 24, as in run 23, on run 17 and on release 1.1 in run 20
+     - the sign-off run's drc and lvs, which read the same file. Result: both pass on release 2.1 in run 26, as on release 2.0 in runs 23 and 24, on run 17 and on release 1.1 in run 20
    * - Abstract
      - ``payette_cwd.lef``
      - outline, pins and obstructions, written in the typical session
@@ -308,7 +310,7 @@ Each session stops when a view that it wrote is missing or empty.
    * - Timing models
      - ``payette_cwd_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - one Liberty cell per corner in the ``func`` mode, with propagated clocks and extracted parasitics, its clock-to-output tables from flat timing of the outputs
-     - ``make handoff-compare`` at each corner (``make handoff-eco1-compare`` for release 1.1). Result on release 2.0's final database in run 24: passes at SS, TT and FF, within 0.2 ps (below)
+     - ``make handoff-compare`` at each corner (``make handoff-eco1-compare`` for release 1.1). Result on release 2.1's final database in run 26: passes at SS, TT and FF, within 0.3 ps (below)
    * - Parasitics
      - ``payette_cwd_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the kit's one extraction rule set at every corner, so the three files hold the same values
@@ -324,7 +326,7 @@ Each session stops when a view that it wrote is missing or empty.
    * - Power intent
      - ``payette_cwd.upf``
      - ``upf/payette_cwd.upf`` written again in the typical session for the names of the netlist above (``flow/handoff_upf.tcl``)
-     - ``make check-upf`` reads it with the netlist in OpenROAD and fails on any domain element, supply, isolation signal or clamp that it cannot find, or on a ``u_seam.*`` cell outside ``PD_SEAM``. Result on release 2.0's final database in run 24: passes (below)
+     - ``make check-upf`` reads it with the netlist in OpenROAD and fails on any domain element, supply, isolation signal or clamp that it cannot find, or on a ``u_seam.*`` cell outside ``PD_SEAM``. Result on release 2.1's final database in run 26: passes (below)
    * - Spare cells (release 1.2)
      - ``payette_cwd_spares.csv``
      - every spare and tie cell of release 1.2: name, kind, spare or tie, domain, cluster, lower-left corner in um and orientation, written from the final database by ``scripts/check_spares.tcl``
@@ -334,7 +336,7 @@ OpenROAD's ``read_upf`` stores a domain's elements without looking them up, and 
 ``scripts/check_upf.tcl`` therefore takes those commands itself and looks every name up in the netlist.
 ``make check-upf-fault`` gives it the UPF of the RTL, whose ``PD_SEAM`` is the instance ``u_seam``, and a copy of the stage's UPF with one seam cell renamed, and both must fail with the missing element named.
 ``UPF_STAGE`` selects the stage (default ``final``, the hand-off's pair). For another stage the netlist and the UPF are written from its database as the typical session writes them.
-On release 2.0's final database in run 24, ``make handoff`` ran ``make check-upf``, which passed with 41,243 instances in ``PD_SEAM`` (16,209 of them named ``u_seam.*``) and 370 clamps, and ``make check-upf-fault``, which failed on both inputs as it must (run 23: 41,338 instances).
+On release 2.1's final database in run 26, ``make handoff`` ran ``make check-upf``, which passed with 41,604 instances in ``PD_SEAM`` (16,209 of them named ``u_seam.*``) and 370 clamps, and ``make check-upf-fault``, which failed on both inputs as it must (release 2.0: 41,243 instances in run 24, 41,338 in run 23).
 On a placed database built at commit 47bdff0, before release 2.0's last RTL commits, ``make check-upf UPF_STAGE=placed`` passed with 18,151 cells in ``PD_SEAM`` (16,288 of them named ``u_seam.*``, the rest end caps, taps and the buffers that placement added in the seam rows) and 363 clamps on ``iso_pass``, and ``make check-upf-fault UPF_STAGE=placed`` failed on both inputs as it must.
 
 Names with an escaped underscore (the SRAM clock buffers and their nets) lose the backslash before extraction, because the SPEF reader stops on them.
@@ -359,6 +361,7 @@ The timing models need care at the top level:
   The top level must set the same bound from ``clk_core`` to these pins, or the timer takes the arc as an ordinary crossing into ``clk_seam``.
 - The input hold requirements are those of an ideal step at the pin. With the ``func`` budgets' minimum input delays and no driver, hold into ``u_intake.buffer_entry`` from ``desc_data`` misses by up to 2.31 ps at FF on release 1.1's final database (``desc_data[110]``, run 20, in a copy of the hand-off session's script), where the sign-off run, with the constraints' driving cells, reads no miss (+1.20 ps worst).
   On release 2.0's final database in run 24 the same reading at FF (the hand-off session's constraints and SPEF, by hand in a scratch session) misses by up to 8.05 ps, again from ``desc_data[110]`` into ``u_intake.buffer_entry[80]``, and the five worst ``clk_core`` hold endpoints are all ``buffer_entry`` bits; the sign-off run reads +3.3 ps there.
+  On release 2.1's final database in run 26 the hand-off sessions themselves print the worst hold without drivers as -5.9 ps at TT and -13.0 ps at FF, and a probe by hand with the FF session's constraints and SPEF finds it from ``desc_data[125]`` into ``u_intake.buffer_queue[0]`` (-13.01 ps, a buffer and an AO21 after the pin), with the eight worst ``clk_core`` hold endpoints all ``buffer_queue`` and ``buffer_entry`` bits fed from ``desc_data``; the sign-off run reads +4.8 ps worst at FF.
   The top level must therefore give the ``desc_data`` pins a driver at least as slow as the one assumed in the section on pins and budgets or a later minimum arrival than the budget.
 - The reset pins carry setup arcs made from their one-period bounds, which the comparison below leaves out.
 - There is one model for ``func``, and the ``seam_off`` and ``shift`` modes have constraints but no model.
@@ -366,7 +369,7 @@ The timing models need care at the top level:
 Spare cells
 -----------
 
-Release 1.2, built at commit 4f8f109 and never delivered, carried 882 spare cells in 42 clusters, 21 in each, with 210 tie cells (floorplan note, spare cells); release 2.0 carries none.
+Release 1.2, built at commit 4f8f109 and never delivered, carried 882 spare cells in 42 clusters, 21 in each, with 210 tie cells (floorplan note, spare cells); releases 2.0 and 2.1 carry none.
 The rest of this section describes those spares.
 Every standard cell lies within 30 um (Manhattan) of a cluster of its own domain that holds every spare kind.
 The spares are tied low, their outputs are open, and their flops are off the clock tree and the scan chains, so they take no part in the block's function, timing or test.
@@ -387,17 +390,17 @@ It fails when a port group is missing from either side, when a port is timed on 
 
 ``make handoff-lib-fault`` drops the flat figures of ``d2d_tx_flit[113]`` from the typical model's output table, and ``flow/handoff_lib.py`` must stop on it rather than write a model.
 
-On release 2.0's final database in run 24, with the views of ``make handoff`` in its clone (``make handoff-compare``; ``handoff-compare-fault`` and ``handoff-lib-fault`` on the same views failed as they must):
+On release 2.1's final database in run 26, with the views of ``make handoff`` in its clone (``make handoff-compare``; ``handoff-compare-fault`` and ``handoff-lib-fault`` on the same views failed as they must):
 
 ======  ===========================================  ======  ===============
 Corner  Largest difference                           Result  Ports over 5 ps
 ======  ===========================================  ======  ===============
-SS      -0.1 ps (``launch_data[59]`` clock-to-out)   pass    none
-TT      -0.2 ps (``d2d_tx_flit[10]`` clock-to-out)   pass    none
-FF      +0.1 ps (``d2d_tx_flit[84]`` clock-to-out)   pass    none
+SS      -0.3 ps (``d2d_tx_flit[123]`` clock-to-out)  pass    none
+TT      -0.2 ps (``d2d_tx_flit[96]`` clock-to-out)   pass    none
+FF      -0.1 ps (``d2d_tx_flit[110]`` clock-to-out)  pass    none
 ======  ===========================================  ======  ===============
 
-Run 23's views, of the same release before the S5 mend, read -0.3 ps at SS, +0.4 ps at TT and -0.2 ps at FF.
+Release 2.0's views read -0.1 ps at SS, -0.2 ps at TT and +0.1 ps at FF in run 24, and -0.3 ps, +0.4 ps and -0.2 ps in run 23, before the S5 mend.
 
 On release 1.1's final database in run 20, with the views of ``make handoff`` at commit 3b16795 (``make handoff-eco1-compare``; ``handoff-compare-fault`` and ``handoff-lib-fault`` on the same views failed as they must):
 

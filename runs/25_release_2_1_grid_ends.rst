@@ -92,3 +92,29 @@ The threshold-swap stage (``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``, com
     max_delay bounds worst slack 20.3 ps
 
 ``final.odb`` was saved at 06:09 and ``final.gds`` at 06:10, and the make's sign-off run followed.
+
+Sign-off
+--------
+
+The make's sign-off run (``signoff run signoff/payette_cwd.toml -j 12 --record``) ended at 06:37 with **SIGNOFF PASS** and 27 checks, and renewed the ``payette_cwd`` rows of ``runs/signoff.csv``:
+
+==================================  ===========================================================
+Check                               Result
+==================================  ===========================================================
+setup                               +5.147 ps at SS (func and seam_off); +168.5 ps at TT, +247.6 ps at FF; shift +919 ps
+hold                                +4.808 ps at FF
+routing and DRC                     0 markers
+IR drop                             2.05% of VDD (14.3 mV)
+power                               86.55 mW at TT
+clock slew, skew                    40.6 ps slew; the command's skew 52.7 ps; port skew 25.5 ps
+gate-level bench                    24 of 24
+coverage                            98.3% of lines, 97.7% of branches
+mutants                             29 of 30 (96.7%), 18 of 20 (90%)
+bench time                          6.3 s (``rtl_simulation_s``)
+placed cells                        87,416, 63.0% of the core
+==================================  ===========================================================
+
+Of the project's own scripts in ``make signoff``, the design figures passed (SLVT 18.0%; densest 10 um bin 85.2% at (221, 35) um in the balancer, under its pending row) and the clock report passed (``clk_core`` skew 56.1 ps at SS against 60 ps, ``clk_seam`` 23.7 ps), and the scan shift simulation printed its chains.
+The gate-level isolation simulation, the tracker loop report and the launch rate were still running when the session ended, and their results were never read.
+The build folder of run 25 was gone in the next session, so neither those results nor the release run nor the hand-off views were made from it.
+Run 26 builds the same stage inputs again from a clean clone (runs record of run 26).

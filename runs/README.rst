@@ -67,6 +67,7 @@ Run  Netlist                      Stage reached  WNS (ps)           TNS (ns)  Ho
 25   clean clone, f4e5827         global route   -400.0 (clk_seam)                       81,469           first placement, stopped
      routability placement,       2.1 sign-off   +5.1 (every mode)  0.0       +4.8       0         0      87,416 cells, 87 swapped
      fb4eef9
+26   clean clone, 1c26fd4         2.1 release    +5.1 (every mode)  0.0       +4.8       0         0      87,416 cells, 87 swapped
 ===  ===========================  =============  =================  ========  =========  ========  ====  ============================
 
 Run 08 gives the clock-tree stage after legalization, on placement estimates with propagated clocks.
@@ -92,14 +93,17 @@ Run 23 is release 2.0's release run, ``make signoff`` in a clean clone of commit
 Run 24 is release 2.0's release run, laid out again from the RTL with the idle link mend (design review row S5), ``make signoff`` in a clean clone of commit 6e57667 (runs record of run 24); the first row's timing is its first sign-off run's, which failed on setup at SS on ten of the tracker's commit registers, and the second row's is the sign-off run after the threshold-swap stage of commit 1ba3a0f, which ran in the same folder on the routed database; the overflow is that of the global route stage and the DRC count the router's after the repair stage's route.
 
 Run 25 is release 2.1's layout, of the RTL with the grid-end mend (runs record of run 25): ``make signoff`` in a clean clone of commit f4e5827, whose first placement crowded the seam rows and was stopped in global route (the row gives its placement's ``clk_seam`` slack and the overflow of a first global route run by hand); the second row is the routability-driven placement of commit fb4eef9 from the same floorplan database, carried on by ``make signoff`` through the repair route and the threshold-swap stage, with its sign-off run's timing, the global route stage's overflow and the router's markers after the repair stage's route.
+Its build folder was gone before a release run or hand-off views had been made from it.
+
+Run 26 is release 2.1's release run, ``make signoff`` in a clean clone of commit 1c26fd4, whose stage inputs are those of run 25's second row (runs record of run 26); every stage printed the same figures as run 25, and its release run and ``make handoff`` followed in the same clone. Its timing is its sign-off run's, its overflow the global route stage's and its DRC count the router's after the repair stage's route.
 
 ``23_grouted.png`` is drawn by ``scripts/layout_png.py`` from run 23's global-routed DEF (release 2.0), by hand beside its detailed route.
-``floorplan.png``, the README's picture, is drawn by ``scripts/layout_png.py --floorplan`` (the command of ``make floorplan-picture PICTURE_STAGE=final``) from run 25's final DEF (release 2.1) in its clone.
+``floorplan.png``, the README's picture, is drawn by ``scripts/layout_png.py --floorplan`` (the command of ``make floorplan-picture PICTURE_STAGE=final``) from run 26's final DEF (release 2.1) in its clone; run 25's gave the same file byte for byte.
 It shows the die outline, the twelve macros by kind, the seam region, the isolation slice with its 370 clamps and the signal pins coloured by interface.
-``final.png`` is drawn by ``scripts/layout_png.py`` with ``PNG_LAYERS="M5 M6 M7"`` (the command of ``make picture PICTURE_STAGE=final``) from run 25's final DEF in its clone.
+``final.png`` is drawn by ``scripts/layout_png.py`` with ``PNG_LAYERS="M5 M6 M7"`` (the command of ``make picture PICTURE_STAGE=final``) from run 26's final DEF in its clone; run 25's gave the same file byte for byte.
 ``25_first_cts.png`` (run 25's first clock-tree database, with the crowded seam rows) and ``25_grouted.png`` (its global route after the routability-driven placement) are drawn by ``scripts/layout_png.py`` by hand.
 ``eco2_final.png`` is drawn by ``make eco2-picture`` from the final DEFs of release 1.1 and 1.2 in run 21's folder, with the spares and their tie cells marked.
 ``eco1_final.png`` is drawn by ``make eco1-picture`` (``scripts/layout_png.py --eco``) from the final DEFs of release 1.0 and 1.1 in run 20's clone, with the ECO's added, swapped and removed cells marked.
-``signoff.csv`` is written by ``signoff run ... --record``: its ``payette_cwd`` rows last by run 25's sign-off run (release 2.1, ``make signoff SIGNOFF_ARGS=--record``, runs record of run 25), its ``payette_cwd_eco1`` rows by run 20's ECO sign-off run (``make signoff SIGNOFF_ARGS=--record``, runs record of run 20), its ``payette_cwd_eco2`` rows by run 21's first sign-off run (``make signoff-eco2-run SIGNOFF_ARGS=--record``, runs record of run 21).
+``signoff.csv`` is written by ``signoff run ... --record``: its ``payette_cwd`` rows last by run 26's sign-off run (release 2.1, ``make signoff SIGNOFF_ARGS=--record``, runs record of run 26), which wrote the same rows as run 25's, its ``payette_cwd_eco1`` rows by run 20's ECO sign-off run (``make signoff SIGNOFF_ARGS=--record``, runs record of run 20), its ``payette_cwd_eco2`` rows by run 21's first sign-off run (``make signoff-eco2-run SIGNOFF_ARGS=--record``, runs record of run 21).
 Run 17 is ``make signoff`` in a clean clone on the grid of commit e6fd34e with the routed ECO stage of commit 36579f1; its timing is the sign-off run's worst over every mode at SS (setup) and FF (hold), and its DRC count the router's after the ECO stage's route.
 Run 18 holds the three placement and global-route trials beside run 17; the row gives the loop fence trial's global route, and its record gives all three.

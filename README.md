@@ -5,49 +5,44 @@ Each die carries one.
 It takes grid descriptors from the command front end, walks their thread blocks, launches one block per core cycle on the least-loaded local core that fits it, and forwards batches of blocks to the peer die over a credit-based flit channel when the peer has more free capacity.
 The block is one flat ASAP7 design at 800 MHz with twelve SRAM macros and one switched supply (VDD_SEAM) for the seam domain at its east end.
 The outline is fixed at 400 x 100 um (specification, section on RTL freeze).
-Release 2.0, the current release, mends twelve defects that release 1.1 showed at its ports, and its layout is a new run from that RTL.
-The RTL now also mends a launch cycle that release 2.0 loses where the grids of the four grid slots end together (section Release 2.1), and release 2.1's layout of it, run 25, passes the sign-off command; release 2.0's layout carries that defect.
+Release 2.1, the current release, mends a launch cycle that release 2.0 loses where the grids of the four grid slots end together (section Release 2.1), and its layout is a new run from that RTL.
+Release 2.0 mended twelve defects that release 1.1 showed at its ports (section Release 2.0).
 
-![Floorplan of release 2.1 (run 25): macros, seam region, isolation slice and pins by interface](runs/floorplan.png)
+![Floorplan of release 2.1 (run 26): macros, seam region, isolation slice and pins by interface](runs/floorplan.png)
 
-The picture is drawn by `scripts/layout_png.py --floorplan`, the command of `make floorplan-picture PICTURE_STAGE=final`, from the final database of run 25.
+The picture is drawn by `make floorplan-picture PICTURE_STAGE=final` from the final database of run 26.
 
 ## Status
 
-Release 2.1's layout is run 25 (runs record of run 25): `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` on the RTL of commit f4e5827 with the flow of commit fb4eef9, whose routability-driven placement replaced a first placement that crowded the seam rows.
-Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv`) gave **SIGNOFF PASS** with 27 checks (06:37): setup +5.15 ps (SS, func and seam_off) after the threshold-swap stage's 87 swaps, hold +4.81 ps (FF, every mode), no routing or DRC marker, IR drop 2.05% (VDD), power 86.55 mW at TT, the gate-level bench 24 of 24, coverage 98.3% and 97.7%, mutants 29 of 30 and 18 of 20.
-Of the project's own figures, the design figures (SLVT 18.0%) and the clock report pass, the `clk_core` skew now at 56.1 ps at SS against 60 ps, and the densest bin reads 85.2% in the balancer (row `densest-bin`).
-The rest of `make signoff` (scan shift, the gate-level isolation simulation, the tracker loop report and the launch rate) was still running when this was written, and release 2.1's release run, `make handoff` and `make handoff-compare` have not been run, so the hand-off views below are still release 2.0's.
-Release 2.0's layout (run 24, commit 6e57667 with the threshold-swap stage of commit 1ba3a0f) is the last layout with a release run and hand-off views, and it carries the lost launch cycle at grid ends.
+The current release is 2.1, the design of run 26 (runs record of run 26): `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 1c26fd4 with an empty build folder.
+Its RTL is that of commit f4e5827 and its flow that of commit fb4eef9, whose global placement is routability-driven; no later commit changes a stage's input.
+Run 25 built the same inputs up to a sign-off run that passed, but its build folder was gone before its release run and hand-off views were made (runs record of run 25); run 26's stages gave the same figures as run 25's at every stage compared.
 
-
-The current release is 2.0, the design of run 24 (runs record of run 24): a new layout of the RTL that mends the port-level defects of release 1.1 and row S5 of the design review (section Release 2.0).
-It was built by `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 6e57667 with an empty build folder. Its first sign-off run failed on setup (-9.4 ps at SS on ten of the tracker's commit registers), so commit 1ba3a0f added a threshold-swap stage after the repair route (21 cells to SLVT, no wire changed), which ran in the same folder on the routed database, and `make signoff` ran again; no later commit changes a stage's input.
-
-- Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv`): **SIGNOFF PASS**, 27 checks; setup +5.30 ps (SS, func and seam_off), hold +3.26 ps (FF, every mode), no routing or DRC marker (the command's DRC deck ran on 80 of the die's 400 windows, as it draws them), IR drop 1.96% (VDD), power 86.75 mW at TT.
-- The release run, `signoff run signoff/payette_cwd.toml --release -j 8 --out build/signoff/release` in the same clone after the make (04:36 to 05:07, beside `make handoff`): **SIGNOFF PASS**, 28 checks passed (the record among them, 24 of 24 against `runs/signoff.csv`), lock, frozen, antenna, rebuilt, levels and faults not applicable; the lock read as not applicable in the clone, and `signoff run signoff/payette_cwd.toml --only lock` in the main checkout passed.
-- Hand-off views: `make handoff` in the same clone wrote them and its faults stopped as they must, and `make check-upf` on the final netlist passed with 41,243 instances in `PD_SEAM` and 370 clamps; `make handoff-compare` reads -0.1 ps at SS (`launch_data[59]`), -0.2 ps at TT (`d2d_tx_flit[10]`) and +0.1 ps at FF (`d2d_tx_flit[84]`) against flat timing, within the 5 ps tolerance (integration notes, hand-off views), and `handoff-compare-fault` and `handoff-lib-fault` failed as they must.
-- Of the project's own figures the tracker loop's distance bound (141.1 um against 60 um) and the `clk_core` skew (76.9 ps against the clock report's 60 ps) miss, so `make signoff` ended with a non-zero exit on those two checks alone (`signoff-base failed: clock-report loop-path`). Scan shift, the gate-level isolation simulation and its fault, the design figures and the launch rate pass.
+- Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv` with the same values as run 25's): **SIGNOFF PASS**, 27 checks; setup +5.15 ps (SS, func and seam_off) after the threshold-swap stage's 87 swaps, hold +4.81 ps (FF, every mode), no routing or DRC marker (the command's DRC deck ran on 80 of the die's 400 windows, as it draws them), IR drop 2.05% (VDD), power 86.55 mW at TT, the gate-level bench 24 of 24, coverage 98.3% and 97.7%, mutants 29 of 30 and 18 of 20.
+- The release run, `signoff run signoff/payette_cwd.toml --release -j 8 --out build/signoff/release` in the same clone after the make (09:45 to 10:14, beside `make handoff` and the make's own last scripts): **SIGNOFF PASS**, 28 checks passed (the record among them, 24 of 24 against `runs/signoff.csv`), lock, frozen, antenna, rebuilt, levels and faults not applicable; the lock read as not applicable in the clone, and `signoff run signoff/payette_cwd.toml --only lock` in the main checkout passed.
+- Hand-off views: `make handoff` in the same clone wrote them and its faults stopped as they must, and `make check-upf` on the final netlist passed with 41,604 instances in `PD_SEAM` (16,209 named `u_seam.*`) and 370 clamps; `make handoff-compare` reads -0.3 ps at SS (`d2d_tx_flit[123]`), -0.2 ps at TT (`d2d_tx_flit[96]`) and -0.1 ps at FF (`d2d_tx_flit[110]`) against flat timing, within the 5 ps tolerance (integration notes, hand-off views), and `handoff-compare-fault` and `handoff-lib-fault` failed as they must. `make eco-vt-fault` stopped the swap stage at +27.7 ps against its 50 ps target, as it must.
+- Of the project's own figures in `make signoff`, only the tracker loop's distance bound misses (69.6 um against 60 um, row `loop-path-distance`), so the make ended with a non-zero exit on that check alone (`signoff-base failed: loop-path`). The clock report (`clk_core` skew 56.1 ps at SS against 60 ps), the design figures (SLVT 18.0%), scan shift on all eight chains, the gate-level isolation simulation (9,142 flops and 63 clock gate latches free of X with 16,461 seam nets forced to X) and its fault, and the launch rate (1000 at 32 and at 64 cores) pass.
 
 Four targets that the project measures itself stay open in `signoff/pending`: the loop bound and the densest bin, and the outline's two fixed at RTL freeze.
 Figures that rest on the abstract SRAM models (power, IR drop, and timing to and from the twelve macros) are estimates, since the fakeram and fakeregfile macros have Liberty and LEF views only.
-Releases 1.0 and 1.1 stand below as they were delivered; their targets run at commit 4f8f109.
+Releases 2.0, 1.1 and 1.0 stand below as they were delivered. Release 2.0's layout (run 24, built from commit 6e57667 with the threshold-swap stage of commit 1ba3a0f) carries the lost launch cycle; the targets of releases 1.0, 1.1 and 1.2, with their ECO scripts and patches, run at commit 4f8f109.
 
 Open:
 
-- The `clk_core` skew over all sinks was 76.9 ps at SS on release 2.0's final database (82.5 ps on run 23): a probe on run 23's databases found that the tree builder takes the 63 clock gates as a tree of their own and hangs them three to eight buffers below the clock pin. Release 2.1's new tree (run 25) reads 56.1 ps, under the 60 ps bound, so the `clock-skew` row is closed; nothing in the flow changed to make it so, and a later tree may miss again.
-- The tracker loop's farthest element lies 141.1 um from its commit register on release 2.0's final database (a table bank, on a read path), against the 60 um of review row B1, with +5.3 ps of worst slack on the loop (row `loop-path-distance`; 148.0 um on run 23, 107.4 um on release 1.1, after three attempts, runs records of runs 16 and 18).
-- The densest 10 um bin is 85.2% at (221, 35) um in the balancer on release 2.1 (run 25, with the routability-driven placement) and 79.5% at (201, 45) um on release 2.0, whose retention table now holds the descriptor fields, over the plan's 65% (row `densest-bin`; 72.6% in the seam SRAM gap on release 1.1, after three attempts). Release 2.0's floorplan was not changed for the larger balancer.
-- The outline is 4:1 against the requirements' 6:1, and release 2.1's netlist starts at 56.3% against 53% (release 2.0's at 56.5%) (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
-- In runs 23 and 24 the repair stage's first detailed route stopped on DRT-1231 (a pin without an access point) on a net that the repair did not touch, each time on another pin, and the make recipe routed again with that net unwired (floorplan note, routing). Run 25's first attempt ended with no marker, so the stop depends on the layout and may come back.
-- The repair stage times the nets that it changes on placement estimates, and run 24's routed repair read 13 ps worse on extraction than the repair had; the threshold-swap stage after the route closes that gap on the extraction itself, with a margin of 5 ps that is a choice, not a measured figure. Run 25 ran it in sequence from a clean folder for the first time (87 swaps, +3.3 to +5.1 ps). Of the stage's own check, the setup part has been seen to fail (`make eco-vt-fault`); the hold and SLVT-share parts have not.
+- The tracker loop's farthest element lies 69.6 um from its commit register on release 2.1's final database (`u_tracker.g3414`, on a path from the completion apply stage's register `ap_onehot_q[28]`, which starts all 20 worst paths), against the 60 um of review row B1, with +5.1 ps of worst slack on the loop (row `loop-path-distance`; 141.1 um on release 2.0 on a table bank's read path, 107.4 um on release 1.1, after three attempts, runs records of runs 16 and 18).
+- The densest 10 um bin is 85.2% at (221, 35) um in the balancer on release 2.1, over the plan's 65% (row `densest-bin`; 79.5% on release 2.0, whose retention table took the descriptor fields into the balancer; 72.6% in the seam SRAM gap on release 1.1, after three attempts). The floorplan was not changed for the larger balancer.
+- The outline is 4:1 against the requirements' 6:1, and release 2.1's netlist starts at 56.3% against 53% (rows `aspect-ratio` and `starting-utilization`), with the outline fixed at RTL freeze by the 84 um SRAM height and the 50 um bump pitch.
+- The `clk_core` skew over all sinks is 56.1 ps at SS on release 2.1's final database, under the clock report's 60 ps, where release 2.0's tree read 76.9 ps: the tree builder takes the 63 clock gates as a tree of their own and hangs them three to eight buffers below the clock pin (a probe on run 23's databases). Nothing in the flow changed to bring it under the bound, so a later tree may miss again.
+- In runs 23 and 24 the repair stage's first detailed route stopped on DRT-1231 (a pin without an access point) on a net that the repair did not touch, each time on another pin, and the make recipe routed again with that net unwired (floorplan note, routing). In runs 25 and 26 the first attempt ended with no marker, so the stop depends on the layout and may come back.
+- The repair stage times the nets that it changes on placement estimates: run 24's routed repair read 13 ps worse on extraction than the repair had, and run 26's 0.3 ps better (+3.0 ps after the repair, +3.3 ps on the routed database). The threshold-swap stage after the route closes such a gap on the extraction itself, with a margin of 5 ps that is a choice, not a measured figure; in runs 25 and 26 it ran in sequence from a clean folder (87 swaps, +3.3 to +5.1 ps). Of the stage's own check, the setup part has been seen to fail (`make eco-vt-fault`); the hold and SLVT-share parts have not.
 - The hand-off UPF is written for the flat netlist's names and `make check-upf` looks every name up in the netlist, but no installed tool reads a UPF and fails on an element that it cannot find: OpenROAD's `read_upf` stores the elements without looking them up and has no supply commands. The project's own check stands in for such a tool (integration notes, hand-off views).
+- The hand-off models' input hold requirements are those of an ideal step at the pin, so the top level must drive the `desc_data` pins: without a driver, at FF, `desc_data[125]` into `u_intake.buffer_queue[0]` reads -13.0 ps on release 2.1's views (-8.05 ps on release 2.0's), where the sign-off run with the constraints' driving cells reads +4.8 ps (integration notes, hand-off views).
 - Row S6 of the design review stands without a fix: a core reset of a die runs again on the peer the launched blocks of a range whose last block had not launched.
-- Scenarios 1 and 2 of the seam model took 259 and 244 s at four threads with the S5 mend, against the `make model` limit of 300 s, so the model's default is now four threads and the margin is thin.
+- Scenarios 1 and 2 of the seam model took 259 and 244 s at four threads with the S5 mend, against the `make model` limit of 300 s, so the model's default is now four threads and the margin is thin. The tracker model's two sources offer a block in every cycle, so a source that closes its grid, which the grid-end mend's rotation leaves out, never occurs in it; it was not run again for the mend.
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
 - The command counts each SRAM at its Liberty power plus the locked 2.5 mW (4.8 to 6.9 mW), where the specification takes 2.5 mW, so its IR load is heavier than the specification's; nothing fails on it.
-- Three mutants survive within the bars, the same in release 1.1's draw, release 2.0's and release 2.1's (23 of the whole draw, 92 and 102 of the control draw, the last numbered 103 in release 2.1's draw).
-- The grid-end mend leaves two gaps that no bench case shows: a forward plan in the commit cycle that ends a slot's walk is not seen by the rotation, so a ticket can then still die, and the incoming walker's source has no load lookahead, so a peer range that arrives as the four slots end can still leave a cycle empty. The grid-end cases run only with the peer reporting no room, start from an idle block where the slots walk in lockstep, and do not judge the cycles in which the last four grids drain.
+- Three mutants survive within the bars, the same in the draws of releases 1.1, 2.0 and 2.1 (23 of the whole draw, 92 and 102 of the control draw, the last numbered 103 in release 2.1's draw).
+- The grid-end mend leaves two gaps that no bench case shows: a forward plan in the commit cycle that ends a slot's walk is not seen by the rotation, so a ticket can then still die, and the incoming walker's source has no load lookahead, so a peer range that arrives as the four slots end can still leave a cycle empty. The grid-end cases run only with the peer reporting no room, start from an idle block where the slots walk in lockstep, and do not judge the cycles in which the last four grids drain. The workload run never showed the lost cycle on release 2.0's RTL (seeds 1 to 120).
 
 ## Release 2.1
 
@@ -91,7 +86,7 @@ Its RTL is release 1.1's (release 1.0's sources with the patches of `eco/` appli
 | 12. A park acknowledge that arrived as park fell set LINK_ERROR | A park acknowledge with no park outstanding is dropped as stale and is never an error |
 
 The review of the change and the seam message model led to four more changes (design review, rows S1 to S8): a waiting die neither uses nor checks feedback, a re-base taken while waiting counts as the first since a core reset only if it ends the waiting, a memory test start also needs `STATUS.RETAIN_EMPTY`, and every header after a park message carries fits of 0 until the snapshot shows park low (a defect that a bench case of this release found).
-After run 23, row S5 was mended too: an idle die whose link comes back, after a link drop during idle or after a park without a link, starts a sequence as at any other link up and stays idle through it, so it answers the peer's link init and acknowledges the peer's later park (flit section, Park). Run 24's layout, the release, carries it (section Status).
+After run 23, row S5 was mended too: an idle die whose link comes back, after a link drop during idle or after a park without a link, starts a sequence as at any other link up and stays idle through it, so it answers the peer's link init and acknowledges the peer's later park (flit section, Park). Run 24's layout of release 2.0 carries it (below).
 The hand-off UPF is now written for the flat netlist, whose seam cells are leaf instances named `u_seam.*`, and `make check-upf` reads it with the netlist (section Open above).
 
 The layout is a new run from the mended RTL rather than a functional ECO: the change touches the balancer, the rasterizer, the tracker, the seam and the register block, about 4,700 cells at synthesis, and release 1.1's database would first have to be rebuilt.
@@ -128,6 +123,16 @@ Results of release 2.0's RTL at commit 80cff30 with the bench of commit 19ba47b 
 - Protocol models (`make model` at commit 80cff30, two threads beside other jobs): every run ends with no error found, the tracker model with 2.92M states in 178 s and the seam scenarios 0 to 9 with at most 3.92M states and 150 s (scenario 3); scenario 0 is cut down to stay within five minutes (seam note, protocol model). With the S5 mend the seam scenarios 0 to 10 end with no error found at four threads, the longest scenario 1 with 11.3M states in 259 s (seam note, protocol model); the tracker model was not run again, since the mend does not touch it.
 - Coverage: 98.3% of lines and 97.6% of branches. Mutants: 29 of 30 of the whole draw (96.7%) and 18 of 20 of the control draw (90%), against 85% and 70%; the survivors are release 1.1's three (23, 92 and 102, verification note). A fourth survivor of an earlier draw of this release, mutant 108 in the new isolation-seen register, is caught by a case of `test=absent`. The bench's simulation took 3.9 s in all (`rtl_simulation_s`).
 
+Release 2.0 is the design of run 24 (runs record of run 24): a new layout of the RTL that mends the port-level defects of release 1.1 and row S5 of the design review.
+It was built by `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 6e57667 with an empty build folder. Its first sign-off run failed on setup (-9.4 ps at SS on ten of the tracker's commit registers), so commit 1ba3a0f added a threshold-swap stage after the repair route (21 cells to SLVT, no wire changed), which ran in the same folder on the routed database, and `make signoff` ran again; no commit before the grid-end mend of f4e5827 changes a stage's input.
+
+- Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv`): **SIGNOFF PASS**, 27 checks; setup +5.30 ps (SS, func and seam_off), hold +3.26 ps (FF, every mode), no routing or DRC marker (the command's DRC deck ran on 80 of the die's 400 windows, as it draws them), IR drop 1.96% (VDD), power 86.75 mW at TT.
+- The release run, `signoff run signoff/payette_cwd.toml --release -j 8 --out build/signoff/release` in the same clone after the make (04:36 to 05:07, beside `make handoff`): **SIGNOFF PASS**, 28 checks passed (the record among them, 24 of 24 against `runs/signoff.csv`), lock, frozen, antenna, rebuilt, levels and faults not applicable; the lock read as not applicable in the clone, and `signoff run signoff/payette_cwd.toml --only lock` in the main checkout passed.
+- Hand-off views: `make handoff` in the same clone wrote them and its faults stopped as they must, and `make check-upf` on the final netlist passed with 41,243 instances in `PD_SEAM` and 370 clamps; `make handoff-compare` reads -0.1 ps at SS (`launch_data[59]`), -0.2 ps at TT (`d2d_tx_flit[10]`) and +0.1 ps at FF (`d2d_tx_flit[84]`) against flat timing, within the 5 ps tolerance (integration notes, hand-off views), and `handoff-compare-fault` and `handoff-lib-fault` failed as they must.
+- Of the project's own figures the tracker loop's distance bound (141.1 um against 60 um) and the `clk_core` skew (76.9 ps against the clock report's 60 ps) miss, so `make signoff` ended with a non-zero exit on those two checks alone (`signoff-base failed: clock-report loop-path`). Scan shift, the gate-level isolation simulation and its fault, the design figures and the launch rate pass.
+
+Its layout carries the launch cycle lost at grid ends, which release 2.1 mends.
+
 ## Release 1.0
 
 Release 1.0 is the design of run 17: `make signoff` in a clean clone (stages from the scripts of commit 36579f1), then `signoff run signoff/payette_cwd.toml --release -j 12` and `make handoff` in the same clone at commit 96697af, whose later commits change no stage's input.
@@ -135,7 +140,7 @@ Release 1.0 is the design of run 17: `make signoff` in a clean clone (stages fro
 - Verdict of the release run: **SIGNOFF PASS**, 28 checks passed (the record among them, against `runs/signoff.csv`), lock, frozen, antenna, rebuilt, levels and faults not applicable, in 1,056 s.
 - Its bench's workload run: 1000 local launches per 1000 core cycles, 484 per 1000 forwarded, 0 blocks over the peer's capacity, 6 cycles from queue head to first launch.
 - Delivered views (`make handoff`): the GDS, the abstract LEF, the netlist, Liberty timing models and SPEF at SS, TT and FF, the SDC of `func`, `seam_off` and `shift`, and the UPF; the integration notes (`doc/integration.rst`) describe them.
-- Open in 1.0: the tracker loop bound, the densest bin, the aspect ratio, the starting utilization and the hand-off models' boundary timing, each in `signoff/pending` with its figure and cause. The hand-off models as delivered with 1.0 missed flat timing by up to 38.5 ps; `make handoff` now writes them without port drivers and with flat output tables, within 0.2 ps on the same database (Status). The sign-off command passes, but the block is not signed off as a whole while `make signoff` fails on the loop bound.
+- Open in 1.0: the tracker loop bound, the densest bin, the aspect ratio, the starting utilization and the hand-off models' boundary timing, each in `signoff/pending` with its figure and cause. The hand-off models as delivered with 1.0 missed flat timing by up to 38.5 ps; `make handoff` now writes them without port drivers and with flat output tables, within 0.2 ps on the same database (integration notes, boundary comparison). The sign-off command passes, but the block is not signed off as a whole while `make signoff` fails on the loop bound.
 
 ## Release 1.1
 
@@ -162,39 +167,39 @@ It was never released. Its targets run at commit 4f8f109, and release 2.0, a new
 
 ## Targets and results
 
-| Target | Specification | Release 2.0 (run 24) | Release 1.1 (run 20) | Release 1.0 (run 17) | Source |
-|---|---|---|---|---|---|
-| Local launch rate, workload run | 1000 per 1000 core cycles | 1000 | 1000 | 1000 | sign-off and release runs (bench `test=workload`) |
-| Forwarded work over the peer's capacity | 0 blocks | 0 | 0 | 0 | sign-off and release runs |
-| Blocks forwarded in the workload run | about half | 481 per 1000 | 484 per 1000 | 484 per 1000 | sign-off and release runs |
-| Queue head to first launch | at most 10 core cycles | 6 | 6 | 6 | sign-off run (bench `test=latency`) |
-| Launch rate at 32 and 64 cores | 1000 at both | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | `scripts/launch_rate.sh` in `make signoff` (the patched copy's for 1.1) |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 6.7 s | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 2.2 s | 11 of 11 pass; 4.2 s of simulation in all at commit b0faa20 | sign-off run |
-| Coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches | 97.6% of lines, 96.75% of branches | 97.6% of lines, 96.6% of branches | sign-off run |
-| Mutants | 85% of the whole draw, 70% of the control draw | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | sign-off run |
-| Gate-level bench | every run on the synthesized and final netlist | 24 of 24 pass | 24 of 24 pass | 22 of 22 pass; on the final netlist the memory test passes on every macro and reports the first failing address of each planted stuck-at-1 bit (51, 71 and 90 for the three macro kinds) | sign-off run (gatesim) |
-| Logic checks | pass | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 12,346 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv (against the patched synthesis), structure, crossings and rtl pass (rtl proves all but 88 of 10,800 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 10,789 registers' next states, which 64 random runs of 20,000 cycles find equal) | sign-off run |
-| Instances | about 50,000 (32 to 64 cores) | 78,726 cells at synthesis; 89,172 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,934 cells at synthesis; 80,424 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,951 cells at synthesis; 80,343 standard cells and 12 macros | `make design-figures FIGURES_STAGE=final` (for 1.1 in `make signoff-eco1`) |
-| Utilization | 65% placed at most, no region above about 65% | 63.5% of the core in cells and macros; densest 10 um bin 79.5% at (201, 45) um in the balancer (missed) | 60.0% of the core in cells and macros; densest 10 um bin 72.6% at (311, 45) um in the seam region (missed), tracker bins at most 60.0% | the same | design figures |
-| Starting utilization | 53% | 56.5% (19,237 um2 over 34,020 um2) (missed) | 54.4% (18,503 um2 over 34,020 um2 of core) (missed) | the same | frozen netlist (specification, section on RTL freeze) |
-| Aspect ratio | about 6:1 | 4:1 die, 4.2:1 core (missed) | 4:1 die, 4.2:1 core (missed) | the same | frozen outline; design figures |
-| Die area | at most 41,000 um2 | 40,000 um2 | 40,000 um2 | 40,000 um2 | sign-off run (goals) |
-| SLVT share | at most 25% of cells | 18.6% (16,593 of 89,172) | 20.7% (16,628 of 80,424) | 20.6% (16,580 of 80,343) | design figures |
-| Setup, every clock, mode and corner | met at sign-off | +5.30 ps worst (SS, func and seam_off), after 21 threshold swaps on the routed database; -9.4 ps before them | +5.37 ps worst (SS, func and seam_off) | +5.23 ps worst (SS, func and seam_off) | sign-off run |
-| Hold | met at SS and FF | +3.26 ps worst (FF, every mode) | +1.20 ps worst (FF, every mode) | +1.48 ps worst (FF, func and seam_off) | sign-off run |
-| Global route overflow | none | 0 (the global route stage and the repair stage's incremental one) | 0 (the ECO's global route) | 0 | flow logs |
-| Detailed route violations | none | 0 after thirteen passes, and 0 after the repair stage's route (seven passes, its second attempt) | 0 after the ECO's route (seven passes) and the repair stage's (six) | 0 after twelve passes, and 0 after the ECO stage's route | flow logs; the sign-off's routing check finds no marker, open or short in either |
-| Clock skew, all sinks (own report) | under 60 ps | at SS clk_core 76.9 ps (missed), clk_seam 22.0 ps | at SS clk_core 52.7 ps, clk_seam 32.0 ps | at SS clk_core 53.0 ps, clk_seam 32.0 ps | clock report on the final database with the sign-off run's parasitics |
-| Clock slew at TT, register pins | at most 60 ps (sign-off) | 39.3 ps worst, 0 of 12,015 pins over | 37.3 ps worst, 0 of 10,469 pins over | 37.3 ps worst, 0 of 10,458 pins over | sign-off run |
-| Clock slew (own report) | Liberty and SDC limits | worst 136.9 ps against 320 ps (clk_core root input) | worst 140.1 ps against 320 ps (clk_core root input) | worst 140.0 ps against 320 ps | clock report |
-| Tracker loop (review row B1) | slack not negative, within 60 um of the commit register | +5.3 ps; 141.1 um (missed) | +8.2 ps; 107.4 um (missed) | +8.8 ps; 107.4 um (missed) | `scripts/loop_path.tcl` in `make signoff` |
-| Power (estimate) | reported, SRAMs at the specification's 2.5 mW each | 86.75 mW at TT on the workload run | 86.45 mW at TT on the workload run | 86.44 mW | sign-off run; the command adds the locked 2.5 mW to each SRAM's Liberty power |
-| IR drop, static (estimate) | at most 2.4% | VDD 1.96%, VSS 1.10%, VDD_SEAM 1.42% | VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% | the same | sign-off run |
-| Isolation on the final netlist | no unknown at an always-on flop with the seam off | isolated and hold cases pass: 9,137 flops and 63 clock gate latches free of X with 16,461 seam nets forced to X; the fault fails | isolated and hold cases pass: 7,616 flops and 46 clock gate latches free of X with 16,540 seam nets forced to X; the clamp and hold faults fail | 7,605 flops and 46 clock gate latches free of X; the planted fault fails | `make iso-sim-gate` and its fault in `make signoff` (2.0), `make eco1-iso-sim-gate` and its faults (1.1), `make iso-sim-gate ISO_STAGE=final` (1.0) |
-| Hand-off models against flat timing | within 5 ps | -0.1 ps at SS, -0.2 ps at TT, +0.1 ps at FF | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | the same (run 20's rebuild of release 1.0; run 17's database by hand gave the same) | `make handoff-compare` in run 24's clone (2.0), `make handoff-eco1-compare` and `make handoff-compare` in run 20's clone |
-| Protocol models | pass in under 5 minutes each | with the S5 mend, seam scenarios 0 to 10 pass at four threads, the longest 259 s (scenario 1, commit 9b887aa); the tracker model at commit 80cff30, 2.9M states in 178 s | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | the same | `make model`, commit 1d243f8 |
+| Target | Specification | Release 2.1 (run 26) | Release 2.0 (run 24) | Release 1.1 (run 20) | Release 1.0 (run 17) | Source |
+|---|---|---|---|---|---|---|
+| Local launch rate, workload run | 1000 per 1000 core cycles | 1000 | 1000 | 1000 | 1000 | sign-off and release runs (bench `test=workload`) |
+| Forwarded work over the peer's capacity | 0 blocks | 0 | 0 | 0 | 0 | sign-off and release runs |
+| Blocks forwarded in the workload run | about half | 481 per 1000 | 481 per 1000 | 484 per 1000 | 484 per 1000 | sign-off and release runs |
+| Queue head to first launch | at most 10 core cycles | 5 | 6 | 6 | 6 | sign-off run (bench `test=latency`) |
+| Launch rate at 32 and 64 cores | 1000 at both | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | 1000 at 32 and at 64 cores | `scripts/launch_rate.sh` in `make signoff` (the patched copy's for 1.1) |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass (17 items), with the four grid-end cases in the latency run; the sign-off run's `rtl_simulation_s` reads 4.2 s | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 6.7 s | 12 of 12 pass (17 items); the sign-off run's `rtl_simulation_s` reads 2.2 s | 11 of 11 pass; 4.2 s of simulation in all at commit b0faa20 | sign-off run |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.7% of branches | 98.3% of lines, 97.6% of branches | 97.6% of lines, 96.75% of branches | 97.6% of lines, 96.6% of branches | sign-off run |
+| Mutants | 85% of the whole draw, 70% of the control draw | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | 29 of 30 (96.7%), and 18 of 20 (90%) | sign-off run |
+| Gate-level bench | every run on the synthesized and final netlist | 24 of 24 pass | 24 of 24 pass | 24 of 24 pass | 22 of 22 pass; on the final netlist the memory test passes on every macro and reports the first failing address of each planted stuck-at-1 bit (51, 71 and 90 for the three macro kinds) | sign-off run (gatesim) |
+| Logic checks | pass | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 12,351 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 12,346 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv (against the patched synthesis), structure, crossings and rtl pass (rtl proves all but 88 of 10,800 registers' next states, which 64 random runs of 20,000 cycles find equal) | size, equiv, structure, crossings and rtl pass (rtl proves all but 88 of 10,789 registers' next states, which 64 random runs of 20,000 cycles find equal) | sign-off run |
+| Instances | about 50,000 (32 to 64 cores) | 78,219 cells at synthesis; 87,416 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 78,726 cells at synthesis; 89,172 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,934 cells at synthesis; 80,424 standard cells and 12 macros on the final database, fillers, decaps and taps left out | 73,951 cells at synthesis; 80,343 standard cells and 12 macros | `make design-figures FIGURES_STAGE=final` (for 1.1 in `make signoff-eco1`) |
+| Utilization | 65% placed at most, no region above about 65% | 63.0% of the core in cells and macros; densest 10 um bin 85.2% at (221, 35) um in the balancer (missed) | 63.5% of the core in cells and macros; densest 10 um bin 79.5% at (201, 45) um in the balancer (missed) | 60.0% of the core in cells and macros; densest 10 um bin 72.6% at (311, 45) um in the seam region (missed), tracker bins at most 60.0% | the same | design figures |
+| Starting utilization | 53% | 56.3% (19,159 um2 over 34,020 um2) (missed) | 56.5% (19,237 um2 over 34,020 um2) (missed) | 54.4% (18,503 um2 over 34,020 um2 of core) (missed) | the same | frozen netlist (specification, section on RTL freeze) |
+| Aspect ratio | about 6:1 | 4:1 die, 4.2:1 core (missed) | 4:1 die, 4.2:1 core (missed) | 4:1 die, 4.2:1 core (missed) | the same | frozen outline; design figures |
+| Die area | at most 41,000 um2 | 40,000 um2 | 40,000 um2 | 40,000 um2 | 40,000 um2 | sign-off run (goals) |
+| SLVT share | at most 25% of cells | 18.0% (15,759 of 87,416) | 18.6% (16,593 of 89,172) | 20.7% (16,628 of 80,424) | 20.6% (16,580 of 80,343) | design figures |
+| Setup, every clock, mode and corner | met at sign-off | +5.15 ps worst (SS, func and seam_off), after 87 threshold swaps on the routed database | +5.30 ps worst (SS, func and seam_off), after 21 threshold swaps on the routed database; -9.4 ps before them | +5.37 ps worst (SS, func and seam_off) | +5.23 ps worst (SS, func and seam_off) | sign-off run |
+| Hold | met at SS and FF | +4.81 ps worst (FF, every mode) | +3.26 ps worst (FF, every mode) | +1.20 ps worst (FF, every mode) | +1.48 ps worst (FF, func and seam_off) | sign-off run |
+| Global route overflow | none | 0 (the global route stage and the repair stage's incremental one) | 0 (the global route stage and the repair stage's incremental one) | 0 (the ECO's global route) | 0 | flow logs |
+| Detailed route violations | none | 0 after nine passes, and 0 after the repair stage's route (five passes, its first attempt) | 0 after thirteen passes, and 0 after the repair stage's route (seven passes, its second attempt) | 0 after the ECO's route (seven passes) and the repair stage's (six) | 0 after twelve passes, and 0 after the ECO stage's route | flow logs; the sign-off's routing check finds no marker, open or short in either |
+| Clock skew, all sinks (own report) | under 60 ps | at SS clk_core 56.1 ps, clk_seam 23.7 ps | at SS clk_core 76.9 ps (missed), clk_seam 22.0 ps | at SS clk_core 52.7 ps, clk_seam 32.0 ps | at SS clk_core 53.0 ps, clk_seam 32.0 ps | clock report on the final database with the sign-off run's parasitics |
+| Clock slew at TT, register pins | at most 60 ps (sign-off) | 40.6 ps worst, 0 of 12,020 pins over | 39.3 ps worst, 0 of 12,015 pins over | 37.3 ps worst, 0 of 10,469 pins over | 37.3 ps worst, 0 of 10,458 pins over | sign-off run |
+| Clock slew (own report) | Liberty and SDC limits | worst 125.5 ps against 320 ps (clk_core root input) | worst 136.9 ps against 320 ps (clk_core root input) | worst 140.1 ps against 320 ps (clk_core root input) | worst 140.0 ps against 320 ps | clock report |
+| Tracker loop (review row B1) | slack not negative, within 60 um of the commit register | +5.1 ps; 69.6 um (missed) | +5.3 ps; 141.1 um (missed) | +8.2 ps; 107.4 um (missed) | +8.8 ps; 107.4 um (missed) | `scripts/loop_path.tcl` in `make signoff` |
+| Power (estimate) | reported, SRAMs at the specification's 2.5 mW each | 86.55 mW at TT on the workload run | 86.75 mW at TT on the workload run | 86.45 mW at TT on the workload run | 86.44 mW | sign-off run; the command adds the locked 2.5 mW to each SRAM's Liberty power |
+| IR drop, static (estimate) | at most 2.4% | VDD 2.05%, VSS 1.22%, VDD_SEAM 1.49% | VDD 1.96%, VSS 1.10%, VDD_SEAM 1.42% | VDD 1.95%, VSS 1.22%, VDD_SEAM 1.42% | the same | sign-off run |
+| Isolation on the final netlist | no unknown at an always-on flop with the seam off | isolated and hold cases pass: 9,142 flops and 63 clock gate latches free of X with 16,461 seam nets forced to X; the fault fails | isolated and hold cases pass: 9,137 flops and 63 clock gate latches free of X with 16,461 seam nets forced to X; the fault fails | isolated and hold cases pass: 7,616 flops and 46 clock gate latches free of X with 16,540 seam nets forced to X; the clamp and hold faults fail | 7,605 flops and 46 clock gate latches free of X; the planted fault fails | `make iso-sim-gate` and its fault in `make signoff` (2.1 and 2.0), `make eco1-iso-sim-gate` and its faults (1.1), `make iso-sim-gate ISO_STAGE=final` (1.0) |
+| Hand-off models against flat timing | within 5 ps | -0.3 ps at SS, -0.2 ps at TT, -0.1 ps at FF | -0.1 ps at SS, -0.2 ps at TT, +0.1 ps at FF | -0.2 ps at SS, -0.1 ps at TT, -0.1 ps at FF | the same (run 20's rebuild of release 1.0; run 17's database by hand gave the same) | `make handoff-compare` in run 26's clone (2.1) and in run 24's (2.0), `make handoff-eco1-compare` and `make handoff-compare` in run 20's clone |
+| Protocol models | pass in under 5 minutes each | not run for release 2.1; the tracker model does not exercise the grid-end rotation | with the S5 mend, seam scenarios 0 to 10 pass at four threads, the longest 259 s (scenario 1, commit 9b887aa); the tracker model at commit 80cff30, 2.9M states in 178 s | tracker 2.9M states in 184 s, seam scenarios 0 to 9 at most 85 s | the same | `make model`, commit 1d243f8 |
 
-`runs/signoff.csv` holds the figures of run 24's second sign-off run for `payette_cwd` (release 2.0), of run 20's ECO sign-off run for `payette_cwd_eco1` (release 1.1) and of run 21's first sign-off run, a development run, for `payette_cwd_eco2`; the `payette_cwd_eco1` and `payette_cwd_eco2` configurations run at commit 4f8f109.
+`runs/signoff.csv` holds the figures of run 26's sign-off run for `payette_cwd` (release 2.1, the same as run 25's), of run 20's ECO sign-off run for `payette_cwd_eco1` (release 1.1) and of run 21's first sign-off run, a development run, for `payette_cwd_eco2`; the `payette_cwd_eco1` and `payette_cwd_eco2` configurations run at commit 4f8f109.
 
 ## Test command
 
@@ -203,7 +208,7 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check, the isolation simulation and the bench at 64 cores with their planted faults.
-A dry run of commit ab42149 from a clean clone with an empty HOME ended with exit 0 after 968 s (16 minutes) beside run 25's global route, and one of commit 4acf73d, with the routability-driven placement, after 1,436 s beside run 25's detailed route, whose memory left 13 GB free.
+A dry run of commit 1c26fd4 from a clean clone with an empty HOME ended with exit 0 after 858 s (14 minutes) beside run 26's placement and clock tree, and one of commit 4acf73d after 1,436 s beside run 25's detailed route, whose memory left 13 GB free.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, the tracker loop report with its commit registers moved away, and the UPF check on the placed netlist with its fault.
 
 ## Make targets
