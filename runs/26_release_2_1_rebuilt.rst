@@ -9,7 +9,7 @@ Run 25's first placement, which crowded the seam rows, is not part of this run: 
 Stages
 ------
 
-Every figure that both runs print came out the same as in run 25.
+Every timing, cell, overflow and marker figure that both runs print came out the same as in run 25; the stage times and the router's peak memory differ.
 
 ==================================  ===========  ===========================================================
 Stage                               Ended        Result

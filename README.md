@@ -16,7 +16,7 @@ The picture is drawn by `make floorplan-picture PICTURE_STAGE=final` from the fi
 
 The current release is 2.1, the design of run 26 (runs record of run 26): `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 1c26fd4 with an empty build folder.
 Its RTL is that of commit f4e5827 and its flow that of commit fb4eef9, whose global placement is routability-driven; no later commit changes a stage's input.
-Run 25 built the same inputs up to a sign-off run that passed, but its build folder was gone before its release run and hand-off views were made (runs record of run 25); run 26's stages gave the same figures as run 25's at every stage compared.
+Run 25 built the same inputs up to a sign-off run that passed, but its build folder was gone before its release run and hand-off views were made (runs record of run 25); run 26's stages gave the same timing, cell, overflow and marker figures as run 25's at every stage.
 
 - Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv` with the same values as run 25's): **SIGNOFF PASS**, 27 checks; setup +5.15 ps (SS, func and seam_off) after the threshold-swap stage's 87 swaps, hold +4.81 ps (FF, every mode), no routing or DRC marker (the command's DRC deck ran on 80 of the die's 400 windows, as it draws them), IR drop 2.05% (VDD), power 86.55 mW at TT, the gate-level bench 24 of 24, coverage 98.3% and 97.7%, mutants 29 of 30 and 18 of 20.
 - The release run, `signoff run signoff/payette_cwd.toml --release -j 8 --out build/signoff/release` in the same clone after the make (09:45 to 10:14, beside `make handoff` and the make's own last scripts): **SIGNOFF PASS**, 28 checks passed (the record among them, 24 of 24 against `runs/signoff.csv`), lock, frozen, antenna, rebuilt, levels and faults not applicable; the lock read as not applicable in the clone, and `signoff run signoff/payette_cwd.toml --only lock` in the main checkout passed.
