@@ -14,7 +14,7 @@ export TMPDIR := /tmp
   iso-sim-hold-fault handoff handoff-compare handoff-compare-fault handoff-lib-fault signoff picture floorplan-picture check-floorplan check-floorplan-fault check-flow-faults early model clean \
   xprop-sim xprop-sim-fault iso-sim iso-sim-fault iso-sim-gate iso-sim-gate-fault scan-sim scan-sim-fault \
   clock-report clock-report-fault design-figures design-figures-fault loop-path loop-path-fault bump-sources bump-sources-fault \
-  bench-64 bench-64-fault workload-sweep eco-vt-fault
+  bench-64 bench-64-fault bench-fit-fault workload-sweep eco-vt-fault
 
 # FLOW
 synth: $(BUILD)/synth.v
@@ -434,6 +434,21 @@ bench-64-fault:
 	  > $(BENCH_FAULT)/report.log 2>&1
 	cat $(BENCH_FAULT)/report.log
 	grep -Eq '^park +FAIL .*not idle together with the link up' $(BENCH_FAULT)/report.log
+
+# The faulted tracker shifts the free warps left instead of right in a core's class fit, so the fit run's feedback
+# check on partly filled cores must find a fit field above the cores' free resources, at the sign-off bench's
+# 32 cores.
+FIT_FAULT := build/tb/bench_fit_fault
+
+bench-fit-fault:
+	mkdir -p $(FIT_FAULT)
+	sed "s/limit = 4'(warps >> (3 + count_class));/limit = 4'(warps << (3 + count_class));/" rtl/cwd_tracker.sv \
+	  > $(FIT_FAULT)/cwd_tracker.sv
+	! cmp -s rtl/cwd_tracker.sv $(FIT_FAULT)/cwd_tracker.sv
+	! BENCH_CORES=32 BENCH_TESTS=fit BENCH_SIZES_BUILD=$(FIT_FAULT)/run scripts/bench_sizes.sh $(FIT_FAULT)/cwd_tracker.sv \
+	  > $(FIT_FAULT)/report.log 2>&1
+	cat $(FIT_FAULT)/report.log
+	grep -Eq '^fit +FAIL .*one 17-warp block on every core: feedback reports fit0 = ' $(FIT_FAULT)/report.log
 
 # WORKLOAD SEED SWEEP
 # The workload run at 32 and 64 cores over a fixed list of seeds, and the grid_ends run at each size, outside CI.

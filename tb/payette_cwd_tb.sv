@@ -791,6 +791,52 @@ module payette_cwd_tb #(
     end
   endtask
 
+  // With completions held, forwarding off and no block of the peer model due here, every fit field of the feedback
+  // must be the sum over the cores of the class fit of each core's free slots, warps, register blocks and
+  // shared-memory blocks, as the bench's core model holds them (interface note, feedback). The second feedback
+  // counted from the start of the wait left the block after the state had settled.
+  task automatic check_fit_feedback(input string what);
+    longint unsigned received_before;
+    int unsigned     waited;
+    core_wait(100);
+    if (!u_peer.link_up_seen || !u_peer.dut_fit_valid || u_peer.waiting) begin
+      fail($sformatf("%s: no feedback to judge (link up %0d, feedback %0d, peer waiting %0d)", what,
+                     u_peer.link_up_seen, u_peer.dut_fit_valid, u_peer.waiting));
+      return;
+    end
+    if (peer_blocks_due() != 0) begin
+      fail($sformatf("%s: %0d blocks of the peer model are due here, so the fits carry a charge", what,
+                     peer_blocks_due()));
+      return;
+    end
+    received_before = u_peer.feedback_received;
+    waited = 0;
+    while (u_peer.feedback_received < received_before + 2 && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (u_peer.feedback_received < received_before + 2) begin
+      fail($sformatf("%s: %0d feedbacks reached the peer model within 200 core cycles, 2 needed", what,
+                     u_peer.feedback_received - received_before));
+      return;
+    end
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      int unsigned expected;
+      expected = 0;
+      for (int core = 0; core < NUM_CORES; core++) begin
+        expected += class_fit(u_gpc.cores.free_slots(core), u_gpc.cores.free_warps[core], u_gpc.cores.free_regs[core],
+                              u_gpc.cores.free_smem[core], class_index);
+      end
+      if (expected > 1023) begin
+        expected = 1023;
+      end
+      if (u_peer.dut_fit[class_index] != expected) begin
+        fail($sformatf("%s: feedback reports fit%0d = %0d, expected %0d from the cores' free resources", what,
+                       class_index, u_peer.dut_fit[class_index], expected));
+      end
+    end
+  endtask
+
   // Each case of a run names itself in the log, and its failures carry the same name.
   function automatic void begin_case(string name);
     note($sformatf("case: %s", name));
@@ -1324,6 +1370,8 @@ module payette_cwd_tb #(
     end
     release_and_quiet(3000);
 
+    check_partial_fit_feedback();
+
     // core-filling blocks on idle cores, one per cycle
     u_gpc.hold_completions = 1'b1;
     grid_id = send_grid(1, NUM_CORES, 1, 1, 64, 256, 128);
@@ -1584,6 +1632,27 @@ module payette_cwd_tb #(
     wait_quiet(12000);
     check_idle_feedback();
     check_counters();
+  endtask
+
+  // Cores filled step by step, so that warps, register blocks, shared-memory blocks and free slots in turn bound
+  // the fit of some class, on every core or on half of them, and the feedback is judged after each step.
+  task automatic check_partial_fit_feedback();
+    begin_case("feedback fits of partly filled cores");
+    wait_link_settled(2000);
+    u_gpc.hold_completions = 1'b1;
+    // 47 free warps on every core: fits 5, 2, 1 and 0, bound by the warps
+    wait_grid_launched(send_grid(0, NUM_CORES, 1, 1, 17, 0, 0), 300);
+    check_fit_feedback("one 17-warp block on every core");
+    // 156 free register blocks on half of the cores: class 0 bound by the registers there
+    wait_grid_launched(send_grid(1, NUM_CORES / 2, 1, 1, 1, 100, 0), 300);
+    check_fit_feedback("100 register blocks more on half of the cores");
+    // 38 free shared-memory blocks on every core: classes 0 to 2 bound by the shared memory
+    wait_grid_launched(send_grid(2, NUM_CORES, 1, 1, 1, 0, 90), 300);
+    check_fit_feedback("90 shared-memory blocks more on every core");
+    // one or two free slots on every core: class 0 bound by the slots
+    wait_grid_launched(send_grid(3, NUM_CORES, 4, 1, 1, 0, 0), 600);
+    check_fit_feedback("four one-warp blocks more on every core");
+    release_and_quiet(3000);
   endtask
 
   // Every local core is full and completes nothing, and eight grids of one-warp blocks arrive while
