@@ -80,6 +80,8 @@ The scoreboard follows the reference model through these checks:
 * A launch never oversubscribes its core in warps, register blocks, shared-memory blocks or slots, counted from every launch at the pins and every completion taken.
 * Each launch goes to the least-loaded core that fits, ties to the lowest number (the allowance is given below).
 * A completion frees exactly what its launch reserved: when every block has finished, ``STATUS`` must read the core side idle, one core-filling block must fit on every core at once, and the feedback must report all cores free in every class.
+* With completions held, forwarding off and no block of the peer model due, every fit field of the feedback must equal the sum over the cores of the class fit of each core's free slots, warps, register blocks and shared-memory blocks, as counted from the launches at the pins (interface note, feedback).
+  The fit run judges this on partly filled cores, each time on the second feedback that reaches the peer model after 100 settled core cycles.
 * No credit is lost in either direction: at the end of a run the peer stops returning credits and the block must then send exactly eight flits, and after a quiet spell the peer must hold all eight of its own.
 * ``DESC_ERRORS``, ``CPL_ERRORS`` and ``LAUNCH_COUNT`` equal the bad descriptors, bad completions and launches that the bench counted since the last core reset.
 * No batch of the block exceeds the capacity that the peer fed back (below), and every flit follows the credit, pairing and field rules.
@@ -155,7 +157,7 @@ Run                                What it does
 ``+test=workload``                 peak workload: own grids kept topped up, the peer returning the same share, completions at full rate on both channels; measures the steady-state window of 3,200 core cycles
 ``+test=latency``                  one descriptor into each queue of an idle block, one behind a dropped descriptor, one beside a running grid; sixteen grids of 128 small blocks with completions 100 cycles after launch, a peer of 64 empty cores and an adapter of 20 seam cycles each way, with no stretch of more than 16 cycles without a launch while a grid waits to load; the grid-end cases (below)
 ``+test=queues``                   every core full and all four grid slots blocked, then 44 descriptors in scrambled queue order and one queue filled past its depth; priority order at release
-``+test=fit``                      one-warp blocks on idle cores, core-filling blocks in a burst and sustained, a block that fits only a more loaded core, two idle cores taking four 32-warp blocks in turn (cores 30, 31, 30, 31), the one free core freed by a completion in each of 17 cycles around a grid's arrival, a 40-warp grid in grid slot 1 forwarded from a full die, two own grids beside peer ranges of alternating shapes at one launch per cycle, a grid that fits nowhere beside three that fit, a 64-warp block behind a stream of 8-warp blocks, a full die forwarding to an empty peer; eight grids of one-warp blocks queued on a full die that completes nothing, which must all go to the peer but for one block per grid slot; four grids forwarding to a peer whose core domain is held in reset, after which eight new grids must launch within 800 cycles; exact and impossible resources, random shapes
+``+test=fit``                      one-warp blocks on idle cores; the feedback's fit fields on cores filled in four steps (one 17-warp block on every core, 100 register blocks more on half of them, 90 shared-memory blocks more on every core, four one-warp blocks more on every core), so that warps, register blocks, shared-memory blocks and free slots in turn bound some class; core-filling blocks in a burst and sustained, a block that fits only a more loaded core, two idle cores taking four 32-warp blocks in turn (cores 30, 31, 30, 31), the one free core freed by a completion in each of 17 cycles around a grid's arrival, a 40-warp grid in grid slot 1 forwarded from a full die, two own grids beside peer ranges of alternating shapes at one launch per cycle, a grid that fits nowhere beside three that fit, a 64-warp block behind a stream of 8-warp blocks, a full die forwarding to an empty peer; eight grids of one-warp blocks queued on a full die that completes nothing, which must all go to the peer but for one block per grid slot; four grids forwarding to a peer whose core domain is held in reset, after which eight new grids must launch within 800 cycles; exact and impossible resources, random shapes
 ``+test=resets +seed=3 ...``       from a random start state (``+verilator+rand+reset+2``), staggered release of the seam and a late peer; each reset alone and all together in traffic at 40 ns; a core reset in each of 8 core cycles of a ``FWD_EN`` transfer, a register port reset in each of 8 cycles of a status read, a seam reset in each of 4 seam cycles around a batch; an access in the first cycle after each reset; a feedback count one block inside a range, which must set ``LINK_ERROR``; a reserved header and a batch of 20 blocks, each followed by a core reset that must clear ``LINK_ERROR``; a peer block that the block takes but cannot launch before a core reset, which must still be launched once on either die
 ``+test=park``                     park and wake in traffic, both dies parking at once, the peer alone parking, powering down and waking; the peer raising its park as the link returns and lowering it while it waits for the answer to its own link init, after which it must have started no second sequence and forwarding must resume; ``pwr_seam_park`` lowered 0 to 30 seam cycles after the park message with every local core full; four core resets of the peer at an idle die, which must leave ``LINK_ERROR`` at 0; the peer parking after the block is idle, after which both dies must be idle; the adapter dropping the link between two quiet dies, the block parking without it 50 to 400 core cycles later, the link returning 50 to 400 core cycles after that and the peer, having started a sequence, parking 200 to 1,500 core cycles later, in four rounds at adapter latencies of 2, 30, 11 and 25 seam cycles, after which the peer's link init must be answered, its park acknowledged and both dies idle with the link up within 2,000 core cycles of the peer's park while ``pwr_seam_park`` stays high; ``pwr_seam_park`` lowered one seam cycle at a time around the arrival of the park acknowledge, which must leave ``LINK_ERROR`` at 0; ``pwr_seam_park`` raised on a quiet link 0 to 40 seam cycles after a feedback message, so that the park meets the 32-cycle feedback timer at every phase
 ``+test=absent``                   peer absent from power-up, park without a peer, a wake by an isolation pulse of one core cycle, isolation raised with the park request before idle and lowered after a seam reset (no wake, so idle without the link follows), park and wake without a peer, late bring-up, link lost with batches queued behind exhausted credits, park without the link, return of the peer
@@ -294,7 +296,7 @@ We saw each check of the grid-end cases fail on a copy of the bench built agains
 Mutants and planted faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check of the sign-off command (``signoff run signoff/payette_cwd.toml --only lock,design,bench,coverage,mutants -j 3``) catches 29 of 30 mutants over all modules (96.7%) and 18 of 20 in control logic (90%) on the RTL of commit f4e5827 with the bench that holds the grid-end cases, as with release 2.0's RTL.
+The mutant check of the sign-off command (``signoff run signoff/payette_cwd.toml --only lock,design,bench,coverage,mutants -j 3``) catches 29 of 30 mutants over all modules (96.7%) and 18 of 20 in control logic (90%) on the RTL of commit f4e5827 with the bench that holds the grid-end cases, as with release 2.0's RTL, and the same with the bench of commit 471c1f2, which adds the fit-field case (at ``-j 4``).
 The survivors are the same three mutations, and the third is now numbered 103, since the tracker's source grew.
 The same run reads 98.3% of lines and 97.7% of branches covered.
 An earlier draw of the same RTL left mutant 108 alive, the core reset term of the isolation-seen register read inverted; the absent run's case of isolation that began before idle fails with that mutation (``pwr_seam_idle did not rise within 3000 core cycles of the park request``) and passes without it.
@@ -320,6 +322,10 @@ end of an incoming range not seen by the ticket rotation                   fit  
 It fails with ``the two dies were not idle together with the link up within 2000 core cycles of the peer's park (round 0 ...; 0 flits from the block since the link came back, peer waiting 1, its park acknowledged 0, pwr_seam_idle 1, STATUS 00004a0f)``.
 A peer model that starts a sequence at every fall of its park fails the park run at 32 cores with ``the peer started 2 sequences after the link returned, expected 1``.
 
+``make bench-fit-fault`` shifts the free warps left instead of right in a copy of the tracker's class fit (``4'(warps << (3 + count_class))``) and runs the fit run at 32 cores, which must fail on the feedback of partly filled cores.
+It fails with 15 errors, all in that case, the first being ``one 17-warp block on every core: feedback reports fit0 = 256, expected 160 from the cores' free resources``; at 48 cores the same line reads 384 and 240.
+The fit fields of idle cores come out right with that fault, because the tracker keeps the sum by adding the change of each core write and an idle core's fits return it to its reset value, so the idle feedback check alone does not see it.
+
 Remaining weaknesses
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -330,6 +336,9 @@ Remaining weaknesses
 * A class other than g is checked only while the peer can prove that it is in flight, so a block that holds a class in flight longer than that is not checked against it.
 * Bits 18:0 of ``d2d_tx_flit`` are 0 in every flit that the interface note allows, so no run shows that their clamps act.
 * The four-state isolation check, scan shift and gate-level runs are outside this bench and were not run here.
+* The fit fields are judged exactly only on settled cores with nothing of the peer's due, so the charge of received blocks and fields that leave while launches or completions go on are checked only through the capacity rule and the idle feedback.
+* At 48 cores (``BENCH_CORES=48 scripts/bench_sizes.sh``) the hold run fails with ``hold in traffic: 6 blocks of the peer launched`` on the RTL of commit f4e5827, while it passes at 32 (the sign-off bench), 40, 56 and 64 cores.
+  It was not analysed whether those blocks crossed before the hold began and waited for a core, which would make the check stricter than the interface note, or crossed during it.
 * The grid-end cases start from an idle block, where the four slots load one cycle apart and walk in lockstep.
   Other alignments of the slots come only from the 3-block lead grid, the grids spread over the queues and the random stalls.
 * The judged span of a grid-end case ends when the last grid launches its first block, so the cycles in which the last four grids drain are not judged.

@@ -16,6 +16,7 @@ The picture is drawn by `make floorplan-picture PICTURE_STAGE=final` from the fi
 
 The current release is 2.1, the design of run 26 (runs record of run 26): `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a clean clone of commit 1c26fd4 with an empty build folder.
 Its RTL is that of commit f4e5827 and its flow that of commit fb4eef9, whose global placement is routability-driven; no later commit changes a stage's input.
+The bench gained a case after run 26, which judges the feedback's fit fields on partly filled cores (section Bench after release 2.1), so run 26's bench and gate-level figures below are those of the bench before it.
 Run 25 built the same inputs up to a sign-off run that passed, but its build folder was gone before its release run and hand-off views were made (runs record of run 25); run 26's stages gave the same timing, cell, overflow and marker figures as run 25's at every stage.
 
 - Its sign-off run in `make signoff` (with `--record`, which renewed the `payette_cwd` rows of `runs/signoff.csv` with the same values as run 25's): **SIGNOFF PASS**, 27 checks; setup +5.15 ps (SS, func and seam_off) after the threshold-swap stage's 87 swaps, hold +4.81 ps (FF, every mode), no routing or DRC marker (the command's DRC deck ran on 80 of the die's 400 windows, as it draws them), IR drop 2.05% (VDD), power 86.55 mW at TT, the gate-level bench 24 of 24, coverage 98.3% and 97.7%, mutants 29 of 30 and 18 of 20.
@@ -42,6 +43,8 @@ Open:
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
 - The command counts each SRAM at its Liberty power plus the locked 2.5 mW (4.8 to 6.9 mW), where the specification takes 2.5 mW, so its IR load is heavier than the specification's; nothing fails on it.
 - Three mutants survive within the bars, the same in the draws of releases 1.1, 2.0 and 2.1 (23 of the whole draw, 92 and 102 of the control draw, the last numbered 103 in release 2.1's draw).
+- At 48 cores (`BENCH_CORES=48 scripts/bench_sizes.sh`) the hold run fails with `hold in traffic: 6 blocks of the peer launched`, on release 2.1's RTL with the bench before and after commit 471c1f2; it passes at 32 (the sign-off bench), 40, 56 and 64 cores. Whether those blocks crossed before the hold and waited for a core, or crossed during it, was not analysed (verification note, remaining weaknesses).
+- The fit fields are judged exactly only on settled cores with no block of the peer due, so the charge of received blocks, and fields that leave while launches or completions go on, are judged only through the capacity rule and the idle feedback.
 - The grid-end mend leaves two gaps that no bench case shows: a forward plan in the commit cycle that ends a slot's walk is not seen by the rotation, so a ticket can then still die, and the incoming walker's source has no load lookahead, so a peer range that arrives as the four slots end can still leave a cycle empty. The grid-end cases run only with the peer reporting no room, start from an idle block where the slots walk in lockstep, and do not judge the cycles in which the last four grids drain. The workload run never showed the lost cycle on release 2.0's RTL (seeds 1 to 120).
 
 ## Release 2.1
@@ -64,6 +67,18 @@ Results of the RTL of commit f4e5827 with the bench of commit ab42149:
 - `signoff run signoff/payette_cwd.toml --only lock,design,bench,coverage,mutants -j 3` passes: 12 of 12 runs (17 items), 1000 local launches per 1000 core cycles in the workload run, 481 forwarded, 5 cycles from queue head to first launch (6 on release 2.0); 98.3% of lines and 97.7% of branches covered; mutants 29 of 30 and 18 of 20, with release 2.0's three survivors, the third now numbered 103.
 - `make bench-64`: 12 of 12 runs pass. `make workload-sweep` (workload seeds 1 to 24 and `grid_ends` at 32 and 64 cores): 50 of 50 runs pass.
 - The workload run read 1000 with every seed tried on release 2.0's RTL as well (1 to 120 at both sizes), so only the grid-end cases show the defect.
+
+### Bench after release 2.1
+
+The bench of commit 471c1f2 adds a case to the fit run, which judges the four fit fields of the feedback on cores filled in four steps, with completions held, against the sum of the class fits of the cores' free resources as counted from the launch pins (verification note, reference model and scoreboard).
+The check of the feedback with every core idle does not see a tracker whose class fit shifts the free warps left instead of right, since the fits of idle cores come out right with it.
+With that fault the fit run fails with 15 errors at 32 cores, the first being `one 17-warp block on every core: feedback reports fit0 = 256, expected 160 from the cores' free resources`, and `make bench-fit-fault`, which CI runs, plants it and must see that line.
+The RTL is unchanged, so release 2.1's layout (run 26) stands; its sign-off run and gate-level bench ran with the bench before that case.
+Results with the bench of commit 471c1f2 on the RTL of commit f4e5827:
+
+- `signoff run signoff/payette_cwd.toml --only lock,design,bench,coverage,mutants -j 4` passes: 12 of 12 runs (17 items), the same bench figures as above, 98.3% of lines and 97.7% of branches covered, mutants 29 of 30 and 18 of 20 with the same three survivors (23, 92 and 103).
+- `make bench-64`: 12 of 12 runs pass.
+- `signoff run signoff/payette_cwd.toml --only gatesim -D stage=placed -j 8` in a clean clone of commit 471c1f2 after `make place`: 24 of 24 items pass, every run on the synthesized and on the placed netlist from three random starts and from all ones, the fit run's new case among them. The final netlist was not built again, so the gate-level runs on it are run 26's, with the bench before that case.
 
 ## Release 2.0
 
@@ -207,7 +222,7 @@ CI runs `.ci/run`, whose test command is:
 
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
-It runs beside the flow through global placement (`make place`), as do the four-state reset check, the isolation simulation and the bench at 64 cores with their planted faults.
+It runs beside the flow through global placement (`make place`), as do the four-state reset check, the isolation simulation and the bench at 64 cores with their planted faults, and the fit run's planted fault at 32 cores.
 A dry run of commit eb93f60 from a clean clone with an empty HOME ended with exit 0 after 1,006 s (17 minutes) on an otherwise idle machine, one of commit 1c26fd4 after 858 s beside run 26's placement and clock tree, and one of commit 4acf73d after 1,436 s beside run 25's detailed route, whose memory left 13 GB free.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, the tracker loop report with its commit registers moved away, and the UPF check on the placed netlist with its fault.
 
@@ -231,7 +246,7 @@ Once the placed netlist exists, the scan shift simulation and its planted fault 
 | `bump-sources` | writes `signoff/bumps.toml`, the bump feed points of the IR run, from the floorplan's grid (with a `-fault` twin) |
 | `xprop-sim`, `iso-sim`, `scan-sim` | the four-state reset check, the isolation simulation and the scan shift simulation (`SCAN_STAGE`), each with a `-fault` twin, and `iso-sim-hold-fault`, in which the isolation register loses its hold and the hold case must see the seam's X |
 | `iso-sim-gate` | the isolation simulation on the flat netlist of a stage (`ISO_STAGE`, default `final`), with every net of a `u_seam` cell forced to X, and its `-fault` twin |
-| `bench-64` | every run of the sign-off bench with the design at 64 cores (`scripts/bench_sizes.sh`), and `bench-64-fault`, in which the balancer's idle link mend is taken out and the park run must fail |
+| `bench-64` | every run of the sign-off bench with the design at 64 cores (`scripts/bench_sizes.sh`), and `bench-64-fault`, in which the balancer's idle link mend is taken out and the park run must fail; `bench-fit-fault`, in which the tracker's class fit shifts the free warps left and the fit run at 32 cores must fail on the feedback of partly filled cores |
 | `workload-sweep` | the workload run with seeds 1 to 24 and the `grid_ends` run, at 32 and at 64 cores, one line per run (`scripts/workload_sweep.sh`, outside CI) |
 | `model` | both Murphi models, the seam model in all eleven scenarios (outside CI) |
 
