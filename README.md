@@ -223,7 +223,7 @@ CI runs `.ci/run`, whose test command is:
     signoff run signoff/payette_cwd.toml --only lock,design,bench,mutants
 
 It runs beside the flow through global placement (`make place`), as do the four-state reset check, the isolation simulation and the bench at 64 cores with their planted faults, and the fit run's planted fault at 32 cores.
-A dry run of commit eb93f60 from a clean clone with an empty HOME ended with exit 0 after 1,006 s (17 minutes) on an otherwise idle machine, one of commit 1c26fd4 after 858 s beside run 26's placement and clock tree, and one of commit 4acf73d after 1,436 s beside run 25's detailed route, whose memory left 13 GB free.
+A dry run of commit c28e653 from a clean clone with an empty HOME ended with exit 0 after 1,736 s (29 minutes) on an otherwise idle machine, its placement taking 652 s and the scan shift simulations after it 10 minutes; one of commit eb93f60 ended with exit 0 after 1,006 s (17 minutes), one of commit 1c26fd4 after 858 s beside run 26's placement and clock tree, and one of commit 4acf73d after 1,436 s beside run 25's detailed route, whose memory left 13 GB free.
 Once the placed netlist exists, the scan shift simulation and its planted fault run beside the checks on the placed database, which run side by side (`make -j 4`): `signoff run --early` (`make early`), the floorplan and scan targets check with its planted faults, the flow's four stops on bad inputs, the design figures with the SLVT fault, the bump sources with a shifted bump array, the tracker loop report with its commit registers moved away, and the UPF check on the placed netlist with its fault.
 
 ## Make targets
