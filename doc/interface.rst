@@ -12,7 +12,7 @@ Parameters
 =============  =======  ===========================================================
 Parameter      Default  Meaning
 =============  =======  ===========================================================
-``NUM_CORES``  48       local cores tracked, 32 to 64
+``NUM_CORES``  32       local cores tracked, 32 to 64
 =============  =======  ===========================================================
 
 Each core holds 64 warps, 256 register blocks, 128 shared-memory blocks and 8 block slots.

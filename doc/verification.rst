@@ -338,7 +338,12 @@ Remaining weaknesses
 * The four-state isolation check, scan shift and gate-level runs are outside this bench and were not run here.
 * The fit fields are judged exactly only on settled cores with nothing of the peer's due, so the charge of received blocks and fields that leave while launches or completions go on are checked only through the capacity rule and the idle feedback.
 * At 48 cores (``BENCH_CORES=48 scripts/bench_sizes.sh``) the hold run fails with ``hold in traffic: 6 blocks of the peer launched`` on the RTL of commit f4e5827, while it passes at 32 (the sign-off bench), 40, 56 and 64 cores.
-  It was not analysed whether those blocks crossed before the hold began and waited for a core, which would make the check stricter than the interface note, or crossed during it.
+  The six blocks are the last six of a 16-block peer batch that reached the flit pins 510 core cycles before the clamps closed and was waiting in the balancer for the raster, which took it 68 cycles after they closed.
+  Its blocks launched one every five cycles, and the last six fell in the first 30 cycles of the check's 800-cycle window, which opens as ``pwr_iso_en`` falls.
+  No batch that reached the pins after the clamps closed launched a block here before the hold ended.
+  The check counts every launch of a peer block in its window, so it is stricter than the interface note (power control), under which the hold stops forwarding and taking from the seam, not the launch of a batch that crossed before the clamps closed; the block is not wrong here.
+  At 32 and 64 cores a batch taken in the same way finished launching 72 and 16 cycles before the window opened.
+  These figures come from runs of the hold run at 32, 48 and 64 cores on the bench of commit 471c1f2 with monitors of the flit pins, ``pwr_iso_en`` and the balancer's batch hand-off added to a copy of the bench that is not committed.
 * The grid-end cases start from an idle block, where the four slots load one cycle apart and walk in lockstep.
   Other alignments of the slots come only from the 3-block lead grid, the grids spread over the queues and the random stalls.
 * The judged span of a grid-end case ends when the last grid launches its first block, so the cycles in which the last four grids drain are not judged.

@@ -43,7 +43,7 @@ Open:
 - The case of defect 7 hits the race at one offset of its sweep, so a change of timing could move it out of the sweep without a failure.
 - The command counts each SRAM at its Liberty power plus the locked 2.5 mW (4.8 to 6.9 mW), where the specification takes 2.5 mW, so its IR load is heavier than the specification's; nothing fails on it.
 - Three mutants survive within the bars, the same in the draws of releases 1.1, 2.0 and 2.1 (23 of the whole draw, 92 and 102 of the control draw, the last numbered 103 in release 2.1's draw).
-- At 48 cores (`BENCH_CORES=48 scripts/bench_sizes.sh`) the hold run fails with `hold in traffic: 6 blocks of the peer launched`, on release 2.1's RTL with the bench before and after commit 471c1f2; it passes at 32 (the sign-off bench), 40, 56 and 64 cores. Whether those blocks crossed before the hold and waited for a core, or crossed during it, was not analysed (verification note, remaining weaknesses).
+- At 48 cores (`BENCH_CORES=48 scripts/bench_sizes.sh`) the hold run fails with `hold in traffic: 6 blocks of the peer launched`, on release 2.1's RTL with the bench before and after commit 471c1f2; it passes at 32 (the sign-off bench), 40, 56 and 64 cores. The six blocks are the last six of a 16-block peer batch that reached the flit pins 510 core cycles before the clamps closed and was waiting in the balancer for the raster, which took it 68 cycles after they closed; its blocks launched one every five cycles, and the last six fell in the first 30 cycles of the check's 800-cycle window, which opens as `pwr_iso_en` falls. No batch that reached the pins after the clamps closed launched a block here before the hold ended. The check counts every launch of a peer block in its window, so it is stricter than the interface note (power control), under which the hold stops forwarding and taking from the seam, not the launch of a batch that crossed before the clamps closed; the block is not wrong here. At 32 and 64 cores a batch taken in the same way finished launching 72 and 16 cycles before the window opened. These figures come from runs of the hold run at 32, 48 and 64 cores on the bench of 471c1f2 with monitors of the flit pins, `pwr_iso_en` and the balancer's batch hand-off added to an uncommitted copy (verification note, remaining weaknesses).
 - The fit fields are judged exactly only on settled cores with no block of the peer due, so the charge of received blocks, and fields that leave while launches or completions go on, are judged only through the capacity rule and the idle feedback.
 - The grid-end mend leaves two gaps that no bench case shows: a forward plan in the commit cycle that ends a slot's walk is not seen by the rotation, so a ticket can then still die, and the incoming walker's source has no load lookahead, so a peer range that arrives as the four slots end can still leave a cycle empty. The grid-end cases run only with the peer reporting no room, start from an idle block where the slots walk in lockstep, and do not judge the cycles in which the last four grids drain. The workload run never showed the lost cycle on release 2.0's RTL (seeds 1 to 120).
 
